@@ -1,0 +1,204 @@
+=======================
+Gansu-RDC design review
+=======================
+
+The plan was reviewed before any design work by readers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step: area and pin counts against the floorplan,
+timing budgets across clock boundaries and corners, the clock and power plans,
+and the design's own hazards at window edges, resets and full buffers. They
+recomputed the budgets and reported only faults that they could show with a
+failing case. Faults found more than once are listed once. The plan was then
+corrected for every finding (rows 1 to 15).
+
+The corrected plan was reviewed again in the same way, and the six cases it
+found are rows 16 to 21. The fixes are those in the specification. Every row
+names the testbench run, unit test or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The strobe register sat behind the front-end gate. A head gap that
+       starts in a strobe cycle froze it high, so the bit-rate gate stayed
+       open through the gap and taps and pilot sums took thousands of updates
+       from one stale sample.
+     - serious
+     - The strobe register is ungated and its next state is forced low with
+       the front-end enable. Both regions drain for a fixed count with
+       adaptation frozen.
+     - gaps run (window closing on a strobe cycle, long gap, no write and no
+       state change in the gap)
+   * - 2
+     - The pilot output stage stopped with the front-end gate, so a window
+       closing within six cycles of the gap reached the servo one gap late.
+       The servo registers in the east strip were also 1 ns late against
+       their region.
+     - serious
+     - The output stage and the servo registers are on the ungated clock.
+     - pilot latency unit test (window closing two cycles before the gap)
+   * - 3
+     - The buffer-write gate opened only for a pending write. A track that
+       ended with no write pending never moved its map, so the next track
+       streamed the old bits, and the last word of each track waited through
+       the gap.
+     - serious
+     - The enable covers block end, track-end move, acknowledgement and one
+       edge after each staging load. The hand-off synchronizers are ungated.
+     - gaps run (track end with no write pending, lost block in the next
+       track), buffer unit test
+   * - 4
+     - Words were written before the ID was judged. A parity error reading
+       as slot 42 overwrote a stored slot 42, and slot 200 wrapped the
+       address onto slots 13 and 14.
+     - serious
+     - A block writes only after its ID passes parity, range and the overrun
+       check.
+     - dropout run (parity-failing ID naming a stored slot, in-parity ID
+       naming slot 200)
+   * - 5
+     - The throughput figure divided the whole schedule by the block count,
+       which gives 1,550 for 40 blocks and can never meet 1,500. Counting
+       erased slots made it meaningless.
+     - serious
+     - The figure spans the sync marks of the first and last measured blocks
+       and divides by one less than the blocks delivered correctly.
+     - workload run, ``cycles_per_block`` against the locked goal
+   * - 6
+     - With the reader stalled at slot 60, a ``clk_smp`` reset alone let the
+       next track overwrite unread rows and sent a spurious erased track. A
+       ``clk_sys`` reset alone replayed or lost a track and made the Gray
+       position jump.
+     - serious
+     - Each reset reaches the other domain and clears both ends of the
+       hand-off. Either reset abandons the track being read.
+     - reset_smp and reset_sys runs under stalls, buffer unit test
+   * - 7
+     - A ring reset after an odd number of writes left the toggles unequal,
+       so the channel applied the ring's reset payload. A write flagged as
+       dropped while ``clk_sys`` was stopped still landed later.
+     - serious
+     - Either reset clears both ends of a handshake, payloads are held until
+       the acknowledgement, and a slow acknowledgement is flagged as late,
+       not as dropped.
+     - reset_ring run, ring run (``clk_sys`` stopped and restarted), ring unit
+       test
+   * - 8
+     - The gates sat at different trunk points, so buffer-write leaves
+       arrived near 2.7 ns and west leaves near 1.9 ns, 0.8 ns of skew
+       against 0.6 ns. The gate delay was 0.6 ns at the slow corner, not
+       0.4 ns.
+     - serious
+     - All gates and the ungated root sit at one tap point, and region means
+       lie within 0.3 ns.
+     - clock report after the tree and on the routed design, every corner
+   * - 9
+     - A write handshake to ``clk_sys`` takes about 274 ns, longer than a
+       write frame, so a second write found it busy.
+     - moderate
+     - One-deep queue per domain with a dropped flag, and a minimum spacing
+       of 8 ring cycles between writes to one domain.
+     - ring run (back-to-back writes to one domain)
+   * - 10
+     - Four macro rows in R0 with 60 um channels need more than the core
+       height, and the outer read pins faced the core edge with under 50 um.
+     - moderate
+     - Two rows of four macros turned by 90 degrees around a 150 um spine,
+       every channel at least 60 um.
+     - floorplan check in CI, global route overflow at the trial placement
+   * - 11
+     - A ring node released in mid-frame forwarded the frame's tail, which
+       the next node could decode as a write.
+     - moderate
+     - After reset nothing is forwarded or decoded until the frame flag is
+       seen low, and short frames cause no action.
+     - reset_ring run (release in mid-frame), ring unit test
+   * - 12
+     - Sync mark and word-ready events lasted until the next strobe, one to
+       three cycles, so logic clocked in every cycle acted on them twice.
+     - moderate
+     - Every event leaving the bit-rate region is qualified with the strobe
+       delayed by one register.
+     - fast and slow runs (one-cycle pulse checks)
+   * - 13
+     - A ring read after a write returned the old value, since control
+       registers in other domains were seen only through the status mirror.
+     - moderate
+     - Every writable register has a ring-side shadow that answers reads.
+     - ring run (read in the frame after a write)
+   * - 14
+     - The plan gave each interpolator multiply one cycle, though the loop
+       used 8 of its 12 cycles and a multiply takes 8 to 9 ns.
+     - minor
+     - Up to two stages per multiply within the loop budget.
+     - trial placement at the slow corner, loop latency unit test
+   * - 15
+     - A ``dout1`` pin allows 27.6 fF, and the west column's read lines run
+       over 1 mm.
+     - minor
+     - A buffer beside each ``dout1`` pin.
+     - electrical check of sign-off
+   * - 16
+     - A ring write in mid-track opened the gate of the ring-written
+       ``clk_smp`` registers, which also clocked the detector once without a
+       strobe.
+     - serious
+     - Ring-written ``clk_smp`` registers sit behind the buffer-write gate,
+       where each register loads only under its specific condition. Only the strobe opens
+       the bit-rate gate, and only the read window and drain open the front
+       end.
+     - ring run (writes while reading tape at strobe spacing 1 to 3, no block
+       lost and no extra bit, a write in a head gap leaves the loop state
+       unchanged)
+   * - 17
+     - A stored slot that a later block named and then lost in mid-block kept
+       its valid bit, so mixed old and new words streamed as good data.
+     - serious
+     - The valid bit is cleared at the block's start, before its first word,
+       and set only when all 22 words are stored.
+     - dropout run (a stored slot named again by a cut block streams as an
+       erasure), buffer unit test
+   * - 18
+     - Gain control, equalizer and timing loop adapt three sets of values on
+       two degrees of freedom, amplitude and delay, so they could trade them
+       and drift.
+     - serious
+     - The main tap is fixed at unity, so only gain control sets amplitude.
+       The taps beside it adapt as a pair with one shared gradient, so the
+       delay stays at the main tap and only the timing loop sets phase. The
+       outer taps can still move the centroid slightly, and long-run drift is
+       not covered by the short testbench runs.
+     - workload, fast and slow runs
+   * - 19
+     - The loop budget left out the wait for the next strobe after the
+       update, up to two cycles at strobe spacing 3, so the plan's 11 cycles
+       could reach 13.
+     - serious
+     - The ``mu`` to ``y`` path is limited to 5 stages, so the worst case is
+       12 cycles at strobe spacing 3.
+     - loop latency unit test, measured between actual interpolations at
+       spacing 1 to 3
+   * - 20
+     - A ``clk_smp`` reset withdrew the offered stream word and left a block
+       without ``sb_last``.
+     - serious
+     - The reader holds the offered word until it is taken, finishes the
+       block through ``sb_last`` with ``sb_erasure`` set and zero data on the
+       remaining words, then abandons the track. ``sb_erasure`` is judged at
+       ``sb_last``.
+     - reset_smp run under stalls
+   * - 21
+     - After a reset of one domain, ring reads returned control values that
+       were no longer in use.
+     - moderate
+     - Each shadow resets with its home domain, and each ring-written
+       register resets with the ring, so both copies agree after any single
+       reset.
+     - reset_smp, reset_sys and reset_ring runs (reads in the first frame
+       after each reset)

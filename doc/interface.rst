@@ -1,0 +1,569 @@
+=========================
+Gansu-RDC interface
+=========================
+
+Gansu-RDC takes ADC samples on its west edge and gives the sync-block stream
+and the servo signals on its east edge. Its registers are reached through the
+register ring on the north edge, and the scan ports are on the south edge.
+
+
+Ports
+=====
+
+Delays count from the mean clock arrival at the port registers. Every input
+is driven by ``sky130_fd_sc_hd__buf_2`` and every output is loaded with
+20 fF. In shift mode every port other than the clocks is held to 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 11 15 40
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget (func)
+     - Meaning
+   * - ``clk_smp``
+     - 1
+     - in
+     -
+     - 11.947 ns
+     - sample clock, twice the bit rate
+   * - ``rst_smp_n``
+     - 1
+     - in
+     - async
+     -
+     - reset of the ``clk_smp`` domain, low active
+   * - ``clk_sys``
+     - 1
+     - in
+     -
+     - 18.518 ns
+     - video system clock
+   * - ``rst_sys_n``
+     - 1
+     - in
+     - async
+     -
+     - reset of the ``clk_sys`` domain
+   * - ``clk_ring``
+     - 1
+     - in
+     -
+     - 50 ns
+     - register ring clock
+   * - ``rst_ring_n``
+     - 1
+     - in
+     - async
+     -
+     - reset of the ``clk_ring`` domain
+   * - ``adc_data``
+     - 8
+     - in
+     - ``clk_smp``
+     - input 5.4 ns
+     - ADC sample, two's complement
+   * - ``adc_gap``
+     - 1
+     - in
+     - ``clk_smp``
+     - input 5.4 ns
+     - head gap, high outside the read window
+   * - ``sb_data``
+     - 32
+     - out
+     - ``clk_sys``
+     - output 8.3 ns
+     - stream word, zero for an erased slot
+   * - ``sb_id``
+     - 8
+     - out
+     - ``clk_sys``
+     - output 8.3 ns
+     - slot of the word, 0 to 185
+   * - ``sb_erasure``
+     - 1
+     - out
+     - ``clk_sys``
+     - output 8.3 ns
+     - slot not stored, judged at ``sb_last``
+   * - ``sb_last``
+     - 1
+     - out
+     - ``clk_sys``
+     - output 8.3 ns
+     - last word (word 21) of a slot
+   * - ``sb_valid``
+     - 1
+     - out
+     - ``clk_sys``
+     - output 8.3 ns
+     - a word is offered
+   * - ``sb_ready``
+     - 1
+     - in
+     - ``clk_sys``
+     - input 8.3 ns
+     - the receiver takes the offered word
+   * - ``servo_track_error``
+     - 16
+     - out
+     - ``clk_smp``
+     - output 5.0 ns
+     - pilot tracking error, two's complement
+   * - ``servo_error_valid``
+     - 1
+     - out
+     - ``clk_smp``
+     - output 5.0 ns
+     - one-cycle pulse with each new tracking error
+   * - ``servo_sync_mark``
+     - 1
+     - out
+     - ``clk_smp``
+     - output 5.0 ns
+     - one-cycle pulse for each accepted sync pattern
+   * - ``ring_in_data``
+     - 8
+     - in
+     - ``clk_ring``
+     - input 20 ns
+     - ring byte from the previous node
+   * - ``ring_in_frame``
+     - 1
+     - in
+     - ``clk_ring``
+     - input 20 ns
+     - frame flag of ``ring_in_data``
+   * - ``ring_out_data``
+     - 8
+     - out
+     - ``clk_ring``
+     - output 20 ns
+     - ring byte to the next node
+   * - ``ring_out_frame``
+     - 1
+     - out
+     - ``clk_ring``
+     - output 20 ns
+     - frame flag of ``ring_out_data``
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - input 10 ns in shift
+     - shift enable, opens every clock gate, 0 in func
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - input 10 ns in shift
+     - bypasses the reset synchronizers, 0 in func
+   * - ``scan_in``
+     - 8
+     - in
+     - shift
+     - input 10 ns
+     - chain inputs, bit n feeds chain n
+   * - ``scan_out``
+     - 8
+     - out
+     - shift
+     - output 10 ns
+     - chain outputs
+
+Chains 0 to 5 are on ``clk_smp``, chain 6 on ``clk_sys`` and chain 7 on
+``clk_ring``. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+
+ADC input
+=========
+
+One sample is taken at every ``clk_smp`` edge. ``adc_gap`` is synchronous to
+``clk_smp``, and the read window is the time it is low. A head gap ends the
+track only if ``adc_gap`` stays high for at least 256 consecutive samples. A
+shorter gap joins the two windows into one track. The samples of such a gap
+are read as tape with adaptation frozen, a block in progress across it is
+aborted, and the pilot window restarts after it.
+
+
+East stream
+===========
+
+Protocol
+--------
+
+A word is transferred at a rising edge of ``clk_sys`` at which ``sb_valid``
+and ``sb_ready`` are both high. While ``sb_valid`` is high, ``sb_data``,
+``sb_id``, ``sb_erasure`` and ``sb_last`` hold until the word is transferred.
+``sb_valid`` does not depend on ``sb_ready`` within a cycle, and it falls
+without a transfer only at a ``clk_sys`` reset. The receiver may hold
+``sb_ready`` low for any time and may change it in any cycle. With
+``sb_ready`` high the stream moves one word per cycle.
+
+Track and word order
+--------------------
+
+Each track is sent as slots 0 to 185 in order, 22 words each, 4,092 words in
+all. Tracks follow in the order in which they ended, with ``sb_valid`` low
+between them. ``sb_id`` is the slot on every word, and ``sb_last`` is high on
+word 21 only. Word w of a stored slot carries bytes 4w to 4w+3 of the stored
+block, the first in bits [31:24]. Word 0 is therefore ID0, ID1, IDP and D0,
+and word 21 is D81 to D84.
+
+A slot that was not stored in the track is sent as 22 words of zero data with
+``sb_erasure`` high. The receiver judges ``sb_erasure`` at the word with
+``sb_last``. It is the same on every word of a block except after a
+``clk_smp`` reset (see Resets).
+
+The reader starts a new track only while ``read_enable`` (``SYS_CONTROL``
+bit 0) is set. Clearing it lets the track in progress finish. The time from a
+track end to its first word is not fixed.
+
+Stored and erased slots
+-----------------------
+
+A slot is stored, and sent with ``sb_erasure`` low, if the last block written
+to it in the track was written in full. In detail:
+
+* A block is written only if its ID passes (IDP = ID0 xor ID1 and ID0 at most
+  185) and the overrun check passes. A failing ID increments
+  ``BAD_ID_COUNT`` and changes nothing in the buffer.
+* The slot's valid bit is cleared at the block's start, before its first
+  word, and set when all 22 words are stored. A block cut by loss of signal
+  (32 consecutive zero decisions) or by the end of the track leaves the slot
+  erased, even if an earlier block of the track had stored it.
+* A block cut before its ID is complete writes nothing, and a stored slot of
+  the same number stays as it was.
+* A slot written twice in one track holds the later block.
+* The valid map is cleared at each track end, so a slot that the next track
+  does not store is sent as an erasure in that track.
+
+
+Servo outputs
+=============
+
+``servo_track_error`` holds its value between updates. Each update comes with
+a one-cycle ``servo_error_valid``. The pilot window is 1,800 bits (strobes) of
+the read window, so an update comes about every 3,600 cycles at nominal
+speed. Its value is
+
+  sat16(((I1^2 + Q1^2) - (I2^2 + Q2^2)) >>> PILOT_SHIFT)
+
+where I and Q are the 12-bit magnitudes of the correlations with the two
+pilots (f1 = 1/90, f2 = 1/60 of the bit rate). A positive error means more f1
+than f2.
+
+* The new value and ``servo_error_valid`` are registered at the sixth
+  ``clk_smp`` edge after the edge that takes the window's last bit into the
+  correlators. This latency is constant, including near and during a head
+  gap.
+* ``servo_sync_mark`` is high for one cycle, in the second cycle after the
+  strobe at which the deframer takes the last sync bit. The detector's
+  survivors (24 bits per interleave) put a fixed number of strobes between
+  the interpolation of that bit and the pulse, so the delay in cycles varies
+  with the tape speed.
+* Both pulses last exactly one cycle at any strobe spacing.
+
+
+Register ring
+=============
+
+Frame format
+------------
+
+The ring carries one byte and a frame flag per ``clk_ring`` cycle. A frame is
+a run of consecutive bytes with ``ring_in_frame`` high, and frames are
+separated by at least one byte with it low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Byte
+     - Content
+   * - 0
+     - header: bits [7:6] command (01 write, 10 read, 00 and 11 ignored),
+       bits [5:0] node address (6'h11)
+   * - 1
+     - register address
+   * - 2
+     - write data, or a placeholder that this node replaces with read data
+
+The node forwards every byte one ``clk_ring`` cycle later, frame flag
+included. The only byte it changes is byte 2 of a read frame addressed to it,
+which leaves carrying the register's value. Write frames, frames for other
+nodes and ignored commands pass unchanged. A frame shorter than 3 bytes causes
+no action. A longer frame acts on its first 3 bytes and forwards the rest.
+
+The minimum frame is 3 bytes, and the minimum distance between frame starts
+is 4 cycles. Writes to registers of one other domain (``clk_smp`` or
+``clk_sys``) must start at least 8 cycles apart. A write takes effect at the
+ring edge after the one that samples its byte 2. Read data is the value at
+the edge that samples byte 2.
+
+Registers
+---------
+
+Bits not listed read 0 and ignore writes. Addresses not listed read 0x00 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 8 8 50
+
+   * - Addr
+     - Name
+     - Home
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``IDENT``
+     - ring
+     - RO
+     - 0xA5
+     - [7:0] block identity
+   * - 0x01
+     - ``RING_STATUS``
+     - ring
+     - RW1C
+     - 0x00
+     - [0] smp write dropped (queue busy), [1] smp write dropped (domain in
+       reset), [2] smp acknowledgement late, [5:3] the same for sys
+   * - 0x10
+     - ``SMP_CONTROL``
+     - smp
+     - RW
+     - 0x03
+     - [0] ``lms_enable``, [1] ``agc_enable``
+   * - 0x11
+     - ``LOOP_GAIN``
+     - smp
+     - RW
+     - 0xA6
+     - [3:0] ``kp_shift``, [7:4] ``ki_shift``
+   * - 0x12
+     - ``ADAPT_STEP``
+     - smp
+     - RW
+     - 0x78
+     - [3:0] ``lms_shift``, [7:4] ``agc_shift``
+   * - 0x13
+     - ``PILOT_SHIFT``
+     - smp
+     - RW
+     - 0x10
+     - [4:0] right shift of the tracking error
+   * - 0x20
+     - ``SYS_CONTROL``
+     - sys
+     - RW
+     - 0x01
+     - [0] ``read_enable``
+   * - 0x30
+     - ``SMP_STATUS``
+     - smp
+     - RO
+     - 0x00
+     - [0] read window open, [1] inside a block, [2] signal lost
+   * - 0x31
+     - ``BLOCKS_STORED``
+     - smp
+     - RO
+     - 0x00
+     - complete blocks stored in the current track, modulo 256
+   * - 0x32
+     - ``OVERRUN_COUNT``
+     - smp
+     - RO
+     - 0x00
+     - blocks dropped by the overrun check, saturating at 255
+   * - 0x33
+     - ``LOST_TRACKS``
+     - smp
+     - RO
+     - 0x00
+     - tracks dropped because the held copy was owned, saturating
+   * - 0x34
+     - ``BAD_ID_COUNT``
+     - smp
+     - RO
+     - 0x00
+     - blocks with a failing ID, saturating
+   * - 0x38
+     - ``TRACKS_READ``
+     - sys
+     - RO
+     - 0x00
+     - tracks streamed in full, modulo 256
+   * - 0x39
+     - ``SYS_STATUS``
+     - sys
+     - RO
+     - 0x00
+     - [0] reader busy with a track
+
+The counters and ``BLOCKS_STORED`` change only while their domain runs.
+``BLOCKS_STORED`` returns to 0 at each track end. A ``RING_STATUS`` bit is
+cleared by writing 1 to it, and an event in the same cycle as the clear wins.
+
+Writes and reads across domains
+-------------------------------
+
+* A read of a writable register returns its ring-side shadow, which is written
+  when the ring accepts the write. A read in any frame after an accepted write
+  returns the written value, even before the home domain has applied it.
+* A read of a status register returns a mirror that is no more than 16 ring
+  cycles old while both domains run.
+* An accepted write to an smp or sys register is applied in its home domain a
+  few cycles of that clock after the handshake request arrives, all bits of
+  the register at one edge. The channel sees the old value up to that edge and
+  the new value after it.
+
+
+Meetings on one resource
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Block of the next track for a slot the reader has not yet passed
+     - While the reader owns the held copy, a block whose slot is at or
+       beyond the reader's synchronized position is not written. Its slot is
+       erased in its track and ``OVERRUN_COUNT`` increments. The position
+       steps when a slot's last word is issued to the macro, and the first
+       write of a block comes at least eight strobes after its start, so a
+       slot is always read before it is written again.
+   * - Block start while the reader finishes
+     - The held copy is owned until the acknowledgement reaches ``clk_smp``.
+       A block that starts just before, while the position has already
+       wrapped to 0, is dropped as an overrun.
+   * - Track end while the reader owns the held copy
+     - The ending track is dropped, ``LOST_TRACKS`` increments and the reader
+       continues with its track. The blocks of the dropped track that were
+       written stay in the macros but are not sent.
+   * - Track end with no write pending
+     - The map is moved and cleared all the same. The next track starts from
+       an empty map.
+   * - Block that names a stored slot and is then cut
+     - The slot is erased in this track (see Stored and erased slots).
+   * - Block in progress at the track end
+     - Its remaining words are not written, and its slot is erased in the
+       ending track.
+   * - Ring write then read of the same register
+     - The read returns the written value if the write was accepted, or the
+       old value if it was dropped (``RING_STATUS`` tells which).
+   * - Two writes to one domain less than 8 cycles apart
+     - The second is accepted if the first one's acknowledgement has
+       returned, otherwise it is dropped with bit 0 or bit 3 of
+       ``RING_STATUS`` set and changes neither copy. Which of the two happens
+       depends on the clock phases and is not specified. At 8 cycles or more
+       it is always accepted while the domain's clock runs.
+   * - Writes to different domains
+     - Independent, in any order and at the minimum frame distance.
+   * - Write to a domain in reset
+     - Dropped, with bit 1 or bit 4 of ``RING_STATUS`` set. The shadow keeps
+       its reset value.
+   * - Write to a domain whose clock is stopped
+     - Accepted, and the shadow takes the new value. After 16 ring cycles
+       without acknowledgement bit 2 or bit 5 is set. The queue stays busy,
+       and the write lands when the clock returns. Further writes to that
+       domain meanwhile are dropped as queue busy.
+   * - Ring write to an smp register in mid-track
+     - Clocks only the registers behind the buffer-write gate, each loading
+       only under its specific condition. The detector and the front end take
+       no extra edge, and no block or bit is lost or added.
+   * - Ring write during a head gap
+     - The register changes, and the loop, tap and pilot state stay as they
+       are.
+   * - Head gap rising in a strobe cycle
+     - The strobe is taken normally. Adaptation, the loop integrator and the
+       pilot stop with the first strobe at which the window is closed, and
+       the last update computed in the window is applied at that strobe.
+   * - Drain
+     - For 256 cycles after the window closes, strobes continue with
+       adaptation frozen, so the last bits of the track leave the detector.
+       Then both the front-end and the bit-rate regions stop until the window
+       opens again. No buffer write and no tap or pilot change happens in
+       the gap after the drain.
+   * - Pilot window cut by the head gap
+     - No output, and the next window starts when the read window opens. A
+       window that closed before the gap gives its output at the normal
+       latency.
+   * - Pilot window close at the start of the head gap
+     - Output at the normal latency, since the output stage runs on the
+       ungated clock.
+
+
+Resets
+======
+
+Each reset pin is asserted asynchronously and may be asserted alone, for at
+least 200 ns. A reset ends at the second rising edge of its domain's clock
+after the pin rises, and the first cycle after the reset is the cycle after
+that edge. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Ports
+     - ``rst_smp_n`` alone
+     - ``rst_sys_n`` alone
+     - ``rst_ring_n`` alone
+   * - ``adc_*``
+     - ignored
+     - taken
+     - taken
+   * - ``servo_*``
+     - 0 at once, until the first event after the reset
+     - run on
+     - run on
+   * - ``sb_*``
+     - a word at the port is held until taken, its block is finished with
+       ``sb_erasure`` high and zero data, then the track is abandoned
+     - ``sb_valid`` and all stream outputs 0 at once, the track is abandoned
+     - run on
+   * - ``ring_*``
+     - forwarding continues, smp registers read their reset values, smp status
+       reads 0, smp writes dropped with bit 1
+     - forwarding continues, ``SYS_CONTROL`` reads 0x01, sys status reads 0,
+       sys writes dropped with bit 4
+     - outputs 0, ``RING_STATUS`` cleared, the control registers and shadows
+       back to their reset values
+   * - Buffer
+     - current track lost, held copy released
+     - held copy released
+     - unchanged
+
+Each shadow resets with its home domain and each ring-written register with
+the ring, so the value read after any single reset is the value in use. Either
+of the smp and sys resets also drops a track that was handed over but not yet
+started, and the next complete track is read normally.
+
+First access after each reset
+-----------------------------
+
+* ``clk_smp``: the sample in the first cycle is taken. If ``adc_gap`` is low
+  in it the window opens at once, and the channel acquires at the next sync
+  pattern. The first ``servo_error_valid`` follows a full pilot window.
+* ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
+  ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.
+* ``clk_ring``: nothing is decoded or forwarded until a byte with
+  ``ring_in_frame`` low has been taken. If that byte is in the first cycle, a
+  frame whose header is in the second cycle is decoded. A frame that is
+  already running when the reset ends is dropped whole, and the next node
+  sees nothing of it. A frame cut by the reset's assertion reaches the next
+  node shortened, and that node acts on it only if its first 3 bytes got
+  through.
+* Ring access to a domain just out of reset: the ring sees the reset end at
+  the second ring edge after the pin rises, which can be later than the
+  domain itself. A write in that interval is dropped with bit 1 or bit 4.
+  The status mirrors read 0 until their first update.

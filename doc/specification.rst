@@ -1,0 +1,964 @@
+========================
+Gansu-RDC specification
+========================
+
+Gansu-RDC is the read channel of a helical-scan digital video tape deck. It
+takes the 8-bit ADC stream of the head that is on tape, recovers the bits,
+decodes the sync blocks and stores one track of them in eight SRAM macros. The
+error-correction block then reads the track in ID order on the video system
+clock. The channel also gives the servo a pilot tracking error and a pulse for
+every sync mark. The deck has one such channel, since only one head reads at a
+time.
+
+The block is built in sky130 (sky130_fd_sc_hd cells and eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros) from SystemVerilog RTL to GDS as one
+flat level, ``gansu_rdc``. It runs at 83.7 MHz and holds about 36,000 cells.
+Port timing, the register map and the outcome wherever requests meet are
+given in the interface specification.
+
+
+Data flow
+=========
+
+The ADC samples at twice the 41.85 Mb/s channel bit rate, asynchronous to the
+tape. Everything up to the buffer write runs on ``clk_smp`` at one sample per
+cycle.
+
+* ``adc_data`` is registered at the west pins, scaled by the gain stage and
+  filtered by a T/2 FIR equalizer towards the PR4 target at every sample.
+* A cubic interpolator computes its Farrow coefficients from the equalized
+  stream at every sample and evaluates them at the fractional phase ``mu`` from
+  the NCO. The NCO issues one interpolation per recovered bit.
+* At each bit strobe the interpolated sample ``y`` goes to the slicer, the
+  Viterbi detector, the pilot extractor and the adaptation of gain and taps.
+  The residual is ``y`` less the PR4 level that the slicer decision predicts.
+* The detector runs two 2-state Viterbi trellises on the even and odd bits. The
+  deframer finds the sync pattern, removes the 24/25 code, checks the ID and
+  packs the block into 32-bit words.
+* The buffer write side stores each block at its slot and keeps a valid map.
+  At the end of the read window the map is handed to the read side on
+  ``clk_sys``, which streams slots 0 to 185 on the east port and flags missing
+  slots as erasures.
+* The pilot extractor correlates the residual with the two pilot tones over a
+  fixed window and gives the servo one tracking error per window.
+
+Throughput is one bit per strobe. A strobe comes nominally every second cycle,
+which is one sync block per 1,500 cycles.
+
+
+Tape format
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Channel bit rate
+     - 41.85 Mb/s, sampled at T/2 on ``clk_smp`` (83.7 MHz)
+   * - Sync block on tape
+     - SYNC0 SYNC1 ID0 ID1 IDP D0 to D84 (90 bytes, 720 bits), sent MSB first
+   * - 24/25 code
+     - 30 groups of one inserted bit and 24 data bits, 750 coded bits,
+       1,500 samples
+   * - Sync pattern
+     - 16'hE3B4, in the first coded group after its inserted bit
+   * - Precoding
+     - written level a(k) = a(k-2) xor b(k), read sample y(k) = a(k) - a(k-2)
+       (levels -2, 0, +2), so a nonzero sample means b = 1
+   * - ID
+     - ID0 is the slot (0 to 185), ID1 the track number modulo 256 and
+       IDP = ID0 xor ID1
+   * - Track
+     - a preamble of coded ones, up to 186 sync blocks, a trailer of coded
+       ones, then the head gap (``adc_gap`` high)
+   * - Pilots
+     - f1 and f2 at 1/90 and 1/60 of the bit rate (465 kHz and 697.5 kHz)
+   * - Stored block
+     - ID0 ID1 IDP D0 to D84 (88 bytes) in 22 big-endian words, byte i in
+       word i/4 at bits [31-8*(i%4) -: 8]
+
+
+Units
+=====
+
+The units are modules under ``gansu_rdc``. Each has a bit-accurate Python
+model, which defines its rounding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Unit
+     - Modules
+     - Clock region
+     - Estimated cells
+   * - Equalizer
+     - ``rdc_gain``, ``rdc_equalizer`` (``TAPS`` = 12, 8 to 16 allowed),
+       ``rdc_lms``
+     - front end, updates in bit rate
+     - 13,000
+   * - Timing recovery
+     - ``rdc_interpolator``, ``rdc_timing_loop``
+     - front end, strobe ungated
+     - 5,000
+   * - Detector
+     - ``rdc_viterbi``, ``rdc_deframer``
+     - bit rate
+     - 3,500
+   * - Pilot extractor
+     - ``rdc_pilot``
+     - bit rate, output stage ungated
+     - 5,000
+   * - Sync-block buffer
+     - ``rdc_buffer_write``, ``rdc_buffer_read``, ``rdc_sram`` (eight)
+     - buffer write, ``clk_sys``
+     - 4,500
+   * - Register ring port
+     - ``rdc_ring_node``, ``rdc_registers``, ``rdc_handshake``
+     - ``clk_ring``, home domains
+     - 3,500
+   * - Clocking
+     - ``rdc_window``, ``rdc_clock_gate``, ``rdc_sync``, ``rdc_reset_sync``
+     - all
+     - 500
+
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Scale and range
+   * - ``adc_data``
+     - signed 8
+     - PR4 level +2 is about +64 counts
+   * - Gain G
+     - unsigned 12
+     - 1.0 = 1024, reset 1024, kept in a 20-bit accumulator (G = acc >> 8)
+   * - Gain output x
+     - signed 10
+     - x = sat10((adc * G) >>> 8), so x = 4 * adc at G = 1.0
+   * - Equalizer taps
+     - signed 12
+     - 1.0 = 1024, kept in 20-bit accumulators (tap = acc >> 8)
+   * - Equalizer output z
+     - signed 10
+     - z = sat10(sum >>> 10)
+   * - ``y``, interpolated
+     - signed 10
+     - PR4 levels nominally -256, 0, +256
+   * - Decision
+     - signed 2
+     - -1, 0, +1 from slicer thresholds at -128 and +128
+   * - Residual r
+     - signed 10
+     - r = sat10(y - 256 * decision)
+   * - ``mu``
+     - unsigned 8
+     - fraction of one sample, 0 to 255/256
+   * - NCO phase
+     - signed 19
+     - units of 2^-16 sample, one bit is two samples
+   * - ``servo_track_error``
+     - signed 16
+     - saturated, scaled by ``PILOT_SHIFT``
+
+
+Gain and equalizer
+------------------
+
+The gain stage registers the ADC sample, multiplies it by G and saturates the
+result to 10 bits, in three register stages. The equalizer is a 12-tap T/2 FIR
+with a delay line of gain outputs, one product stage, an adder tree of groups
+of four and a final shift and saturation.
+
+Gain control and the equalizer share the two degrees of freedom of the
+response, its amplitude and its delay, with the timing loop. To keep one owner
+for each, we fix two things:
+
+* The main tap (index ``TAPS``/2) is fixed at 1024, so only gain control sets
+  the amplitude.
+* The two taps beside it are one adapted value with one shared gradient, the
+  sum of the two sign terms, so they stay equal. The equalizer's delay then
+  stays at the main tap and only the timing loop sets the phase.
+
+The other taps adapt freely. Adaptation is sign-data LMS on the residual. At a
+strobe each tap accumulator moves by the residual shifted by ``lms_shift``,
+with the sign of the delay-line sample that the tap saw for that ``y``. Gain
+control moves G by residual times decision, shifted by ``agc_shift``. Both
+updates are applied at the strobe after the one that computes them, and only
+while ``adapt_ok`` (read window open and no signal loss) and their enable bit
+in ``SMP_CONTROL`` are set.
+
+The outer taps can still move the centroid of the response slightly, which
+the timing loop then follows. We have not shown that this drift stays bounded
+over a long track, and the testbench runs are too short to cover it.
+
+
+Interpolator and timing loop
+----------------------------
+
+The interpolator is a cubic Lagrange interpolator on four consecutive
+equalized samples, in Farrow form. The coefficients are computed at every
+sample, and the Horner evaluation at ``mu`` takes four register stages.
+
+The timing loop is decision-directed:
+
+* The slicer and the Mueller-Muller detector share one stage. The timing
+  error is y(k) d(k-1) - y(k-1) d(k), and it is forced to zero while
+  ``adapt_ok`` is low.
+* For the first 1,024 strobes after the front end starts, the detector uses
+  the sign of ``y`` for d. On the preamble tone the ternary decisions have a
+  stable false lock half a bit away, which the sign decisions do not.
+* The PI loop filter has two stages. The proportional and integral gains are
+  right shifts (``kp_shift``, ``ki_shift`` in ``LOOP_GAIN``). The integrator
+  holds its value while the error is forced to zero, so the NCO keeps its
+  frequency through the head gap and the loop resumes from the held state.
+* The NCO counts its phase down by one sample each cycle and adds two samples
+  (one bit) at every issue, plus the loop filter output. It issues an
+  interpolation when the phase falls below one sample, and ``mu`` is the
+  fraction of the phase. Tape speed offsets of up to 1% either way are
+  tracked.
+
+The NCO computes the strobe one cycle ahead. The strobe register is on the
+ungated clock and has no logic after it, since it is the enable of the
+bit-rate gate. Its next state is forced low whenever ``front_enable`` will be
+low (see Read window and drain). ``strobe_delayed`` is the strobe delayed by
+one more ungated register. In a strobe cycle the loop presents ``bit_y``,
+``bit_decision`` and ``bit_residual``, and the bit-rate region captures them at
+the next edge.
+
+Consecutive strobes occur when the tape runs fast, so every bit-rate stage
+accepts a strobe in every cycle.
+
+
+Detector and deframer
+---------------------
+
+PR4 is split into two interleaved dicode channels, one for even and one for
+odd bits. Each has a 2-state trellis whose add-compare-select completes in one
+cycle, with no multicycle path anywhere in the detector. Survivors are kept by
+register exchange, 24 bits per interleave, so a bit leaves the detector 48
+strobes after its sample. The detector's output is marked valid 50 strobes
+after reset.
+
+The deframer searches the detected bit stream for the 16 sync bits, matched
+exactly. Inside a block it does not search. After the 750th coded bit it
+returns to the search. It drops the inserted bit of each group, judges the ID
+(it passes if IDP = ID0 xor ID1 and ID0 is at most 185) and hands the buffer
+the ID before the first word. A block is aborted on loss of signal, which is
+32 consecutive zero decisions, and when the next read window opens before it
+is complete. The buffer stops writing such a block already at the track end.
+While the signal is lost, adaptation and the loop integrator are frozen as
+well (``adapt_ok`` is the read window with no signal loss).
+
+Events that leave the bit-rate region for logic clocked in every cycle (sync
+mark, block start, word ready, block end and abort, pilot window close) are
+formed as a register ANDed with ``strobe_delayed``. Each therefore lasts one
+cycle at any strobe spacing.
+
+
+Pilot extractor
+---------------
+
+The pilot extractor correlates the residual at each strobe with sine and
+cosine references of f1 and f2 (7-bit tables in 2-degree steps) over a window
+of 1,800 bits, ten periods of both pilots. The four sums are kept in
+carry-save form so that a strobe costs only the Booth select and three adder
+levels. At the window close the output stage adds each sum out, scales it to
+a 12-bit magnitude, forms the difference of the two pilots' powers
+(I^2 + Q^2), shifts it right by ``PILOT_SHIFT``, saturates it to 16 bits and
+registers it on the servo pins with a one-cycle ``servo_error_valid``. The
+output stage and the servo registers are on the ungated clock, so the latency
+from window close to the pins is constant.
+Correlators and window count freeze while the read window is closed. A window
+that the head gap cuts gives no output, and the window restarts when the next
+read window opens.
+
+
+Sync-block buffer
+-----------------
+
+The buffer holds one track, 186 slots of 22 words, in 4,092 of the 4,096 words
+of the eight macros. The word address is slot x 22 + word. Bits [11:9] select
+the macro and bits [8:0] the row. Port 0 (read-write) is used only for writes,
+on the buffer-write region of ``clk_smp``. Port 1 (read only) is on ``clk_sys``.
+The buffer and its hand-off are described under Sync-block buffer and
+hand-off below.
+
+
+Register ring port
+------------------
+
+The ring is a daisy chain on ``clk_ring`` that carries 8-bit data and a frame
+flag each way. The node forwards every byte with one register of delay and
+acts on frames that carry its node address (parameter ``NODE_ADDRESS``,
+6'h11). The frame format and the register map are given in the interface
+specification.
+
+Registers used by ``clk_smp`` or ``clk_sys`` logic live in that domain. Each
+has a ring-side shadow written when the ring accepts the write, and ring reads
+of writable registers answer from the shadow. A write to another domain goes
+through a one-deep queue and a toggle request and acknowledge handshake
+(``rdc_handshake``), with address and data held until the acknowledgement. The
+ring side never waits on another domain. Status from the other domains is
+mirrored into the ring domain by a free-running handshake.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 64
+
+   * - Clock
+     - Period
+     - Edge
+     - Content
+   * - ``clk_smp``
+     - 11.947 ns
+     - west
+     - front end, timing loop, detector, pilot, buffer write, servo outputs,
+       smp control registers
+   * - ``clk_sys``
+     - 18.518 ns
+     - east
+     - buffer read side, east stream, sys control register
+   * - ``clk_ring``
+     - 50.0 ns
+     - north
+     - ring node, register map, shadows and mirrors
+
+The three clocks are asynchronous. The constraints use no clock groups. Every
+crossing gets a maximum delay of at most the destination period, with clock
+latency ignored, and a false path for hold, each with its reason. Every
+crossing goes through a two-flop synchronizer (``rdc_sync``) or a held-data
+handshake whose data is stable when its toggle is sampled.
+
+
+clk_smp regions
+---------------
+
+``clk_smp`` has three regional gates, each a ``sky130_fd_sc_hd__sdlclkp_4``
+behind ``rdc_clock_gate`` with its test enable on ``scan_en``. A gate passes
+edge N+1 only if its enable is high during cycle N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Region
+     - Enable
+     - Opened by
+     - Contents
+   * - ``clk_front``
+     - ``front_enable``
+     - the read window and its drain, nothing else
+     - gain datapath, equalizer, interpolator, timing loop
+   * - ``clk_bit``
+     - ``strobe``
+     - the strobe, nothing else
+     - detector, deframer, pilot correlators, LMS taps, gain accumulator
+   * - ``clk_write``
+     - ``write_gate_enable``
+     - buffer events and ring writes to smp registers
+     - write staging, valid map, held copy, buffer counters, macros'
+       ``clk0``, ring-written smp registers
+   * - ``clk_smp``
+     - none (ungated)
+     -
+     - synchronizers, window and strobe registers, pilot output stage, servo
+       registers, status mirror source
+
+The buffer-write enable is the OR of the buffer's requests (block start, word
+ready, block end or abort, track end, acknowledgement arrival, and one edge
+after each of them to act on the staged value) and the ring's load request
+for smp registers. Each
+register in ``clk_write`` loads only under its specific condition, so an edge
+opened for one purpose changes nothing else. A ring write in mid-track therefore cannot
+clock the detector, which sees only strobe edges, or the front end, which sees
+only window and drain edges.
+
+All three gates and the root of the ungated branch sit together at one tap
+point on the trunk, near the west end of the macro spine. They see the same
+trunk delay, and each region's tree spreads from there. The ungated root gets
+a buffer matched to the gate delay. The region means must lie within 0.3 ns
+of each other. The tree is built only below the gates and the ungated root,
+and the trunk is placed by script.
+
+
+Gate enables
+------------
+
+Every enable comes from registers on ``clk_smp`` leaves with little logic
+after them, and is captured at the gate, whose clock arrives at the tap point
+before the leaves. The enable path therefore has the period less the region's
+insertion below the tap point:
+
+* ``strobe`` is a register with no logic after it, placed beside the bit-rate
+  gate.
+* ``front_enable`` is a register in ``rdc_window``.
+* ``write_gate_enable`` is an OR of about ten registered requests, some ANDed
+  with ``strobe_delayed``.
+
+The sizes of this budget are derived under Sizes and margins.
+
+
+Gated share
+-----------
+
+At least 75% of the ``clk_smp`` flops must sit behind the three gates. The
+ungated flops are the reset and data synchronizers, the window, drain and
+strobe registers, the acquisition count, the pilot output stage, the servo
+registers and the source side of the smp status mirror.
+
+The elaborated RTL, before synthesis removes anything, has 2,788 ``clk_smp``
+flops: 1,119 in the front end, 761 in the bit-rate region, 512 behind the
+buffer-write gate and 396 ungated, of which the pilot output stage holds 289.
+That is 86% gated. The share of the synthesized netlist is set at RTL freeze,
+and the clock report gives it from the routed design.
+
+
+Resets
+======
+
+Each domain has its own active-low reset pin (``rst_smp_n``, ``rst_sys_n``,
+``rst_ring_n``), asserted asynchronously and released through a two-flop
+synchronizer (``rdc_reset_sync``). A reset ends at the second rising edge of
+the domain's clock after its pin rises. The minimum pulse is 200 ns (four
+``clk_ring`` cycles), and each reset may be asserted alone. Logic that joins
+two domains is reset by either of their pins, so both ends of every crossing
+reset together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Net
+     - Clock
+     - Pins
+     - Resets
+   * - ``smp_rst_n``
+     - ``clk_smp``
+     - smp
+     - channel, buffer write side
+   * - ``smp_hand_rst_n``
+     - ``clk_smp``
+     - smp, sys
+     - held copy and smp end of the hand-off
+   * - ``smp_ring_rst_n``
+     - ``clk_smp``
+     - smp, ring
+     - ring-written smp registers, smp end of ring handshakes
+   * - ``sys_rst_n``
+     - ``clk_sys``
+     - sys
+     - reader and stream registers
+   * - ``sys_hand_rst_n``
+     - ``clk_sys``
+     - sys, smp
+     - sys end of the hand-off
+   * - ``sys_ring_rst_n``
+     - ``clk_sys``
+     - sys, ring
+     - ``SYS_CONTROL``, sys end of ring handshakes
+   * - ``ring_rst_n``
+     - ``clk_ring``
+     - ring
+     - node, ``RING_STATUS``
+   * - ``ring_smp_rst_n``
+     - ``clk_ring``
+     - ring, smp
+     - smp shadows, smp mirror, ring end of smp handshakes
+   * - ``ring_sys_rst_n``
+     - ``clk_ring``
+     - ring, sys
+     - sys shadow, sys mirror, ring end of sys handshakes
+
+Each shadow resets with its home domain, and each ring-written register
+resets with the ring, so after any single reset the value read on the ring is
+the value in use. No port accepts a transfer while the logic behind it is in
+reset.
+
+Reset of clk_smp alone
+----------------------
+
+* The channel returns to its reset state. G is 1.0, the adapted taps are zero,
+  the window is closed and the strobe is low.
+* The track being recorded is lost, and the current valid map is cleared.
+  Macro contents are kept but not announced.
+* The hand-off is reset at both ends, and the reader abandons the track.
+  If a word of an unfinished block is at the port, the reader holds it until
+  it is accepted and finishes the block through ``sb_last`` with
+  ``sb_erasure`` set and zero data on the remaining words. It then sends
+  nothing more of the track, and ``sb_valid`` stays low until the next
+  hand-off.
+* ``servo_track_error``, ``servo_error_valid`` and ``servo_sync_mark`` are 0
+  from the assertion until the first event after the reset.
+* The smp control registers and their shadows return to their reset values,
+  the smp status reads 0, and ring writes to smp registers are dropped and
+  flagged.
+* ``adc_data`` and ``adc_gap`` are ignored. After the reset the window opens
+  at the first edge that samples ``adc_gap`` low. If that is in mid-track, the
+  channel acquires at the next sync pattern and the track ends normally at
+  the next head gap.
+
+Reset of clk_sys alone
+----------------------
+
+* ``sb_valid`` drops at once and the stream outputs are 0. Words not yet
+  accepted are lost, and the block in progress ends without ``sb_last``.
+* The hand-off is reset at both ends, so the write side sees the held copy
+  released. The track being read is abandoned, and the next complete track is
+  read normally.
+* ``SYS_CONTROL`` and its shadow return to 0x01. ``TRACKS_READ`` and
+  ``SYS_STATUS`` read 0. Ring writes to ``SYS_CONTROL`` are dropped and
+  flagged.
+* The channel, the buffer write side and the servo outputs run on.
+
+Reset of clk_ring alone
+-----------------------
+
+* ``ring_out_frame`` and ``ring_out_data`` are 0. After the reset the node
+  forwards and decodes nothing until it has seen ``ring_in_frame`` low.
+* ``RING_STATUS`` is cleared. The smp and sys control registers and their
+  shadows return to their reset values, and the running channel continues
+  with those settings.
+* Both ends of every ring handshake are cleared, so no request left over from
+  before the reset is applied afterwards. The mirrors read 0 until their next
+  update.
+* The stream, the servo outputs and the buffer are not affected.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Mode
+     - Clocks
+     - Static inputs
+     - Behaviour
+   * - func
+     - 11.947, 18.518 and 50 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - normal operation
+   * - shift
+     - all three at 40 ns (25 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - every gate forced open through its test enable, reset synchronizers
+       bypassed so the chains never reset themselves, every other port held
+       to 10 ns
+
+Capture uses the functional clocks with ``scan_en`` low. The macros are not in
+the chains, and their contents are undefined after shifting.
+
+
+Latency budgets
+===============
+
+All figures are in ``clk_smp`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Path
+     - Budget
+     - Design
+   * - Interpolator output to the first interpolator output whose ``mu`` used
+       its update
+     - 12 at most
+     - slicer and timing detector 1, loop filter 2, NCO 1, wait for the next
+       issue 0 to 2, ``mu`` to ``y`` 4 (5 allowed), so 8 to 10
+   * - Pilot window close to ``servo_track_error``
+     - 8 at most, constant
+     - freeze 1, squares 2, difference 1, shift and saturate 1, output
+       register 1, so 6 (measured), all on the ungated clock
+   * - Add-compare-select
+     - 1
+     - single-cycle path in each trellis
+
+The loop budget is measured between actual interpolations, including the wait
+for the next strobe. At strobe spacing 3 the update can land just after an
+issue, and the next issue then comes two cycles later. The budget allows one
+stage each for the slicer, the timing detector and the NCO and two for the
+loop filter, so the ``mu`` to ``y`` path may take at most 12 - 5 - 2 = 5
+stages. The design merges the slicer and the timing detector into one stage
+and evaluates in 4 stages, which leaves 2 cycles in hand. Each multiply gets
+at most two stages (the design uses one), and the loop must
+meet the slow corner with scan flops, OCV and uncertainty, which the trial
+synthesis and placement show before the rest of the RTL is tuned. Extra
+pipeline stages cannot absorb the interpolator multiplies, since both
+latencies are fixed by the loops and the servo.
+
+
+Read window and drain
+=====================
+
+``adc_gap`` is synchronous to ``clk_smp``. ``rdc_window`` registers it on the
+ungated clock, and ``window_open`` is the registered inverse. The read window
+is the time ``adc_gap`` is low.
+
+* When ``window_open`` falls, ``front_enable`` stays high for 256 more cycles
+  (the drain) and then falls. The drain flushes the interpolator, the
+  survivors and the deframer.
+* LMS, gain and pilot updates and the loop integrator freeze while
+  ``window_open`` is 0, so the drain runs with adaptation frozen.
+* ``track_end`` is a one-cycle pulse in the last drain cycle. A block not
+  complete by then is not stored.
+* The strobe's next state is ANDed with the next state of ``front_enable``,
+  so the bit-rate gate closes with the front-end gate and cannot stay open
+  through a head gap.
+* ``front_enable`` rises again with ``window_open``. The deframer returns to
+  sync search, the pilot window restarts and the loops resume from their held
+  state.
+
+If ``adc_gap`` falls again before the drain has ended, the drain stops, no
+``track_end`` is given and the two windows form one track. A head gap must
+therefore last at least 256 cycles to end a track. A block in progress across
+such a short gap is aborted when the window reopens.
+
+
+Sync-block buffer and hand-off
+==============================
+
+Write side
+----------
+
+The deframer gives the ID before the block's first word. A block's writes are
+enabled only if its ID passes and the overrun check passes, so a bad ID never
+overwrites a stored block, and an ID naming slot 186 or above never wraps the
+address. For such a block:
+
+* The slot's valid bit is cleared at the block start, before its first word.
+* Each word is staged in registers on ``clk_write`` and written by the macro
+  at the next edge, which the gate opens for it.
+* The bit is set only when all 22 words are stored. An aborted block leaves it
+  clear, so a stored slot that a cut block names again streams as an erasure.
+
+The write side keeps the 186-bit valid map of the current track. One cycle
+after ``track_end`` it clears the map and, if the held copy is free, moves the
+map into it and toggles the request to ``clk_sys``. If the reader still owns
+the held copy, the track is counted as lost (``LOST_TRACKS``). A block that
+completes on the track-end edge still counts for the old track.
+
+Overrun
+-------
+
+The reader's slot position returns to ``clk_smp`` as a Gray code through a
+synchronizer. While the reader owns the held copy, a block whose slot the
+reader has not passed (position at most the slot) is not written, its bit
+stays clear and it is counted in ``OVERRUN_COUNT``. The synchronized position
+lags the true one, so the check errs on the safe side.
+
+The position steps when the last word of a slot is issued to the macro, one
+``clk_sys`` cycle before the macro reads it. This is safe because a block
+writes its first word at least eight strobes after its start, long after the
+read. After slot 185 the position counts on through 255 to 0 in single Gray
+steps, and only then does the acknowledgement toggle. A direct jump to 0 could
+be sampled on ``clk_smp`` as any slot.
+
+Read side
+---------
+
+On a new request, and while ``read_enable`` is set, the reader takes the held
+map through the handshake and streams slots 0 to 185 in order, 22 words each.
+A slot whose bit is clear is sent with ``sb_erasure`` set and zero data. The
+reader toggles the acknowledgement when the last word of slot 185 is accepted,
+which releases the held copy. Read data appears after the falling edge of
+``clk1``, so the path from the macro to its capture register has half a
+``clk_sys`` cycle. Only repeaters and the one-hot select of the eight ``dout1``
+buses lie in that path. Each ``dout1`` pin drives one ``buf_4`` beside the
+macro, since the pin allows only 27.6 fF.
+
+Resets
+------
+
+Each domain's reset clears both ends of the hand-off, including the toggles
+and the Gray position. Either reset abandons the track being read, as set out
+under Resets. The hand-off synchronizers are on the ungated clock, and the
+buffer-write enable covers every event that changes the map or the held copy
+(block end, track-end move, acknowledgement).
+
+
+Floorplan
+=========
+
+The outline is a rectangle at 1.6:1, long side west to east, at 46% starting
+utilization. Utilization is the standard-cell area of the synthesized netlist
+plus the macro area, over the core area. The measured cell area and the final
+outline are set at RTL freeze. The first floorplan uses the estimate below,
+a core of about 3,108 x 1,942 um.
+
+* The macros stand turned by 90 degrees, long side north to south, in two
+  rows of four, north and south of a central spine channel 150 um wide. The
+  north row is in R90 and the south row is its mirror image. Every port-0
+  control edge (``clk0``, ``csb0``, ``web0``, ``addr0``) faces the spine, the
+  ``din0`` edges face east and the ``dout1`` edges face west into the channels
+  between columns, and the port-1 address and clock edges face the outer
+  channels.
+* Every macro edge carries pins, so every channel, the core edges included,
+  is at least 60 um wide.
+* A strip 150 um wide along the east edge holds the read side, the capture
+  registers, the stream registers and the servo output registers. The stack
+  stands against it.
+* Logic is placed west of the macros in data-flow order from the west pins:
+  gain and equalizer, interpolator and timing loop, detector and pilot
+  extractor, and the buffer write side next to the west end of the spine. The
+  ring node sits at the north edge.
+* ``clk_smp`` and ``clk_sys`` enter on the die's horizontal centre line. The
+  ``clk_smp`` trunk runs along it to the tap point, 40 um west of the macro
+  stack on the spine's centre line.
+
+Pins by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Side
+     - Ports
+     - Count
+   * - West
+     - ``clk_smp``, ``rst_smp_n``, ``adc_data[7:0]``, ``adc_gap``
+     - 11
+   * - East
+     - ``clk_sys``, ``rst_sys_n``, ``sb_*`` (44), ``servo_*`` (18)
+     - 64
+   * - North
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in_*`` (9), ``ring_out_*`` (9)
+     - 20
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+
+
+Power grid
+==========
+
+Signals use met1 to met4. The grid uses the met1 rails, met4 vertical straps
+over the logic and met5 horizontal straps over the whole core, joined to each
+macro's met4 ring. The supply pins are the ends of the met5 straps on the
+west and east edges, and the drop is judged with the grid fed from those
+points only.
+
+The static drop is at most 3% per rail, with each macro taken as 4 mW. The
+block is one flat level, so it owns the whole 3% from the strap ends inward.
+The chip's drop up to those ends is a separate share. The strap sizes are
+derived under Sizes and margins.
+
+
+Scan
+====
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement into eight chains that never mix clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Content
+   * - 0 to 5
+     - ``clk_smp``
+     - all four regions, balanced in length
+   * - 6
+     - ``clk_sys``
+     - read side and ``SYS_CONTROL``
+   * - 7
+     - ``clk_ring``
+     - ring node and register map
+
+``scan_in[n]`` and ``scan_out[n]`` belong to chain n. No chain ends on the
+first stage of a synchronizer. The ``clk_smp`` regions may share a chain,
+since in shift all gates are open and the regions branch from one tap point.
+``scan_en`` gets its own buffer tree. A script shifts a pattern through every
+chain on the final netlist.
+
+
+Sizes and margins
+=================
+
+Core area
+---------
+
+One macro is 683.1 x 416.54 um, or 284,538 um2, and the eight take
+2,276,308 um2. The first floorplan takes about 0.50 mm2 of standard cells for
+36,000 cells. At 46% utilization the core is
+
+  (500,000 + 2,276,308) / 0.46 = 6,035,000 um2,
+
+and at 1.6:1 it is sqrt(1.6 x 6,035,000) = 3,108 um wide and 1,942 um tall.
+The measured cell area replaces the estimate at RTL freeze.
+
+Macro stack
+-----------
+
+Turned by 90 degrees, a macro is 416.54 um wide and 683.1 um tall.
+
+* Width: 4 x 416.54 + 3 x 60 = 1,846 um.
+* Height: 2 x 683.1 + 150 = 1,516 um. The outer channels are then
+  (1,942 - 1,516) / 2 = 213 um each, well above 60 um. They carry the
+  ``dout1`` buses east, 128 lines in each at the east end, or about 87 um of
+  met3 tracks.
+* Four rows in R0 would need 4 x 416.54 + 5 x 60 = 1,966 um, more than the
+  core height, which is why the macros are turned.
+* West of the stack and the 150 um east strip the logic field is
+  3,108 - 1,846 - 150 = 1,112 um wide, or 2.16 mm2. The cells would fill it
+  to about 23%, and the spine and the strips add room near the buffer.
+
+Clock insertion
+---------------
+
+First estimate at the slow corner for ``clk_smp``: trunk to the tap point
+1.0 ns, gate (``sdlclkp_4``) 0.6 ns, regional tree 1.3 ns, 2.9 ns in all. That
+leaves 0.6 ns against the 3.5 ns target. Skew must be at most 0.6 ns across
+the domain, of which up to 0.3 ns may lie between region means.
+
+The enable of a gate launches from a leaf at about 2.9 ns and is captured at
+the gate, whose clock arrives at about 1.0 ns plus the gate's own input delay.
+The path has 11.947 - (2.9 - 1.0) - 0.36 = 9.7 ns for clock to output, wire,
+logic and the gate's setup. The strobe needs about 1 ns of it and the
+buffer-write OR about 2 ns.
+
+``clk_sys`` runs from the east pin to the read side in the strip and to the
+eight ``clk1`` pins, at most about 2.1 mm away. We expect about 2 ns against
+the 3.0 ns target, with skew at most 0.5 ns.
+
+Macro read
+----------
+
+Half a ``clk_sys`` cycle is 9.26 ns. From it we take the setup uncertainty
+(0.56 ns), the skew between ``clk1`` and the capture register (0.5 ns at
+most) and the capture setup (about 0.15 ns), leaving about 8 ns for the macro
+output, the pin buffer, up to 2.1 mm of repeated wire and the one-hot select.
+The macro's model gives 0.38 to 0.53 ns from the falling edge, but only at the
+typical corner, so we allow 1 ns at the slow corner as an estimate. With about
+1.2 ns of wire and 0.6 ns of select the margin is near 5 ns. These figures rest
+on a typical-only macro model and are estimates.
+
+Loop latency
+------------
+
+Counting from an interpolator output, the slicer and timing detector take it at
+the next edge (1), the loop filter takes two edges (3), and the NCO adds the
+update at the fourth edge (4). The first issue at or after that edge uses
+the update, 0, 1 or 2 cycles later depending on the strobe spacing. The
+evaluation at ``mu`` takes four stages, so the new output appears 8 to 10
+cycles after the old one. The loop latency unit test measures at most 10
+cycles on the RTL at strobe spacings 2 and 3 and at most 9 at spacing 1,
+against the budget of 12.
+
+Drain
+-----
+
+The last bit of a window leaves the detector 48 strobes after its sample, and
+the deframer takes it one strobe later. Samples need about 10 more cycles
+through the gain, equalizer and interpolator pipelines. At strobe spacing 2
+that is about 110 cycles and at spacing 3 about 160, so the 256-cycle drain
+leaves about 100 cycles of margin. The tape's trailer normally flushes the
+detector before the gap, and the drain covers a block that ends at the gap.
+
+Throughput
+----------
+
+A block is 750 coded bits, or 1,500 samples, so one block arrives every 1,500
+cycles (17.92 us) at nominal speed. The workload run reports
+``cycles_per_block`` as the number of ``clk_smp`` cycles between the sync marks
+of the first and last measured blocks, divided by one less than the number of
+them delivered correctly on the east stream. Acquisition and read-out lie
+outside that span. It is 1,500 when every block arrives and must not exceed
+1,500.
+
+The reader moves one word per ``clk_sys`` cycle, 4,092 words in 75.8 us, while
+a track takes 186 x 17.92 = 3.33 ms to record. The write side needs 22 words
+per 17.92 us, one per 44 ``clk_sys`` cycles, so the receiver can hold
+``sb_ready`` low for most of the time before an overrun occurs.
+
+Power grid
+----------
+
+At the slow corner (1.60 V) 3% is 48 mV per rail. The macros draw
+8 x 4 mW = 32 mW, and we take the logic as 20 mW until the workload run gives
+its activity, about 33 mA per rail in all. We give half the budget (24 mV) to
+the met5 straps and the rest to met4, vias and met1. Fed from both ends, a
+3,108 um strap set of total width W (met5 at 0.0285 ohm per square) drops at
+most I x R / 4 if the whole load sat at the middle, with
+R = 0.0285 x 3,108 / W. For 24 mV that needs W of at least 31 um per rail
+across the core height. A uniform load gives half that drop.
+
+The grid has 1.6 um met5 straps at a 29.75 um pitch for each rail, about 65
+per rail or 104 um, which gives at most 7 mV on met5. The met4 straps are at a
+27.14 um pitch. The routed design's IR analysis replaces these estimates.
+
+
+Test plan
+=========
+
+The testbench is self-checking and reads its cases from files that the model
+generates. Every run compares the east stream word by word and the
+sync-mark count with the model, and the servo values where the model gives
+them. It also checks that every event output lasts one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - one track of 45 blocks at nominal speed, prints ``cycles_per_block`` and
+       gives the activity for power
+   * - fast
+     - +1% tape speed, consecutive strobes
+   * - slow
+     - -1% tape speed, strobe spacing 3
+   * - dropout
+     - a dropout cutting a block, a parity-failing ID naming a stored slot, an
+       in-parity ID naming slot 200, a stored slot named again and cut
+   * - gaps
+     - several tracks with head gaps, the window closing on a strobe cycle, a
+       track end with no write pending, a lost block in the next track
+   * - stalls
+     - ``sb_ready`` stalls up to overrun and a lost track
+   * - ring
+     - reads and writes of every register, read after write, back-to-back
+       writes to one domain, a write with ``clk_sys`` stopped and restarted,
+       ring writes during tape reading at strobe spacing 1 to 3, a write
+       during a head gap, a frame cut by reset
+   * - reset_smp
+     - ``rst_smp_n`` alone in mid-stream under stalls, an access in the first
+       cycle after it ends
+   * - reset_sys
+     - ``rst_sys_n`` alone in mid-stream under stalls, an access in the first
+       cycle after it ends
+   * - reset_ring
+     - ``rst_ring_n`` alone after an odd number of writes and in mid-frame, an
+       access in the first cycle after it ends
+
+Unit testbenches cover what the top-level runs cannot see directly:
+
+* Loop latency, measured between actual interpolations at strobe spacings 1,
+  2 and 3, at most 12 cycles.
+* Pilot latency, constant and at most 8 cycles, including a window that closes
+  two cycles before ``adc_gap`` rises.
+* Buffer: bad IDs, overrun, lost track, a cut block over a stored slot, a
+  track end with no write pending, and each reset alone.
+* Ring: frame decoding, short frames, queue overflow, late acknowledgement
+  and each reset alone.
+
+Scripts outside the testbench cover the scan shift through every chain, a
+four-state simulation in which no control output is unknown after reset, the
+clock report and the floorplan checks.
