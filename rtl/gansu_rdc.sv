@@ -171,7 +171,6 @@ module gansu_rdc #(
   logic               issue;
   logic signed [9:0]  interp_y;
   logic               interp_valid;
-  logic               interp_valid_next;
   logic signed [9:0]  bit_y;
   logic signed [1:0]  bit_decision;
   logic signed [9:0]  bit_residual;
@@ -214,8 +213,7 @@ module gansu_rdc #(
     .mu                (mu),
     .issue             (issue),
     .interp_y          (interp_y),
-    .interp_valid      (interp_valid),
-    .interp_valid_next (interp_valid_next)
+    .interp_valid      (interp_valid)
   );
 
   rdc_timing_loop u_timing_loop (
@@ -224,7 +222,7 @@ module gansu_rdc #(
     .rst_n             (smp_rst_n),
     .interp_y          (interp_y),
     .interp_valid      (interp_valid),
-    .interp_valid_next (interp_valid_next),
+    .front_enable      (front_enable),
     .front_enable_next (front_enable_next),
     .loop_enable       (adapt_ok),
     .kp_shift          (loop_gain[3:0]),

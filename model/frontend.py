@@ -1,0 +1,426 @@
+DRAIN = 256
+
+# Reset values of the LOOP_GAIN and ADAPT_STEP registers
+KP_SHIFT = 6
+KI_SHIFT = 10
+LMS_SHIFT = 8
+AGC_SHIFT = 7
+
+# NCO constants, phase in units of 2^-16 samples
+NCO_ONE = 1 << 16
+NCO_PERIOD = 2 << 16
+CONTROL_LIMIT = 1 << 15
+INTEGRATOR_LIMIT = 1 << 21
+
+# Timing-error decisions are binary for this many bits after a head gap
+ACQUIRE_BITS = 1024
+
+# Extra delay-line positions that line delay_line up with bit_y
+LMS_ALIGN = 13
+
+
+def saturate(value, bits):
+    """Clamp value to the range of a signed number of the given width."""
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    if value > high:
+        return high
+    if value < low:
+        return low
+    return value
+
+
+def slice_level(y):
+    """PR4 slicer: +1 for y >= 128, -1 for y <= -128, else 0."""
+    if y >= 128:
+        return 1
+    if y <= -128:
+        return -1
+    return 0
+
+
+class FrontEnd:
+    """Gain, equalizer, LMS, interpolator, timing loop and read window.
+
+    One call of step() is one rising edge of clk_smp. It takes the ADC
+    inputs of the cycle before the edge and returns the register state after
+    it, which is what the RTL shows in the following cycle. A register on
+    clk_front is loaded at an edge only if front_enable was high in the cycle
+    before it, and a register on clk_bit only if strobe was high.
+
+    Example::
+
+        front = FrontEnd(taps=12)
+        for adc, gap in samples:
+            out = front.step(adc, gap)
+            if out["strobe"]:
+                use(out["bit_y"], out["bit_decision"], out["bit_residual"])
+
+    Parameters
+    ----------
+    taps : int
+        Equalizer length TAPS (8 to 16). The main tap is taps // 2.
+    kp_shift, ki_shift : int
+        LOOP_GAIN fields (proportional and integral shifts, 0 to 15).
+    lms_shift, agc_shift : int
+        ADAPT_STEP fields (LMS and gain step shifts, 0 to 15).
+    lms_enable, agc_enable : bool
+        SMP_CONTROL bits 0 and 1.
+
+    The register fields are plain attributes and can be changed between
+    steps, as a ring write would change them.
+    """
+
+    def __init__(self, taps=12, kp_shift=KP_SHIFT, ki_shift=KI_SHIFT,
+                 lms_shift=LMS_SHIFT, agc_shift=AGC_SHIFT,
+                 lms_enable=True, agc_enable=True):
+        if not 8 <= taps <= 16:
+            raise ValueError("taps must be 8 to 16")
+        self.taps_count = taps
+        self.main = taps // 2
+        self.pair = (self.main - 1, self.main + 1)
+        self.adaptive = [k for k in range(taps)
+                         if k != self.main and k not in self.pair]
+        self.kp_shift = kp_shift
+        self.ki_shift = ki_shift
+        self.lms_shift = lms_shift
+        self.agc_shift = agc_shift
+        self.lms_enable = lms_enable
+        self.agc_enable = agc_enable
+        self.cycle = 0
+        self.reset()
+
+    def reset(self):
+        """Put every register to its reset value."""
+        taps = self.taps_count
+
+        # window, ungated
+        self.window_open = 0
+        self.front_enable = 0
+        self.drain_count = 0
+
+        # gain
+        self.adc_reg = 0
+        self.gain_product = 0
+        self.sample = 0
+        self.gain_step = 0
+        self.gain_acc = 1024 << 8
+
+        # equalizer
+        self.line = [0] * (LMS_ALIGN + taps)
+        self.pair_sum = 0
+        self.products = [0] * taps
+        self.partial = [0] * self.group_count()
+        self.eq_sum = 0
+        self.eq_sample = 0
+
+        # LMS
+        self.lms_step = 0
+        self.lms_sign = [0] * taps
+        self.tap_acc = [0] * taps
+
+        # interpolator
+        self.history = [0, 0, 0]
+        self.s1 = 0
+        self.s2 = 0
+        self.s3 = 0
+        self.x0 = 0
+        self.c0 = 0
+        self.c1 = 0
+        self.c2 = 0
+        self.c3 = 0
+        self.e1 = (0, 0, 0, 0, 0)
+        self.e2 = (0, 0, 0)
+        self.e3 = (0, 0)
+        self.valid = [0, 0, 0]
+        self.interp_y = 0
+        self.interp_valid = 0
+
+        # timing loop
+        self.bit_y = 0
+        self.bit_decision = 0
+        self.bit_residual = 0
+        self.ted_error = 0
+        self.ted_valid = 0
+        self.prop = 0
+        self.integ_step = 0
+        self.filter_valid = 0
+        self.integ = 0
+        self.control = 0
+        self.control_valid = 0
+        self.tau = 0
+        self.issue = 0
+        self.mu = 0
+        self.strobe = 0
+        self.strobe_delayed = 0
+        self.acquire_count = 0
+
+    def group_count(self):
+        return (self.taps_count - 1 + 3) // 4
+
+    def gain(self):
+        """Current gain G (unsigned 12 bits, 1.0 = 1024)."""
+        return self.gain_acc >> 8
+
+    def taps(self):
+        """Current equalizer taps (signed 12 bits, 1.0 = 1024), index 0 newest."""
+        values = [acc >> 8 for acc in self.tap_acc]
+        values[self.main] = 1024
+        values[self.pair[1]] = values[self.pair[0]]
+        return values
+
+    def delay_line(self):
+        """delay_line output, element k is the sample tap k saw for bit_y."""
+        return self.line[LMS_ALIGN:LMS_ALIGN + self.taps_count]
+
+    def step(self, adc, gap, signal_lost=False):
+        """Advance one clk_smp edge.
+
+        adc is the 8-bit sample (signed, or 0 to 255 as raw bits) and gap the
+        head-gap flag of the cycle before the edge. signal_lost is the detector's flag in that cycle
+        (it freezes adaptation through adapt_ok). Returns a dict of the state
+        after the edge, see outputs().
+        """
+        if adc >= 128:
+            adc -= 256
+        gap = 1 if gap else 0
+        front = self.front_enable
+        bit = self.strobe
+        adapt_ok = self.window_open and not signal_lost
+        taps_now = self.taps()
+        gain_now = self.gain()
+
+        # read window
+        front_next = (not gap) or self.window_open or (
+            self.front_enable and self.drain_count != DRAIN - 1)
+        front_next = 1 if front_next else 0
+        if self.window_open:
+            drain_next = 0
+        elif self.front_enable:
+            drain_next = (self.drain_count + 1) & 0xFF
+        else:
+            drain_next = self.drain_count
+
+        # strobe and its delayed copy, ungated
+        strobe_next = self.interp_valid & front & front_next
+        acquiring = self.acquire_count < ACQUIRE_BITS
+        if not front:
+            self.acquire_count = 0
+        elif acquiring:
+            self.acquire_count += strobe_next
+        self.strobe_delayed = self.strobe
+        self.strobe = strobe_next
+        self.window_open = 1 - gap
+        self.front_enable = front_next
+        self.drain_count = drain_next
+
+        # bit-rate registers: gain and LMS updates
+        if bit:
+            self.step_bit(adapt_ok, taps_now)
+
+        # front-end registers
+        if front:
+            self.step_front(adc, gain_now, taps_now, adapt_ok, acquiring)
+
+        self.cycle += 1
+        return self.outputs()
+
+    def step_bit(self, adapt_ok, taps_now):
+        residual = self.bit_residual
+        decision = self.bit_decision
+
+        # gain control
+        level_error = residual * decision
+        self.gain_acc = min(max(self.gain_acc - self.gain_step, 0),
+                            (1 << 20) - 1)
+        if adapt_ok and self.agc_enable:
+            self.gain_step = (level_error << 8) >> self.agc_shift
+        else:
+            self.gain_step = 0
+
+        # LMS, applied one strobe after the snapshot
+        step = self.lms_step
+        sign = self.lms_sign
+        for k in self.adaptive:
+            delta = step if sign[k] else -step
+            self.tap_acc[k] = saturate(self.tap_acc[k] + delta, 20)
+        first, second = self.pair
+        count = (1 if sign[first] else -1) + (1 if sign[second] else -1)
+        self.tap_acc[first] = saturate(self.tap_acc[first] + count * step, 20)
+        if adapt_ok and self.lms_enable:
+            self.lms_step = (residual << 8) >> self.lms_shift
+        else:
+            self.lms_step = 0
+        self.lms_sign = [1 if x < 0 else 0 for x in self.delay_line()]
+
+    def step_front(self, adc, gain_now, taps_now, adapt_ok, acquiring):
+        taps = self.taps_count
+        line = self.line
+
+        # timing loop: NCO
+        tau = self.tau - NCO_ONE
+        if self.issue:
+            tau += NCO_PERIOD
+        if self.control_valid:
+            tau += self.control
+        issue_next = 1 if tau < NCO_ONE else 0
+        mu_next = 0 if tau < 0 else (tau >> 8) & 0xFF
+
+        # timing loop: PI filter, second stage
+        if self.filter_valid:
+            integ_next = min(max(self.integ + self.integ_step,
+                                 -INTEGRATOR_LIMIT), INTEGRATOR_LIMIT)
+            control_next = self.prop + (self.integ >> 8)
+            control_next = min(max(control_next, -CONTROL_LIMIT),
+                               CONTROL_LIMIT - 1)
+        else:
+            integ_next = self.integ
+            control_next = self.control
+        control_valid_next = self.filter_valid
+
+        # timing loop: PI filter, first stage
+        if self.ted_valid:
+            prop_next = (self.ted_error << 10) >> self.kp_shift
+            integ_step_next = (self.ted_error << 14) >> self.ki_shift
+        else:
+            prop_next = self.prop
+            integ_step_next = self.integ_step
+        filter_valid_next = self.ted_valid
+
+        # timing loop: slicer and timing error
+        if self.interp_valid:
+            y = self.interp_y
+            decision = slice_level(y)
+            residual = y - 256 * decision
+            if acquiring:
+                current = -1 if y < 0 else 1
+                previous = -1 if self.bit_y < 0 else 1
+            else:
+                current = decision
+                previous = self.bit_decision
+            error = y * previous - self.bit_y * current
+            ted_next = error if adapt_ok else 0
+            bit_y_next = y
+            decision_next = decision
+            residual_next = residual
+        else:
+            ted_next = self.ted_error
+            bit_y_next = self.bit_y
+            decision_next = self.bit_decision
+            residual_next = self.bit_residual
+        ted_valid_next = self.interp_valid
+
+        # interpolator: evaluation at mu
+        c0, c1, c2, c3 = self.c0, self.c1, self.c2, self.c3
+        mu = self.mu
+        e1_next = (c0, c2, c1 * mu, c3 * mu, (mu * mu) >> 4)
+        p_c0, p_c2, p1, p3, mu_square = self.e1
+        a_term = (p_c0 << 10) + p1
+        b_term = ((p_c2 << 8) + p3) >> 8
+        e2_next = (a_term, b_term, mu_square)
+        a_keep, b_keep, m_keep = self.e2
+        e3_next = (a_keep, b_keep * m_keep)
+        a_last, q_last = self.e3
+        y_next = saturate(((a_last << 4) + q_last + (1 << 13)) >> 14, 10)
+        valid_next = [self.issue, self.valid[0], self.valid[1]]
+        interp_valid_next = self.valid[2]
+
+        # interpolator: Farrow coefficients
+        c0_next = self.x0
+        c1_next = (self.s1 * 683) >> 10
+        c2_next = self.s2 << 1
+        c3_next = (self.s3 * 683) >> 10
+        x2 = self.eq_sample
+        x1, x0, xm1 = self.history
+        s1_next = -2 * xm1 - 3 * x0 + 6 * x1 - x2
+        s2_next = xm1 - 2 * x0 + x1
+        s3_next = -xm1 + 3 * x0 - 3 * x1 + x2
+        x0_next = x0
+        history_next = [x2, x1, x0]
+
+        # equalizer
+        main = self.main
+        first, second = self.pair
+        products_next = [0] * taps
+        for k in self.adaptive:
+            products_next[k] = line[k] * taps_now[k]
+        products_next[first] = self.pair_sum * taps_now[first]
+        pair_sum_next = line[first - 1] + line[second - 1]
+        terms = [self.products[k] for k in self.adaptive]
+        terms.append(self.products[first])
+        terms.append(line[main + 1] << 10)
+        partial_next = [sum(terms[4 * g:4 * g + 4])
+                        for g in range(self.group_count())]
+        eq_sum_next = sum(self.partial)
+        eq_next = saturate(self.eq_sum >> 10, 10)
+        line_next = [self.sample] + line[:-1]
+
+        # gain datapath
+        adc_next = adc
+        product_next = self.adc_reg * gain_now
+        sample_next = saturate(self.gain_product >> 8, 10)
+
+        # commit
+        self.tau = tau
+        self.issue = issue_next
+        self.mu = mu_next
+        self.integ = integ_next
+        self.control = control_next
+        self.control_valid = control_valid_next
+        self.prop = prop_next
+        self.integ_step = integ_step_next
+        self.filter_valid = filter_valid_next
+        self.ted_error = ted_next
+        self.ted_valid = ted_valid_next
+        self.bit_y = bit_y_next
+        self.bit_decision = decision_next
+        self.bit_residual = residual_next
+        self.e1 = e1_next
+        self.e2 = e2_next
+        self.e3 = e3_next
+        self.interp_y = y_next
+        self.valid = valid_next
+        self.interp_valid = interp_valid_next
+        self.c0, self.c1, self.c2, self.c3 = c0_next, c1_next, c2_next, c3_next
+        self.s1, self.s2, self.s3 = s1_next, s2_next, s3_next
+        self.x0 = x0_next
+        self.history = history_next
+        self.products = products_next
+        self.pair_sum = pair_sum_next
+        self.partial = partial_next
+        self.eq_sum = eq_sum_next
+        self.eq_sample = eq_next
+        self.line = line_next
+        self.adc_reg = adc_next
+        self.gain_product = product_next
+        self.sample = sample_next
+
+    def outputs(self):
+        """State after the last edge.
+
+        Keys: strobe, strobe_delayed, bit_y, bit_decision, bit_residual
+        (valid in a cycle with strobe = 1), window_open, front_enable,
+        track_end, mu, issue, interp_y, interp_valid, eq_sample, sample,
+        gain, taps (list, index 0 newest), integ (integrator, 2^-24 samples).
+        """
+        track_end = (self.front_enable and not self.window_open
+                     and self.drain_count == DRAIN - 1)
+        return {
+            "strobe": self.strobe,
+            "strobe_delayed": self.strobe_delayed,
+            "bit_y": self.bit_y,
+            "bit_decision": self.bit_decision,
+            "bit_residual": self.bit_residual,
+            "window_open": self.window_open,
+            "front_enable": self.front_enable,
+            "track_end": 1 if track_end else 0,
+            "mu": self.mu,
+            "issue": self.issue,
+            "interp_y": self.interp_y,
+            "interp_valid": self.interp_valid,
+            "eq_sample": self.eq_sample,
+            "sample": self.sample,
+            "gain": self.gain(),
+            "taps": self.taps(),
+            "integ": self.integ,
+        }

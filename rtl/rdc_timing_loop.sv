@@ -1,0 +1,186 @@
+// Slicer, Mueller-Muller timing detector, PI loop filter, NCO and bit strobe.
+module rdc_timing_loop (
+  input  logic              clk_front,
+  input  logic              clk_free,
+  input  logic              rst_n,
+  input  logic signed [9:0] interp_y,
+  input  logic              interp_valid,
+  input  logic              front_enable,
+  input  logic              front_enable_next,
+  input  logic              loop_enable,
+  input  logic [3:0]        kp_shift,
+  input  logic [3:0]        ki_shift,
+  output logic [7:0]        mu,
+  output logic              issue,
+  output logic              strobe,
+  output logic              strobe_delayed,
+  output logic signed [9:0] bit_y,
+  output logic signed [1:0] bit_decision,
+  output logic signed [9:0] bit_residual
+);
+
+  localparam int ACQUIRE_BITS = 1024;
+
+  // STROBE AND ACQUISITION COUNT
+  // The strobe is qualified with front_enable as well, because interp_valid
+  // stays frozen through a head gap and would repeat the last bit when the
+  // front end restarts.
+  logic        strobe_next;
+  logic [10:0] acquire_count;
+  logic        acquiring;
+
+  assign strobe_next = interp_valid & front_enable;
+  assign acquiring   = acquire_count < 11'(ACQUIRE_BITS);
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe         <= 1'b0;
+      strobe_delayed <= 1'b0;
+      acquire_count  <= '0;
+    end else begin
+      strobe         <= strobe_next & front_enable_next;
+      strobe_delayed <= strobe;
+      if (!front_enable)
+        acquire_count <= '0;
+      else if (acquiring)
+        acquire_count <= acquire_count + 11'(strobe_next & front_enable_next);
+    end
+  end
+
+  // SLICER AND TIMING ERROR
+  // While acquiring, the detector uses the sign of y. On the preamble tone
+  // the ternary decisions have a stable false lock half a bit off.
+  logic signed [1:0]  decision;
+  logic signed [1:0]  current;
+  logic signed [1:0]  previous;
+  logic signed [10:0] early;
+  logic signed [10:0] late;
+  logic signed [11:0] error;
+  logic signed [11:0] ted_error;
+  logic               ted_valid;
+
+  always_comb begin
+    if (interp_y >= 10'sd128)
+      decision = 2'sd1;
+    else if (interp_y <= -10'sd128)
+      decision = -2'sd1;
+    else
+      decision = 2'sd0;
+
+    if (acquiring) begin
+      current  = interp_y[9] ? -2'sd1 : 2'sd1;
+      previous = bit_y[9] ? -2'sd1 : 2'sd1;
+    end else begin
+      current  = decision;
+      previous = bit_decision;
+    end
+
+    case (previous)
+      2'sd1:   early = 11'(interp_y);
+      -2'sd1:  early = -11'(interp_y);
+      default: early = '0;
+    endcase
+    case (current)
+      2'sd1:   late = 11'(bit_y);
+      -2'sd1:  late = -11'(bit_y);
+      default: late = '0;
+    endcase
+    error = 12'(early) - 12'(late);
+  end
+
+  always_ff @(posedge clk_front or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_y        <= '0;
+      bit_decision <= '0;
+      bit_residual <= '0;
+      ted_error    <= '0;
+      ted_valid    <= 1'b0;
+    end else begin
+      if (interp_valid) begin
+        bit_y        <= interp_y;
+        bit_decision <= decision;
+        bit_residual <= interp_y - {decision, 8'd0};
+        ted_error    <= loop_enable ? error : '0;
+      end
+      ted_valid <= interp_valid;
+    end
+  end
+
+  // LOOP FILTER
+  // Proportional term in units of 2^-16 sample, integrator in 2^-24 sample.
+  // With loop_enable low the error is zero, so the integrator holds.
+  localparam logic signed [22:0] INTEGRATOR_LIMIT = 23'sd2097152;
+
+  logic signed [21:0] proportional;
+  logic signed [25:0] integral_step;
+  logic               filter_valid;
+  logic signed [22:0] integrator;
+  logic signed [26:0] integrator_sum;
+  logic signed [22:0] control_sum;
+  logic signed [15:0] control;
+  logic               control_valid;
+
+  assign integrator_sum = 27'(integrator) + 27'(integral_step);
+  assign control_sum    = 23'(proportional) + 23'(integrator >>> 8);
+
+  always_ff @(posedge clk_front or negedge rst_n) begin
+    if (!rst_n) begin
+      proportional  <= '0;
+      integral_step <= '0;
+      filter_valid  <= 1'b0;
+      integrator    <= '0;
+      control       <= '0;
+      control_valid <= 1'b0;
+    end else begin
+      if (ted_valid) begin
+        proportional  <= (22'(ted_error) <<< 10) >>> kp_shift;
+        integral_step <= (26'(ted_error) <<< 14) >>> ki_shift;
+      end
+      filter_valid <= ted_valid;
+
+      if (filter_valid) begin
+        if (integrator_sum > 27'(INTEGRATOR_LIMIT))
+          integrator <= INTEGRATOR_LIMIT;
+        else if (integrator_sum < -27'(INTEGRATOR_LIMIT))
+          integrator <= -INTEGRATOR_LIMIT;
+        else
+          integrator <= 23'(integrator_sum);
+
+        if (control_sum > 23'sd32767)
+          control <= 16'sh7fff;
+        else if (control_sum < -23'sd32768)
+          control <= 16'sh8000;
+        else
+          control <= 16'(control_sum);
+      end
+      control_valid <= filter_valid;
+    end
+  end
+
+  // NCO
+  // tau is the distance to the next bit in units of 2^-16 sample. It drops by
+  // one sample a cycle, gains one bit period at each issue and takes the loop
+  // correction as soon as it arrives. A bit falls between the current base
+  // sample and the next one when tau is below one sample.
+  localparam logic signed [19:0] ONE    = 20'sd65536;
+  localparam logic signed [19:0] PERIOD = 20'sd131072;
+
+  logic signed [18:0] tau;
+  logic signed [19:0] tau_next;
+
+  assign tau_next = 20'(tau) - ONE + (issue ? PERIOD : 20'sd0)
+                    + (control_valid ? 20'(control) : 20'sd0);
+
+  always_ff @(posedge clk_front or negedge rst_n) begin
+    if (!rst_n) begin
+      tau   <= '0;
+      issue <= 1'b0;
+      mu    <= '0;
+    end else begin
+      tau   <= 19'(tau_next);
+      issue <= tau_next < ONE;
+      mu    <= tau_next[19] ? 8'd0 : tau_next[15:8];
+    end
+  end
+
+endmodule
