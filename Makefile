@@ -1,0 +1,143 @@
+DESIGN := gansu_rdc
+BUILD := build/$(DESIGN)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+THREADS ?= 8
+.DEFAULT_GOAL := all
+
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+
+# RTL_STUBS names a folder of stand-ins for units that are not written yet; a file in
+# rtl/ always wins over a stand-in of the same name.
+RTL_STUBS ?=
+RTL := $(wildcard rtl/*.sv)
+ifneq ($(RTL_STUBS),)
+RTL += $(filter-out $(addprefix $(RTL_STUBS)/,$(notdir $(RTL))),$(wildcard $(RTL_STUBS)/*.sv))
+endif
+
+include tools/flow.mk
+-include tools/checks.mk
+
+TIME := /usr/bin/time -f '%e s, %M KB'
+
+.PHONY: all ci synth floorplan power global_place place check-floorplan check-floorplan-bad picture runtime clean FORCE
+all: place check-floorplan picture
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.def
+power: $(BUILD)/power.def
+global_place: $(BUILD)/global_place.def
+place: $(BUILD)/place.def
+
+# RUN-TIME KIT COPIES
+# The SRAM Liberty without its 0.04 ns pin slew limit, and its LEF with an antenna gate
+# area on every input, so that antenna repair protects the macro pins.
+$(BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib: $(MACRO_DIR)/lib/$(MACRO)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(BUILD)/kit/$(MACRO).lef: $(MACRO_DIR)/lef/$(MACRO).lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+KIT := $(BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib $(BUILD)/kit/$(MACRO).lef
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs changes, whatever the
+# files' times say.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(1)) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a stage, keep its log, and note its run time and peak memory. A constraint that
+# matches nothing stops the flow.
+define run
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): running"
+	@$(TIME) -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 || (tail -40 $(LOGS)/$(1).log; exit 1)
+	@if grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing|unknown)' $(LOGS)/$(1).log; then exit 1; fi
+	@echo "$(1): $$(cat $(LOGS)/$(1).time)"
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth: $(KIT) FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) $(KIT) tools/synthesis.tcl tools/flow.mk,$(SYNTHESIS))
+
+$(BUILD)/synth.v: $(STAMPS)/synth
+	$(call run,synth,$(SYNTHESIS))
+	@$(LAYOUT) flow/cell_report.tcl > $(LOGS)/cell_report.log 2>&1 || (tail -20 $(LOGS)/cell_report.log; exit 1)
+
+# FLOORPLAN: outline, macros, rows, taps and pins
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v $(FUNC_SDC) $(KIT) $(FLOORPLAN_SCRIPTS),$(LAYOUT))
+
+$(BUILD)/floorplan.def: $(STAMPS)/floorplan
+	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+# POWER GRID
+$(STAMPS)/power: $(BUILD)/floorplan.def FORCE
+	$(call stamp,$(BUILD)/floorplan.def flow/settings.tcl flow/libraries.tcl flow/power.tcl,$(LAYOUT))
+
+$(BUILD)/power.def: $(STAMPS)/power
+	$(call run,power,$(LAYOUT) flow/power.tcl)
+
+# SCAN SWAP AND GLOBAL PLACEMENT
+$(STAMPS)/global_place: $(BUILD)/power.def FORCE
+	$(call stamp,$(BUILD)/power.def $(FUNC_SDC) flow/settings.tcl flow/libraries.tcl flow/scan_swap.tcl flow/place_global.tcl,$(LAYOUT))
+
+$(BUILD)/global_place.def: $(STAMPS)/global_place
+	$(call run,global_place,$(LAYOUT) flow/place_global.tcl)
+
+# SCAN STITCH, CLOCK TAP POINT, REPAIR AND DETAILED PLACEMENT
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/clock_tap.tcl flow/place.tcl flow/timing_report.tcl
+$(STAMPS)/place: $(BUILD)/global_place.def FORCE
+	$(call stamp,$(BUILD)/global_place.def $(FUNC_SDC) $(PLACE_SCRIPTS),$(LAYOUT))
+
+$(BUILD)/place.def: $(STAMPS)/place
+	$(call run,place,$(LAYOUT) flow/place.tcl)
+	@sed -n '1,12p' $(REPORTS)/place_timing.rpt
+
+# CHECKS AND PICTURES
+check-floorplan: $(BUILD)/place.def
+	$(VIEWER) scripts/check_floorplan.tcl
+
+# The check must fail on a layout with one macro turned the wrong way.
+check-floorplan-bad: $(BUILD)/place.def
+	@sed 's/^\(    - g_bank\\\[5\\\]\.u_sram\.u_macro .*\) FE + HALO/\1 W + HALO/' $(BUILD)/place.def > $(BUILD)/place_bad.def
+	@if cmp -s $(BUILD)/place.def $(BUILD)/place_bad.def; then echo "bad layout not made"; exit 1; fi
+	@if CHECK_DEF=$(BUILD)/place_bad.def $(VIEWER) scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan passed a macro turned the wrong way"; exit 1; \
+	else echo "check-floorplan failed on the bad layout, as it must"; fi
+
+picture: $(REPORTS)/place.png
+$(REPORTS)/place.png: $(BUILD)/place.def flow/picture.tcl
+	$(call run,picture,$(VIEWER) flow/picture.tcl)
+
+# CONTINUOUS INTEGRATION
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+ci:
+	$(SIGNOFF) --only lock,design,bench
+	$(MAKE) place check-floorplan check-floorplan-bad
+	$(SIGNOFF) --early $(BUILD)/place.def
+	@$(MAKE) --no-print-directory runtime
+
+runtime:
+	@for stage in synth floorplan power global_place place picture; do \
+	  test -f $(LOGS)/$$stage.time && printf '%-14s %s\n' $$stage "$$(cat $(LOGS)/$$stage.time)"; done; true
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,81 @@
+# DESIGN AND KIT
+set design gansu_rdc
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/gansu_rdc"}]
+set report_dir $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# Run-time copies of the SRAM views: antenna gate area added to the LEF, the 0.04 ns
+# pin slew limit taken out of the Liberty.
+set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_lef $build_dir/kit/$macro_master.lef
+set macro_lib $build_dir/kit/${macro_master}_TT_1p8V_25C.lib
+
+set func_sdc constraints/gansu_rdc_func.sdc
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__sdfrtn_* sky130_fd_sc_hd__sdfbbn_*}
+set threads 8
+set seed 7
+
+# FLOORPLAN
+set utilization 0.46             ;# cells of the synthesized netlist and macros over the core
+set aspect 1.6                   ;# width over height
+set site unithd
+set site_width 0.46
+set row_height 2.72
+set core_margin_x 10.12          ;# die edge to core, whole sites
+set core_margin_y 10.88          ;# die edge to core, whole rows
+
+# Two rows of four macros turned upright, north and south of the spine. Every port-0
+# control pin (clk0, csb0, web0, addr0) then faces the spine.
+set macro_width 416.54           ;# turned: the LEF height
+set macro_height 683.1
+set north_orientation R90
+set south_orientation MYR90
+set spine_width 150.0
+set column_channel 60.0          ;# least, between columns and to the core edges
+set east_strip 150.0
+set macro_halo 5.0
+set macro_track_pitch 0.68       ;# met3; the macros' met4 pins lie on this pitch
+set macro_track_phase 0.15       ;# macro y that puts those pins on met3 tracks
+
+# PINS
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_sides {
+  left   {adc_* clk_smp rst_smp_n}
+  right  {sb_* servo_* clk_sys rst_sys_n}
+  top    {ring_* clk_ring rst_ring_n}
+  bottom {scan_* test_mode}
+}
+set centred_pins {clk_smp left clk_sys right}   ;# on the die's horizontal centre line
+set signal_layers met1-met4
+
+# POWER
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap_width 1.6
+set strap_spacing 1.8            ;# met5 VDD and VSS straps 3.4 um apart, as the macro's ring bars
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 29.75             ;# divides the north and south row pitch, so both rows meet the straps
+
+# PLACEMENT
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set place_density 0.60
+set spine_density 40             ;# percent, while placing globally
+set margin_density 10            ;# north and south of the stack, percent
+set clock_gates {u_gate_front.u_cell u_gate_bit.u_cell u_gate_write.u_cell}
+set bit_gate u_gate_bit.u_cell   ;# enabled by the strobe register
+set tap_point_offset 40.0        ;# west of the macro stack, on the spine's centre line
+
+# SCAN
+set scan_enable scan_en
+set scan_chain_clocks {clk_smp clk_smp clk_smp clk_smp clk_smp clk_smp clk_sys clk_ring}
+set sync_first_stage {\.meta(\[[0-9]+\])?\$}   ;# first flop of rdc_sync and rdc_reset_sync

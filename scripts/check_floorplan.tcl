@@ -1,0 +1,295 @@
+source flow/settings.tcl
+
+# INPUTS
+# The starting area is counted from the floorplan, before taps and scan swap.
+set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/place.def"}]
+set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK_FLOORPLAN_DEF) : "$build_dir/floorplan.def"}]
+
+set passed 0
+set failed 0
+proc verdict {ok item detail} {
+  global passed failed
+  if {$ok} { incr passed } else { incr failed }
+  puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+}
+
+foreach file [list $tech_lef $cell_lef $macro_lef $placed_def $floorplan_def] {
+  if {![file readable $file]} {
+    puts "FAIL missing input $file"
+    puts "0 passed, 1 failed"
+    exit 1
+  }
+}
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $macro_lef
+read_def $placed_def
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc um {value} { ord::dbu_to_microns $value }
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# OUTLINE
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {abs($ratio / $aspect - 1) <= 0.02}] outline [format "%.1f x %.1f um, %.4f:1 (plan %.2f:1)" [um [$die dx]] [um [$die dy]] $ratio $aspect]
+
+# STARTING UTILIZATION
+# Cells of the synthesized netlist, as the floorplan holds them before taps, plus macros.
+set area 0.0
+set file [open $floorplan_def]
+set inside 0
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+  if {[string match "END COMPONENTS*" $line]} break
+  if {!$inside || ![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} continue
+  if {$master_name eq $tap_cell} continue
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "unknown cell $master_name in $floorplan_def" }
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+close $file
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set start [expr {100.0 * $area / $core_area}]
+verdict [expr {abs($start - 100.0 * $utilization) <= 1.0}] utilization [format "%.2f %% of %.0f um2 (plan %.0f %%)" $start $core_area [expr {100.0 * $utilization}]]
+
+# MACROS
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+verdict [expr {[llength $macros] == 8}] "macro count" "[llength $macros] of 8"
+
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set grid [$::db getTech]
+set grid [expr {[$grid hasManufacturingGrid] ? [$grid getManufacturingGrid] : 1}]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set location [$inst getLocation]
+  set on_grid [expr {[lindex $location 0] % $grid == 0 && [lindex $location 1] % $grid == 0}]
+  verdict [expr {$inside && $on_grid}] "macro place" "$name at [um [$box xMin]] [um [$box yMin]][expr {$inside ? "" : ", outside the core"}][expr {$on_grid ? "" : ", off the manufacturing grid"}]"
+
+  set north [expr {[$box yMin] > $centre_y}]
+  set planned [expr {$north ? $north_orientation : $south_orientation}]
+  set clock [[$inst findITerm clk0] getBBox]
+  set spine_edge [expr {$north ? [$box yMin] : [$box yMax]}]
+  set facing [expr {abs(([$clock yMin] + [$clock yMax]) / 2 - $spine_edge) < [ord::microns_to_dbu 2.0]}]
+  verdict [expr {[$inst getOrient] eq $planned && $facing}] "macro orientation" "$name [$inst getOrient] (plan $planned), clk0 [expr {$facing ? "faces" : "does not face"}] the spine"
+}
+
+# CHANNELS
+set least [ord::microns_to_dbu $column_channel]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set gaps [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+    [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set far [$other getBBox]
+    if {[$far yMin] < [$box yMax] && [$far yMax] > [$box yMin] && [$far xMin] >= [$box xMax]} {
+      lappend gaps [expr {[$far xMin] - [$box xMax]}]
+    }
+    if {[$far xMin] < [$box xMax] && [$far xMax] > [$box xMin] && [$far yMin] >= [$box yMax]} {
+      lappend gaps [expr {[$far yMin] - [$box yMax]}]
+    }
+  }
+  set narrowest [tcl::mathfunc::min {*}$gaps]
+  verdict [expr {$narrowest >= $least}] channels [format "%s: narrowest %.2f um (least %.1f)" [$inst getName] [um $narrowest] $column_channel]
+}
+
+# KEEP-OUTS
+proc overlap {box area} {
+  lassign $area x1 y1 x2 y2
+  expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
+}
+set halo [ord::microns_to_dbu $macro_halo]
+set rows [$block getRows]
+set intruders 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set keep [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set has_halo [expr {[$inst getHalo] ne "NULL"}]
+  if {$has_halo} {
+    set h [$inst getHalo]
+    set has_halo [expr {min([$h xMin], [$h yMin], [$h xMax], [$h yMax]) >= $halo}]
+  }
+  set crossing 0
+  foreach row $rows {
+    if {[overlap [$row getBBox] $keep]} { incr crossing }
+  }
+  verdict [expr {$has_halo && $crossing == 0}] keep-out "[$inst getName]: halo [expr {$has_halo ? "set" : "missing"}], $crossing rows within [format %.1f $macro_halo] um"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set keep [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    if {[overlap [$inst getBBox] $keep]} { incr intruders }
+  }
+}
+verdict [expr {$intruders == 0}] "cells in keep-outs" "$intruders"
+set blockages [llength [$block getBlockages]]
+verdict [expr {$blockages >= 3}] "channel blockages" "$blockages placement blockages"
+
+# PINS
+proc edge_of {box die} {
+  if {[$box xMin] <= [$die xMin]} { return left }
+  if {[$box xMax] >= [$die xMax]} { return right }
+  if {[$box yMin] <= [$die yMin]} { return bottom }
+  if {[$box yMax] >= [$die yMax]} { return top }
+  return inside
+}
+set misplaced {}
+set wrong_layer {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set kind [$bterm getSigType]
+  set planned ""
+  foreach {side patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set planned $side }
+    }
+  }
+  if {$kind in {POWER GROUND}} { set planned {left right} }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr checked
+      set edge [edge_of $box $die]
+      if {$planned eq "" || $edge ni $planned} { lappend misplaced "$name:$edge" }
+      set layer [[$box getTechLayer] getName]
+      if {$kind ni {POWER GROUND} && $layer ni {met2 met3}} { lappend wrong_layer "$name:$layer" }
+    }
+  }
+}
+verdict [expr {[llength $misplaced] == 0}] "pin sides" "$checked pin shapes, [llength $misplaced] off their side [lrange $misplaced 0 5]"
+verdict [expr {[llength $wrong_layer] == 0}] "pin layers" "signal pins on met2 and met3, [llength $wrong_layer] elsewhere [lrange $wrong_layer 0 5]"
+
+# ROUTING LAYERS
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach layer {met5} {
+    if {[$wire getLength] > 0 && [string first $layer [$wire getRawWireData]] >= 0} { lappend high [$net getName] }
+  }
+}
+verdict [expr {$signal_layers eq "met1-met4" && [llength $high] == 0}] "signal layers" "flow setting $signal_layers, [llength $high] signal nets above met4"
+
+# SCAN CHAINS
+# Each chain is traced from scan_in through buffers and scan flops to scan_out.
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { incr inputs } }
+  expr {$inputs == 1}
+}
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set cell [$driver getInst]
+    set input [expr {[string match *sdlclkp* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set next [$cell findITerm $input]
+    if {$next eq "NULL"} { return "" }
+    set net [$next getNet]
+  }
+  return ""
+}
+# The scan input and output pins reached from a net through buffers and inverters.
+proc scan_loads {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[single_input $inst] && [regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+}
+set on_chains 0
+for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
+  set planned [lindex $scan_chain_clocks $index]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set clocks {}
+  set problem ""
+  set last ""
+  while {$problem eq ""} {
+    if {$net eq "NULL"} { set problem "broken after $length flops"; break }
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set problem "[llength $loads] scan loads after $length flops: [lmap load $loads { expr {[lindex $load 0] eq "port" ? [lindex $load 1] : [[lindex $load 1] getName]} }]"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$index\]"} { set problem "ends on $object" }
+      break
+    }
+    incr length
+    set last [$object getName]
+    set clock [clock_port [$object findITerm CLK]]
+    if {$clock ni $clocks} { lappend clocks $clock }
+    set net [[$object findITerm Q] getNet]
+    if {$length > $scan_flops} { set problem "loops"; break }
+  }
+  if {$problem eq "" && $clocks ne [list $planned]} { set problem "clocks $clocks (plan $planned)" }
+  if {$problem eq "" && [regexp $sync_first_stage $last]} { set problem "ends on the synchronizer stage $last" }
+  incr on_chains $length
+  verdict [expr {$problem eq "" && $length > 0}] "scan chain $index" "$length flops on [join $clocks ,] [expr {$problem eq "" ? "" : "($problem)"}]"
+}
+verdict [expr {$on_chains == $scan_flops && $scan_flops > 0}] "scan coverage" "$on_chains of $scan_flops scan flops on the chains"
+
+# SCAN ENABLE TREE
+set enable_net [[$block findBTerm $scan_enable] getNet]
+set queue [list $enable_net]
+set enables 0
+set widest 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr sinks
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr enables
+    } elseif {[single_input $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+      }
+    }
+  }
+  set widest [expr {max($widest, $sinks)}]
+}
+verdict [expr {$enables == $scan_flops + 3 && $widest <= 64}] "scan_en tree" "$enables SCE pins reached, widest net drives $widest pins"
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
