@@ -1,0 +1,146 @@
+# PROJECT CHECKS
+CHECK_DIR := build/checks
+CHECK_DESIGN_DIR ?= build/gansu_rdc
+CHECK_KIT := $(PDK_ROOT)/sky130A/libs.ref
+
+SIM_SEED ?= 1
+CELL_MODELS := $(CHECK_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(CHECK_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := $(CHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIMULATE = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --seed $(SIM_SEED)
+
+STA_TOOL = openroad -no_init -no_splash -threads 4 -exit
+CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Each -bad target gives its check a broken input and passes only when the check fails.
+.PHONY: checks clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad
+checks: clock-report scan-shift four-state
+
+# Fail with a message unless every named file exists.
+define require_files
+	@for file in $(1); do \
+	  test -f "$$file" || { echo "FAIL $(2): missing input $$file"; exit 1; }; \
+	done
+endef
+
+# Run a simulation from a file list and keep its log. Passes only on exit 0 and the
+# closing PASS line.
+define simulate
+	@echo "$(2): simulating, log in $(3)"
+	@$(SIMULATE) -f $(1) $(4) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|activity)|pulsed|ERROR|error:|fatal' $(3) | head -40; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS $(2)' $(3); then echo "FAIL $(2) (exit $$status)"; exit 1; fi
+endef
+
+# CLOCK REPORT
+# Needs a design with its clock tree: the routed DEF by default, or an OpenROAD database
+# (CLOCK_ODB). SPEF files named by corner are read from CLOCK_SPEF_DIR when all three are
+# there, otherwise parasitics are estimated from placement. CLOCK_LIMITS tightens a
+# limit, for example smp_skew=0.4.
+CLOCK_DEF ?= $(CHECK_DESIGN_DIR)/final.def
+CLOCK_ODB ?=
+CLOCK_NETLIST ?=
+CLOCK_SDC ?= constraints/gansu_rdc_func.sdc
+CLOCK_SPEF_DIR ?= build/signoff/gansu_rdc/parasitics
+CLOCK_LIMITS ?=
+CLOCK_BAD_DEF ?= $(CHECK_DESIGN_DIR)/place.def
+
+define clock_report
+	@mkdir -p $(CHECK_DIR)/clock
+	@echo "clock report: $(1), log in $(CHECK_DIR)/clock/$(2).log"
+	@rm -f $(CHECK_DIR)/clock/$(2).rpt
+	@env CLOCK_DEF=$(1) CLOCK_ODB=$(CLOCK_ODB) CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SDC=$(CLOCK_SDC) \
+	  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_LIMITS="$(3)" CLOCK_REPORT=$(CHECK_DIR)/clock/$(2).rpt \
+	  $(STA_TOOL) scripts/clock_report.tcl > $(CHECK_DIR)/clock/$(2).log 2>&1; status=$$?; \
+	  if [ -f $(CHECK_DIR)/clock/$(2).rpt ]; then cat $(CHECK_DIR)/clock/$(2).rpt; else tail -20 $(CHECK_DIR)/clock/$(2).log; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS clock report' $(CHECK_DIR)/clock/$(2).rpt 2>/dev/null; then \
+	    echo "FAIL clock report (exit $$status)"; exit 1; fi
+endef
+
+CLOCK_NAME ?= clock_report
+clock-report:
+	$(call clock_report,$(CLOCK_DEF),$(CLOCK_NAME),$(CLOCK_LIMITS))
+
+# The report must fail on a design without a clock tree.
+clock-report-bad:
+	$(call require_files,$(CLOCK_BAD_DEF),clock report)
+	@mkdir -p $(CHECK_DIR)/clock
+	@if $(CHECK_MAKE) clock-report CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_NAME=clock_bad > $(CHECK_DIR)/clock/clock_bad.out 2>&1; then \
+	  cat $(CHECK_DIR)/clock/clock_bad.out; echo "FAIL clock-report-bad: the report passed a design without a tree"; exit 1; fi
+	@grep -E '^FAIL clock (tree|report)' $(CHECK_DIR)/clock/clock_bad.out
+	@grep -q '^FAIL clock tree' $(CHECK_DIR)/clock/clock_bad.out || { echo "FAIL clock-report-bad: failed for another reason"; exit 1; }
+	@echo "PASS clock-report-bad: the report failed on $(CLOCK_BAD_DEF), as it must"
+
+# SCAN SHIFT
+# The chain lengths are traced from the stitched netlist, then every chain shifts a
+# pattern in the netlist with the kit's cell and SRAM models.
+SCAN_NETLIST ?= $(CHECK_DESIGN_DIR)/final.v
+SCAN_DIR := $(CHECK_DIR)/scan
+
+define scan_files
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(1) tests/scan/scan_shift_tb.sv > $(2)
+endef
+
+define scan_chains
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/scan/make_scan_bench.py $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh
+endef
+
+scan-shift:
+	$(call require_files,$(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODEL),scan shift)
+	$(scan_chains)
+	$(call scan_files,$(SCAN_NETLIST),$(SCAN_DIR)/files.f)
+	$(call simulate,$(SCAN_DIR)/files.f,scan shift,$(SCAN_DIR)/scan_shift.log,-I $(SCAN_DIR) --top scan_shift_tb)
+
+# The first scan input of the netlist is tied low, which cuts one chain.
+scan-shift-bad:
+	$(call require_files,$(SCAN_NETLIST),scan shift)
+	$(scan_chains)
+	@sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(SCAN_NETLIST) > $(SCAN_DIR)/cut.v
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/cut.v; then echo "FAIL scan-shift-bad: no chain cut"; exit 1; fi
+	$(call scan_files,$(SCAN_DIR)/cut.v,$(SCAN_DIR)/cut.f)
+	@if $(CHECK_MAKE) scan-shift-run-cut > $(SCAN_DIR)/cut.out 2>&1; then \
+	  cat $(SCAN_DIR)/cut.out; echo "FAIL scan-shift-bad: the simulation passed a cut chain"; exit 1; fi
+	@grep -E '^FAIL scan' $(SCAN_DIR)/cut.out
+	@grep -q '^FAIL scan chain' $(SCAN_DIR)/cut.out || { echo "FAIL scan-shift-bad: failed for another reason"; exit 1; }
+	@echo "PASS scan-shift-bad: the simulation failed on a netlist with one chain cut, as it must"
+
+.PHONY: scan-shift-run-cut
+scan-shift-run-cut:
+	$(call simulate,$(SCAN_DIR)/cut.f,scan shift,$(SCAN_DIR)/cut.log,-I $(SCAN_DIR) --top scan_shift_tb)
+
+# FOUR-STATE RESET CHECK
+# The RTL of design.json with the kit's models for its cells and macros, run on the
+# ADC stream of a short case.
+FOUR_STATE_DIR := $(CHECK_DIR)/four_state
+FOUR_STATE_CASE ?= stalls
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+define four_state_files
+	@mkdir -p $(FOUR_STATE_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(1) tests/reset/four_state_tb.sv > $(2)
+endef
+
+four-state:
+	@test -n "$(CHECK_RTL)" || { echo "FAIL four-state: no RTL files in design.json"; exit 1; }
+	$(call require_files,$(CHECK_RTL) $(CELL_MODELS) $(SRAM_MODEL) tests/cases/$(FOUR_STATE_CASE).adc.hex,four-state)
+	$(call four_state_files,$(CHECK_RTL),$(FOUR_STATE_DIR)/files.f)
+	$(call simulate,$(FOUR_STATE_DIR)/files.f,four-state,$(FOUR_STATE_DIR)/four_state.log,--top four_state_tb +case=$(FOUR_STATE_CASE))
+
+# A copy of the RTL whose stream reader leaves sb_last out of its reset.
+FOUR_STATE_BAD := $(FOUR_STATE_DIR)/bad_rtl
+four-state-bad:
+	@test -n "$(CHECK_RTL)" || { echo "FAIL four-state-bad: no RTL files in design.json"; exit 1; }
+	@rm -rf $(FOUR_STATE_BAD) && mkdir -p $(FOUR_STATE_BAD)
+	@cp $(CHECK_RTL) $(FOUR_STATE_BAD)/
+	@sed -i "/^ *sb_last *<= 1'b0;$$/d" $(FOUR_STATE_BAD)/rdc_buffer_read.sv
+	@if cmp -s rtl/rdc_buffer_read.sv $(FOUR_STATE_BAD)/rdc_buffer_read.sv; then echo "FAIL four-state-bad: reset not removed"; exit 1; fi
+	$(call four_state_files,$(addprefix $(FOUR_STATE_BAD)/,$(notdir $(CHECK_RTL))),$(FOUR_STATE_DIR)/bad.f)
+	@if $(CHECK_MAKE) four-state-run-bad > $(FOUR_STATE_DIR)/bad.out 2>&1; then \
+	  cat $(FOUR_STATE_DIR)/bad.out; echo "FAIL four-state-bad: the check passed an RTL with a reset removed"; exit 1; fi
+	@grep -E '^FAIL' $(FOUR_STATE_DIR)/bad.out
+	@grep -q '^FAIL sb_last' $(FOUR_STATE_DIR)/bad.out || { echo "FAIL four-state-bad: failed for another reason"; exit 1; }
+	@echo "PASS four-state-bad: the check failed on an RTL without the sb_last reset, as it must"
+
+.PHONY: four-state-run-bad
+four-state-run-bad:
+	$(call simulate,$(FOUR_STATE_DIR)/bad.f,four-state,$(FOUR_STATE_DIR)/bad.log,--top four_state_tb +case=$(FOUR_STATE_CASE))
