@@ -1,0 +1,420 @@
+# OUTPUT
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+set lines {}
+proc say {line} {
+  global lines
+  puts $line
+  lappend lines $line
+}
+
+set failed 0
+proc verdict {ok item detail} {
+  global failed
+  if {!$ok} { incr failed }
+  say [format "%s %-44s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+}
+
+proc finish {} {
+  global failed lines
+  say [expr {$failed ? "FAIL clock report: $failed failed" : "PASS clock report"}]
+  set file [setting CLOCK_REPORT]
+  if {$file ne ""} {
+    file mkdir [file dirname $file]
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+  }
+  exit [expr {$failed ? 1 : 0}]
+}
+
+# LIMITS
+# CLOCK_LIMITS can tighten a limit by name, for example "smp_skew=0.4", never loosen
+# one. The last two are floors, the others ceilings.
+set limits [dict create \
+  smp_insertion 3.5 \
+  smp_skew 0.6 \
+  sys_insertion 3.0 \
+  sys_skew 0.5 \
+  region_mean_spread 0.3 \
+  gated_share 0.75 \
+  enable_slack 0.0]
+set floors {gated_share enable_slack}
+foreach item [setting CLOCK_LIMITS] {
+  lassign [split $item =] key value
+  if {![dict exists $limits $key] || ![string is double -strict $value]} {
+    error "CLOCK_LIMITS: unknown limit or value '$item'"
+  }
+  set old [dict get $limits $key]
+  if {$key in $floors ? $value < $old : $value > $old} {
+    error "CLOCK_LIMITS: $key=$value would loosen the limit of $old"
+  }
+  dict set limits $key $value
+  say "note: limit $key tightened to $value"
+}
+
+# INPUTS
+# OpenROAD takes a database, a DEF or a netlist, in that order. OpenSTA takes a netlist.
+set in_openroad [expr {[info commands read_def] ne ""}]
+set odb_file [expr {$in_openroad ? [setting CLOCK_ODB] : ""}]
+set def_file [expr {$in_openroad && $odb_file eq "" ? [setting CLOCK_DEF] : ""}]
+set netlist_file [setting CLOCK_NETLIST]
+set sdc_file [setting CLOCK_SDC constraints/gansu_rdc_func.sdc]
+set spef_dir [setting CLOCK_SPEF_DIR]
+set top gansu_rdc
+
+set design_file [lindex [concat $odb_file $def_file $netlist_file] 0]
+if {$design_file eq ""} {
+  verdict 0 "design" [expr {$in_openroad ? "no input: set CLOCK_ODB, CLOCK_DEF or CLOCK_NETLIST" : "no input: set CLOCK_NETLIST"}]
+  finish
+}
+foreach file [list $design_file $sdc_file] {
+  if {![file readable $file]} {
+    verdict 0 "input" "missing $file"
+    finish
+  }
+}
+
+# CORNERS
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set macro_lib $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+set corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+define_corners {*}[dict keys $corners]
+foreach corner [dict keys $corners] {
+  read_liberty -corner $corner $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+  # The macro has a typical view only, so every corner reads that one.
+  read_liberty -corner $corner $macro_lib
+}
+
+# DESIGN
+if {$def_file ne "" || $odb_file ne ""} {
+  if {$odb_file eq ""} {
+    set platform $::env(FLOW_HOME)/platforms/sky130hd
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+    read_def $def_file
+  } else {
+    read_db $odb_file
+  }
+  set placed 1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} { set placed 0; break }
+  }
+} else {
+  read_verilog $netlist_file
+  link_design $top
+  set placed 0
+}
+say "design: $design_file"
+
+# PARASITICS
+# A SPEF for every corner is read if the folder holds them all, else parasitics
+# are estimated from placement. The estimate scales the platform's layer RC by the
+# spread of the kit's max and min extraction rules against nominal, as read off
+# their met1 and met3 tables (resistance +33% and -25%, capacitance about 10%).
+set spef_files {}
+set spef_missing {}
+foreach corner [dict keys $corners] {
+  set file [file join $spef_dir $corner.spef]
+  if {$spef_dir eq "" || ![file readable $file]} {
+    lappend spef_missing $corner
+  } elseif {[file mtime $file] < [file mtime $design_file]} {
+    # A SPEF older than the layout belongs to an earlier run.
+    say "note: $file is older than $design_file and is not read"
+    lappend spef_missing $corner
+  } else {
+    dict set spef_files $corner $file
+  }
+}
+if {![llength $spef_missing]} {
+  dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
+    say "parasitics $corner: $file"
+  }
+} elseif {$placed && $in_openroad} {
+  if {$spef_dir ne ""} { say "note: no SPEF in $spef_dir for [join $spef_missing {, }]" }
+  set scales {max {1.33 1.10} nom {1.0 1.0} min {0.75 0.90}}
+  set rc_file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
+  set rc_lines [split [read $rc_file] \n]
+  close $rc_file
+  dict for {corner rc} $corners {
+    lassign [dict get $scales $rc] resistance_scale capacitance_scale
+    foreach line $rc_lines {
+      if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command words]} {
+        set scaled {}
+        set option ""
+        foreach word $words {
+          if {$option eq "-resistance"} { set word [expr {$word * $resistance_scale}] }
+          if {$option eq "-capacitance"} { set word [expr {$word * $capacitance_scale}] }
+          lappend scaled $word
+          set option $word
+        }
+        $command -corner $corner {*}$scaled
+      }
+    }
+  }
+  estimate_parasitics -placement
+  say "note: parasitics estimated from placement with layer RC scaled to each corner, not extracted"
+} else {
+  verdict 0 "parasitics" "no SPEF for [join $spef_missing {, }] and no placement to estimate from"
+  finish
+}
+
+# CLOCK NETWORK
+# Each clock pin is traced back through buffers and inverters to a clock gate
+# or a clock port.
+proc driver_of {net} {
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "input"} { return [list port [get_full_name $port]] }
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} { return [list none [get_full_name $net]] }
+  set cell [get_cells -of_objects $drivers]
+  if {[string match *dlclkp* [get_property $cell ref_name]]} { return [list gate [get_full_name $cell]] }
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  if {[llength $inputs] != 1} { return [list other [get_full_name $cell]] }
+  return [list buffer $inputs]
+}
+
+set net_roots {}
+proc net_root {net {depth 0}} {
+  global net_roots
+  set name [get_full_name $net]
+  if {[dict exists $net_roots $name]} { return [dict get $net_roots $name] }
+  lassign [driver_of $net] kind object
+  if {$kind ne "buffer"} {
+    set root [list $kind $object 0]
+  } elseif {$depth > 100} {
+    set root [list none $name 0]
+  } else {
+    lassign [net_root [get_nets -of_objects $object] [expr {$depth + 1}]] kind object stages
+    set root [list $kind $object [expr {$stages + 1}]]
+  }
+  dict set net_roots $name $root
+  return $root
+}
+
+proc clock_root {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return [list none "" 0] }
+  net_root $net
+}
+
+# GATES
+set region_names {u_gate_front "front end" u_gate_bit "bit rate" u_gate_write "buffer write"}
+set gate_domain {}
+set gate_region {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ *dlclkp*"] {
+  set name [get_full_name $cell]
+  set label $name
+  dict for {prefix region} $region_names {
+    if {[regexp "^${prefix}\[./\]" $name]} { set label $region }
+  }
+  lassign [clock_root [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]] kind port
+  dict set gate_domain $name [expr {$kind eq "port" ? $port : "unknown"}]
+  dict set gate_region $name $label
+}
+dict for {prefix region} $region_names {
+  set found [expr {$region in [dict values $gate_region]}]
+  verdict $found "gate $prefix" [expr {$found ? "found" : "missing"}]
+}
+
+# SINKS
+set sinks {}
+set leaf_load {}
+set untraced 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  lassign [clock_root $pin] kind root stages
+  set cell [get_cells -of_objects $pin]
+  set macro [expr {![string match sky130_fd_sc_* [get_property $cell ref_name]]}]
+  if {$kind eq "port"} {
+    set domain $root
+    set region ungated
+  } elseif {$kind eq "gate"} {
+    set domain [dict get $gate_domain $root]
+    set region [dict get $gate_region $root]
+  } else {
+    incr untraced
+    continue
+  }
+  lappend sinks [list $pin $domain $region $stages $macro]
+  dict incr leaf_load [list $domain $region [get_full_name [get_nets -of_objects $pin]]]
+}
+verdict [expr {$untraced == 0}] "clock pins traced" "[llength $sinks] traced, $untraced reach no port or gate"
+
+# REGIONS
+# Each domain's regions in a fixed order, then its whole.
+set known {clk_smp {"front end" "bit rate" "buffer write" ungated} clk_sys ungated clk_ring ungated}
+set regions {}
+set flops {}
+set macros {}
+set direct {}
+foreach sink $sinks {
+  lassign $sink pin domain region stages macro
+  foreach key [list [list $domain $region] [list $domain all]] {
+    dict incr flops $key [expr {!$macro}]
+    dict incr macros $key $macro
+    dict incr direct $key [expr {$stages == 0}]
+  }
+}
+dict for {domain names} $known {
+  foreach region $names {
+    if {[dict exists $flops [list $domain $region]]} { lappend regions [list $domain $region] }
+  }
+}
+foreach key [dict keys $flops] {
+  if {$key ni $regions && [lindex $key 1] ne "all"} { lappend regions $key }
+}
+
+# TREE
+# The tree is missing where a sink hangs on its region's root net, or where one
+# net drives more clock pins than a leaf cluster holds.
+set leaf_limit 64
+set largest {}
+dict for {key load} $leaf_load {
+  set region [lrange $key 0 1]
+  if {![dict exists $largest $region] || $load > [dict get $largest $region]} { dict set largest $region $load }
+}
+set bare {}
+foreach key $regions {
+  set count [dict get $direct $key]
+  set total [expr {[dict get $flops $key] + [dict get $macros $key]}]
+  if {$count} {
+    lappend bare "[join $key { }] ($count of $total on the root net)"
+  } elseif {[dict get $largest $key] > $leaf_limit} {
+    lappend bare "[join $key { }] ([dict get $largest $key] of $total on one net)"
+  }
+}
+set tree_built [expr {![llength $bare]}]
+set leaf_most [tcl::mathfunc::max 0 {*}[dict values $largest]]
+verdict $tree_built "clock tree" [expr {$tree_built ? "built, at most $leaf_most clock pins on a net" : "missing in [join $bare {, }]"}]
+
+# CONSTRAINTS
+set clock_tree_built $tree_built
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# GATE ENABLE SLACK
+# The setup check at each gate's GATE pin, with the derates of the constraints.
+package require json
+proc enable_slack {pin corner} {
+  with_output_to_variable text [list report_checks -to $pin -path_delay max -scenes $corner -format json]
+  # Warnings may come ahead of the report.
+  set checks [dict get [json::json2dict [string range $text [string first "\{" $text] end]] checks]
+  if {![llength $checks]} { return "" }
+  return [sta::time_sta_ui [dict get [lindex $checks 0] slack]]
+}
+
+set enable {}
+foreach corner [dict keys $corners] {
+  dict for {gate region} $gate_region {
+    set pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == GATE"]
+    dict set enable $corner $gate [enable_slack $pin $corner]
+  }
+}
+
+# INSERTION DELAY
+# Insertion and skew are read without the derates, which belong to the path
+# checks. With them every tree would show a tenth of its delay as skew.
+unset_timing_derate
+
+proc arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc statistics {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  list [lindex $sorted 0] $mean [lindex $sorted end]
+}
+
+# GATED SHARE
+set smp_flops [expr {[dict exists $flops {clk_smp all}] ? [dict get $flops {clk_smp all}] : 0}]
+set smp_gated [expr {$smp_flops - ([dict exists $flops {clk_smp ungated}] ? [dict get $flops {clk_smp ungated}] : 0)}]
+set share [expr {$smp_flops ? double($smp_gated) / $smp_flops : 0.0}]
+
+# REPORT
+say ""
+say [format "clk_smp flops behind the gates: %d of %d (%.1f %%)" $smp_gated $smp_flops [expr {100.0 * $share}]]
+foreach corner [dict keys $corners] {
+  set times {}
+  set missing 0
+  foreach sink $sinks {
+    lassign $sink pin domain region
+    set time [arrival $pin $corner]
+    if {$time eq ""} {
+      incr missing
+      continue
+    }
+    dict lappend times [list $domain $region] $time
+    dict lappend times [list $domain all] $time
+  }
+
+  say ""
+  say "corner $corner ([dict get $corners $corner] RC)"
+  say [format "  %-9s %-13s %6s %6s %7s %7s %7s %7s" domain region flops macros "min ns" "mean ns" "max ns" "skew ns"]
+  set summary {}
+  foreach key $regions {
+    set domain [lindex $key 0]
+    set rows [list $key]
+    if {$key eq [lindex [lsearch -all -inline -index 0 $regions $domain] end] && [llength [lsearch -all -index 0 $regions $domain]] > 1} {
+      lappend rows [list $domain all]
+    }
+    foreach row $rows {
+      if {![dict exists $times $row]} continue
+      lassign [statistics [dict get $times $row]] low mean high
+      dict set summary $row [list $low $mean $high]
+      say [format "  %-9s %-13s %6d %6d %7.3f %7.3f %7.3f %7.3f" {*}$row [dict get $flops $row] [dict get $macros $row] $low $mean $high [expr {$high - $low}]]
+    }
+    if {[dict exists $times [list $domain all]] && ![dict exists $summary [list $domain all]]} {
+      dict set summary [list $domain all] [statistics [dict get $times [list $domain all]]]
+    }
+  }
+  say "  gate enable slack:"
+  dict for {gate slack} [dict get $enable $corner] {
+    say [format "    %-22s %-13s %s" $gate [dict get $gate_region $gate] [expr {$slack eq "" ? "no path" : [format "%.3f ns" $slack]}]]
+  }
+
+  # TARGETS AT THIS CORNER
+  foreach {domain prefix} {clk_smp smp clk_sys sys} {
+    if {![dict exists $summary [list $domain all]]} {
+      verdict 0 "$domain insertion $corner" "no sinks measured"
+      continue
+    }
+    lassign [dict get $summary [list $domain all]] low mean high
+    set limit [dict get $limits ${prefix}_insertion]
+    verdict [expr {$high <= $limit}] "$domain insertion $corner" [format "%.3f ns, limit %.3f" $high $limit]
+    set limit [dict get $limits ${prefix}_skew]
+    verdict [expr {$high - $low <= $limit}] "$domain skew $corner" [format "%.3f ns, limit %.3f" [expr {$high - $low}] $limit]
+  }
+  set means {}
+  dict for {key values} $summary {
+    lassign $key domain region
+    if {$domain eq "clk_smp" && $region ne "all"} { lappend means [lindex $values 1] }
+  }
+  if {[llength $means] > 1} {
+    set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+    set limit [dict get $limits region_mean_spread]
+    verdict [expr {$spread <= $limit}] "clk_smp region means $corner" [format "%.3f ns apart, limit %.3f" $spread $limit]
+  }
+  set limit [dict get $limits enable_slack]
+  dict for {gate slack} [dict get $enable $corner] {
+    set ok [expr {$slack ne "" && $slack >= $limit}]
+    verdict $ok "enable slack [lindex [split $gate ./] 0] $corner" [expr {$slack eq "" ? "no path ends at GATE" : [format "%.3f ns, limit %.3f" $slack $limit]}]
+  }
+  verdict [expr {$missing == 0}] "clock arrivals $corner" "$missing of [llength $sinks] clock pins without one"
+}
+
+say ""
+set limit [dict get $limits gated_share]
+verdict [expr {$share >= $limit}] "clk_smp gated share" [format "%.1f %%, limit %.1f %%" [expr {100.0 * $share}] [expr {100.0 * $limit}]]
+if {!$tree_built} { say "note: no clock tree, so the figures above are not the tree's" }
+finish
