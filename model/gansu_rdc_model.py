@@ -181,12 +181,14 @@ HANDOFF_SYS = 8  # clk_sys cycles from track_end to the first word on offer
 TIMING_MARGIN = 64  # clk_sys cycles that a case keeps from every reader event
 
 # Control register reset values: the front end's own, and PILOT_SHIFT 0x10
+TAPS = 16
+
 REGISTERS = {
     "kp_shift": frontend.KP_SHIFT,
     "ki_shift": frontend.KI_SHIFT,
     "lms_shift": frontend.LMS_SHIFT,
     "agc_shift": frontend.AGC_SHIFT,
-    "pilot_shift": 0x10,
+    "pilot_shift": 0x05,
 }
 
 
@@ -232,7 +234,7 @@ def run_chain(tape, registers=None, trace=None):
 def run_samples(adc, gap, registers=None, trace=None):
     """Feed an ADC stream through the unit models, one clk_smp cycle a step."""
     settings = dict(REGISTERS, **(registers or {}))
-    front = frontend.FrontEnd(kp_shift=settings["kp_shift"], ki_shift=settings["ki_shift"],
+    front = frontend.FrontEnd(taps=TAPS, kp_shift=settings["kp_shift"], ki_shift=settings["ki_shift"],
                               lms_shift=settings["lms_shift"], agc_shift=settings["agc_shift"])
     chain_detector = detector.Detector()
     chain_pilot = pilot.Pilot()

@@ -1,6 +1,6 @@
 // Read channel of a helical-scan tape deck: ADC samples in, sync blocks and servo error out.
 module gansu_rdc #(
-  parameter int TAPS = 12
+  parameter int TAPS = 16
 ) (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
