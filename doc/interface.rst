@@ -356,7 +356,7 @@ ignore writes.
      - ``PILOT_SHIFT``
      - smp
      - RW
-     - 0x10
+     - 0x05
      - [4:0] right shift of the tracking error
    * - 0x20
      - ``SYS_CONTROL``
