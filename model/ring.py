@@ -35,13 +35,15 @@ class Register:
     mask: int
 
 
+# The reset values of LOOP_GAIN, ADAPT_STEP and PILOT_SHIFT are parameters of
+# rdc_registers and must be kept equal to them.
 REGISTERS = [
     Register("IDENT", 0x00, "ring", "ro", 0xA5, 0xFF),
     Register("RING_STATUS", 0x01, "ring", "w1c", 0x00, 0x3F),
     Register("SMP_CONTROL", 0x10, "smp", "rw", 0x03, 0x03),
-    Register("LOOP_GAIN", 0x11, "smp", "rw", 0x84, 0xFF),
-    Register("ADAPT_STEP", 0x12, "smp", "rw", 0x8A, 0xFF),
-    Register("PILOT_SHIFT", 0x13, "smp", "rw", 0x10, 0x1F),
+    Register("LOOP_GAIN", 0x11, "smp", "rw", 0xA6, 0xFF),
+    Register("ADAPT_STEP", 0x12, "smp", "rw", 0x78, 0xFF),
+    Register("PILOT_SHIFT", 0x13, "smp", "rw", 0x05, 0x1F),
     Register("SYS_CONTROL", 0x20, "sys", "rw", 0x01, 0x01),
     Register("SMP_STATUS", 0x30, "smp", "ro", 0x00, 0x07),
     Register("BLOCKS_STORED", 0x31, "smp", "ro", 0x00, 0xFF),

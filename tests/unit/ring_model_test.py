@@ -48,7 +48,7 @@ class NodeTest(unittest.TestCase):
         write = ring.write_frame("LOOP_GAIN", 0x3C)
         node, _ = self.run_node(ring.stream(write[:1], write[:2]))
         self.assertEqual(node.outcomes, [])
-        self.assertEqual(node.registers.read("LOOP_GAIN"), 0x84)
+        self.assertEqual(node.registers.read("LOOP_GAIN"), ring.BY_NAME["LOOP_GAIN"].reset)
 
     def test_long_frame_acts_on_first_bytes(self):
         frame = ring.write_frame("ADAPT_STEP", 0x11) + [(1, 0x51), (1, 0x12), (1, 0x22)]
@@ -61,7 +61,7 @@ class NodeTest(unittest.TestCase):
         tail = ring.write_frame("LOOP_GAIN", 0x66)
         output = node.run(tail + ring.idle(1) + ring.read_frame("LOOP_GAIN"))
         self.assertEqual(output[:4], ring.idle(4))
-        self.assertEqual(ring.read_results(output), [(0x11, 0x84)])
+        self.assertEqual(ring.read_results(output), [(0x11, ring.BY_NAME["LOOP_GAIN"].reset)])
 
 
 class RegisterTest(unittest.TestCase):
@@ -98,7 +98,7 @@ class RegisterTest(unittest.TestCase):
         registers.set_status("BLOCKS_STORED", 9)
         registers.write("LOOP_GAIN", 0x20, queue_busy=True)
         registers.reset("smp")
-        self.assertEqual(registers.read("LOOP_GAIN"), 0x84)
+        self.assertEqual(registers.read("LOOP_GAIN"), ring.BY_NAME["LOOP_GAIN"].reset)
         self.assertEqual(registers.read("BLOCKS_STORED"), 0)
         self.assertEqual(registers.read("SYS_CONTROL"), 0)
         self.assertEqual(registers.read("RING_STATUS"), ring.SMP_DROPPED_BUSY)

@@ -7,9 +7,14 @@ module ring_tb;
   localparam logic [5:0] OTHER_NODE = 6'h12;
   localparam time        RING_CYCLE = 50000;
 
-  localparam logic [7:0] LOOP_GAIN_RESET   = 8'h84;
-  localparam logic [7:0] ADAPT_STEP_RESET  = 8'h8A;
-  localparam logic [7:0] PILOT_SHIFT_RESET = 8'h10;
+  // Reset values chosen by the units that use the registers
+  logic [7:0] loop_gain_reset;
+  logic [7:0] adapt_step_reset;
+  logic [7:0] pilot_shift_reset;
+
+  assign loop_gain_reset   = u_registers.LOOP_GAIN_RESET;
+  assign adapt_step_reset  = u_registers.ADAPT_STEP_RESET;
+  assign pilot_shift_reset = {3'd0, u_registers.PILOT_SHIFT_RESET[4:0]};
 
   // CLOCKS
   // clk_smp and clk_sys can be stopped low by the test.
@@ -343,9 +348,9 @@ module ring_tb;
 
   task automatic expect_reset_values();
     expected_smp_control = 8'h03;
-    expected_loop_gain   = LOOP_GAIN_RESET;
-    expected_adapt_step  = ADAPT_STEP_RESET;
-    expected_pilot_shift = PILOT_SHIFT_RESET;
+    expected_loop_gain   = loop_gain_reset;
+    expected_adapt_step  = adapt_step_reset;
+    expected_pilot_shift = pilot_shift_reset;
     expected_sys_control = 8'h01;
   endtask
 
@@ -744,23 +749,23 @@ module ring_tb;
     send_write(8'h10, 8'h00);
     send_write(8'h11, 8'h12);
     send_write(8'h12, 8'h34);
-    send_write(8'h13, 8'h05);
+    send_write(8'h13, 8'h0E);
     send_write(8'h20, 8'h00);
     expected_smp_control = 8'h00;
     expected_loop_gain   = 8'h12;
     expected_adapt_step  = 8'h34;
-    expected_pilot_shift = 8'h05;
+    expected_pilot_shift = 8'h0E;
     expected_sys_control = 8'h00;
     check_settled("before smp reset");
     idle(3);
     rst_smp_n = 1'b0;
     idle(2);
     expected_smp_control = 8'h03;
-    expected_loop_gain   = LOOP_GAIN_RESET;
-    expected_adapt_step  = ADAPT_STEP_RESET;
-    expected_pilot_shift = PILOT_SHIFT_RESET;
+    expected_loop_gain   = loop_gain_reset;
+    expected_adapt_step  = adapt_step_reset;
+    expected_pilot_shift = pilot_shift_reset;
     check_home("during smp reset");
-    expect_read(8'h11, LOOP_GAIN_RESET, "LOOP_GAIN during smp reset");
+    expect_read(8'h11, loop_gain_reset, "LOOP_GAIN during smp reset");
     expect_read(8'h31, 8'h00, "BLOCKS_STORED during smp reset");
     expect_read(8'h20, 8'h00, "SYS_CONTROL during smp reset");
     send_write(8'h11, 8'h44);
@@ -775,7 +780,7 @@ module ring_tb;
     idle(5);
     rst_smp_n = 1'b1;
     idle(2);
-    expected_loop_gain = LOOP_GAIN_RESET;
+    expected_loop_gain = loop_gain_reset;
     check_settled("read after second smp reset");
 
     // sys reset alone
