@@ -5,7 +5,9 @@ a tape:
 
 - expect_from_tape() reads the recorded coded bits back with ideal timing
   (dropouts read as zeros) through the deframer's rules and stores the blocks
-  by the buffer's rules.
+  by the buffer's rules. Where the head reads on after the window closes,
+  the bits read until the drain ends are kept and the block still open
+  then is aborted.
 - run_chain() feeds the ADC stream cycle by cycle through the bit-accurate
   unit models: front end, detector and deframer, buffer write, and pilot.
 
@@ -26,6 +28,8 @@ from buffer import SyncBlockBuffer
 
 DRAIN = 256
 LOSS_BITS = 32
+DETECTOR_BITS = 87  # coded bits from the ADC to the deframer
+CUT_MARGIN = 32  # coded bits between a drain end and the nearest block boundary
 SLOTS = tape_format.SLOTS
 WORDS = tape_format.STORED_WORDS
 SYNC_BITS = 16
@@ -53,9 +57,28 @@ class Expected:
 
 
 # DEFRAMER RULES ON KNOWN BITS
+def read_bits(record):
+    """Coded bits of a track that reach the deframer.
+
+    A window that ends inside a block leaves the bits that reach the
+    deframer before the drain ends. That point must fall well inside the cut
+    block, clear of its sync and its end, because the detector's delay is
+    only known to a few bits.
+    """
+    if not record.window_cut:
+        return len(record.coded)
+    if record.signal_end < record.end_cycle + DRAIN:
+        raise ValueError(f"track {record.track}: the signal stops before the drain ends")
+    last = record.cycle_bit(record.end_cycle + DRAIN) - DETECTOR_BITS
+    entry = record.blocks[-1]
+    if not entry.first_bit + tape_format.SYNC_END_BIT + CUT_MARGIN <= last <= entry.first_bit + tape_format.CODED_BITS - CUT_MARGIN:
+        raise ValueError(f"track {record.track}: the deframer stops {last - entry.first_bit} bits into slot {entry.block.slot}")
+    return last + 1
+
+
 def detected_bits(record):
     """Coded bits of a window as an ideal detector sees them."""
-    bits = record.coded.copy()
+    bits = record.coded[:read_bits(record)].copy()
     for dropout in record.dropouts:
         low = int(np.ceil(dropout.start + tape_format.DROPOUT_RAMP))
         high = int(dropout.start + dropout.length - tape_format.DROPOUT_RAMP)

@@ -17,7 +17,9 @@ Signal chain of one track:
   pre-cursor of one bit. The extra cursors make identity equalizer taps
   leave residual ISI without closing the eye.
 - pilots f1 = 1/90 and f2 = 1/60 cycles per bit, recorded with the track, so
-  they follow the tape speed. A positive tracking offset raises f1.
+  they follow the tape speed. A positive tracking offset raises f1 and lowers
+  f2 by the same fraction. The offset can be fixed or ramp linearly from the
+  start of the track to its end.
 - dropouts scale data and pilots together to a small residue with short ramps.
 - white noise, then ADC scale (PR4 level +2 is 64 counts), rounding and
   clipping to +-127.
@@ -181,7 +183,7 @@ class BlockRecord:
     first_bit: int  # coded bit of the window where the block starts
     sync_cycle: int = 0  # ADC cycle of the last sync bit
     end_cycle: int = 0  # ADC cycle of the block's last coded bit
-    cut: bool = False  # a dropout falls inside it after its sync
+    cut: bool = False  # a dropout or the window's end falls inside it after its sync
     sync_lost: bool = False  # a dropout hides its sync pattern
 
 
@@ -193,12 +195,20 @@ class TrackRecord:
     start_cycle: int  # first cycle with adc_gap low
     end_cycle: int  # first cycle with adc_gap high again
     phase: float
-    tracking: float
+    tracking: object  # offset, or (first, last) of a ramp
     dropouts: list = field(default_factory=list)
+    signal_end: int = 0  # first cycle without the track's signal
+    speed: float = 0.0
+    window_cut: bool = False  # the window ends inside the last block
 
     def bit_cycle(self, bit, speed):
         step = (1.0 + speed) / 2.0
         return self.start_cycle + int(np.ceil((bit - self.phase) / step - 1e-9))
+
+    def cycle_bit(self, cycle):
+        """Last coded bit sampled before the given cycle."""
+        step = (1.0 + self.speed) / 2.0
+        return int(np.floor(self.phase + (cycle - self.start_cycle) * step - 1e-9))
 
 
 class Tape:
@@ -229,11 +239,14 @@ class Tape:
         self.cycles += len(codes)
 
     def add_track(self, track, blocks, tracking=0.0, preamble=1500, trailer=300,
-                  dropouts=(), phase=None, window_cycles=None):
+                  dropouts=(), phase=None, window_cycles=None, read_on=0):
         """Record one track window. Dropouts are given in coded bits of the window.
 
         window_cycles cuts the window (adc_gap low) to an exact length, which
-        must not cut a block.
+        must not cut a block unless read_on is given. read_on keeps the
+        track's signal for that many more cycles with adc_gap high, as when
+        the head goes on reading after the window has closed. The window may
+        then end inside the last block, which counts as cut.
         """
         recorder = Recorder()
         coded, written = recorder.plain([1] * preamble)
@@ -257,7 +270,7 @@ class Tape:
         step = (1.0 + self.speed) / 2.0
         count = int(np.ceil((bits - phase) / step))
         if window_cycles is not None:
-            count = max(count, window_cycles)
+            count = max(count, window_cycles + read_on)
         position = phase + np.arange(count) * step
         base = np.floor(position).astype(np.int64)
         data = np.zeros(count)
@@ -268,8 +281,12 @@ class Tape:
             data += value * channel_pulse(position - k)
 
         phases = self.rng.uniform(0.0, 2.0 * np.pi, 2)
-        amplitude1 = self.pilot * (1.0 + tracking)
-        amplitude2 = self.pilot * (1.0 - tracking)
+        if np.isscalar(tracking):
+            offset = np.full(count, float(tracking))
+        else:
+            offset = np.interp(position, [0.0, bits], tracking)
+        amplitude1 = self.pilot * (1.0 + offset)
+        amplitude2 = self.pilot * (1.0 - offset)
         pilots = (amplitude1 * np.sin(2.0 * np.pi * PILOT_F1 * position + phases[0])
                   + amplitude2 * np.sin(2.0 * np.pi * PILOT_F2 * position + phases[1]))
 
@@ -282,18 +299,25 @@ class Tape:
             envelope = np.minimum(envelope, 1.0 - (1.0 - dropout.depth) * dip)
 
         signal = (data + pilots) * envelope + self.rng.normal(0.0, self.noise, count)
+        window = count
         if window_cycles is not None:
-            signal = signal[:window_cycles]
-            count = window_cycles
+            window = window_cycles
+            count = window_cycles + read_on
+            signal = signal[:count]
         start = self.cycles
-        self._append(signal, np.zeros(count, dtype=np.int64))
+        self._append(signal, (np.arange(count) >= window).astype(np.int64))
 
         record = TrackRecord(track=track, blocks=records, coded=coded, start_cycle=start,
-                             end_cycle=self.cycles, phase=phase, tracking=tracking,
-                             dropouts=list(dropouts))
+                             end_cycle=start + window, phase=phase, tracking=tracking,
+                             dropouts=list(dropouts), signal_end=self.cycles, speed=self.speed)
         for entry in records:
             if record.bit_cycle(entry.first_bit + CODED_BITS, self.speed) >= record.end_cycle:
-                raise ValueError(f"track {track}: the window cuts slot {entry.block.slot}")
+                if not read_on or entry is not records[-1]:
+                    raise ValueError(f"track {track}: the window cuts slot {entry.block.slot}")
+                if record.bit_cycle(entry.first_bit + SYNC_END_BIT, self.speed) >= record.end_cycle:
+                    raise ValueError(f"track {track}: the window closes before the sync of slot {entry.block.slot}")
+                entry.cut = True
+                record.window_cut = True
             entry.sync_cycle = record.bit_cycle(entry.first_bit + SYNC_END_BIT, self.speed)
             entry.end_cycle = record.bit_cycle(entry.first_bit + CODED_BITS - 1, self.speed)
             for dropout in dropouts:

@@ -27,7 +27,7 @@ def read_hex(path):
 
 def float_receiver(adc, record, speed):
     """Cubic interpolation at the known bit instants and a +-1 slicer."""
-    window = adc[record.start_cycle:record.end_cycle].astype(float) / tape_format.ADC_SCALE
+    window = adc[record.start_cycle:record.signal_end].astype(float) / tape_format.ADC_SCALE
     step = (1.0 + speed) / 2.0
     bits = np.arange(len(record.coded))
     position = (bits - record.phase) / step
@@ -57,8 +57,8 @@ def check_receiver(name, directory):
     for record in tape.tracks:
         if gap[record.start_cycle:record.end_cycle].any() or not gap[record.start_cycle - 1]:
             problems.append(f"track {record.track}: adc_gap does not frame the window")
-        bits, _ = float_receiver(adc, record, tape.speed)
         clean = model.detected_bits(record)
+        bits = float_receiver(adc, record, tape.speed)[0][:len(clean)]
         outside = np.ones(len(bits), dtype=bool)
         for dropout in record.dropouts:
             outside[dropout.start:dropout.start + dropout.length] = False
@@ -108,6 +108,27 @@ def check_rds():
     return [] if worst <= 26 else [f"running digital sum reached {worst}"]
 
 
+def check_window_cut(tape, blocks, aborts):
+    """A window cut inside a block leaves it open through the gap until the next window aborts it."""
+    problems = []
+    cuts = [index for index, record in enumerate(tape.tracks) if record.window_cut]
+    if not cuts:
+        return ["no window of the case ends inside a block"]
+    for index in cuts:
+        record = tape.tracks[index]
+        if index + 1 == len(tape.tracks):
+            problems.append(f"track {record.track}: the window cut is not followed by another window")
+            continue
+        opening = tape.tracks[index + 1].start_cycle
+        if not all(blocks[record.end_cycle + model.DRAIN + 8:opening]):
+            problems.append(f"track {record.track}: the deframer leaves the cut block before the next window")
+        if not any(opening <= cycle < opening + 16 for cycle in aborts):
+            problems.append(f"track {record.track}: no block abort as the next window opens")
+        if opening - record.end_cycle >= model.DRAIN + 250:
+            problems.append(f"track {record.track}: gap of {opening - record.end_cycle} cycles after the cut")
+    return problems
+
+
 def check_chain(name, directory):
     """The chained unit models read the ADC file into the recorded blocks and the case's files."""
     tape = make_cases.CASES[name]()
@@ -115,21 +136,27 @@ def check_chain(name, directory):
     adc = np.where(words & 0x80, (words & 0xFF) - 256, words & 0xFF)
     strobes = []
     closes = []
+    blocks = []
+    aborts = []
 
     def trace(cycle, state, seen, servo, closing):
         strobes.append(state["strobe"])
+        blocks.append(seen["in_block"])
         if closing:
             closes.append(cycle)
+        if seen["block_abort"]:
+            aborts.append(cycle)
 
     chained = model.run_samples(adc, words >> 8, trace=trace)
     problems = model.schedule_check(tape, chained.tracks, positions=False) + chained.warnings
     if name == "gaps":
         first_gap = tape.tracks[0].end_cycle
-        last_gap = tape.tracks[-1].end_cycle
+        third_gap = tape.tracks[2].end_cycle
         if not strobes[first_gap + 1]:
             problems.append(f"strobe low in cycle {first_gap + 1}, the first with the window closed")
-        if last_gap - 2 not in closes:
-            problems.append(f"no pilot window closes in cycle {last_gap - 2}")
+        if third_gap - 2 not in closes:
+            problems.append(f"no pilot window closes in cycle {third_gap - 2}")
+        problems += check_window_cut(tape, blocks, aborts)
     if chained.stream != read_hex(directory / f"{name}.stream.hex"):
         problems.append(f"chained stream differs from {name}.stream.hex")
     if chained.servo != read_hex(directory / f"{name}.servo.hex"):
