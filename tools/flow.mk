@@ -15,3 +15,6 @@ LAYOUT = env BUILD_DIR=$(BUILD) laypnr -no_init -no_splash -threads $(THREADS) -
 
 # Pictures and the floorplan check run in OpenROAD itself, which reads the DEF.
 VIEWER = env BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# The GDS is streamed and merged in KLayout.
+STREAM = env BUILD_DIR=$(BUILD) klayout -zz -r
