@@ -28,7 +28,7 @@ include tools/flow.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
-.PHONY: all ci synth floorplan power global_place place check-floorplan check-floorplan-bad picture runtime clean FORCE
+.PHONY: all ci synth floorplan power global_place place cts route finish gds final check-floorplan check-floorplan-bad picture runtime clean FORCE
 all: place check-floorplan picture
 
 synth: $(BUILD)/synth.v
@@ -36,6 +36,11 @@ floorplan: $(BUILD)/floorplan.def
 power: $(BUILD)/power.def
 global_place: $(BUILD)/global_place.def
 place: $(BUILD)/place.def
+cts: $(BUILD)/cts.def
+route: $(BUILD)/route.def
+finish: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
+final: gds $(REPORTS)/final.png
 
 # RUN-TIME KIT COPIES
 # The SRAM Liberty without its 0.04 ns pin slew limit, and its LEF with an antenna gate
@@ -101,13 +106,47 @@ $(BUILD)/global_place.def: $(STAMPS)/global_place
 	$(call run,global_place,$(LAYOUT) flow/place_global.tcl)
 
 # SCAN STITCH, CLOCK TAP POINT, REPAIR AND DETAILED PLACEMENT
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/clock_tap.tcl flow/place.tcl flow/timing_report.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/padding.tcl flow/scan_stitch.tcl flow/clock_tap.tcl flow/place.tcl flow/timing_report.tcl
 $(STAMPS)/place: $(BUILD)/global_place.def FORCE
 	$(call stamp,$(BUILD)/global_place.def $(FUNC_SDC) $(PLACE_SCRIPTS),$(LAYOUT))
 
 $(BUILD)/place.def: $(STAMPS)/place
 	$(call run,place,$(LAYOUT) flow/place.tcl)
 	@sed -n '1,12p' $(REPORTS)/place_timing.rpt
+
+# CLOCK TREE AND REPAIR AT BOTH CORNERS
+CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/padding.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts.tcl flow/corner_report.tcl
+$(STAMPS)/cts: $(BUILD)/place.def FORCE
+	$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(CTS_SCRIPTS),$(LAYOUT))
+
+$(BUILD)/cts.def: $(STAMPS)/cts
+	$(call run,cts,$(LAYOUT) flow/cts.tcl)
+	@sed -n '1,16p' $(REPORTS)/cts_timing.rpt
+
+# GLOBAL AND DETAILED ROUTE
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/padding.tcl flow/route.tcl flow/corner_report.tcl
+$(STAMPS)/route: $(BUILD)/cts.def FORCE
+	$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(ROUTE_SCRIPTS),$(LAYOUT))
+
+$(BUILD)/route.def: $(STAMPS)/route
+	$(call run,route,$(LAYOUT) flow/route.tcl)
+	@grep -E '^detailed route' $(LOGS)/route.log
+
+# FILL, PARASITICS AND NETLIST
+FINISH_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/finish.tcl flow/corner_report.tcl
+$(STAMPS)/finish: $(BUILD)/route.def FORCE
+	$(call stamp,$(BUILD)/route.def $(FUNC_SDC) $(FINISH_SCRIPTS),$(LAYOUT))
+
+$(BUILD)/final.def: $(STAMPS)/finish
+	$(call run,finish,$(LAYOUT) flow/finish.tcl)
+	@sed -n '1,16p' $(REPORTS)/final_timing.rpt
+
+# GDS
+# The kit's cell layouts and the SRAM's are merged into the routed DEF.
+KLAYOUT_TECH := $(PLATFORM)/sky130hd.lyt
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(MACRO_DIR)/gds/$(MACRO).gds
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
+	$(call run,gds,env KLAYOUT_TECH=$(KLAYOUT_TECH) LEF_FILES="$(abspath $(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(MACRO).lef)" CELL_GDS="$(CELL_GDS)" $(STREAM) flow/stream.py)
 
 # CHECKS AND PICTURES
 check-floorplan: $(BUILD)/place.def
@@ -125,6 +164,9 @@ picture: $(REPORTS)/place.png
 $(REPORTS)/place.png: $(BUILD)/place.def flow/picture.tcl
 	$(call run,picture,$(VIEWER) flow/picture.tcl)
 
+$(REPORTS)/final.png: $(BUILD)/final.def flow/picture.tcl
+	$(call run,final_picture,env PICTURE_STAGE=final $(VIEWER) flow/picture.tcl)
+
 # CONTINUOUS INTEGRATION
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 ci:
@@ -134,7 +176,7 @@ ci:
 	@$(MAKE) --no-print-directory runtime
 
 runtime:
-	@for stage in synth floorplan power global_place place picture; do \
+	@for stage in synth floorplan power global_place place cts route finish gds picture final_picture; do \
 	  test -f $(LOGS)/$$stage.time && printf '%-14s %s\n' $$stage "$$(cat $(LOGS)/$$stage.time)"; done; true
 
 clean:

@@ -6,6 +6,7 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
+source flow/padding.tcl
 
 source flow/scan_stitch.tcl
 source flow/clock_tap.tcl
@@ -17,7 +18,6 @@ global_connect
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach name [concat $clock_gates [list [$strobe_register getName]]] {
   [$block findInst $name] setPlacementStatus FIRM

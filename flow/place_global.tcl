@@ -45,7 +45,9 @@ foreach {y1 y2 density} [list $spine_south $spine_north $spine_density \
   }]]
 }
 
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $seed
+# Routability mode may fill bins up to 0.99 to make room elsewhere, so it stays off and
+# the density setting keeps the room.
+global_placement -timing_driven -density $place_density -random_seed $seed
 foreach guide $guides {
   odb::dbBlockage_destroy $guide
 }

@@ -68,7 +68,10 @@ set met5_pitch 29.75             ;# divides the north and south row pitch, so bo
 # PLACEMENT
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
-set place_density 0.60
+set padded_masters {sky130_fd_sc_hd__conb_1 {1 1} sky130_fd_sc_hd__and2_0 {1 0}}   ;# sites left, right
+# Global placement at 0.60 left 121 gcell edges over capacity on met1 and met3 in the
+# logic west of the stack, 0.55 left 40 in the spine and 0.50 one, with the same slack.
+set place_density 0.50
 set spine_density 40             ;# percent, while placing globally
 set margin_density 10            ;# north and south of the stack, percent
 set clock_gates {u_gate_front.u_cell u_gate_bit.u_cell u_gate_write.u_cell}
@@ -79,3 +82,52 @@ set tap_point_offset 40.0        ;# west of the macro stack, on the spine's cent
 set scan_enable scan_en
 set scan_chain_clocks {clk_smp clk_smp clk_smp clk_smp clk_smp clk_smp clk_sys clk_ring}
 set sync_first_stage {\.meta(\[[0-9]+\])?\$}   ;# first flop of rdc_sync and rdc_reset_sync
+
+# CORNERS
+set corners {ss_100C_1v60 max ff_n40C_1v95 min}    ;# Liberty corner and extraction rules
+set typical_corner {tt_025C_1v80 nom}              ;# extracted for the clock report only
+set slow_corner ss_100C_1v60
+set rc_scales {max {1.33 1.10} min {0.75 0.90}}     ;# resistance, capacitance over nominal
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# CLOCK TRUNK
+# At ss_100C_1v60 a clkbuf_16 stage costs about 0.36 ns over 450 um and 0.45 ns over
+# 900 um, so the trunk and the spine chains take long steps.
+set trunk_clock clk_smp
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_step 900.0             ;# between trunk buffers, about
+set trunk_pin_offset 5.0         ;# first buffer, from the core's edge
+set tap_net clk_smp_tap
+set region_nets {clk_front clk_bit clk_write}    ;# behind the gates, in their order
+set ungated_root clk_smp_ungated_root
+set ungated_root_buffer sky130_fd_sc_hd__clkbuf_4
+set ungated_net_name clk_smp_ungated
+set spine_roots {u_gate_front.u_cell u_gate_bit.u_cell u_gate_write.u_cell clk_smp_ungated_root}
+set spine_step 900.0
+set branch_buffer sky130_fd_sc_hd__clkbuf_8
+set sys_clock clk_sys
+set sys_macro_root clk_sys_macro_root
+set sys_strip_root clk_sys_strip_root
+set ring_clock clk_ring
+
+# CLOCK TREES
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_max_skew 0.25
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.80
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.42
+  sky130_fd_sc_hd__clkbuf_2 0.14
+  sky130_fd_sc_hd__clkbuf_1 0.12
+}                                ;# with their delay at ss_100C_1v60, light load
+set balance_tolerance 0.07       ;# branch means, at the slow corner
+set balance_overshoot 0.02
+
+# REPAIR
+set hold_margin 0.1
+
+# ROUTING
+# Capacity taken off each layer in global routing, for detailed routing to have room.
+set routing_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set route_setup_floor -0.05      ;# worst setup slack on global routes, to route in detail
+set diode_cell sky130_fd_sc_hd__diode_2
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,184 @@
+# CLK_SMP TRUNK
+# Clock buffers at even steps along the die's centre line carry clk_smp from the west pin
+# to the tap point, where the three gates and the root buffer of the ungated branch share
+# one net. The tree builder later works only below them.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set port_net [[$block findBTerm $trunk_clock] getNet]
+set pin_box [[lindex [[$block findBTerm $trunk_clock] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+set gates [lmap name $clock_gates { $block findInst $name }]
+set tap_x [[lindex $gates 0] getLocation]
+set tap_y [lindex $tap_x 1]
+set tap_x [lindex $tap_x 0]
+set row [ord::microns_to_dbu $row_height]
+
+# Region nets take the names of the regions.
+foreach gate $gates region_net $region_nets {
+  set net [[$gate findITerm GCLK] getNet]
+  if {[$net getName] ne $region_net && [$block findNet $region_net] eq "NULL"} { $net rename $region_net }
+}
+
+# Buffers from the pin to the tap point, the last one just west of the gates.
+set core [$block getCoreArea]
+set first_x [expr {[$core xMin] + [ord::microns_to_dbu $trunk_pin_offset]}]
+set trunk_master [$db findMaster $trunk_buffer]
+set last_x [expr {$tap_x - [$trunk_master getWidth] - [ord::microns_to_dbu 2.76]}]
+set count [expr {max(1, int(round(double($last_x - $first_x) / [ord::microns_to_dbu $trunk_step]))) + 1}]
+set step [expr {($last_x - $first_x) / ($count - 1)}]
+set trunk_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row) * $row}]
+set site [ord::microns_to_dbu $site_width]
+
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend sinks $iterm }
+}
+set trunk_cells {}
+set net $port_net
+for {set index 0} {$index < $count} {incr index} {
+  set x [expr {$first_x + $index * $step}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  set y [expr {$index == $count - 1 ? $tap_y + $row : $trunk_y}]
+  set buffer [odb::dbInst_create $block $trunk_master "${trunk_clock}_trunk_buffer_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block [expr {$index == $count - 1 ? $tap_net : "${trunk_clock}_trunk_$index"}]]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  lappend trunk_cells $buffer
+}
+
+# Gates on the tap net, and the ungated branch behind a root buffer beside them.
+set root [odb::dbInst_create $block [$db findMaster $ungated_root_buffer] $ungated_root]
+set gate_box [[lindex $gates end] getBBox]
+$root setLocation [expr {[$gate_box xMax] + $site * 3}] $tap_y
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $net
+set ungated_net [odb::dbNet_create $block $ungated_net_name]
+$ungated_net setSigType CLOCK
+[$root findITerm X] connect $ungated_net
+foreach iterm $sinks {
+  $iterm disconnect
+  if {[[$iterm getInst] getName] in $clock_gates} {
+    $iterm connect $net
+  } else {
+    $iterm connect $ungated_net
+  }
+}
+set root_cells [list $root]
+
+puts [format "trunk: %d buffers %.1f um apart, %d ungated sinks" $count [ord::dbu_to_microns $step] [llength [$ungated_net getITerms]]]
+
+# SPINE CHAINS
+# Every region has sinks along the spine: the buffer write region has the macros' clk0
+# and its valid maps in the east strip, the ungated branch has the servo registers there.
+# A balanced tree over such a span is many stages deep, so each region gets a chain of
+# clock buffers east along the spine with a branch buffer at every stage, and every sink
+# goes to the nearest stage. The first stage stands at the tap point and the others a
+# long step apart. The tree builder then builds local trees only.
+set tree_nets {}
+set smp_roots {}
+set chain_step [ord::microns_to_dbu $spine_step]
+set chain_row 2
+foreach root_name $spine_roots {
+  set root [$block findInst $root_name]
+  set node [[$root findITerm [expr {[$root findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
+  set base [$node getName]
+  set root_x [expr {[[$root getBBox] xMax] + $site * 2}]
+  set sinks {}
+  set far_x $root_x
+  foreach iterm [$node getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    set far_x [expr {max($far_x, [lindex [[$iterm getInst] getLocation] 0])}]
+  }
+  set stages [expr {1 + max(0, int(ceil(double($far_x - $root_x - $chain_step / 2) / $chain_step)))}]
+  set y [expr {$tap_y + $chain_row * $row}]
+  incr chain_row -4
+
+  # Chain stages
+  set nodes [list $node]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set x [expr {$root_x + ($stage - 1) * $chain_step}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+    set buffer [odb::dbInst_create $block $trunk_master ${base}_chain_buffer_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $node
+    set node [odb::dbNet_create $block ${base}_chain_$stage]
+    $node setSigType CLOCK
+    [$buffer findITerm X] connect $node
+    lappend nodes $node
+    lappend trunk_cells $buffer
+  }
+
+  # Each sink to the nearest stage. The last stage's sinks hang on the chain's last net
+  # itself, which no other buffer shares.
+  set groups [dict create]
+  foreach iterm $sinks {
+    set x [lindex [[$iterm getInst] getLocation] 0]
+    dict lappend groups [expr {min($stages - 1, max(0, int(round(double($x - $root_x) / $chain_step))))}] $iterm
+  }
+  foreach stage [lsort -integer [dict keys $groups]] {
+    set node [lindex $nodes $stage]
+    if {$stage == $stages - 1} {
+      set net $node
+      lappend smp_roots [[[$net getFirstOutput] getInst] getName]
+    } else {
+      set x [expr {$root_x + $stage * $chain_step}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+      set branch [odb::dbInst_create $block [$db findMaster $branch_buffer] ${base}_branch_buffer_$stage]
+      $branch setLocation $x [expr {$y + $row}]
+      $branch setPlacementStatus PLACED
+      [$branch findITerm A] connect $node
+      set net [odb::dbNet_create $block ${base}_branch_$stage]
+      $net setSigType CLOCK
+      [$branch findITerm X] connect $net
+      lappend smp_roots [$branch getName]
+      lappend root_cells $branch
+    }
+    foreach iterm [dict get $groups $stage] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend tree_nets [$net getName]
+  }
+  puts [format "spine chain %s: %d stages, %d sinks" $base $stages [llength $sinks]]
+}
+# CLK_SYS ROOTS
+# The macros' clk1 pins lie across the whole stack and the read side sits by the east pin.
+# Each group gets its own root buffer beside the pin, so that the macros' branch is not
+# held back by the strip's tree and the strip can be delayed to meet it.
+set sys_bterm [$block findBTerm $sys_clock]
+set sys_net [$sys_bterm getNet]
+set pin_box [[lindex [$sys_bterm getBPins] 0] getBBox]
+set sys_y [expr {[$core yMin] + ((([$pin_box yMin] + [$pin_box yMax]) / 2 - [$core yMin]) / $row) * $row}]
+set sys_sinks {}
+foreach iterm [$sys_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend sys_sinks $iterm }
+}
+set sys_roots {}
+foreach {name net_name master} [list $sys_macro_root ${sys_clock}_macros $trunk_buffer \
+  $sys_strip_root ${sys_clock}_strip $ungated_root_buffer] {
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {[$core xMax] - [ord::microns_to_dbu $trunk_pin_offset] - $width}] \
+    [expr {$sys_y + [llength $sys_roots] * $row}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $sys_net
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  dict set sys_roots $name $net
+}
+foreach iterm $sys_sinks {
+  set macro [[[$iterm getInst] getMaster] isBlock]
+  $iterm disconnect
+  $iterm connect [dict get $sys_roots [expr {$macro ? $sys_macro_root : $sys_strip_root}]]
+}
+lappend root_cells {*}[lmap name [dict keys $sys_roots] { $block findInst $name }]
+
+lappend tree_nets {*}[lmap net [dict values $sys_roots] { $net getName }] $ring_clock
+set balance_roots [list $trunk_clock $smp_roots $sys_clock [dict keys $sys_roots]]
