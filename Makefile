@@ -24,11 +24,13 @@ RTL += $(filter-out $(addprefix $(RTL_STUBS)/,$(notdir $(RTL))),$(wildcard $(RTL
 endif
 
 include tools/flow.mk
--include tools/checks.mk
+include tools/checks.mk
+include tools/equivalence.mk
+include tests/tests.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
-.PHONY: all ci synth floorplan power global_place place cts route finish gds final check-floorplan check-floorplan-bad picture runtime clean FORCE
+.PHONY: all ci signoff synth floorplan power global_place place cts route finish gds final check-floorplan check-floorplan-bad picture runtime clean FORCE
 all: place check-floorplan picture
 
 synth: $(BUILD)/synth.v
@@ -141,6 +143,10 @@ $(BUILD)/final.def: $(STAMPS)/finish
 	$(call run,finish,$(LAYOUT) flow/finish.tcl)
 	@sed -n '1,16p' $(REPORTS)/final_timing.rpt
 
+# NETLISTS WRITTEN BY THE PLACEMENT AND FINISH STAGES
+$(BUILD)/place.v: $(BUILD)/place.def ;
+$(BUILD)/final.v: $(BUILD)/final.def ;
+
 # GDS
 # The kit's cell layouts and the SRAM's are merged into the routed DEF.
 KLAYOUT_TECH := $(PLATFORM)/sky130hd.lyt
@@ -168,12 +174,45 @@ $(REPORTS)/final.png: $(BUILD)/final.def flow/picture.tcl
 	$(call run,final_picture,env PICTURE_STAGE=final $(VIEWER) flow/picture.tcl)
 
 # CONTINUOUS INTEGRATION
+# Every step runs even after a failure, and the last line counts them.
 SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
+CI_STEPS := function unit four-state four-state-bad place check-floorplan check-floorplan-bad \
+  equivalence equivalence-bad early scan-shift-placed
+
 ci:
-	$(SIGNOFF) --only lock,design,bench
-	$(MAKE) place check-floorplan check-floorplan-bad
-	$(SIGNOFF) --early $(BUILD)/place.def
-	@$(MAKE) --no-print-directory runtime
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	$(MAKE) --no-print-directory runtime; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(SIGNOFF_CORES)
+
+ci-early: $(BUILD)/place.def
+	$(SIGNOFF) --early $(BUILD)/place.def --out build/signoff/ci_early -j $(SIGNOFF_CORES)
+
+ci-scan-shift-placed: $(BUILD)/place.def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/place.v
+
+ci-%:
+	$(MAKE) --no-print-directory $*
+
+# SIGN-OFF
+# The whole layout from a clean checkout, the sign-off command and the project's own
+# checks on the routed design.
+signoff: final
+	-$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(BUILD)/spef
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final
 
 runtime:
 	@for stage in synth floorplan power global_place place cts route finish gds picture final_picture; do \

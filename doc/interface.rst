@@ -369,7 +369,9 @@ ignore writes.
      - smp
      - RO
      - 0x00
-     - [0] read window open, [1] inside a block, [2] signal lost
+     - [0] read window open, [1] inside a block, [2] signal lost. Bits 1
+       and 2 change only at strobes, so they hold through a head gap and are
+       renewed at the first strobe of the next window. Bits [7:3] read 0
    * - 0x31
      - ``BLOCKS_STORED``
      - smp

@@ -919,8 +919,9 @@ them. It also checks that every event output lasts one cycle.
    * - Run
      - Content
    * - workload
-     - one track of 45 blocks at nominal speed, prints ``cycles_per_block`` and
-       gives the activity for power
+     - one full track of 186 blocks at nominal speed, so every buffer bank
+       holds data, with a tracking offset that ramps across the track; prints
+       ``cycles_per_block`` and gives the activity for power
    * - fast
      - +1% tape speed, consecutive strobes
    * - slow
@@ -930,7 +931,9 @@ them. It also checks that every event output lasts one cycle.
        in-parity ID naming slot 200, a stored slot named again and cut
    * - gaps
      - several tracks with head gaps, the window closing on a strobe cycle, a
-       track end with no write pending, a lost block in the next track
+       track end with no write pending, a lost block in the next track, and a
+       window that closes inside a block while the tape signal goes on through
+       the drain, so the next window must abort that block
    * - stalls
      - ``sb_ready`` stalls up to overrun and a lost track
    * - ring

@@ -30,3 +30,42 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# SRAM address pins
+[[timing.macro_pin]]
+name = ["g_bank*.u_sram.u_macro/addr0*", "g_bank*.u_sram.u_macro/addr1*", "g_bank*.u_sram.u_macro/wmask0*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no sky130 cell can drive; these pins are held to the constraints' 1.5 ns maximum transition instead"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_sys_n", "rst_ring_n"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer_write.track_toggle", "u_buffer_read.ack_toggle", "u_buffer_read.slot_gray"]
+reason = "buffer hand-off toggles, and the reader's slot position, which is Gray coded and moves one step at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_smp_write.request", "u_registers.u_smp_write.acknowledge", "u_registers.u_sys_write.request", "u_registers.u_sys_write.acknowledge", "u_registers.u_smp_status.request", "u_registers.u_smp_status.acknowledge", "u_registers.u_sys_status.request", "u_registers.u_sys_status.acknowledge"]
+reason = "request and acknowledge toggles of the ring write and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer_write.held_map"]
+to = ["u_buffer_read.slot_map"]
+reason = "the held valid map is stable while the request toggle is pending, and the reader loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_smp_write.held", "u_registers.u_sys_write.held"]
+to = ["u_registers.adapt_step", "u_registers.loop_gain", "u_registers.pilot_shift_bits", "u_registers.smp_control_bits", "u_registers.sys_control_bit"]
+reason = "ring write address and data are held until the acknowledgement, and the home domain loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_smp_status.held", "u_registers.u_sys_status.held"]
+to = ["u_registers.smp_mirror", "u_registers.sys_mirror"]
+reason = "status words are held until the acknowledgement, and the ring domain loads them on the synchronized request"
