@@ -173,6 +173,11 @@ $(REPORTS)/place.png: $(BUILD)/place.def flow/picture.tcl
 $(REPORTS)/final.png: $(BUILD)/final.def flow/picture.tcl
 	$(call run,final_picture,env PICTURE_STAGE=final $(VIEWER) flow/picture.tcl)
 
+# README PICTURE
+# The README shows the routed layout at 800 pixels wide.
+doc/layout.png: $(REPORTS)/final.png
+	magick $< -resize 800x $@
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
 SIGNOFF := signoff run signoff/$(DESIGN).toml

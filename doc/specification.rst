@@ -387,11 +387,22 @@ clock the detector, which sees only strobe edges, or the front end, which sees
 only window and drain edges.
 
 All three gates and the root of the ungated branch sit together at one tap
-point on the trunk, near the west end of the macro spine. They see the same
-trunk delay, and each region's tree spreads from there. The ungated root gets
-a buffer matched to the gate delay. The region means must lie within 0.3 ns
-of each other. The tree is built only below the gates and the ungated root,
-and the trunk is placed by script.
+point on the trunk, 40 um west of the macro spine. They see the same trunk
+delay, and each region's tree spreads from there. The ungated root gets a
+buffer matched to the gate delay. The region means must lie within 0.3 ns of
+each other. The tree is built only below the gates and the ungated root, and
+the trunk is placed by script.
+
+The trunk is two ``clkbuf_16`` cells on the die's horizontal centre line,
+about 900 um apart. Below each gate and below the ungated root, a chain of
+``clkbuf_16`` cells runs east along the spine, because the placer puts the
+valid and held maps, the deframer's word registers and the servo registers
+well east of the tap point. Each sink is joined to its nearest chain stage,
+and the tree builder then builds only the local trees below the chain stages,
+with a skew bound of 0.25 ns. Branches that arrive early get delay cells until
+their means at ss match the latest branch. ``clk_sys`` has two root buffers at
+the east pin, one for the read side in the east strip and one for the eight
+``clk1`` pins. ``clk_ring`` has a single tree at the north edge.
 
 
 Gate enables
