@@ -433,8 +433,8 @@ registers and the source side of the smp status mirror.
 The elaborated RTL, before synthesis removes anything, has 2,788 ``clk_smp``
 flops: 1,119 in the front end, 761 in the bit-rate region, 512 behind the
 buffer-write gate and 396 ungated, of which the pilot output stage holds 289.
-That is 86% gated. The share of the synthesized netlist is set at RTL freeze,
-and the clock report gives it from the routed design.
+That is 86% gated. On the routed design the clock report finds 2,484 of
+2,882 ``clk_smp`` flops behind the gates (86.2%, run 04).
 
 
 Resets
@@ -707,9 +707,9 @@ Floorplan
 
 The outline is a rectangle at 1.6:1, long side west to east, at 46% starting
 utilization. Utilization is the standard-cell area of the synthesized netlist
-plus the macro area, over the core area. The measured cell area and the final
-outline are set at RTL freeze. The first floorplan uses the estimate below,
-a core of about 3,108 x 1,942 um.
+plus the macro area, over the core area. The first floorplan used the
+estimate below, a core of about 3,108 x 1,942 um. At RTL freeze the outline
+was set from the measured cell area (see RTL freeze).
 
 * The macros stand turned by 90 degrees, long side north to south, in two
   rows of four, north and south of a central spine channel 150 um wide. The
@@ -812,7 +812,32 @@ One macro is 683.1 x 416.54 um, or 284,538 um2, and the eight take
   (500,000 + 2,276,308) / 0.46 = 6,035,000 um2,
 
 and at 1.6:1 it is sqrt(1.6 x 6,035,000) = 3,108 um wide and 1,942 um tall.
-The measured cell area replaces the estimate at RTL freeze.
+The measured cell area replaced the estimate at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``3365163``. After it, an RTL change needs a
+reason from a report, a review or a failing test.
+
+The synthesized netlist at freeze has 24,677 cells and 3,641 flops with 16
+equalizer taps, and 226,793 um2 of standard cells (run 02 in ``runs/``). The
+units came out smaller than the plan's estimates, so the design is well below
+the planned 36,000 cells. With the macros, the core at 46% and 1.6:1 is
+
+  (226,793 + 2,276,308) / 0.46 = 5,441,524 um2,
+
+which the floorplan rounds to the row and site grid:
+
+=======  ======================  ==============
+outline  size (um)               area (um2)
+=======  ======================  ==============
+core     2,957.80 x 1,838.72     5,438,566
+die      2,978.04 x 1,860.48     5,540,584
+=======  ======================  ==============
+
+Starting utilization is 46.03%. Taps, the clock tree and repair bring the
+placed utilization to 47.9%.
 
 Macro stack
 -----------

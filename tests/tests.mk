@@ -12,7 +12,7 @@ unit-detector:
 	tests/unit/detector_run.sh $(UNIT_BUILD)/detector
 
 unit-buffer:
-	python3 tests/unit/buffer_test.py --build $(UNIT_BUILD)/buffer
+	python3 tests/unit/buffer_test.py --build $(abspath $(UNIT_BUILD))/buffer
 
 unit-ring:
 	BUILD=$(UNIT_BUILD)/ring tests/unit/ring_run.sh
