@@ -164,11 +164,16 @@ module gansu_rdc_tb;
   endtask
 
   // CLOCKS
+  bit smp_stopped = 1'b0;
   bit sys_stopped = 1'b0;
 
   initial begin
     #1.0;
-    forever #(smp_period / 2.0) clk_smp = ~clk_smp;
+    forever begin
+      #(smp_period / 2.0) clk_smp = 1'b1;
+      #(smp_period / 2.0) clk_smp = 1'b0;
+      wait (!smp_stopped);
+    end
   end
 
   initial begin
@@ -567,7 +572,8 @@ module gansu_rdc_tb;
     if (sb_last !== (word_index == WORDS - 1))
       fail(G_STREAM, $sformatf("read %0d slot %0d word %0d: sb_last is %b", read, word_slot, word_index, sb_last));
     block_data[word_index] = sb_data;
-    if (word_index == WORDS - 4)
+    // The position may step as soon as the slot's last word is issued, which can be a FIFO ahead of the port.
+    if (word_index == 0)
       pass_early[read][word_slot] = $realtime;
     if (word_index < WORDS - 1) begin
       word_index++;
@@ -653,6 +659,25 @@ module gansu_rdc_tb;
       sys_resets++;
       reads_done_since_sys_reset = 0;
     end
+  end
+
+  // Outputs of a domain go to 0 as soon as its pin falls, before any clock edge.
+  always @(negedge rst_sys_n) begin
+    #1.0;
+    if (checking && !rst_sys_n && {sb_valid, sb_data, sb_id, sb_erasure, sb_last} !== 43'd0)
+      fail(G_RESET, "stream outputs not 0 at once when rst_sys_n falls");
+  end
+
+  always @(negedge rst_smp_n) begin
+    #1.0;
+    if (checking && !rst_smp_n && {servo_track_error, servo_error_valid, servo_sync_mark} !== 18'd0)
+      fail(G_RESET, "servo outputs not 0 at once when rst_smp_n falls");
+  end
+
+  always @(negedge rst_ring_n) begin
+    #1.0;
+    if (checking && !rst_ring_n && {ring_out_frame, ring_out_data} !== 9'd0)
+      fail(G_RESET, "ring outputs not 0 at once when rst_ring_n falls");
   end
 
   // SERVO MONITOR
@@ -912,8 +937,8 @@ module gansu_rdc_tb;
 
   bit marks_give_slots = 1'b0;
 
-  // Block start of a slot: from its sync mark where the marks map one to one on stored slots in
-  // ascending order, else anywhere in the window.
+  // Block start of a slot: within 80 cycles after its sync mark (the ID ends 25 bits after the last
+  // sync bit) where the marks map one to one on stored slots in ascending order, else anywhere in the window.
   function automatic realtime block_low(input int track, input int slot);
     int order = 0;
     if (marks_give_slots && mark_count[track] == stored_count(track)) begin
@@ -927,7 +952,7 @@ module gansu_rdc_tb;
 
   function automatic realtime block_high(input int track, input int slot);
     if (marks_give_slots && mark_count[track] == stored_count(track))
-      return block_low(track, slot) + 200.0 * smp_period;
+      return block_low(track, slot) + 80.0 * smp_period;
     return end_time(track);
   endfunction
 
@@ -1256,7 +1281,7 @@ module gansu_rdc_tb;
     wait_adc(close_index[0]);
     ready_hold = 1'b1;
     wait (mark_count[1] >= 1);
-    wait_smp(100);
+    wait_smp(140);
     if (reading || reads != 0)
       fail(G_STREAM, "the stream moved while sb_ready was held low");
     ready_hold = 1'b0;
@@ -1275,11 +1300,14 @@ module gansu_rdc_tb;
     check_counts(1'b1, 1'b1);
     if (overruns_seen == 0)
       fail(G_STREAM, "no block of a streamed track was dropped for an overrun");
+    if (!drop_certain(1, 0))
+      fail(G_SETUP, "the stall did not hold the reader at slot 0 through the start of the second track's first block");
     if (lost_seen == 0)
       fail(G_STREAM, "no track was lost");
     check_final_registers(0);
     $display("stalls: %0d blocks dropped in streamed tracks, %0d tracks lost, OVERRUN_COUNT allowed %0d to %0d",
              overruns_seen, lost_seen, overrun_low, overrun_high);
+    $display("stalls: first read ended %0.0f ns before the second track's end", end_time(1) - read_end[0]);
   endtask
 
   // RING
@@ -1370,7 +1398,10 @@ module gansu_rdc_tb;
     ring_checks++;
     if (!((status == SMP_QUEUE_BUSY && value == 8'h05) || (status == 8'h00 && value == 8'h06)))
       fail(G_RING, $sformatf("back-to-back writes: PILOT_SHIFT %02h with RING_STATUS %02h", value, status));
-    $display("ring: back-to-back write to one domain was %s", (status == 8'h00) ? "taken" : "dropped");
+    if (status == 8'h00)
+      $display("ring: the second of two back-to-back writes to one domain was taken");
+    else
+      $display("ring: the second of two back-to-back writes to one domain was dropped");
     ring_write(REG_RING_STATUS, 8'hFF);
     ring_idle(8);
     ring_write(REG_PILOT_SHIFT, PILOT_SHIFT_RESET);
@@ -1401,7 +1432,7 @@ module gansu_rdc_tb;
     rst_sys_n = 1'b1;
     wait_ring(8);
     ring_expect(REG_SYS_CONTROL, SYS_CONTROL_RESET, "after sys reset");
-    ring_status_clear(SYS_IN_RESET, "write to sys in reset");
+    ring_expect(REG_RING_STATUS, SYS_IN_RESET, "write to sys in reset");
   endtask
 
   // A frame cut by the ring reset is not acted on, and one still running when the reset ends is dropped whole.
@@ -1443,7 +1474,7 @@ module gansu_rdc_tb;
     ring_spacing_checks();
     ring_domain_reset_checks();
 
-    // a ring reset in mid-frame after an odd number of writes to each domain
+    // a ring reset in mid-frame just after writes to both domains, with a flag still set
     ring_write(REG_ADAPT_STEP, 8'h5C);
     ring_write(REG_SYS_CONTROL, 8'h00);
     ring_idle(8);
@@ -1452,12 +1483,28 @@ module gansu_rdc_tb;
     check_reset_values("after a ring reset in mid-frame");
     ring_reset_first_access();
 
-    // clk_sys stopped: the write is taken late, a second is dropped, and the first lands when the clock returns
+    // clk_smp stopped before the tape: the write is taken late and a second one is dropped
+    smp_stopped = 1'b1;
+    wait_ring(4);
+    ring_write(REG_ADAPT_STEP, 8'h66);
+    wait_ring(24);
+    ring_expect(REG_RING_STATUS, SMP_LATE, "no acknowledgement 16 ring cycles after the write");
+    ring_write(REG_ADAPT_STEP, 8'h67);
+    ring_expect(REG_ADAPT_STEP, 8'h66, "second write with clk_smp stopped");
+    wait_ring(10);
+    smp_stopped = 1'b0;
+    wait_ring(20);
+    ring_status_clear(SMP_QUEUE_BUSY | SMP_LATE, "clk_smp stopped and restarted");
+    ring_write(REG_ADAPT_STEP, ADAPT_STEP_RESET);
+    ring_idle(8);
+
+    // clk_sys stopped: the same, and the first write lands when the clock returns
     sys_stopped = 1'b1;
     wait_ring(10);
     ring_write(REG_SYS_CONTROL, 8'h00);
     ring_expect(REG_SYS_CONTROL, 8'h00, "write with clk_sys stopped");
     wait_ring(24);
+    ring_expect(REG_RING_STATUS, SYS_LATE, "no acknowledgement 16 ring cycles after the write");
     ring_write(REG_SYS_CONTROL, 8'h01);
     ring_expect(REG_SYS_CONTROL, 8'h00, "second write with clk_sys stopped");
     wait_ring(30);
