@@ -1250,10 +1250,17 @@ module gansu_rdc_tb;
       ring_expect_masked(REG_SMP_STATUS, 8'h03, 8'h01, $sformatf("track %0d, window open after its last block", track));
       ring_expect(REG_BLOCKS_STORED, 8'(stored_count(track)), $sformatf("track %0d, blocks stored", track));
       wait_adc(close_index[track] + DRAIN + 120);
-      if (track + 1 < tracks && open_index[track + 1] < close_index[track] + DRAIN + 250)
-        continue;
-      ring_expect_masked(REG_SMP_STATUS, 8'h03, 8'h00, $sformatf("head gap after track %0d", track));
-      ring_expect(REG_BLOCKS_STORED, 8'h00, $sformatf("head gap after track %0d, map cleared", track));
+      if (track + 1 == tracks || open_index[track + 1] >= close_index[track] + DRAIN + 250) begin
+        ring_expect_masked(REG_SMP_STATUS, 8'h03, 8'h00, $sformatf("head gap after track %0d", track));
+        ring_expect(REG_BLOCKS_STORED, 8'h00, $sformatf("head gap after track %0d, map cleared", track));
+      end
+
+      // A block cut by the window and still open after the drain must be dropped when the next
+      // window opens, so the deframer is out of it well inside the next preamble.
+      if (track + 1 < tracks && open_index[track + 1] > close_index[track] + DRAIN) begin
+        wait_adc(open_index[track + 1] + 300);
+        ring_expect_masked(REG_SMP_STATUS, 8'h03, 8'h01, $sformatf("track %0d preamble, no block open", track + 1));
+      end
     end
   endtask
 
