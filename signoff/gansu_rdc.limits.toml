@@ -91,3 +91,9 @@ max = 1500
 [[goal]]
 figure = "macro_area_um2"
 min = 2276000
+
+# Outline fixed at RTL freeze: die 2,978.04 x 1,860.48 um (1.6:1, 46% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 5540000
+max = 5541200
