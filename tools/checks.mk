@@ -12,7 +12,7 @@ STA_TOOL = openroad -no_init -no_splash -threads 4 -exit
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Each -bad target gives its check a broken input and passes only when the check fails.
-.PHONY: checks clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: checks clock-report clock-report-bad clock-doc clock-doc-bad scan-shift scan-shift-bad four-state four-state-bad
 checks: clock-report scan-shift four-state
 
 # Fail with a message unless every named file exists.
@@ -35,12 +35,13 @@ endef
 # Needs a design with its clock tree: the routed DEF by default, or an OpenROAD database
 # (CLOCK_ODB). SPEF files named by corner are read from CLOCK_SPEF_DIR when all three are
 # there, otherwise parasitics are estimated from placement. CLOCK_LIMITS tightens a
-# limit, for example smp_skew=0.4.
+# limit, for example smp_skew=0.4. A fourth argument to clock_report adds settings,
+# which override the ones before it.
 CLOCK_DEF ?= $(CHECK_DESIGN_DIR)/final.def
 CLOCK_ODB ?=
 CLOCK_NETLIST ?=
 CLOCK_SDC ?= constraints/gansu_rdc_func.sdc
-CLOCK_SPEF_DIR ?= build/signoff/gansu_rdc/parasitics
+CLOCK_SPEF_DIR ?= $(CHECK_DESIGN_DIR)/spef
 CLOCK_LIMITS ?=
 CLOCK_BAD_DEF ?= $(CHECK_DESIGN_DIR)/place.def
 
@@ -49,7 +50,7 @@ define clock_report
 	@echo "clock report: $(1), log in $(CHECK_DIR)/clock/$(2).log"
 	@rm -f $(CHECK_DIR)/clock/$(2).rpt
 	@env CLOCK_DEF=$(1) CLOCK_ODB=$(CLOCK_ODB) CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SDC=$(CLOCK_SDC) \
-	  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_LIMITS="$(3)" CLOCK_REPORT=$(CHECK_DIR)/clock/$(2).rpt \
+	  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_LIMITS="$(3)" CLOCK_REPORT=$(CHECK_DIR)/clock/$(2).rpt $(4) \
 	  $(STA_TOOL) scripts/clock_report.tcl > $(CHECK_DIR)/clock/$(2).log 2>&1; status=$$?; \
 	  if [ -f $(CHECK_DIR)/clock/$(2).rpt ]; then cat $(CHECK_DIR)/clock/$(2).rpt; else tail -20 $(CHECK_DIR)/clock/$(2).log; fi; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS clock report' $(CHECK_DIR)/clock/$(2).rpt 2>/dev/null; then \
@@ -69,6 +70,37 @@ clock-report-bad:
 	@grep -E '^FAIL clock (tree|report)' $(CHECK_DIR)/clock/clock_bad.out
 	@grep -q '^FAIL clock tree' $(CHECK_DIR)/clock/clock_bad.out || { echo "FAIL clock-report-bad: failed for another reason"; exit 1; }
 	@echo "PASS clock-report-bad: the report failed on $(CLOCK_BAD_DEF), as it must"
+
+# CLOCK DOCUMENT
+# The clock report of $(BUILD) as a reStructuredText document, from the build's own
+# SPEF files. The report fails rather than estimate when one is missing. OpenROAD
+# cannot read the router's database (its schema is newer), so the DEF is read.
+CLOCK_DOC_DEF ?= $(BUILD)/final.def
+CLOCK_DOC_SPEF_DIR ?= $(BUILD)/spef
+CLOCK_DOC ?= doc/clock_report.rst
+CLOCK_DOC_NAME ?= clock_doc
+CLOCK_DOC_BAD_DIR := $(CHECK_DIR)/clock/doc_bad
+
+# The document names its commit, and counts changed tracked files other than itself.
+CLOCK_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)
+CLOCK_DIRTY = $(shell git status --porcelain --untracked-files=no -- . ':(exclude)doc/clock_report.rst' 2>/dev/null | wc -l)
+
+clock-doc:
+	$(call clock_report,$(CLOCK_DOC_DEF),$(CLOCK_DOC_NAME),,CLOCK_SPEF_DIR=$(CLOCK_DOC_SPEF_DIR) CLOCK_RST=$(CLOCK_DOC) \
+	  CLOCK_COMMIT=$(CLOCK_COMMIT) CLOCK_DIRTY=$(CLOCK_DIRTY) CLOCK_COMMAND="make clock-doc BUILD=$(BUILD)")
+
+# The document must not be written when the ff SPEF is missing.
+clock-doc-bad:
+	$(call require_files,$(CLOCK_DOC_SPEF_DIR)/ss_100C_1v60.spef $(CLOCK_DOC_SPEF_DIR)/tt_025C_1v80.spef,clock document)
+	@rm -rf $(CLOCK_DOC_BAD_DIR) && mkdir -p $(CLOCK_DOC_BAD_DIR)/spef
+	@ln -s $(abspath $(CLOCK_DOC_SPEF_DIR))/ss_100C_1v60.spef $(abspath $(CLOCK_DOC_SPEF_DIR))/tt_025C_1v80.spef $(CLOCK_DOC_BAD_DIR)/spef/
+	@if $(CHECK_MAKE) clock-doc CLOCK_DOC_SPEF_DIR=$(CLOCK_DOC_BAD_DIR)/spef CLOCK_DOC=$(CLOCK_DOC_BAD_DIR)/clock_report.rst \
+	  CLOCK_DOC_NAME=clock_doc_bad > $(CLOCK_DOC_BAD_DIR)/clock_doc_bad.out 2>&1; then \
+	  cat $(CLOCK_DOC_BAD_DIR)/clock_doc_bad.out; echo "FAIL clock-doc-bad: the report passed without the ff SPEF"; exit 1; fi
+	@grep -E '^FAIL (parasitics|clock report)' $(CLOCK_DOC_BAD_DIR)/clock_doc_bad.out
+	@grep -q '^FAIL parasitics' $(CLOCK_DOC_BAD_DIR)/clock_doc_bad.out || { echo "FAIL clock-doc-bad: failed for another reason"; exit 1; }
+	@test ! -e $(CLOCK_DOC_BAD_DIR)/clock_report.rst || { echo "FAIL clock-doc-bad: a document was written"; exit 1; }
+	@echo "PASS clock-doc-bad: the report failed without the ff SPEF and wrote no document, as it must"
 
 # SCAN SHIFT
 # The chain lengths are traced from the stitched netlist, then every chain shifts a

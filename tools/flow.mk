@@ -16,5 +16,9 @@ LAYOUT = env BUILD_DIR=$(BUILD) laypnr -no_init -no_splash -threads $(THREADS) -
 # Pictures and the floorplan check run in OpenROAD itself, which reads the DEF.
 VIEWER = env BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# Parasitics are extracted in OpenROAD itself, from the DEF, as sign-off extracts them.
+# The router's own extraction gave about 16% less capacitance on long clock nets.
+EXTRACTION = env BUILD_DIR=$(BUILD) openroad -no_init -no_splash -threads 4 -exit
+
 # The GDS is streamed and merged in KLayout.
 STREAM = env BUILD_DIR=$(BUILD) klayout -zz -r
