@@ -64,6 +64,7 @@ set def_file [expr {$in_openroad && $odb_file eq "" ? [setting CLOCK_DEF] : ""}]
 set netlist_file [setting CLOCK_NETLIST]
 set sdc_file [setting CLOCK_SDC constraints/gansu_rdc_func.sdc]
 set spef_dir [setting CLOCK_SPEF_DIR]
+set document_file [setting CLOCK_RST]
 set top gansu_rdc
 
 set design_file [lindex [concat $odb_file $def_file $netlist_file] 0]
@@ -87,6 +88,33 @@ foreach corner [dict keys $corners] {
   read_liberty -corner $corner $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
   # The macro has a typical view only, so every corner reads that one.
   read_liberty -corner $corner $macro_lib
+}
+
+# PARASITIC FILES
+set spef_files {}
+set spef_missing {}
+foreach corner [dict keys $corners] {
+  set file [file join $spef_dir $corner.spef]
+  if {$spef_dir eq "" || ![file readable $file]} {
+    lappend spef_missing $corner
+  } elseif {[file mtime $file] < [file mtime $design_file]} {
+    # A SPEF older than the layout belongs to an earlier run.
+    say "note: $file is older than $design_file and is not read"
+    lappend spef_missing $corner
+  } else {
+    dict set spef_files $corner $file
+  }
+}
+
+# The document states extracted figures, so it is never written from estimates.
+if {$document_file ne "" && [llength $spef_missing]} {
+  set folder [expr {$spef_dir eq "" ? "no CLOCK_SPEF_DIR" : $spef_dir}]
+  verdict 0 "parasitics" "no usable SPEF for [join $spef_missing {, }] in $folder, which the document needs"
+  finish
+}
+if {$document_file ne "" && [setting CLOCK_COMMIT] eq ""} {
+  verdict 0 "document" "CLOCK_COMMIT is not set, so the document cannot name its commit"
+  finish
 }
 
 # DESIGN
@@ -116,20 +144,6 @@ say "design: $design_file"
 # are estimated from placement. The estimate scales the platform's layer RC by the
 # spread of the kit's max and min extraction rules against nominal, as read off
 # their met1 and met3 tables (resistance +33% and -25%, capacitance about 10%).
-set spef_files {}
-set spef_missing {}
-foreach corner [dict keys $corners] {
-  set file [file join $spef_dir $corner.spef]
-  if {$spef_dir eq "" || ![file readable $file]} {
-    lappend spef_missing $corner
-  } elseif {[file mtime $file] < [file mtime $design_file]} {
-    # A SPEF older than the layout belongs to an earlier run.
-    say "note: $file is older than $design_file and is not read"
-    lappend spef_missing $corner
-  } else {
-    dict set spef_files $corner $file
-  }
-}
 if {![llength $spef_missing]} {
   dict for {corner file} $spef_files {
     read_spef -corner $corner $file
@@ -299,21 +313,26 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # GATE ENABLE SLACK
-# The setup check at each gate's GATE pin, with the derates of the constraints.
+# The setup check at each gate's GATE pin, with the derates of the constraints. The
+# launching register is the instance of the worst path's start pin.
 package require json
-proc enable_slack {pin corner} {
+proc enable_check {pin corner} {
   with_output_to_variable text [list report_checks -to $pin -path_delay max -scenes $corner -format json]
   # Warnings may come ahead of the report.
   set checks [dict get [json::json2dict [string range $text [string first "\{" $text] end]] checks]
-  if {![llength $checks]} { return "" }
-  return [sta::time_sta_ui [dict get [lindex $checks 0] slack]]
+  if {![llength $checks]} { return {"" ""} }
+  set check [lindex $checks 0]
+  list [sta::time_sta_ui [dict get $check slack]] [regsub {/[^/]+$} [dict get $check startpoint] ""]
 }
 
 set enable {}
+set launch {}
 foreach corner [dict keys $corners] {
   dict for {gate region} $gate_region {
     set pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == GATE"]
-    dict set enable $corner $gate [enable_slack $pin $corner]
+    lassign [enable_check $pin $corner] slack start
+    dict set enable $corner $gate $slack
+    dict set launch $corner $gate $start
   }
 }
 
@@ -322,18 +341,37 @@ foreach corner [dict keys $corners] {
 # checks. With them every tree would show a tenth of its delay as skew.
 unset_timing_derate
 
+# Arrival of the port's rising edge, as a rise or, past an inverter, a fall.
 proc arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-    return [expr {($early + $late) / 2}]
+  if {![regexp {\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> clock rise_early rise_late fall_early fall_late]} {
+    return ""
+  }
+  foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      return [expr {($early + $late) / 2}]
+    }
   }
   return ""
+}
+
+# A time in ns for the tables. A ternary expr would print 10.110 as 10.11.
+proc ns {value {blank none}} {
+  if {$value eq ""} { return $blank }
+  format %.3f $value
 }
 
 proc statistics {values} {
   set sorted [lsort -real $values]
   set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   list [lindex $sorted 0] $mean [lindex $sorted end]
+}
+
+# Figures against the targets, per corner, for the summary table
+set figures {}
+proc figure {name key corner value ok} {
+  global figures
+  dict set figures [list $name $key] $corner [list $value $ok]
 }
 
 # GATED SHARE
@@ -344,8 +382,12 @@ set share [expr {$smp_flops ? double($smp_gated) / $smp_flops : 0.0}]
 # REPORT
 say ""
 say [format "clk_smp flops behind the gates: %d of %d (%.1f %%)" $smp_gated $smp_flops [expr {100.0 * $share}]]
+set summaries {}
+set latest_sinks {}
+set gate_clock {}
 foreach corner [dict keys $corners] {
   set times {}
+  set latest {}
   set missing 0
   foreach sink $sinks {
     lassign $sink pin domain region
@@ -354,9 +396,14 @@ foreach corner [dict keys $corners] {
       incr missing
       continue
     }
-    dict lappend times [list $domain $region] $time
-    dict lappend times [list $domain all] $time
+    foreach key [list [list $domain $region] [list $domain all]] {
+      dict lappend times $key $time
+      if {![dict exists $latest $key] || $time > [lindex [dict get $latest $key] 0]} {
+        dict set latest $key [list $time $pin]
+      }
+    }
   }
+  dict set latest_sinks $corner $latest
 
   say ""
   say "corner $corner ([dict get $corners $corner] RC)"
@@ -378,22 +425,36 @@ foreach corner [dict keys $corners] {
       dict set summary [list $domain all] [statistics [dict get $times [list $domain all]]]
     }
   }
-  say "  gate enable slack:"
+  dict set summaries $corner $summary
+
+  # Gates, with their clock against the mean of their region's leaves
+  say [format "  %-22s %-13s %8s %7s %8s  %s" gate region "slack ns" "CLK ns" "leaf ns" "launched by"]
   dict for {gate slack} [dict get $enable $corner] {
-    say [format "    %-22s %-13s %s" $gate [dict get $gate_region $gate] [expr {$slack eq "" ? "no path" : [format "%.3f ns" $slack]}]]
+    set region [dict get $gate_region $gate]
+    set time [arrival [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"] $corner]
+    dict set gate_clock $corner $gate $time
+    set key [list [dict get $gate_domain $gate] $region]
+    set leaves [expr {[dict exists $summary $key] ? [lindex [dict get $summary $key] 1] : ""}]
+    say [format "  %-22s %-13s %8s %7s %8s  %s" $gate $region \
+      [ns $slack "no path"] [ns $time] [ns $leaves] \
+      [expr {$slack eq "" ? "" : [dict get $launch $corner $gate]}]]
   }
 
   # TARGETS AT THIS CORNER
   foreach {domain prefix} {clk_smp smp clk_sys sys} {
     if {![dict exists $summary [list $domain all]]} {
       verdict 0 "$domain insertion $corner" "no sinks measured"
+      figure "$domain insertion" ${prefix}_insertion $corner "" 0
+      figure "$domain skew" ${prefix}_skew $corner "" 0
       continue
     }
     lassign [dict get $summary [list $domain all]] low mean high
     set limit [dict get $limits ${prefix}_insertion]
     verdict [expr {$high <= $limit}] "$domain insertion $corner" [format "%.3f ns, limit %.3f" $high $limit]
+    figure "$domain insertion" ${prefix}_insertion $corner $high [expr {$high <= $limit}]
     set limit [dict get $limits ${prefix}_skew]
     verdict [expr {$high - $low <= $limit}] "$domain skew $corner" [format "%.3f ns, limit %.3f" [expr {$high - $low}] $limit]
+    figure "$domain skew" ${prefix}_skew $corner [expr {$high - $low}] [expr {$high - $low <= $limit}]
   }
   set means {}
   dict for {key values} $summary {
@@ -404,11 +465,13 @@ foreach corner [dict keys $corners] {
     set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
     set limit [dict get $limits region_mean_spread]
     verdict [expr {$spread <= $limit}] "clk_smp region means $corner" [format "%.3f ns apart, limit %.3f" $spread $limit]
+    figure "clk_smp region mean spread" region_mean_spread $corner $spread [expr {$spread <= $limit}]
   }
   set limit [dict get $limits enable_slack]
   dict for {gate slack} [dict get $enable $corner] {
     set ok [expr {$slack ne "" && $slack >= $limit}]
     verdict $ok "enable slack [lindex [split $gate ./] 0] $corner" [expr {$slack eq "" ? "no path ends at GATE" : [format "%.3f ns, limit %.3f" $slack $limit]}]
+    figure "enable slack, $gate" enable_slack $corner $slack $ok
   }
   verdict [expr {$missing == 0}] "clock arrivals $corner" "$missing of [llength $sinks] clock pins without one"
 }
@@ -416,5 +479,241 @@ foreach corner [dict keys $corners] {
 say ""
 set limit [dict get $limits gated_share]
 verdict [expr {$share >= $limit}] "clk_smp gated share" [format "%.1f %%, limit %.1f %%" [expr {100.0 * $share}] [expr {100.0 * $limit}]]
+figure "clk_smp gated share" gated_share all [expr {100.0 * $share}] [expr {$share >= $limit}]
 if {!$tree_built} { say "note: no clock tree, so the figures above are not the tree's" }
+
+# INSERTION BREAKDOWN
+# The clk_smp insertion to the latest sink of each region and of the whole domain, at
+# the slow corner, split by the kind of cell on the path. A stage runs from its cell's
+# input pin to the next stage's input pin, so it carries the wire it drives. The port's
+# own wire counts as trunk. The names are those that the clock scripts give.
+set slow_corner ss_100C_1v60
+set stage_kinds {trunk gate "spine chain" "local tree" balancing}
+
+proc stage_kind {cell} {
+  if {$cell eq "" || [string match clk_smp_trunk_buffer_* $cell]} { return trunk }
+  if {$cell eq "clk_smp_ungated_root" || [string match *dlclkp* [get_property [get_cells $cell] ref_name]]} { return gate }
+  if {[string match {*_balance[0-9]*} $cell]} { return balancing }
+  if {[string match *_chain_buffer_* $cell] || [string match *_branch_buffer_* $cell]} { return "spine chain" }
+  return "local tree"
+}
+
+# Cells from the clock port down to a clock pin, each with its input pin
+proc clock_stages {pin} {
+  set stages {}
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    lassign [driver_of $net] kind object
+    if {$kind eq "port"} {
+      return [linsert $stages 0 [list "" [get_ports $object]]]
+    } elseif {$kind eq "gate"} {
+      set input [get_pins -of_objects [get_cells $object] -filter "lib_pin_name == CLK"]
+    } elseif {$kind eq "buffer"} {
+      set input $object
+    } else {
+      error "the clock path to [get_full_name $pin] stops at $object"
+    }
+    set stages [linsert $stages 0 [list [get_full_name [get_cells -of_objects $input]] $input]]
+    set net [get_nets -of_objects $input]
+  }
+  error "the clock path to [get_full_name $pin] is over 100 stages deep"
+}
+
+set breakdown {}
+set smp_keys [concat [lsearch -all -inline -index 0 $regions clk_smp] {{clk_smp all}}]
+foreach key $smp_keys {
+  if {![dict exists $latest_sinks $slow_corner $key]} continue
+  lassign [dict get $latest_sinks $slow_corner $key] total pin
+  set parts [dict create]
+  foreach kind $stage_kinds { dict set parts $kind 0.0 }
+  set stages [clock_stages $pin]
+  set times [lmap stage $stages { arrival [lindex $stage 1] $slow_corner }]
+  if {"" in $times} { error "no arrival on the clock path to [get_full_name $pin]" }
+  dict set parts trunk [lindex $times 0]
+  foreach stage $stages start $times end [concat [lrange $times 1 end] $total] {
+    set kind [stage_kind [lindex $stage 0]]
+    dict set parts $kind [expr {[dict get $parts $kind] + $end - $start}]
+  }
+  dict set breakdown $key [list [get_full_name $pin] $total $parts]
+}
+
+say ""
+say "clk_smp insertion to the latest sink at $slow_corner"
+say [format "  %-13s %7s %7s %7s %7s %7s %7s  %-16s %s" region "total" trunk gate chain tree balance "largest" "sink"]
+dict for {key record} $breakdown {
+  lassign $record pin total parts
+  set largest [lindex [lsort -real -decreasing -stride 2 -index 1 $parts] 0]
+  say [format "  %-13s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f  %-16s %s" [lindex $key 1] $total \
+    {*}[lmap kind $stage_kinds { dict get $parts $kind }] \
+    [format "%s %.0f %%" $largest [expr {100.0 * [dict get $parts $largest] / $total}]] $pin]
+}
+
+# DOCUMENT
+# Written whole to a side file and then moved, so that a failed run leaves the last one.
+proc rst_table {header rows} {
+  set widths [lmap cell $header { string length $cell }]
+  foreach row $rows {
+    set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] "  "]
+  set lines [list $rule]
+  foreach row [linsert $rows 0 $header] {
+    lappend lines [string trimright [join [lmap width $widths cell $row { format "%-*s" $width $cell }] "  "]]
+    if {$row eq $header} { lappend lines $rule }
+  }
+  lappend lines $rule ""
+}
+
+proc rst_paragraph {text {width 88}} {
+  set lines {}
+  set line ""
+  foreach word [regexp -all -inline {\S+} $text] {
+    if {$line ne "" && [string length "$line $word"] > $width} {
+      lappend lines $line
+      set line $word
+    } else {
+      set line [string trimleft "$line $word"]
+    }
+  }
+  lappend lines $line ""
+}
+
+proc rst_heading {title mark} {
+  list $title [string repeat $mark [string length $title]] ""
+}
+
+
+if {$document_file ne ""} {
+  set command [setting CLOCK_COMMAND "make clock-doc"]
+  set changed [setting CLOCK_DIRTY 0]
+  set state [expr {$changed > 0 ? " with uncommitted changes in $changed tracked files" : ""}]
+  set spef_names [lmap corner [dict keys $spef_files] { file tail [dict get $spef_files $corner] }]
+  set doc [rst_heading "Gansu-RDC clock report" =]
+  set doc [linsert $doc 0 [lindex $doc 1]]
+  lappend doc {*}[rst_paragraph "This document is generated by ``$command`` from commit\
+    ``[setting CLOCK_COMMIT]``$state, and is not edited by hand. It gives the clock trees of\
+    the routed layout ``$design_file`` at three corners, with the extracted parasitics in\
+    ``$spef_dir`` ([join [lrange $spef_names 0 end-1] {, }] and [lindex $spef_names end]).\
+    The limits are the specification's (Gansu-RDC specification, Clocking and Clock\
+    insertion)."]
+
+  # Targets
+  lappend doc {*}[rst_heading Targets -]
+  lappend doc "Each figure is the worst over the three corners." ""
+  set rows {}
+  dict for {item by_corner} $figures {
+    lassign $item name key
+    set floor [expr {$key in $floors}]
+    set unit [expr {$key eq "gated_share" ? "%" : "ns"}]
+    set limit [dict get $limits $key]
+    if {$key eq "gated_share"} { set limit [expr {100.0 * $limit}] }
+    set met [expr {[llength [lsearch -all -index 1 [dict values $by_corner] 0]] == 0}]
+    set worst ""
+    set worst_corner ""
+    dict for {corner record} $by_corner {
+      set value [lindex $record 0]
+      if {$value eq ""} {
+        set worst none
+        set worst_corner $corner
+        break
+      }
+      if {$worst eq "" || ($floor ? $value < $worst : $value > $worst)} {
+        set worst $value
+        set worst_corner $corner
+      }
+    }
+    if {[regexp {^enable slack, (.*)$} $name -> gate]} { set name "enable slack of ``$gate``" }
+    regsub {^(clk_\w+)} $name {``\1``} name
+    set digits [expr {$unit eq "%" ? 1 : 3}]
+    lappend rows [list $name \
+      "[expr {$floor ? {at least} : {at most}}] [format %.${digits}f $limit] $unit" \
+      [expr {$worst eq "none" ? "none" : "[format %.${digits}f $worst] $unit"}] \
+      $worst_corner [expr {$met ? "met" : "missed"}]]
+  }
+  lappend doc {*}[rst_table {Target Limit Figure Corner Result} $rows]
+
+  # Regions
+  lappend doc {*}[rst_heading Regions -]
+  lappend doc {*}[rst_paragraph "Arrivals are taken without the constraints' derates, as the\
+    mean of the early and late arrival at each flop and macro clock pin. Skew is the\
+    greatest less the least."]
+  foreach corner [dict keys $corners] {
+    set summary [dict get $summaries $corner]
+    lappend doc {*}[rst_heading $corner ~]
+    set rows {}
+    foreach key $regions {
+      set domain [lindex $key 0]
+      set keys [list $key]
+      if {$key eq [lindex [lsearch -all -inline -index 0 $regions $domain] end] && [llength [lsearch -all -index 0 $regions $domain]] > 1} {
+        lappend keys [list $domain all]
+      }
+      foreach row $keys {
+        if {![dict exists $summary $row]} continue
+        lassign [dict get $summary $row] low mean high
+        lappend rows [list "``$domain``" [lindex $row 1] [dict get $flops $row] [dict get $macros $row] \
+          [ns $low] [ns $mean] [ns $high] [ns [expr {$high - $low}]]]
+      }
+    }
+    lappend doc {*}[rst_table {Clock Region Flops "Macro pins" "Least (ns)" "Mean (ns)" "Greatest (ns)" "Skew (ns)"} $rows]
+  }
+
+  # Gates
+  lappend doc {*}[rst_heading Gates -]
+  lappend doc {*}[rst_paragraph "The enable slack is the setup check at the gate's GATE pin,\
+    with derates, and the launching register starts its worst path. The gate clock is the\
+    arrival at the CLK pin and the mean leaf is that of the region's flop and macro clock\
+    pins, both without derates."]
+  set rows {}
+  dict for {gate region} $gate_region {
+    foreach corner [dict keys $corners] {
+      set slack [dict get $enable $corner $gate]
+      set time [dict get $gate_clock $corner $gate]
+      set key [list [dict get $gate_domain $gate] $region]
+      set summary [dict get $summaries $corner]
+      set leaves [expr {[dict exists $summary $key] ? [lindex [dict get $summary $key] 1] : ""}]
+      lappend rows [list "``$gate``" $region $corner [ns $slack] \
+        [expr {$slack eq "" ? "none" : "``[dict get $launch $corner $gate]``"}] \
+        [ns $time] [ns $leaves] [ns [expr {$time eq "" || $leaves eq "" ? "" : $leaves - $time}]]]
+    }
+  }
+  lappend doc {*}[rst_table {Gate Region Corner "Enable slack (ns)" "Launching register" "Gate clock (ns)" "Mean leaf (ns)" "Leaves after gate (ns)"} $rows]
+
+  # Gated share
+  lappend doc {*}[rst_heading "Gated share" -]
+  set counts [lmap count [list $smp_gated $smp_flops] { regsub {(\d)(\d{3})$} $count {\1,\2} }]
+  lappend doc {*}[rst_paragraph [format "%s of the %s ``clk_smp`` flops (%.1f %%) are behind the three gates." \
+    {*}$counts [expr {100.0 * $share}]]]
+  set rows {}
+  foreach key [lsearch -all -inline -index 0 $regions clk_smp] {
+    set count [dict get $flops $key]
+    lappend rows [list [lindex $key 1] $count [format "%.1f" [expr {$smp_flops ? 100.0 * $count / $smp_flops : 0.0}]]]
+  }
+  lappend doc {*}[rst_table {Region Flops "Share (%)"} $rows]
+
+  # Breakdown
+  lappend doc {*}[rst_heading "Insertion delay at $slow_corner" -]
+  lappend doc {*}[rst_paragraph "The ``clk_smp`` insertion to the latest sink of each region,\
+    and of the whole domain, is split by the kind of cell on its path. A stage counts from\
+    its cell's input pin to the next stage's input pin, so it includes the wire it drives.\
+    The trunk runs from the pin to the loads of the tap net. For the ungated branch the\
+    gate column holds its root buffer. The spine chain holds the chain and branch buffers,\
+    and balancing holds the delay cells put ahead of a branch root to match the latest\
+    branch."]
+  set rows {}
+  dict for {key record} $breakdown {
+    lassign $record pin total parts
+    set largest [lindex [lsort -real -decreasing -stride 2 -index 1 $parts] 0]
+    lappend rows [list [lindex $key 1] "``$pin``" [ns $total] {*}[lmap kind $stage_kinds { ns [dict get $parts $kind] }] \
+      [format "%s (%.0f %%)" $largest [expr {100.0 * [dict get $parts $largest] / $total}]]]
+  }
+  lappend doc {*}[rst_table {Region "Latest sink" "Insertion (ns)" "Trunk (ns)" "Gate (ns)" "Spine chain (ns)" "Local tree (ns)" "Balancing (ns)" "Largest share"} $rows]
+
+  file mkdir [file dirname $document_file]
+  set out [open $document_file.part w]
+  puts -nonewline $out [join [lrange $doc 0 end-1] \n]
+  puts $out ""
+  close $out
+  file rename -force $document_file.part $document_file
+  say "document: $document_file"
+}
 finish
