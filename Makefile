@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 DESIGN := gansu_rdc
 BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
@@ -30,7 +31,7 @@ include tests/tests.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
-.PHONY: all ci signoff synth floorplan power global_place place cts route finish gds final check-floorplan check-floorplan-bad picture runtime clean FORCE
+.PHONY: all ci signoff synth floorplan power global_place place cts route eco finish gds final check-floorplan check-floorplan-bad check-floorplan-bad-die picture runtime clean FORCE
 all: place check-floorplan picture
 
 synth: $(BUILD)/synth.v
@@ -40,18 +41,21 @@ global_place: $(BUILD)/global_place.def
 place: $(BUILD)/place.def
 cts: $(BUILD)/cts.def
 route: $(BUILD)/route.def
+eco: $(BUILD)/eco.def
 finish: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
-final: gds $(REPORTS)/final.png
+final: gds $(REPORTS)/final_timing.rpt $(REPORTS)/final.png
+	$(MAKE) --no-print-directory clock-report
 
 # RUN-TIME KIT COPIES
-# The SRAM Liberty without its 0.04 ns pin slew limit, and its LEF with an antenna gate
+# The SRAM Liberty with its 0.04 ns pin slew limit raised to the view's default of 0.5 ns,
+# which cells can meet, and its LEF with an antenna gate
 # area on every input, so that antenna repair protects the macro pins.
-$(BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib: $(MACRO_DIR)/lib/$(MACRO)_TT_1p8V_25C.lib
+$(BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib: $(MACRO_DIR)/lib/$(MACRO)_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
 
-$(BUILD)/kit/$(MACRO).lef: $(MACRO_DIR)/lef/$(MACRO).lef
+$(BUILD)/kit/$(MACRO).lef: $(MACRO_DIR)/lef/$(MACRO).lef Makefile
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
@@ -95,14 +99,14 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan
 
 # POWER GRID
 $(STAMPS)/power: $(BUILD)/floorplan.def FORCE
-	$(call stamp,$(BUILD)/floorplan.def flow/settings.tcl flow/libraries.tcl flow/power.tcl,$(LAYOUT))
+	$(call stamp,$(BUILD)/floorplan.def $(KIT) flow/settings.tcl flow/libraries.tcl flow/power.tcl,$(LAYOUT))
 
 $(BUILD)/power.def: $(STAMPS)/power
 	$(call run,power,$(LAYOUT) flow/power.tcl)
 
 # SCAN SWAP AND GLOBAL PLACEMENT
 $(STAMPS)/global_place: $(BUILD)/power.def FORCE
-	$(call stamp,$(BUILD)/power.def $(FUNC_SDC) flow/settings.tcl flow/libraries.tcl flow/scan_swap.tcl flow/place_global.tcl,$(LAYOUT))
+	$(call stamp,$(BUILD)/power.def $(FUNC_SDC) $(KIT) flow/settings.tcl flow/libraries.tcl flow/scan_swap.tcl flow/place_global.tcl,$(LAYOUT))
 
 $(BUILD)/global_place.def: $(STAMPS)/global_place
 	$(call run,global_place,$(LAYOUT) flow/place_global.tcl)
@@ -110,7 +114,7 @@ $(BUILD)/global_place.def: $(STAMPS)/global_place
 # SCAN STITCH, CLOCK TAP POINT, REPAIR AND DETAILED PLACEMENT
 PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/padding.tcl flow/scan_stitch.tcl flow/clock_tap.tcl flow/place.tcl flow/timing_report.tcl
 $(STAMPS)/place: $(BUILD)/global_place.def FORCE
-	$(call stamp,$(BUILD)/global_place.def $(FUNC_SDC) $(PLACE_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/global_place.def $(FUNC_SDC) $(KIT) $(PLACE_SCRIPTS),$(LAYOUT))
 
 $(BUILD)/place.def: $(STAMPS)/place
 	$(call run,place,$(LAYOUT) flow/place.tcl)
@@ -119,7 +123,7 @@ $(BUILD)/place.def: $(STAMPS)/place
 # CLOCK TREE AND REPAIR AT BOTH CORNERS
 CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/padding.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts.tcl flow/corner_report.tcl
 $(STAMPS)/cts: $(BUILD)/place.def FORCE
-	$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(CTS_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(KIT) $(CTS_SCRIPTS),$(LAYOUT))
 
 $(BUILD)/cts.def: $(STAMPS)/cts
 	$(call run,cts,$(LAYOUT) flow/cts.tcl)
@@ -128,20 +132,58 @@ $(BUILD)/cts.def: $(STAMPS)/cts
 # GLOBAL AND DETAILED ROUTE
 ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/padding.tcl flow/route.tcl flow/corner_report.tcl
 $(STAMPS)/route: $(BUILD)/cts.def FORCE
-	$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(ROUTE_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(KIT) $(ROUTE_SCRIPTS),$(LAYOUT))
 
 $(BUILD)/route.def: $(STAMPS)/route
 	$(call run,route,$(LAYOUT) flow/route.tcl)
 	@grep -E '^detailed route' $(LOGS)/route.log
 
-# FILL, PARASITICS AND NETLIST
-FINISH_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/finish.tcl flow/corner_report.tcl
-$(STAMPS)/finish: $(BUILD)/route.def FORCE
-	$(call stamp,$(BUILD)/route.def $(FUNC_SDC) $(FINISH_SCRIPTS),$(LAYOUT))
+# PARASITICS
+# Every corner is extracted from a DEF in a run of its own, the three side by side, as
+# sign-off extracts. EXTRACTION is set in tools/flow.mk.
+EXTRACT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+define extract
+	@mkdir -p $(LOGS) $(2)
+	@echo "$(3): extracting $(EXTRACT_CORNERS)"
+	@pids=""; for corner in $(EXTRACT_CORNERS); do \
+	  $(TIME) -o $(LOGS)/$(3)_$$corner.time env EXTRACT_DEF=$(1) EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(2)/$$corner.spef \
+	    $(EXTRACTION) flow/extract.tcl > $(LOGS)/$(3)_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(3)_*.log; exit 1; fi
+	@echo "$(3): $$(cat $(LOGS)/$(3)_ss_100C_1v60.time) for the slow corner"
+endef
+
+$(BUILD)/route_spef/done: $(BUILD)/route.def flow/extract.tcl flow/settings.tcl
+	$(call extract,$(BUILD)/route.def,$(BUILD)/route_spef,extract_route)
+	@touch $@
+
+# ECO ON THE ROUTED DESIGN
+# Repair with the sign-off extraction. It changes nothing when nothing is left.
+ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/padding.tcl flow/eco_state.tcl flow/eco.tcl flow/corner_report.tcl
+$(STAMPS)/eco: $(BUILD)/route_spef/done FORCE
+	$(call stamp,$(BUILD)/route.def $(addprefix $(BUILD)/route_spef/,$(addsuffix .spef,$(EXTRACT_CORNERS))) $(FUNC_SDC) $(KIT) $(ECO_SCRIPTS),$(LAYOUT))
+
+$(BUILD)/eco.def: $(STAMPS)/eco
+	$(call run,eco,$(LAYOUT) flow/eco.tcl)
+
+# FILL AND NETLIST
+FINISH_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/finish.tcl
+$(STAMPS)/finish: $(BUILD)/eco.def FORCE
+	$(call stamp,$(BUILD)/eco.def $(FUNC_SDC) $(KIT) $(FINISH_SCRIPTS),$(LAYOUT))
 
 $(BUILD)/final.def: $(STAMPS)/finish
 	$(call run,finish,$(LAYOUT) flow/finish.tcl)
+
+# FINAL PARASITICS AND TIMING
+# The clock report and the hand-off views read these SPEF files.
+$(BUILD)/spef/done: $(BUILD)/final.def flow/extract.tcl flow/settings.tcl
+	$(call extract,$(BUILD)/final.def,$(BUILD)/spef,extract_final)
+	@touch $@
+
+$(REPORTS)/final_timing.rpt: $(BUILD)/spef/done flow/final_report.tcl flow/eco_state.tcl flow/corner_report.tcl
+	$(call run,final_report,$(LAYOUT) flow/final_report.tcl)
 	@sed -n '1,16p' $(REPORTS)/final_timing.rpt
+	@cat $(REPORTS)/eco.rpt
 
 # NETLISTS WRITTEN BY THE PLACEMENT AND FINISH STAGES
 $(BUILD)/place.v: $(BUILD)/place.def ;
@@ -166,6 +208,15 @@ check-floorplan-bad: $(BUILD)/place.def
 	  echo "check-floorplan passed a macro turned the wrong way"; exit 1; \
 	else echo "check-floorplan failed on the bad layout, as it must"; fi
 
+# The check must also fail on a die other than the frozen one.
+check-floorplan-bad-die: $(BUILD)/place.def
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2988160 1860480 ) ;/' $(BUILD)/place.def > $(BUILD)/place_bad_die.def
+	@if cmp -s $(BUILD)/place.def $(BUILD)/place_bad_die.def; then echo "bad layout not made"; exit 1; fi
+	@if CHECK_DEF=$(BUILD)/place_bad_die.def $(VIEWER) scripts/check_floorplan.tcl > $(BUILD)/place_bad_die.log 2>&1; then \
+	  cat $(BUILD)/place_bad_die.log; echo "check-floorplan passed a die of the wrong size"; exit 1; fi
+	@grep '^FAIL frozen die' $(BUILD)/place_bad_die.log
+	@echo "check-floorplan failed on the wrong outline, as it must"
+
 picture: $(REPORTS)/place.png
 $(REPORTS)/place.png: $(BUILD)/place.def flow/picture.tcl
 	$(call run,picture,$(VIEWER) flow/picture.tcl)
@@ -182,20 +233,25 @@ doc/layout.png: $(REPORTS)/final.png
 # Every step runs even after a failure, and the last line counts them.
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
-CI_STEPS := function unit four-state four-state-bad place check-floorplan check-floorplan-bad \
+CI_STEPS := function unit four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed
 
-ci:
-	@mkdir -p $(BUILD)/ci
+# Run every step named in $(1) as make target $(2)STEP, even after a failure, and count them.
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $(2)$$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	$(MAKE) --no-print-directory runtime; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	$(call run_steps,$(CI_STEPS),ci-)
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(SIGNOFF_CORES)
@@ -211,16 +267,31 @@ ci-%:
 
 # SIGN-OFF
 # The whole layout from a clean checkout, the sign-off command and the project's own
-# checks on the routed design.
-signoff: final
-	-$(SIGNOFF) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(BUILD)/spef
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory four-state
+# checks on the routed design. Every part runs even after a failure, the last line
+# counts them, and any failure fails the target. SIGNOFF_ARGS can add --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),signoff-)
+
+signoff-layout:
+	$(MAKE) --no-print-directory final
+
+# The command's own verdict line decides, as well as its exit status.
+signoff-command:
+	@mkdir -p build/signoff
+	@set -o pipefail; $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(DESIGN).out
+	@grep -q '^SIGNOFF PASS' build/signoff/$(DESIGN).out
+
+signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final
 
+signoff-%:
+	$(MAKE) --no-print-directory $*
+
 runtime:
-	@for stage in synth floorplan power global_place place cts route finish gds picture final_picture; do \
+	@for stage in synth floorplan power global_place place cts route extract_route_ss_100C_1v60 eco finish extract_final_ss_100C_1v60 final_report gds picture final_picture; do \
 	  test -f $(LOGS)/$$stage.time && printf '%-14s %s\n' $$stage "$$(cat $(LOGS)/$$stage.time)"; done; true
 
 clean:

@@ -20,13 +20,14 @@ foreach gate $gates region_net $region_nets {
   if {[$net getName] ne $region_net && [$block findNet $region_net] eq "NULL"} { $net rename $region_net }
 }
 
-# Buffers from the pin to the tap point, the last one just west of the gates.
+# Buffers from the pin to the tap point. Each drives one run of at most a trunk step,
+# the first from beside the pin, so that the trunk has as few stages as the runs allow.
 set core [$block getCoreArea]
 set first_x [expr {[$core xMin] + [ord::microns_to_dbu $trunk_pin_offset]}]
 set trunk_master [$db findMaster $trunk_buffer]
 set last_x [expr {$tap_x - [$trunk_master getWidth] - [ord::microns_to_dbu 2.76]}]
-set count [expr {max(1, int(round(double($last_x - $first_x) / [ord::microns_to_dbu $trunk_step]))) + 1}]
-set step [expr {($last_x - $first_x) / ($count - 1)}]
+set count [expr {max(1, int(ceil(double($last_x - $first_x) / [ord::microns_to_dbu $trunk_step])))}]
+set step [expr {($last_x - $first_x) / $count}]
 set trunk_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row) * $row}]
 set site [ord::microns_to_dbu $site_width]
 
@@ -39,7 +40,7 @@ set net $port_net
 for {set index 0} {$index < $count} {incr index} {
   set x [expr {$first_x + $index * $step}]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
-  set y [expr {$index == $count - 1 ? $tap_y + $row : $trunk_y}]
+  set y $trunk_y
   set buffer [odb::dbInst_create $block $trunk_master "${trunk_clock}_trunk_buffer_$index"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -69,7 +70,7 @@ foreach iterm $sinks {
 }
 set root_cells [list $root]
 
-puts [format "trunk: %d buffers %.1f um apart, %d ungated sinks" $count [ord::dbu_to_microns $step] [llength [$ungated_net getITerms]]]
+puts [format "trunk: %d buffers, runs of %.1f um, %d ungated sinks" $count [ord::dbu_to_microns $step] [llength [$ungated_net getITerms]]]
 
 # SPINE CHAINS
 # Every region has sinks along the spine: the buffer write region has the macros' clk0
@@ -147,38 +148,131 @@ foreach root_name $spine_roots {
   }
   puts [format "spine chain %s: %d stages, %d sinks" $base $stages [llength $sinks]]
 }
-# CLK_SYS ROOTS
-# The macros' clk1 pins lie across the whole stack and the read side sits by the east pin.
-# Each group gets its own root buffer beside the pin, so that the macros' branch is not
-# held back by the strip's tree and the strip can be delayed to meet it.
+# CLK_SYS CHAIN
+# The read side lies mostly in the east strip, but some of its registers sit along the
+# spine and by the macros' outer edges, and the clk1 pins lie there too, up to 2 mm west
+# of the pin. One tree over that span is seven stages deep. So a chain of clock buffers
+# runs west along the spine from the pin, a long step apart, and every sink goes to the
+# nearest stage and to its band: the spine, or the outer edge of a macro row. Each
+# group gets a branch buffer: a strong one beside the stage for the outer groups, so
+# the chain carries no long wire but its own, and in the spine one at the sink nearest
+# the group's middle. Placement estimates price the long runs to the outer edges
+# above extraction, so a buffer at their far end would only add to the error.
 set sys_bterm [$block findBTerm $sys_clock]
 set sys_net [$sys_bterm getNet]
 set pin_box [[lindex [$sys_bterm getBPins] 0] getBBox]
 set sys_y [expr {[$core yMin] + ((([$pin_box yMin] + [$pin_box yMax]) / 2 - [$core yMin]) / $row) * $row}]
+set sys_x [expr {[$core xMax] - [ord::microns_to_dbu $trunk_pin_offset] - [$trunk_master getWidth]}]
+set sys_x [expr {[$core xMin] + (($sys_x - [$core xMin]) / $site) * $site}]
+set band_edge [ord::microns_to_dbu [expr {$spine_width / 2 + $macro_height / 2}]]
 set sys_sinks {}
+set far_x $sys_x
 foreach iterm [$sys_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend sys_sinks $iterm }
+  if {![$iterm isInputSignal]} continue
+  lappend sys_sinks $iterm
+  set far_x [expr {min($far_x, [lindex [$iterm getAvgXY] 1])}]
 }
-set sys_roots {}
-foreach {name net_name master} [list $sys_macro_root ${sys_clock}_macros $trunk_buffer \
-  $sys_strip_root ${sys_clock}_strip $ungated_root_buffer] {
-  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-  set width [[$buffer getMaster] getWidth]
-  $buffer setLocation [expr {[$core xMax] - [ord::microns_to_dbu $trunk_pin_offset] - $width}] \
-    [expr {$sys_y + [llength $sys_roots] * $row}]
+set sys_step [ord::microns_to_dbu $sys_chain_step]
+set stages [expr {1 + max(0, int(ceil(double($sys_x - $far_x - $sys_step / 2) / $sys_step)))}]
+
+# Sinks by stage, band and kind
+set groups [dict create]
+foreach iterm $sys_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set stage [expr {min($stages - 1, max(0, int(round(double($sys_x - $x) / $sys_step))))}]
+  set band [expr {$y > $sys_y + $band_edge ? "north" : ($y < $sys_y - $band_edge ? "south" : "spine")}]
+  set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macros" : "registers"}]
+  dict lappend groups [list $stage $band $kind] $iterm
+}
+
+# Chain stages, the first at the pin
+set nodes {}
+set net $sys_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set x [expr {$sys_x - $stage * $sys_step}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  set buffer [odb::dbInst_create $block $trunk_master ${sys_clock}_chain_buffer_$stage]
+  $buffer setLocation $x [expr {$sys_y + $sys_chain_row * $row}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $sys_net
-  set net [odb::dbNet_create $block $net_name]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block ${sys_clock}_chain_$stage]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
-  dict set sys_roots $name $net
+  lappend nodes $net
+  lappend trunk_cells $buffer
 }
-foreach iterm $sys_sinks {
-  set macro [[[$iterm getInst] getMaster] isBlock]
-  $iterm disconnect
-  $iterm connect [dict get $sys_roots [expr {$macro ? $sys_macro_root : $sys_strip_root}]]
-}
-lappend root_cells {*}[lmap name [dict keys $sys_roots] { $block findInst $name }]
 
-lappend tree_nets {*}[lmap net [dict values $sys_roots] { $net getName }] $ring_clock
-set balance_roots [list $trunk_clock $smp_roots $sys_clock [dict keys $sys_roots]]
+# Branches. Registers alone on the last stage hang on the chain's last net itself.
+set sys_roots {}
+foreach key [lsort [dict keys $groups]] {
+  lassign $key stage band kind
+  set members [dict get $groups $key]
+  set node [lindex $nodes $stage]
+  if {$band eq "spine" && $stage == $stages - 1 && [llength [lsearch -all -index 0 [dict keys $groups] $stage]] == 1} {
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $node
+    }
+    lappend sys_roots [[[$node getFirstOutput] getInst] getName]
+    lappend tree_nets [$node getName]
+    puts [format "clk_sys chain stage %d %s: %d %s" $stage $band [llength $members] $kind]
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set mid_x [expr {$sum_x / [llength $members]}]
+  set mid_y [expr {$sum_y / [llength $members]}]
+  set best ""
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set near $iterm
+    }
+  }
+  # An outer group's buffer stands beside its stage and drives the run to the edge.
+  # Macro pins face the column channel on the west, so the buffer stands there.
+  if {$band ne "spine"} {
+    set x [expr {$sys_x - $stage * $sys_step}]
+    set y [expr {$sys_y + ($sys_chain_row + ($band eq "north" ? 1 : -1) * ($kind eq "macros" ? 1 : 2)) * $row}]
+    set master $trunk_master
+  } elseif {$kind eq "macros"} {
+    lassign [$near getAvgXY] found x y
+    set x [expr {$x - [ord::microns_to_dbu $macro_halo] - [$trunk_master getWidth]}]
+    set master $trunk_master
+  } else {
+    lassign [[$near getInst] getLocation] x y
+    set master [$db findMaster $branch_buffer]
+  }
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+  set name ${sys_clock}_${band}_${kind}_buffer_$stage
+  set branch [odb::dbInst_create $block $master $name]
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+  [$branch findITerm A] connect $node
+  set net [odb::dbNet_create $block ${sys_clock}_${band}_${kind}_$stage]
+  $net setSigType CLOCK
+  [$branch findITerm X] connect $net
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend sys_roots $name
+  if {$kind eq "macros"} {
+    lappend trunk_cells $branch
+  } else {
+    lappend root_cells $branch
+    lappend tree_nets [$net getName]
+  }
+  puts [format "clk_sys chain stage %d %s: %d %s" $stage $band [llength $members] $kind]
+}
+
+lappend tree_nets $ring_clock
+set balance_roots [list $trunk_clock $smp_roots $sys_clock $sys_roots]

@@ -22,7 +22,10 @@ set threads 8
 set seed 7
 
 # FLOORPLAN
-set utilization 0.46             ;# cells of the synthesized netlist and macros over the core
+# The outline was fixed at RTL freeze, from the synthesized cell area at 46% and 1.6:1.
+set die_width 2978.04
+set die_height 1860.48
+set utilization 0.46             ;# planned start, cells of the synthesized netlist and macros over the core
 set aspect 1.6                   ;# width over height
 set site unithd
 set site_width 0.46
@@ -89,13 +92,15 @@ set typical_corner {tt_025C_1v80 nom}              ;# extracted for the clock re
 set slow_corner ss_100C_1v60
 set rc_scales {max {1.33 1.10} min {0.75 0.90}}     ;# resistance, capacitance over nominal
 set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set kit_tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef   ;# via resistances
 
 # CLOCK TRUNK
-# At ss_100C_1v60 a clkbuf_16 stage costs about 0.36 ns over 450 um and 0.45 ns over
-# 900 um, so the trunk and the spine chains take long steps.
+# At ss_100C_1v60 a clkbuf_16 stage costs about 0.36 ns over 450 um, 0.45 ns over 900 um
+# and 0.6 ns over 1,800 um, so the trunk and the spine chains take long steps: one run
+# from the pin to the tap point, and one from the gates to the east strip.
 set trunk_clock clk_smp
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_step 900.0             ;# between trunk buffers, about
+set trunk_step 1800.0            ;# longest run that one trunk buffer drives
 set trunk_pin_offset 5.0         ;# first buffer, from the core's edge
 set tap_net clk_smp_tap
 set region_nets {clk_front clk_bit clk_write}    ;# behind the gates, in their order
@@ -103,27 +108,28 @@ set ungated_root clk_smp_ungated_root
 set ungated_root_buffer sky130_fd_sc_hd__clkbuf_4
 set ungated_net_name clk_smp_ungated
 set spine_roots {u_gate_front.u_cell u_gate_bit.u_cell u_gate_write.u_cell clk_smp_ungated_root}
-set spine_step 900.0
+set spine_step 1800.0
 set branch_buffer sky130_fd_sc_hd__clkbuf_8
 set sys_clock clk_sys
-set sys_macro_root clk_sys_macro_root
-set sys_strip_root clk_sys_strip_root
+set sys_chain_step 900.0
+set sys_chain_row 6              ;# rows north of the pin's row, clear of the spine chains
 set ring_clock clk_ring
 
 # CLOCK TREES
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tree_max_skew 0.25
 set delay_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_2 0.80
-  sky130_fd_sc_hd__clkdlybuf4s25_2 0.42
-  sky130_fd_sc_hd__clkbuf_2 0.14
-  sky130_fd_sc_hd__clkbuf_1 0.12
-}                                ;# with their delay at ss_100C_1v60, light load
+  sky130_fd_sc_hd__clkdlybuf4s50_2 1.00
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.47
+  sky130_fd_sc_hd__clkbuf_2 0.18
+  sky130_fd_sc_hd__clkbuf_1 0.15
+}                                ;# with their delay at ss_100C_1v60 once placed, light load
 set balance_tolerance 0.07       ;# branch means, at the slow corner
 set balance_overshoot 0.02
 
 # REPAIR
 set hold_margin 0.1
+set eco_hold_margin 0.02         ;# on the routed design, with the sign-off extraction
 
 # ROUTING
 # Capacity taken off each layer in global routing, for detailed routing to have room.

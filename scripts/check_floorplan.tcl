@@ -32,6 +32,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # OUTLINE
+# The die was frozen at RTL freeze. The figures stand here, not in the flow settings, so
+# that an edit of the settings can't move the outline unseen.
+set frozen_die {2978.04 1860.48}
+set die_size [list [um [$die dx]] [um [$die dy]]]
+set same [expr {abs([lindex $die_size 0] - [lindex $frozen_die 0]) < 0.005 && abs([lindex $die_size 1] - [lindex $frozen_die 1]) < 0.005 && [$die xMin] == 0 && [$die yMin] == 0}]
+verdict $same "frozen die" [format "%.2f x %.2f um (frozen %.2f x %.2f)" {*}$die_size {*}$frozen_die]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($ratio / $aspect - 1) <= 0.02}] outline [format "%.1f x %.1f um, %.4f:1 (plan %.2f:1)" [um [$die dx]] [um [$die dy]] $ratio $aspect]
 
