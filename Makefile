@@ -28,6 +28,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/equivalence.mk
 include tests/tests.mk
+include scripts/doc.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
@@ -48,12 +49,13 @@ final: gds $(REPORTS)/final_timing.rpt $(REPORTS)/final.png
 	$(MAKE) --no-print-directory clock-report
 
 # RUN-TIME KIT COPIES
-# The SRAM Liberty with its 0.04 ns pin slew limit raised to the view's default of 0.5 ns,
-# which cells can meet, and its LEF with an antenna gate
+# The SRAM Liberty with the view's default limit of 0.5 ns on every input pin, in place
+# of the 0.04 ns on address and mask that no cell meets, so that repair buffers every
+# SRAM input to 0.5 ns. Its LEF with an antenna gate
 # area on every input, so that antenna repair protects the macro pins.
 $(BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib: $(MACRO_DIR)/lib/$(MACRO)_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
-	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+	awk '/max_transition *: *0\.04 *;/ { next } { print } /direction *: *input *;/ { print "        max_transition : 0.5 ;" }' $< > $@
 
 $(BUILD)/kit/$(MACRO).lef: $(MACRO_DIR)/lef/$(MACRO).lef Makefile
 	@mkdir -p $(@D)
@@ -298,3 +300,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/views.mk

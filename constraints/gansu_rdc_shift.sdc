@@ -27,9 +27,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # ELECTRICAL
-# The SRAM view limits its pins to 0.04 ns, which no cell can drive; the flow reads a copy
-# without that limit, and this one holds every net instead.
-set_max_transition 1.5 [current_design]
+# The SRAM view limits its address and mask pins to 0.04 ns, which no cell can drive.
+# A limit here can name the design or a clock but no pin, so these pins are held to the
+# design's limit, set as tight as the routed design meets (0.90 ns at ss, on a scan
+# input). The flow's copy of the view holds every SRAM input to 0.5 ns.
+set_max_transition 1.0 [current_design]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 

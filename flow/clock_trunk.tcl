@@ -236,15 +236,30 @@ foreach key [lsort [dict keys $groups]] {
       set near $iterm
     }
   }
-  # An outer group's buffer stands beside its stage and drives the run to the edge.
-  # Macro pins face the column channel on the west, so the buffer stands there.
-  if {$band ne "spine"} {
+  # Macro pins face the column channel on the west, so their buffer stands there and
+  # gives them a sharp edge. An outer group of registers has its buffer beside its
+  # stage, which drives the run to the edge. An outer group of macros has both: a
+  # driver beside the stage for the run, and the buffer at the pins.
+  if {$kind eq "macros" && $band ne "spine"} {
     set x [expr {$sys_x - $stage * $sys_step}]
-    set y [expr {$sys_y + ($sys_chain_row + ($band eq "north" ? 1 : -1) * ($kind eq "macros" ? 1 : 2)) * $row}]
-    set master $trunk_master
-  } elseif {$kind eq "macros"} {
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+    set y [expr {$sys_y + ($sys_chain_row + ($band eq "north" ? 1 : -1)) * $row}]
+    set driver [odb::dbInst_create $block $trunk_master ${sys_clock}_${band}_macros_driver_$stage]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $node
+    set node [odb::dbNet_create $block ${sys_clock}_${band}_macros_run_$stage]
+    $node setSigType CLOCK
+    [$driver findITerm X] connect $node
+    lappend trunk_cells $driver
+  }
+  if {$kind eq "macros"} {
     lassign [$near getAvgXY] found x y
     set x [expr {$x - [ord::microns_to_dbu $macro_halo] - [$trunk_master getWidth]}]
+    set master $trunk_master
+  } elseif {$band ne "spine"} {
+    set x [expr {$sys_x - $stage * $sys_step}]
+    set y [expr {$sys_y + ($sys_chain_row + ($band eq "north" ? 2 : -2)) * $row}]
     set master $trunk_master
   } else {
     lassign [[$near getInst] getLocation] x y

@@ -27,7 +27,8 @@ set_dont_touch $held_nets
 # the two clk_sys roots and on the clk_ring port.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets \
-  -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] -max_skew $tree_max_skew
+  -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] -max_skew $tree_max_skew \
+  -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span
 
 # BALANCE
 set ::clock_tree_built 1

@@ -118,9 +118,14 @@ set ring_clock clk_ring
 # CLOCK TREES
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tree_max_skew 0.25
+# Larger leaf clusters take a level out of the east strip's tree: 0.15 ns less at the
+# slow corner than the builder's own clusters of about 12 sinks.
+set tree_cluster_size 30
+set tree_cluster_span 150.0      ;# um
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 1.00
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.47
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.33
   sky130_fd_sc_hd__clkbuf_2 0.18
   sky130_fd_sc_hd__clkbuf_1 0.15
 }                                ;# with their delay at ss_100C_1v60 once placed, light load
