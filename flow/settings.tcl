@@ -96,7 +96,7 @@ set kit_tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef   ;# via resistance
 
 # CLOCK TRUNK
 # At ss_100C_1v60 a clkbuf_16 stage costs about 0.36 ns over 450 um, 0.45 ns over 900 um
-# and 0.6 ns over 1,800 um, so the trunk and the spine chains take long steps: one run
+# and 0.64 ns over 1,800 um, so the trunk and the spine chains take long steps: one run
 # from the pin to the tap point, and one from the gates to the east strip.
 set trunk_clock clk_smp
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
@@ -111,7 +111,7 @@ set spine_roots {u_gate_front.u_cell u_gate_bit.u_cell u_gate_write.u_cell clk_s
 set spine_step 1800.0
 set branch_buffer sky130_fd_sc_hd__clkbuf_8
 set sys_clock clk_sys
-set sys_chain_step 900.0
+set sys_chain_step 600.0
 set sys_chain_row 6              ;# rows north of the pin's row, clear of the spine chains
 set ring_clock clk_ring
 
