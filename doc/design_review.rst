@@ -172,9 +172,16 @@ names the testbench run, unit test or flow check that covers it.
      - The main tap is fixed at unity, so only gain control sets amplitude.
        The taps beside it adapt as a pair with one shared gradient, so the
        delay stays at the main tap and only the timing loop sets phase. The
-       outer taps can still move the centroid slightly, and long-run drift is
-       not covered by the short testbench runs.
-     - workload, fast and slow runs
+       pair and the outer taps could still trade amplitude with G, and did
+       in the frozen RTL until the loop lost lock in the fourth track. After
+       RTL freeze, the adapted taps and the pair leak by 1/256 of their value
+       in place of their step at every 32nd adapting strobe, so the
+       equalizer holds its shape and gain control owns the amplitude (fixed).
+     - workload, fast and slow runs, one track each, and the drift run of
+       run 06 (Tap drift over one second of tape), which takes the RTL and
+       the model through 300 tracks at nominal speed and at +1% and -1%,
+       compares them at every track end and checks every track end against
+       the drift bounds
    * - 19
      - The loop budget left out the wait for the next strobe after the
        update, up to two cycles at strobe spacing 3, so the plan's 11 cycles

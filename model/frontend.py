@@ -66,6 +66,12 @@ class FrontEnd:
         ADAPT_STEP fields (LMS and gain step shifts, 0 to 15).
     lms_enable, agc_enable : bool
         SMP_CONTROL bits 0 and 1.
+    leak_shift, leak_period, leak_pair : int, int, bool
+        Tap leak. With leak_shift above 0, every leak_period-th strobe that
+        applies an adapting LMS step moves each adapted tap by
+        -(acc >> leak_shift) in place of its step. The pair takes the leak
+        too unless leak_pair is False. The RTL has shift 8, period 32 and
+        the pair; leak_shift 0 turns it off.
 
     The register fields are plain attributes and can be changed between
     steps, as a ring write would change them.
@@ -73,7 +79,8 @@ class FrontEnd:
 
     def __init__(self, taps=12, kp_shift=KP_SHIFT, ki_shift=KI_SHIFT,
                  lms_shift=LMS_SHIFT, agc_shift=AGC_SHIFT,
-                 lms_enable=True, agc_enable=True):
+                 lms_enable=True, agc_enable=True,
+                 leak_shift=8, leak_period=32, leak_pair=True):
         if not 8 <= taps <= 16:
             raise ValueError("taps must be 8 to 16")
         self.taps_count = taps
@@ -87,6 +94,9 @@ class FrontEnd:
         self.agc_shift = agc_shift
         self.lms_enable = lms_enable
         self.agc_enable = agc_enable
+        self.leak_shift = leak_shift
+        self.leak_period = leak_period
+        self.leak_pair = leak_pair
         self.cycle = 0
         self.reset()
 
@@ -118,6 +128,8 @@ class FrontEnd:
         self.lms_step = 0
         self.lms_sign = [0] * taps
         self.tap_acc = [0] * taps
+        self.lms_active = 0
+        self.leak_count = 0
 
         # interpolator
         self.history = [0, 0, 0]
@@ -241,13 +253,25 @@ class FrontEnd:
         # LMS, applied one strobe after the snapshot
         step = self.lms_step
         sign = self.lms_sign
+        leaking = False
+        if self.leak_shift and self.lms_active:
+            leaking = self.leak_count == 0
+            self.leak_count = (self.leak_count + 1) % self.leak_period
         for k in self.adaptive:
-            delta = step if sign[k] else -step
+            if leaking:
+                delta = -(self.tap_acc[k] >> self.leak_shift)
+            else:
+                delta = step if sign[k] else -step
             self.tap_acc[k] = saturate(self.tap_acc[k] + delta, 20)
         first, second = self.pair
-        count = (1 if sign[first] else -1) + (1 if sign[second] else -1)
-        self.tap_acc[first] = saturate(self.tap_acc[first] + count * step, 20)
-        if adapt_ok and self.lms_enable:
+        if leaking and self.leak_pair:
+            delta = -(self.tap_acc[first] >> self.leak_shift)
+        else:
+            count = (1 if sign[first] else -1) + (1 if sign[second] else -1)
+            delta = count * step
+        self.tap_acc[first] = saturate(self.tap_acc[first] + delta, 20)
+        self.lms_active = 1 if adapt_ok and self.lms_enable else 0
+        if self.lms_active:
             self.lms_step = (residual << 8) >> self.lms_shift
         else:
             self.lms_step = 0

@@ -18,6 +18,9 @@ module rdc_lms #(
   logic signed [17:0] step;
   logic signed [17:0] step_next;
   logic [TAPS-1:0]    negative;     // sign of each delay_line sample at the last strobe
+  logic               active;       // a step is applied at this strobe
+  logic [4:0]         leak_count;
+  logic               leaking;
 
   // STEP
   // The residual and the sample signs are registered at one strobe and the
@@ -29,12 +32,28 @@ module rdc_lms #(
     if (!rst_n) begin
       step     <= '0;
       negative <= '0;
+      active   <= 1'b0;
     end else begin
-      step <= adapt ? step_next : '0;
+      step   <= adapt ? step_next : '0;
+      active <= adapt;
       for (int k = 0; k < TAPS; k++)
         negative[k] <= delay_line[k*10+9];
     end
   end
+
+  // LEAK
+  // Without it the gain and the pair trade amplitude until the gain stage
+  // clips, and the outer taps walk the centroid away over a few tracks. Every
+  // 32nd applied step, each adapted tap moves by 1/256 of itself towards zero
+  // in place of its sign step.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      leak_count <= '0;
+    else if (active)
+      leak_count <= leak_count + 5'd1;
+  end
+
+  assign leaking = active && leak_count == '0;
 
   // TAPS
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
@@ -47,16 +66,24 @@ module rdc_lms #(
       logic signed [20:0] delta;
       logic signed [20:0] sum;
 
+      logic signed [20:0] leak_delta;
+
+      assign leak_delta = -21'($signed(acc[19:8]));
+
       if (k == FIRST) begin : g_pair
         always_comb begin
-          case ({negative[FIRST], negative[SECOND]})
-            2'b11:   delta = 21'(step) <<< 1;
-            2'b00:   delta = -(21'(step) <<< 1);
-            default: delta = '0;
-          endcase
+          if (leaking)
+            delta = leak_delta;
+          else begin
+            case ({negative[FIRST], negative[SECOND]})
+              2'b11:   delta = 21'(step) <<< 1;
+              2'b00:   delta = -(21'(step) <<< 1);
+              default: delta = '0;
+            endcase
+          end
         end
       end else begin : g_single
-        assign delta = negative[k] ? 21'(step) : -21'(step);
+        assign delta = leaking ? leak_delta : (negative[k] ? 21'(step) : -21'(step));
       end
 
       assign sum = 21'(acc) + delta;
