@@ -95,7 +95,7 @@ model, which defines its rounding.
      - Clock region
      - Estimated cells
    * - Equalizer
-     - ``rdc_gain``, ``rdc_equalizer`` (``TAPS`` = 12, 8 to 16 allowed),
+     - ``rdc_gain``, ``rdc_equalizer`` (``TAPS`` = 16, 8 to 16 allowed),
        ``rdc_lms``
      - front end, updates in bit rate
      - 13,000
@@ -174,7 +174,7 @@ Gain and equalizer
 ------------------
 
 The gain stage registers the ADC sample, multiplies it by G and saturates the
-result to 10 bits, in three register stages. The equalizer is a 12-tap T/2 FIR
+result to 10 bits, in three register stages. The equalizer is a 16-tap T/2 FIR
 with a delay line of gain outputs, one product stage, an adder tree of groups
 of four and a final shift and saturation.
 
@@ -196,9 +196,24 @@ updates are applied at the strobe after the one that computes them, and only
 while ``adapt_ok`` (read window open and no signal loss) and their enable bit
 in ``SMP_CONTROL`` are set.
 
-The outer taps can still move the centroid of the response slightly, which
-the timing loop then follows. We have not shown that this drift stays bounded
-over a long track, and the testbench runs are too short to cover it.
+The adapted taps and the pair also leak towards zero. A 5-bit counter in
+``rdc_lms`` counts the strobes at which an LMS step is applied. At the first
+of them after reset and at every 32nd after that, each adapted tap and the
+pair move by ``-(acc >>> 8)`` in place of their sign step, a decay of 2^-13
+per adapting strobe. The counter
+runs only while the step is applied (``adapt_ok`` and ``lms_enable``) and is
+cleared only by reset, so the leak stops with adaptation and the taps hold
+through a head gap or with ``lms_enable`` at 0. The main tap does not leak.
+
+The leak is needed because the pair and the outer taps change the amplitude
+in the signal band as well as the centroid. Sign-data LMS and gain control do
+not settle on the same split of the amplitude, and without the leak the pair
+and G trade it over a few tracks until the gain stage clips and the timing
+loop loses lock (run 06, Tap drift over one second of tape). The leak holds
+the equalizer near its shape, so gain control owns the amplitude, and it pulls
+the response above the tape's band back towards zero. With the leak, every
+track end of that run stays within its bounds at nominal speed and at both
+ends of the speed range.
 
 
 Interpolator and timing loop
@@ -393,16 +408,25 @@ buffer matched to the gate delay. The region means must lie within 0.3 ns of
 each other. The tree is built only below the gates and the ungated root, and
 the trunk is placed by script.
 
-The trunk is two ``clkbuf_16`` cells on the die's horizontal centre line,
-about 900 um apart. Below each gate and below the ungated root, a chain of
-``clkbuf_16`` cells runs east along the spine, because the placer puts the
-valid and held maps, the deframer's word registers and the servo registers
-well east of the tap point. Each sink is joined to its nearest chain stage,
-and the tree builder then builds only the local trees below the chain stages,
-with a skew bound of 0.25 ns. Branches that arrive early get delay cells until
-their means at ss match the latest branch. ``clk_sys`` has two root buffers at
-the east pin, one for the read side in the east strip and one for the eight
-``clk1`` pins. ``clk_ring`` has a single tree at the north edge.
+The trunk is one ``clkbuf_16`` beside the west pin, which drives the 1 mm
+run to the tap point on the die's horizontal centre line. Below each gate and
+below the ungated root, a chain of ``clkbuf_16`` cells runs east along the
+spine in steps of 1,800 um, because the placer puts the valid and held maps,
+the deframer's word registers and the servo registers in the east strip. At
+the slow corner a ``clkbuf_16`` costs about 0.45 ns over 900 um and about
+0.64 ns over 1,800 um (wire included), so long steps take stages out of the path. Each sink
+is joined to its nearest chain stage, and the tree builder then builds only
+the local trees below the chain stages, with a skew bound of 0.25 ns and leaf
+clusters of up to 30 sinks within 150 um. Branches that arrive early get delay
+cells until their means at ss match the latest branch.
+
+``clk_sys`` has a chain of ``clkbuf_16`` cells that runs west along the spine
+from the east pin in steps of 600 um. Its sinks hang on the nearest stage in
+groups by band (the spine, or north or south of it, beyond the macro rows'
+centre lines) and by kind (registers or ``clk1`` pins). Each group has a branch
+buffer: beside the stage for outer registers, at the pins for macros (with a
+driver beside the stage for an outer group), and at the middle of the group for
+registers in the spine. ``clk_ring`` has a single tree at the north edge.
 
 
 Gate enables
@@ -818,7 +842,10 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``3365163``. After it, an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The one such change so far
+is the tap leak in ``rdc_lms`` (see Gain and equalizer), added because the
+frozen RTL lost lock within four tracks at every speed in run 06 (Tap drift
+over one second of tape).
 
 The synthesized netlist at freeze has 24,677 cells and 3,641 flops with 16
 equalizer taps, and 226,793 um2 of standard cells (run 02 in ``runs/``). The
@@ -838,6 +865,57 @@ die      2,978.04 x 1,860.48     5,540,584
 
 Starting utilization is 46.03%. Taps, the clock tree and repair bring the
 placed utilization to 47.9%.
+
+Size by unit
+------------
+
+The first estimate is the one in the Units table. The synthesized figures
+are those of run 05's synthesis, made from the RTL of commit ``3365163``
+with 16 equalizer taps, as the synthesis report gives them by unit. A gate
+counts there with the first register it feeds. The eight macros
+(2,276,308 um2) are left out, so the cells add up to 24,669, which with
+the macros are the 24,677 instances of the netlist.
+
+==================  ==========  ===========  =====  ==========
+unit                estimate    synthesized  flops  area (um2)
+==================  ==========  ===========  =====  ==========
+Equalizer           13,000      10,244       1,015  84,621
+Timing recovery     5,000       3,844        478    33,786
+Detector            3,500       533          208    7,342
+Pilot extractor     5,000       5,098        591    43,201
+Sync-block buffer   4,500       4,255        1,096  48,478
+Register ring port  3,500       635          222    8,449
+Clocking            500         60           31     914
+total               35,000      24,669       3,641  226,793
+==================  ==========  ===========  =====  ==========
+
+The unit estimates add up to 35,000 cells, and the plan's total of about
+36,000 is the figure behind the 0.50 mm2 of the first floorplan. The pilot
+extractor and the buffer came out within 6% of their estimates. The
+buffer's figure holds the hand-off synchronizers and the 256 ``buf_4`` cells
+beside the ``dout1`` pins, which with one tie cell are all that the SRAM
+wrappers add to the macros. The rest differ as follows:
+
+* The equalizer was estimated at 12 taps and has 16, yet it is 2,756 cells
+  under the estimate. The main tap is a shift and the pair shares one
+  multiplier on the sum of its two samples, so 16 taps need 14 multipliers of
+  11 by 12 bits. The sign-data LMS needs no multiplier at all, only an add or
+  subtract of one shared step for each tap. Run 02 gives 3,974 and 1,597
+  cells for ``rdc_equalizer`` and ``rdc_lms`` at 12 taps with full adders
+  allowed, against 7,404 and 2,224 here.
+* The timing recovery is 1,156 cells under. The interpolator, with four
+  multipliers and two constant multiplies by 683, came out at 2,842 cells,
+  and the slicer, loop filter and NCO at 1,002.
+* The detector is about a seventh of its estimate. Each interleave is a
+  2-state trellis with 24 bits of register exchange, and the deframer is a
+  shift register with its counters.
+* The ring port is under a fifth of its estimate. The map holds 14 8-bit
+  registers, five of them writable with a shadow, and four handshakes.
+* Clocking holds the nine 2-flop reset synchronizers, the three clock gates
+  and the window with its drain counter.
+
+Nothing was added to reach the estimate. The outline was set from the
+measured area at RTL freeze, so the difference is not held as spare area.
 
 Macro stack
 -----------
