@@ -29,10 +29,11 @@ include tools/checks.mk
 include tools/equivalence.mk
 include tests/tests.mk
 include scripts/doc.mk
+include tests/drift/drift.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
-.PHONY: all ci signoff synth floorplan power global_place place cts route eco finish gds final check-floorplan check-floorplan-bad check-floorplan-bad-die picture runtime clean FORCE
+.PHONY: all ci signoff synth floorplan power global_place place cts route eco finish gds final correlation check-floorplan check-floorplan-bad check-floorplan-bad-die picture runtime clean FORCE
 all: place check-floorplan picture
 
 synth: $(BUILD)/synth.v
@@ -186,6 +187,15 @@ $(REPORTS)/final_timing.rpt: $(BUILD)/spef/done flow/final_report.tcl flow/eco_s
 	$(call run,final_report,$(LAYOUT) flow/final_report.tcl)
 	@sed -n '1,16p' $(REPORTS)/final_timing.rpt
 	@cat $(REPORTS)/eco.rpt
+
+# CORRELATION
+# The final design's timing with the SPEF files in CORRELATION_SPEF_DIR, by default the
+# sign-off command's, to set beside the flow's own report.
+CORRELATION_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+CORRELATION_NAME ?= correlation
+correlation: $(BUILD)/final.def
+	$(call run,$(CORRELATION_NAME),env CORRELATION_SPEF_DIR=$(CORRELATION_SPEF_DIR) CORRELATION_NAME=$(CORRELATION_NAME) $(LAYOUT) flow/correlation.tcl)
+	@sed -n '1,16p' $(REPORTS)/$(CORRELATION_NAME)_timing.rpt
 
 # NETLISTS WRITTEN BY THE PLACEMENT AND FINISH STAGES
 $(BUILD)/place.v: $(BUILD)/place.def ;
