@@ -178,6 +178,13 @@ module rdc_buffer_read (
     end
   end
 
+  // The write side samples slot_gray with plain synchronizer flops, so one
+  // edge may change one bit of it at most.
+  a_position_step: assert property (
+    @(posedge clk) disable iff (hand_rst_n !== 1'b1)
+    $countones(slot_gray ^ $past(slot_gray)) <= 1
+  ) else $error("slot_gray changed in more than one bit at one clk_sys edge");
+
   // MACRO READ ISSUE
   logic       i_erasure;
   logic [7:0] i_slot;

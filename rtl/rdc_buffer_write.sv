@@ -228,6 +228,21 @@ module rdc_buffer_write (
     end
   end
 
+  // HAND-OFF CHECKS
+  // The reader's position reaches zero by its one-bit step from 8'h80, or by
+  // a reset that holds this end of the hand-off as well. Any other jump to
+  // zero could be sampled here as any slot.
+  a_position_jump: assert property (
+    @(posedge clk_free)
+    reader_slot_gray == 8'd0 && $past(reader_slot_gray) != 8'd0 && $past(reader_slot_gray) != 8'h80
+    |-> hand_rst_n !== 1'b1
+  ) else $error("reader position jumped to zero while the write side was out of reset");
+
+  a_held_map: assert property (
+    @(posedge clk_free) disable iff (hand_rst_n !== 1'b1)
+    track_toggle != ack_sync |=> $stable(held_map)
+  ) else $error("held_map changed between its request toggle and the acknowledgement");
+
   // COUNTERS
   always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin

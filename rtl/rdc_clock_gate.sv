@@ -13,4 +13,9 @@ module rdc_clock_gate (
     .GCLK (gated_clk)
   );
 
+  // A closed gate must pass no edge: every edge here costs the gated share.
+  a_gate_closed: assert property (
+    @(posedge gated_clk) enable !== 1'b0 || test_enable !== 1'b0
+  ) else $error("gated clock edge after a cycle with the enable low");
+
 endmodule

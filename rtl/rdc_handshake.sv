@@ -41,6 +41,11 @@ module rdc_handshake #(
 
   assign src_busy = request ^ acknowledge_seen;
 
+  a_held_stable: assert property (
+    @(posedge src_clk) disable iff (src_rst_n !== 1'b1)
+    request != acknowledge_seen |=> $stable(held)
+  ) else $error("held word changed between its request toggle and the acknowledgement");
+
   // LATE ACKNOWLEDGEMENT
   // src_late is a single-cycle pulse in the first cycle after LATE_CYCLES
   // source edges in which the acknowledgement has still not been seen.
