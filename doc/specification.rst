@@ -870,42 +870,44 @@ Size by unit
 ------------
 
 The first estimate is the one in the Units table. The synthesized figures
-are those of run 05's synthesis, made from the RTL of commit ``3365163``
-with 16 equalizer taps, as the synthesis report gives them by unit. A gate
-counts there with the first register it feeds. The eight macros
-(2,276,308 um2) are left out, so the cells add up to 24,669, which with
-the macros are the 24,677 instances of the netlist.
+are those of run 08's synthesis, the release build, made from the RTL with
+16 equalizer taps and the tap leak, as the synthesis report gives them by
+unit. A gate counts there with the first register it feeds. The eight macros
+(2,276,308 um2) are left out, so the cells add up to 25,340, which with the
+macros are the 25,348 instances of the netlist.
 
 ==================  ==========  ===========  =====  ==========
 unit                estimate    synthesized  flops  area (um2)
 ==================  ==========  ===========  =====  ==========
-Equalizer           13,000      10,244       1,015  84,621
-Timing recovery     5,000       3,844        478    33,786
-Detector            3,500       533          208    7,342
-Pilot extractor     5,000       5,098        591    43,201
-Sync-block buffer   4,500       4,255        1,096  48,478
-Register ring port  3,500       635          222    8,449
-Clocking            500         60           31     914
-total               35,000      24,669       3,641  226,793
+Equalizer           13,000      10,854       1,022  87,685
+Timing recovery     5,000       3,874        478    33,757
+Detector            3,500       534          208    7,335
+Pilot extractor     5,000       5,180        591    43,880
+Sync-block buffer   4,500       4,199        1,096  48,096
+Register ring port  3,500       637          222    8,362
+Clocking            500         62           31     919
+total               35,000      25,340       3,648  230,034
 ==================  ==========  ===========  =====  ==========
 
 The unit estimates add up to 35,000 cells, and the plan's total of about
 36,000 is the figure behind the 0.50 mm2 of the first floorplan. The pilot
-extractor and the buffer came out within 6% of their estimates. The
+extractor and the buffer came out within 7% of their estimates. The
 buffer's figure holds the hand-off synchronizers and the 256 ``buf_4`` cells
 beside the ``dout1`` pins, which with one tie cell are all that the SRAM
 wrappers add to the macros. The rest differ as follows:
 
-* The equalizer was estimated at 12 taps and has 16, yet it is 2,756 cells
+* The equalizer was estimated at 12 taps and has 16, yet it is 2,146 cells
   under the estimate. The main tap is a shift and the pair shares one
   multiplier on the sum of its two samples, so 16 taps need 14 multipliers of
   11 by 12 bits. The sign-data LMS needs no multiplier at all, only an add or
   subtract of one shared step for each tap. Run 02 gives 3,974 and 1,597
   cells for ``rdc_equalizer`` and ``rdc_lms`` at 12 taps with full adders
-  allowed, against 7,404 and 2,224 here.
-* The timing recovery is 1,156 cells under. The interpolator, with four
-  multipliers and two constant multiplies by 683, came out at 2,842 cells,
-  and the slicer, loop filter and NCO at 1,002.
+  allowed, against 7,480 and 2,753 here; the leak's select ahead of each
+  tap's adder is most of the 529 cells that ``rdc_lms`` gained after RTL
+  freeze.
+* The timing recovery is 1,126 cells under. The interpolator, with four
+  multipliers and two constant multiplies by 683, came out at 2,861 cells,
+  and the slicer, loop filter and NCO at 1,013.
 * The detector is about a seventh of its estimate. Each interleave is a
   2-state trellis with 24 bits of register exchange, and the deframer is a
   shift register with its counters.

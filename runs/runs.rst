@@ -14,6 +14,9 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 03   cc31617   GDS          +1.479     0        +0.074     0         0      226,793
 04   cc31617   sign-off     +1.638     0        +0.094     0         0      226,793
 05   6343bed   sign-off     +1.638     0        +0.094     0         0      226,793
+06   f832776   drift        --         --       --         --        --     --
+07   67a1764   GDS          +1.734     0        +0.064     0         0      226,793
+08   5550241   sign-off     +1.917     0        +0.066     0         0      230,034
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -21,3 +24,17 @@ as it stood before its first commit. Run 02 bars the full adders and then sets
 16 taps. Run 03 adds the clock tree and routing, and run 04 is the first whole
 sign-off on it (figures from the sign-off command's own extraction). Run 05
 repeats it from a clean checkout with the configuration completed, and passes.
+
+Run 06 runs one second of tape through the model and the RTL at three tape
+speeds. The frozen RTL lost lock by the fourth track, and the tap leak that
+fixed it is the one change of the RTL after freeze. Run 07 is a series of
+layouts that close the clock targets with the sign-off extraction, now the
+flow's own, and add the ECO stage; its row is the last layout of the series,
+with the flow's timing on the sign-off SPEF. Run 08 is the closing sign-off
+and the release build, from a clean checkout, with the views and the release
+run of the sign-off command.
+
+Global routing reports the gcell edges over the capacity left after the
+layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
+still has free tracks, so the overflow column, which counts tracks beyond the
+layer's real capacity, is 0.
