@@ -312,3 +312,4 @@ clean:
 FORCE:
 
 include flow/views.mk
+include tools/mutants.mk

@@ -2,8 +2,8 @@
 
 UNIT_BUILD := $(BUILD)/unit
 
-.PHONY: unit unit-frontend unit-detector unit-buffer unit-ring model-check
-unit: unit-frontend unit-detector unit-buffer unit-ring model-check
+.PHONY: unit unit-frontend unit-detector unit-buffer unit-ring unit-pilot-edges model-check
+unit: unit-frontend unit-detector unit-buffer unit-ring unit-pilot-edges model-check
 
 unit-frontend:
 	tests/unit/frontend_run.sh $(UNIT_BUILD)/frontend
@@ -19,6 +19,39 @@ unit-ring:
 
 model-check:
 	python3 tests/unit/model_check.py --chain
+
+# PILOT WINDOWS AT A MAGNITUDE STEP
+# Detector streams 11 and 47 each close a pilot window whose correlation lies within a few
+# counts of a step of the frozen magnitude, so a one-count error in a correlator reaches the
+# servo output. They are the only two of seeds 1 to 60 that do, and no top-level case has
+# such a window.
+PILOT_EDGES_PILOT ?= rtl/rdc_pilot.sv
+
+unit-pilot-edges:
+	@mkdir -p $(UNIT_BUILD)/pilot_edges
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module detector_compare_tb \
+	  -Mdir $(UNIT_BUILD)/pilot_edges/obj -o compare_sim tests/unit/detector_compare_tb.sv \
+	  rtl/rdc_viterbi.sv rtl/rdc_deframer.sv $(PILOT_EDGES_PILOT) > $(UNIT_BUILD)/pilot_edges/build.log 2>&1
+	@for seed in 11 47; do \
+	  python3 tests/unit/detector_stream.py $(UNIT_BUILD)/pilot_edges/seed_$$seed $$seed > /dev/null || exit 1; \
+	  $(UNIT_BUILD)/pilot_edges/obj/compare_sim +folder=$(UNIT_BUILD)/pilot_edges/seed_$$seed \
+	    > $(UNIT_BUILD)/pilot_edges/seed_$$seed.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|mismatches' $(UNIT_BUILD)/pilot_edges/seed_$$seed.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS detector_compare_tb' $(UNIT_BUILD)/pilot_edges/seed_$$seed.log; then \
+	    echo "FAIL unit-pilot-edges: stream seed $$seed"; exit 1; fi; \
+	done
+
+# The same streams must fail on a pilot that drops one bit of one Booth row (tests/mutants/pilot_row.sed).
+.PHONY: unit-pilot-edges-bad
+unit-pilot-edges-bad:
+	@mkdir -p $(UNIT_BUILD)/pilot_edges_bad
+	@sed -f tests/mutants/pilot_row.sed rtl/rdc_pilot.sv > $(UNIT_BUILD)/pilot_edges_bad/rdc_pilot.sv
+	@if cmp -s rtl/rdc_pilot.sv $(UNIT_BUILD)/pilot_edges_bad/rdc_pilot.sv; then echo "FAIL unit-pilot-edges-bad: pilot not changed"; exit 1; fi
+	@if $(MAKE) --no-print-directory unit-pilot-edges UNIT_BUILD=$(UNIT_BUILD)/pilot_edges_bad \
+	  PILOT_EDGES_PILOT=$(UNIT_BUILD)/pilot_edges_bad/rdc_pilot.sv > $(UNIT_BUILD)/pilot_edges_bad/run.out 2>&1; then \
+	  cat $(UNIT_BUILD)/pilot_edges_bad/run.out; echo "FAIL unit-pilot-edges-bad: the streams passed the changed pilot"; exit 1; fi
+	@grep -E '^FAIL' $(UNIT_BUILD)/pilot_edges_bad/run.out
+	@echo "PASS unit-pilot-edges-bad: the streams find the changed pilot, as they must"
 
 # ASSERTION CHECKS
 # Each sed script in tests/assertions/ breaks a copy of the RTL so that one assertion must fire,
@@ -71,3 +104,42 @@ assertions-bad-%:
 	  if ! grep -q 'Assertion failed.*$(assertion_message_$*)' $(ASSERTIONS_DIR)/bad_$*/run.log; then \
 	    echo "FAIL assertions-bad-$*: the run failed without the message '$(assertion_message_$*)'"; exit 1; fi
 	@echo "PASS assertions-bad-$*: +test=$(assertion_run_$*) stopped on the assertion, as it must"
+
+# MUTANT PROOFS WITH OPEN TOOLS
+# Equivalence checking gives no answer for the lost reset of the detector's minus_older, so
+# it is proved with sby in two bounded parts from the first bit-rate edge after a reset. The
+# detector part shows that the mutant's outputs are fixed or equal to the design's and that
+# the whole detector state is equal from edge 49; the deframer part, fed with those outputs,
+# shows equal outputs in every cycle and equal state from edge 100. Equal states stay equal,
+# since the copies differ only in that reset, and every reset starts the same bounded case.
+MUTANT_FORMAL_DIR ?= $(BUILD)/mutant_formal
+
+.PHONY: mutant-formal mutant-formal-bad
+mutant-formal: mutant-formal-viterbi_reset
+
+define mutant_formal_copy
+	@rm -rf $(MUTANT_FORMAL_DIR)/$(1) && mkdir -p $(MUTANT_FORMAL_DIR)/$(1)
+	@cp rtl/rdc_viterbi.sv rtl/rdc_deframer.sv tests/mutants/viterbi_reset_*.sv tests/mutants/viterbi_reset_*.sby \
+	  $(MUTANT_FORMAL_DIR)/$(1)/
+	@sed -f tests/mutants/$(1).sed rtl/rdc_viterbi.sv | sed 's/^module rdc_viterbi /module rdc_viterbi_mutant /' \
+	  > $(MUTANT_FORMAL_DIR)/$(1)/rdc_viterbi_mutant.sv
+	@if sed 's/^module rdc_viterbi /module rdc_viterbi_mutant /' rtl/rdc_viterbi.sv \
+	  | cmp -s - $(MUTANT_FORMAL_DIR)/$(1)/rdc_viterbi_mutant.sv; then \
+	  echo "FAIL mutant-formal-$(1): tests/mutants/$(1).sed changed nothing"; exit 1; fi
+endef
+
+mutant-formal-viterbi_reset:
+	$(call mutant_formal_copy,viterbi_reset)
+	@echo "mutant-formal-viterbi_reset: detector part, log in $(MUTANT_FORMAL_DIR)/viterbi_reset"
+	@cd $(MUTANT_FORMAL_DIR)/viterbi_reset && sby -f viterbi_reset_detector.sby > detector.log 2>&1; \
+	  tail -1 detector.log; grep -q 'DONE (PASS' detector.log || { echo "FAIL mutant-formal-viterbi_reset: detector part"; exit 1; }
+	@cd $(MUTANT_FORMAL_DIR)/viterbi_reset && sby -f viterbi_reset_deframer.sby > deframer.log 2>&1; \
+	  tail -1 deframer.log; grep -q 'DONE (PASS' deframer.log || { echo "FAIL mutant-formal-viterbi_reset: deframer part"; exit 1; }
+	@echo "PASS mutant-formal-viterbi_reset: the lost reset of minus_older changes no output"
+
+# The detector part must fail for a detector that outputs the worse state.
+mutant-formal-bad:
+	$(call mutant_formal_copy,viterbi_output)
+	@cd $(MUTANT_FORMAL_DIR)/viterbi_output && sby -f viterbi_reset_detector.sby > detector.log 2>&1; \
+	  tail -1 detector.log; grep -q 'DONE (FAIL' detector.log || { echo "FAIL mutant-formal-bad: no difference found"; exit 1; }
+	@echo "PASS mutant-formal-bad: the detector part finds the detector that outputs the worse state"
