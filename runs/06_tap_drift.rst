@@ -12,8 +12,8 @@ model's default. The rerun with the RTL meets every bound at all three speeds.
 
 ::
 
-   make -f tests/drift/drift.mk drift       # the design, RTL compared with the model
-   make -f tests/drift/drift.mk drift-bad   # leak off in the model, and a wrong LMS step
+   make drift       # the design, RTL compared with the model
+   make drift-bad   # leak off in the model, and a wrong LMS step
 
 Method
 ------
