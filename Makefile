@@ -33,7 +33,7 @@ include tests/drift/drift.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
-.PHONY: all ci signoff synth floorplan power global_place place cts route eco finish gds final correlation check-floorplan check-floorplan-bad check-floorplan-bad-die picture runtime clean FORCE
+.PHONY: all ci signoff synth floorplan power global_place place cts route route-eco finish gds final correlation check-floorplan check-floorplan-bad check-floorplan-bad-die picture runtime clean FORCE
 all: place check-floorplan picture
 
 synth: $(BUILD)/synth.v
@@ -43,7 +43,7 @@ global_place: $(BUILD)/global_place.def
 place: $(BUILD)/place.def
 cts: $(BUILD)/cts.def
 route: $(BUILD)/route.def
-eco: $(BUILD)/eco.def
+route-eco: $(BUILD)/eco.def
 finish: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 final: gds $(REPORTS)/final_timing.rpt $(REPORTS)/final.png
@@ -313,3 +313,9 @@ FORCE:
 
 include flow/views.mk
 include tools/mutants.mk
+
+# RELEASE 1.1
+include eco/source.mk
+include tools/eco1.mk
+include eco/eco.mk
+-include tests/mutants/answers.mk
