@@ -408,10 +408,24 @@ ignore writes.
      - RO
      - 0x00
      - [0] reader busy with a track
+   * - 0x3A
+     - ``ERASED_SLOTS``
+     - sys
+     - RO
+     - 0x00
+     - slots sent with ``sb_erasure`` high in the last track streamed in
+       full, 0 to 186 (release 1.1)
 
 The counters and ``BLOCKS_STORED`` change only while their domain runs.
 ``BLOCKS_STORED`` returns to 0 at each track end. A ``RING_STATUS`` bit is
 cleared by writing 1 to it, and an event in the same cycle as the clear wins.
+
+``ERASED_SLOTS`` is new in release 1.1, where 0x3A no longer reads as an
+unused address. It takes its new value at the ``clk_sys`` edge at which
+``TRACKS_READ`` counts the track, so the two always describe the same track.
+A track abandoned by a reset does not update it, and a ``clk_sys`` reset
+clears it. The firmware can read it once per track to watch the erasure rate
+of the head.
 
 Writes and reads across domains
 -------------------------------
@@ -421,6 +435,10 @@ Writes and reads across domains
   returns the written value, even before the home domain has applied it.
 * A read of a status register returns a mirror that is no more than 16 ring
   cycles old while both domains run.
+* ``TRACKS_READ``, ``SYS_STATUS`` and ``ERASED_SLOTS`` are copied from
+  ``clk_sys`` as one word (17 bits from release 1.1), so the three values of a
+  mirror belong to one ``clk_sys`` cycle. While both domains run, a later
+  read never returns an older word than an earlier one.
 * An accepted write to an smp or sys register is applied in its home domain a
   few cycles of that clock after the handshake request arrives, all bits of
   the register at one edge. The channel sees the old value up to that edge and
@@ -459,6 +477,13 @@ Meetings on one resource
    * - Block in progress at the track end
      - Its remaining words are not written, and its slot is erased in the
        ending track.
+   * - Ring read of ``ERASED_SLOTS`` in the cycle in which a track is
+       counted (release 1.1)
+     - Returns the value of the previous track or of the new one, since the
+       mirror can be up to 16 ring cycles old. Once a read of ``TRACKS_READ``
+       has shown the track counted, every later read of ``ERASED_SLOTS``
+       returns that track's value, until the next track is counted or a
+       ``clk_sys`` reset clears it.
    * - Ring write then read of the same register
      - The read returns the written value if the write was accepted, or the
        old value if it was dropped (``RING_STATUS`` tells which).
@@ -544,6 +569,10 @@ that edge. No port accepts a transfer while the logic behind it is in reset.
      - current track lost, held copy released
      - held copy released
      - unchanged
+   * - ``ERASED_SLOTS`` (release 1.1)
+     - unchanged, and the abandoned track does not update it
+     - 0, and it reads 0 from the assertion
+     - unchanged, and it reads 0 until the mirror's first update
 
 Each shadow resets with its home domain and each ring-written register with
 the ring, so the value read after any single reset is the value in use. Either

@@ -12,9 +12,11 @@ time.
 
 The block is built in sky130 (sky130_fd_sc_hd cells and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) from SystemVerilog RTL to GDS as one
-flat level, ``gansu_rdc``. It runs at 83.7 MHz and holds about 36,000 cells.
-Port timing, the register map and the outcome wherever requests meet are
-given in the interface specification.
+flat level, ``gansu_rdc``. It runs at 83.7 MHz. The plan estimated about
+36,000 cells, and release 1.0 has 25,340 cells in run 08's synthesis, as the
+table under Size by unit shows. The cell count of release 1.1 is not yet
+measured. Port timing, the register map and the outcome wherever requests
+meet are given in the interface specification.
 
 
 Data flow
@@ -325,6 +327,13 @@ through a one-deep queue and a toggle request and acknowledge handshake
 ring side never waits on another domain. Status from the other domains is
 mirrored into the ring domain by a free-running handshake.
 
+Release 1.1 adds the read-only register ``ERASED_SLOTS`` (0x3A), which the
+reader keeps on ``clk_sys``. The sys status word that the handshake carries
+widens from 9 to 17 bits for it: ``TRACKS_READ`` in bits [7:0], the reader's
+busy bit in bit 8 and ``ERASED_SLOTS`` in bits [16:9]. The ring-side mirror
+widens with it, so a read still returns a value no more than 16 ring cycles
+old.
+
 
 Clocking
 ========
@@ -534,7 +543,8 @@ Reset of clk_smp alone
   it is accepted and finishes the block through ``sb_last`` with
   ``sb_erasure`` set and zero data on the remaining words. It then sends
   nothing more of the track, and ``sb_valid`` stays low until the next
-  hand-off.
+  hand-off. The abandoned track does not change ``ERASED_SLOTS`` (release
+  1.1).
 * ``servo_track_error``, ``servo_error_valid`` and ``servo_sync_mark`` are 0
   from the assertion until the first event after the reset.
 * The smp control registers and their shadows return to their reset values,
@@ -554,8 +564,8 @@ Reset of clk_sys alone
   released. The track being read is abandoned, and the next complete track is
   read normally.
 * ``SYS_CONTROL`` and its shadow return to 0x01. ``TRACKS_READ`` and
-  ``SYS_STATUS`` read 0. Ring writes to ``SYS_CONTROL`` are dropped and
-  flagged.
+  ``SYS_STATUS`` read 0, and so does ``ERASED_SLOTS`` in release 1.1. Ring
+  writes to ``SYS_CONTROL`` are dropped and flagged.
 * The channel, the buffer write side and the servo outputs run on.
 
 Reset of clk_ring alone
@@ -710,11 +720,30 @@ On a new request, and while ``read_enable`` is set, the reader takes the held
 map through the handshake and streams slots 0 to 185 in order, 22 words each.
 A slot whose bit is clear is sent with ``sb_erasure`` set and zero data. The
 reader toggles the acknowledgement when the last word of slot 185 is accepted,
-which releases the held copy. Read data appears after the falling edge of
+which releases the held copy. ``TRACKS_READ`` counts the track at the edge
+that toggles the acknowledgement. Read data appears after the falling edge of
 ``clk1``, so the path from the macro to its capture register has half a
 ``clk_sys`` cycle. Only repeaters and the one-hot select of the eight ``dout1``
 buses lie in that path. Each ``dout1`` pin drives one ``buf_4`` beside the
 macro, since the pin allows only 27.6 fF.
+
+Erased-slot count
+-----------------
+
+Release 1.1 counts the erased slots of each track for ``ERASED_SLOTS``.
+
+* ``erased_count`` is cleared when the reader starts a track and counts each
+  slot whose last word is issued while streaming with its valid bit clear.
+  Every slot issued while streaming reaches the port unless the track is
+  abandoned, so for a track streamed in full the count equals the slots sent
+  with ``sb_erasure`` high, 0 to 186.
+* ``erased_slots`` takes the count at the edge at which ``TRACKS_READ``
+  counts the track, and holds it until the next track is counted.
+* The words with which an abandoned track finishes its block are not
+  counted, and an abandoned track never reaches that edge, so it leaves
+  ``ERASED_SLOTS`` as it was. Counting at the port instead would give an
+  erased word still waiting there from an abandoned track to the next one.
+* ``rst_sys_n`` clears both registers.
 
 Resets
 ------
@@ -820,7 +849,8 @@ after the first global placement into eight chains that never mix clocks.
 first stage of a synchronizer. The ``clk_smp`` regions may share a chain,
 since in shift all gates are open and the regions branch from one tap point.
 ``scan_en`` gets its own buffer tree. A script shifts a pattern through every
-chain on the final netlist.
+chain on the final netlist. In release 1.1 the new ``clk_sys`` flops join the
+end of chain 6 and the new ``clk_ring`` flops the end of chain 7.
 
 
 Sizes and margins
@@ -1066,6 +1096,32 @@ them. It also checks that every event output lasts one cycle.
    * - reset_ring
      - ``rst_ring_n`` alone after an odd number of writes and in mid-frame, an
        access in the first cycle after it ends
+   * - erasures
+     - one track of 93 blocks in the even slots (release 1.1), so
+       ``ERASED_SLOTS`` sets the bits that the other runs leave clear
+
+In release 1.1 the testbench also checks ``ERASED_SLOTS`` after every track
+that a run streams in full. It reads ``TRACKS_READ`` and ``ERASED_SLOTS`` in
+turn until the track is counted, and each value must be the last track's
+count of erased slots, or the one before while ``TRACKS_READ`` has not yet
+counted the track. In the runs with an exact stream that count is the model's,
+and at the end of the run it must equal the model's register (0 in the
+workload, 171 in dropout). The clk_smp and clk_sys reset runs let the first
+track stream in full before they hold the second, so that the register holds
+a count when the reset comes. The reset runs check:
+
+* reset_smp: ``ERASED_SLOTS`` keeps the first track's count in the second
+  frame after the reset and after the cut track has finished.
+* reset_sys: it reads 0 in the second frame after the reset and 20 ring
+  cycles later.
+* reset_ring: a third ring reset in mid-track, once the first track has been
+  counted, then a read whose header is in the second cycle after the reset,
+  which may return 0 or the count, and the count 20 ring cycles later.
+
+The idle checks expect 0 after the reset that starts each run, and a ring
+write to 0x3A must change nothing. The patched testbench is checked against two broken
+readers (a count off by one and a count not cleared at the start of a track),
+on each of which one run must stop with an ``ERASED_SLOTS`` message.
 
 Unit testbenches cover what the top-level runs cannot see directly:
 
