@@ -246,7 +246,7 @@ doc/layout.png: $(REPORTS)/final.png
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 CI_STEPS := function unit four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
-  equivalence equivalence-bad early scan-shift-placed
+  equivalence equivalence-bad early scan-shift-placed eco-function
 
 # Run every step named in $(1) as make target $(2)STEP, even after a failure, and count them.
 define run_steps
@@ -278,11 +278,12 @@ ci-%:
 	$(MAKE) --no-print-directory $*
 
 # SIGN-OFF
-# The whole layout from a clean checkout, the sign-off command and the project's own
-# checks on the routed design. Every part runs even after a failure, the last line
+# Both configurations from a clean checkout: release 1.0's layout and the release 1.1 ECO
+# on it, the sign-off command and the project's own checks on each routed design. Every part runs even after a failure, the last line
 # counts them, and any failure fails the target. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence
+SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
+  eco-layout eco-command eco-clock-report eco-scan-shift eco-four-state eco-equivalence
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-)
@@ -295,6 +296,12 @@ signoff-command:
 	@mkdir -p build/signoff
 	@set -o pipefail; $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(DESIGN).out
 	@grep -q '^SIGNOFF PASS' build/signoff/$(DESIGN).out
+
+signoff-eco-layout:
+	$(MAKE) --no-print-directory eco
+
+signoff-eco-command:
+	$(MAKE) --no-print-directory eco-signoff-command
 
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final

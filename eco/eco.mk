@@ -48,7 +48,10 @@ $(ECO1_BUILD)/synth.v: $(ECO1_STAMPS)/synth
 	$(call eco1_run,synth,$(ECO1_SYNTHESIS))
 
 # NEW AND CHANGED REGISTERS AND THEIR CONES
-$(ECO1_BUILD)/cones.tcl: $(BUILD)/synth.v $(ECO1_BUILD)/synth.v flow/eco1_cones.py $(ECO1_KIT)
+$(ECO1_STAMPS)/cones: $(BUILD)/synth.v $(ECO1_BUILD)/synth.v FORCE
+	$(call eco1_stamp,$(BUILD)/synth.v $(ECO1_BUILD)/synth.v flow/eco1_cones.py $(ECO1_KIT),cones)
+
+$(ECO1_BUILD)/cones.tcl: $(ECO1_STAMPS)/cones
 	python3 flow/eco1_cones.py --release $(BUILD)/synth.v --patched $(ECO1_BUILD)/synth.v \
 	  --liberty $(SLOW_LIB) $(ECO1_BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib \
 	  --tcl $@ --report $(ECO1_REPORTS)/eco1_cones.rpt | grep -v '^  '
@@ -125,7 +128,10 @@ $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.def flow/stream.py
 	$(call eco1_run,gds,env KLAYOUT_TECH=$(KLAYOUT_TECH) LEF_FILES="$(abspath $(TECH_LEF) $(CELL_LEF) $(ECO1_BUILD)/kit/$(MACRO).lef)" CELL_GDS="$(CELL_GDS)" $(ECO1_STREAM) flow/stream.py)
 
 # PARASITICS, AS SIGN-OFF EXTRACTS THEM
-$(ECO1_BUILD)/spef/done: $(ECO1_BUILD)/final.def flow/extract.tcl flow/settings.tcl $(ECO1_KIT)
+$(ECO1_STAMPS)/extract: $(ECO1_BUILD)/final.def FORCE
+	$(call eco1_stamp,$(ECO1_BUILD)/final.def flow/extract.tcl flow/settings.tcl $(ECO1_KIT),$(ECO1_EXTRACTION))
+
+$(ECO1_BUILD)/spef/done: $(ECO1_STAMPS)/extract
 	@mkdir -p $(ECO1_LOGS) $(ECO1_BUILD)/spef
 	@echo "eco extract: $(EXTRACT_CORNERS)"
 	@pids=""; for corner in $(EXTRACT_CORNERS); do \
@@ -148,3 +154,32 @@ $(ECO1_REPORTS)/eco1.png: $(ECO1_BUILD)/final.def flow/eco1_picture.tcl
 
 eco-clock-report: $(ECO1_BUILD)/spef/done
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO1_BUILD)/final.def CLOCK_SPEF_DIR=$(ECO1_BUILD)/spef CLOCK_NAME=eco1_clock_report
+
+# OWN CHECKS ON THE ECO LAYOUT
+# Equivalence of the final netlist with the patched RTL, the scan shift through all eight
+# chains with their new lengths, and the four-state check of the patched RTL.
+.PHONY: eco-equivalence eco-scan-shift eco-four-state eco-views eco-signoff-command
+eco-equivalence: $(ECO1_BUILD)/final.def
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO1_BUILD)/final.v \
+	  EQUIVALENCE_DIR=$(ECO1_BUILD)/equivalence_final RTL="$(ECO1_RTL)"
+
+eco-scan-shift: $(ECO1_BUILD)/final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO1_BUILD)/final.v SCAN_DIR=$(CHECK_DIR)/eco1_scan
+
+eco-four-state: $(ECO1_SOURCE)/done
+	$(MAKE) --no-print-directory four-state CHECK_RTL="$(ECO1_RTL)" FOUR_STATE_DIR=$(CHECK_DIR)/eco1_four_state
+
+eco-views: eco
+	$(MAKE) --no-print-directory -f eco/views.mk views
+
+# The sign-off command on the ECO's configuration; its verdict line decides.
+eco-signoff-command:
+	@mkdir -p build/signoff
+	@set -o pipefail; signoff run signoff/$(ECO1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(ECO1).out
+	@grep -q '^SIGNOFF PASS' build/signoff/$(ECO1).out
+
+# CONTINUOUS INTEGRATION
+# The patched copy, the ECO configuration's lock and design checks, and the patched
+# testbench.
+ci-eco-function: $(ECO1_SOURCE)/done
+	signoff run signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(SIGNOFF_CORES)

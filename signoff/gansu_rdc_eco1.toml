@@ -71,6 +71,57 @@ to = ["u_registers.smp_mirror", "u_registers.sys_mirror"]
 reason = "status words are held until the acknowledgement, and the ring domain loads them on the synchronized request"
 
 # RELEASE 1.0 LAYOUT KEPT
+# The ECO adds 32 scan flops and their three clock leaves to the clock tree, and removes
+# the 134 release gates of the register read multiplexer's old cone, as the first ECO
+# run printed them (run 09).
 [frozen]
 start = "build/gansu_rdc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_buffer_read.erased_count[0]$_DFFE_PP0P_", "u_buffer_read.erased_count[1]$_DFFE_PP0P_",
+  "u_buffer_read.erased_count[2]$_DFFE_PP0P_", "u_buffer_read.erased_count[3]$_DFFE_PP0P_",
+  "u_buffer_read.erased_count[4]$_DFFE_PP0P_", "u_buffer_read.erased_count[5]$_DFFE_PP0P_",
+  "u_buffer_read.erased_count[6]$_DFFE_PP0P_", "u_buffer_read.erased_count[7]$_DFFE_PP0P_",
+  "u_buffer_read.erased_slots[0]$_DFFE_PP0P_", "u_buffer_read.erased_slots[1]$_DFFE_PP0P_",
+  "u_buffer_read.erased_slots[2]$_DFFE_PP0P_", "u_buffer_read.erased_slots[3]$_DFFE_PP0P_",
+  "u_buffer_read.erased_slots[4]$_DFFE_PP0P_", "u_buffer_read.erased_slots[5]$_DFFE_PP0P_",
+  "u_buffer_read.erased_slots[6]$_DFFE_PP0P_", "u_buffer_read.erased_slots[7]$_DFFE_PP0P_",
+  "u_registers.sys_mirror[10]$_DFFE_PP0P_", "u_registers.sys_mirror[11]$_DFFE_PP0P_",
+  "u_registers.sys_mirror[12]$_DFFE_PP0P_", "u_registers.sys_mirror[13]$_DFFE_PP0P_",
+  "u_registers.sys_mirror[14]$_DFFE_PP0P_", "u_registers.sys_mirror[15]$_DFFE_PP0P_",
+  "u_registers.sys_mirror[16]$_DFFE_PP0P_", "u_registers.sys_mirror[9]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[10]$_DFFE_PP0P_", "u_registers.u_sys_status.held[11]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[12]$_DFFE_PP0P_", "u_registers.u_sys_status.held[13]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[14]$_DFFE_PP0P_", "u_registers.u_sys_status.held[15]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[16]$_DFFE_PP0P_", "u_registers.u_sys_status.held[9]$_DFFE_PP0P_",
+  "eco1_clock_leaf_0", "eco1_clock_leaf_1", "eco1_clock_leaf_2",
+  "_22232_", "_22234_", "_22235_", "_22238_", "_22239_", "_22241_", "_22242_", "_22243_",
+  "_22280_", "_22281_", "_22282_", "_22283_", "_22284_", "_22285_", "_22287_", "_22288_",
+  "_22289_", "_22290_", "_22291_", "_22292_", "_22293_", "_22294_", "_22295_", "_22296_",
+  "_22297_", "_22298_", "_22299_", "_22300_", "_22301_", "_22302_", "_22303_", "_22304_",
+  "_22305_", "_22306_", "_22311_", "_22313_", "_22314_", "_22317_", "_22318_", "_22319_",
+  "_22320_", "_22321_", "_22322_", "_22323_", "_22325_", "_22326_", "_22327_", "_22328_",
+  "_22329_", "_22330_", "_22331_", "_22332_", "_22333_", "_22334_", "_22335_", "_22336_",
+  "_22337_", "_22338_", "_22340_", "_22341_", "_22342_", "_22343_", "_22344_", "_22345_",
+  "_22346_", "_22347_", "_22349_", "_22350_", "_22351_", "_22352_", "_22353_", "_22354_",
+  "_22355_", "_22357_", "_22358_", "_22360_", "_22361_", "_22363_", "load_slew4647", "load_slew4930",
+  "load_slew4931", "load_slew4932", "load_slew4933", "rebuffer2088", "rebuffer2145", "rebuffer2146", "rebuffer2148", "rebuffer2149",
+  "rebuffer2150", "rebuffer2279", "rebuffer2281", "rebuffer2282", "rebuffer2283", "rebuffer2411", "rebuffer2412", "rebuffer2413",
+  "rebuffer2417", "rebuffer2469", "rebuffer2470", "rebuffer2471", "rebuffer2472", "rebuffer2543", "rebuffer2544", "rebuffer2548",
+  "rebuffer2549", "rebuffer2550", "rebuffer2551", "rebuffer2613", "rebuffer2614", "rebuffer3793", "rebuffer3794", "rebuffer3810",
+  "rebuffer3837", "rebuffer3863", "rebuffer3864", "rebuffer3882", "rebuffer3883", "rebuffer3884", "rebuffer3885", "rebuffer3886",
+  "rebuffer3887", "rebuffer3904", "rebuffer3905", "rebuffer3906", "rebuffer3907", "rebuffer3908", "rebuffer3909", "rebuffer3926",
+  "rebuffer5421", "rebuffer5446", "rebuffer5447", "rebuffer5461", "rebuffer5462", "rebuffer5472",
+]
+reason = "release 1.1 adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
+
+# ECO SIZE
+# The first ECO run added 206 gates of the copied cones, 32 flops, 3 clock leaves and 47
+# repair buffers (load_slew*, buf_1 to buf_6) on the new nets, and no antenna diode.
+[[goal]]
+figure = "cells_added"
+max = 288
+
+[[goal]]
+figure = "cells_moved"
+max = 0
