@@ -12,5 +12,6 @@ ECO1_LAYOUT = env BUILD_DIR=$(ECO1_BUILD) ECO_START_DIR=$(BUILD) laypnr -no_init
 
 # Extraction, pictures and the GDS as for release 1.0 (tools/flow.mk).
 ECO1_EXTRACTION = env BUILD_DIR=$(ECO1_BUILD) openroad -no_init -no_splash -threads 4 -exit
-ECO1_VIEWER = env BUILD_DIR=$(ECO1_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+# The picture marks the new cells, which needs the GUI, run offscreen; the script exits.
+ECO1_VIEWER = env BUILD_DIR=$(ECO1_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS)
 ECO1_STREAM = env BUILD_DIR=$(ECO1_BUILD) klayout -zz -r
