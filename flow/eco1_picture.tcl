@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/eco1_settings.tcl
+if {![gui::enabled]} { error "marking the new cells needs the GUI" }
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef
