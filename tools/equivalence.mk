@@ -4,6 +4,9 @@
 
 EQUIVALENCE_NETLIST ?= $(BUILD)/place.v
 EQUIVALENCE_DIR ?= $(BUILD)/equivalence
+# The reference RTL; the release 1.1 ECO sets its patched copy here, never in RTL, which
+# would send the release flow to rebuild with it.
+EQUIVALENCE_RTL ?= $(filter-out $(wildcard $(RTL_STUBS)/*.sv),$(RTL))
 EQUIVALENCE_VERSION := eqcheck 0.14.0
 
 .PHONY: equivalence equivalence-bad
@@ -12,7 +15,7 @@ equivalence: $(EQUIVALENCE_NETLIST) $(KIT)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	gatesyn ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib \
 	  --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt \
-	  -o $(EQUIVALENCE_DIR)/in/reference.v $(filter-out $(wildcard $(RTL_STUBS)/*.sv),$(RTL))
+	  -o $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_RTL)
 	python3 scripts/drop_output.py $(EQUIVALENCE_NETLIST) scan_out $(EQUIVALENCE_DIR)/in/netlist.v
 	printf '%s\n' \
 	  "input_paths:" \
