@@ -161,7 +161,7 @@ eco-clock-report: $(ECO1_BUILD)/spef/done
 .PHONY: eco-equivalence eco-scan-shift eco-four-state eco-views eco-signoff-command
 eco-equivalence: $(ECO1_BUILD)/final.def
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO1_BUILD)/final.v \
-	  EQUIVALENCE_DIR=$(ECO1_BUILD)/equivalence_final RTL="$(ECO1_RTL)"
+	  EQUIVALENCE_DIR=$(ECO1_BUILD)/equivalence_final EQUIVALENCE_RTL="$(ECO1_RTL)"
 
 eco-scan-shift: $(ECO1_BUILD)/final.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO1_BUILD)/final.v SCAN_DIR=$(CHECK_DIR)/eco1_scan
