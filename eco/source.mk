@@ -4,7 +4,7 @@
 ECO1_SOURCE := build/gansu_rdc_eco1/source
 ECO1_PATCHES := $(sort $(wildcard eco/erased_slots/*.patch))
 ECO1_RTL := $(addprefix $(ECO1_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
-ECO1_INPUTS := $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' 2>/dev/null) design.json \
+ECO1_INPUTS := $(shell find rtl tb model tests/cases -type f ! -path '*/__pycache__/*' 2>/dev/null) design.json \
   $(ECO1_PATCHES) eco/source.mk
 
 .PHONY: eco-source eco-bench eco-bench-bad
@@ -20,7 +20,9 @@ $(ECO1_SOURCE)/done: $(ECO1_SOURCE)/stamp
 	@test -n "$(ECO1_PATCHES)" || { echo "eco-source: no patch in eco/erased_slots"; exit 1; }
 	rm -rf $(addprefix $(ECO1_SOURCE)/,rtl tb model tests design.json logs done)
 	mkdir -p $(ECO1_SOURCE)/logs
-	cp -r rtl tb model tests design.json $(ECO1_SOURCE)/
+	mkdir -p $(ECO1_SOURCE)/tests
+	cp -r rtl tb model design.json $(ECO1_SOURCE)/
+	cp -r tests/cases $(ECO1_SOURCE)/tests/
 	rm -rf $(ECO1_SOURCE)/model/__pycache__
 	@for file in $(ECO1_PATCHES); do \
 	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$file \

@@ -72,7 +72,9 @@ verdict [expr {$slews == 0 && $capacitances == 0 && $fanouts == 0}] "slew, capac
 source $build_dir/cones.tcl
 set new_endpoints {}
 foreach entry [concat $eco_new_registers $eco_changed_registers] {
-  lappend new_endpoints [sta::find_pin "[lindex $entry 0]/D"]
+  set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] [lindex $entry 0]]]
+  if {$inst eq "NULL"} { error "no register [lindex $entry 0]" }
+  lappend new_endpoints [sta::find_pin "[$inst getName]/D"]
 }
 set new_setup ""
 set new_hold ""

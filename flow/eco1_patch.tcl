@@ -33,6 +33,12 @@ foreach net [$block getNets] {
   dict set release_nets [$net getName] [lsort $pins]
 }
 
+# Release names keep the netlist's escaped brackets, and new ones follow them, so that
+# the netlist writer gives every name as one escaped identifier.
+proc layout_name {name} {
+  string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
 # The layout net behind a reference of the cone file: a new net, or the net that a
 # register, port or macro pin of release 1.0 drives.
 proc layout_net {reference} {
@@ -40,6 +46,7 @@ proc layout_net {reference} {
   lassign $reference kind name pin
   switch $kind {
     new {
+      set name [layout_name $name]
       set net [$block findNet $name]
       if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
       return $net
@@ -79,6 +86,7 @@ foreach entry $eco_new_registers {
   if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_([0-9]+)$} $master -> kind drive]} {
     error "no scan twin for $master ($name)"
   }
+  set name [layout_name $name]
   set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__s${kind}_$drive] $name]
   dict set new_flops $name $clock
   lappend new_cells $inst
@@ -90,7 +98,7 @@ foreach entry $eco_gates {
 set like_pins {}
 foreach entry [concat $eco_new_registers $eco_gates] {
   lassign $entry name master pins
-  set inst [$block findInst $name]
+  set inst [$block findInst [layout_name $name]]
   dict for {pin reference} $pins {
     if {[lindex $reference 0] eq "like"} {
       lappend like_pins $inst $pin [lindex $reference 1]
