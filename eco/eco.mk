@@ -10,7 +10,7 @@ ECO1_LOGS := $(ECO1_BUILD)/logs
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_KIT := $(addprefix $(ECO1_BUILD)/kit/,$(notdir $(KIT)))
 
-.PHONY: eco eco-synth eco-patch eco-check eco-check-bad eco-route eco-final eco-clock-report
+.PHONY: eco eco-synth eco-patch eco-check eco-check-bad eco-route eco-repair eco-final eco-clock-report
 eco: $(ECO1_BUILD)/final.gds $(ECO1_REPORTS)/eco1_final_timing.rpt $(ECO1_REPORTS)/eco1.png
 	$(MAKE) --no-print-directory eco-clock-report
 
@@ -18,6 +18,7 @@ eco-synth: $(ECO1_BUILD)/synth.v
 eco-patch: $(ECO1_BUILD)/patch.def
 eco-check: $(ECO1_BUILD)/patch_check.done
 eco-route: $(ECO1_BUILD)/route.def
+eco-repair: $(ECO1_BUILD)/repair_route.def
 eco-final: $(ECO1_BUILD)/final.def
 
 define eco1_stamp
@@ -108,15 +109,55 @@ $(ECO1_STAMPS)/route: $(ECO1_BUILD)/patch_check.done FORCE
 	$(call eco1_stamp,$(ECO1_BUILD)/patch.def $(ECO1_BUILD)/changed_nets.txt $(ECO1_KIT) $(ECO1_ROUTE_SCRIPTS),$(ECO1_LAYOUT))
 
 $(ECO1_BUILD)/route.def: $(ECO1_STAMPS)/route
-	$(call eco1_run,route,$(ECO1_LAYOUT) flow/eco1_route.tcl)
+	$(call eco1_run,route,env ECO_ROUTE_ROUND=route ECO_ROUTE_IN=patch.def ECO_ROUTE_CHANGED=changed_nets.txt $(ECO1_LAYOUT) flow/eco1_route.tcl)
 	@grep -E '^(route:|eco route round)' $(ECO1_LOGS)/route.log
 	python3 flow/eco1_splice.py --routed $(ECO1_BUILD)/route_scratch.def --patched $(ECO1_BUILD)/patch.def \
-	  --held $(ECO1_BUILD)/held_nets.txt --out $@ --report $(ECO1_REPORTS)/eco1_splice.rpt
+	  --held $(ECO1_BUILD)/route_held_nets.txt --out $@ --report $(ECO1_REPORTS)/eco1_route_splice.rpt
+
+# REPAIR WITH THE ROUTED PARASITICS AND SECOND ROUTE
+# Placement estimates read some new nets far shorter than the router made them, so the
+# first route is extracted as sign-off extracts it, new nets are repaired, and the
+# repairs are routed in a second round.
+define eco1_extract
+	@mkdir -p $(ECO1_LOGS) $(2)
+	@echo "eco $(3): extracting $(EXTRACT_CORNERS)"
+	@pids=""; for corner in $(EXTRACT_CORNERS); do \
+	  $(TIME) -o $(ECO1_LOGS)/$(3)_$$corner.time env EXTRACT_DEF=$(1) EXTRACT_CORNER=$$corner \
+	    EXTRACT_SPEF=$(2)/$$corner.spef $(ECO1_EXTRACTION) flow/extract.tcl > $(ECO1_LOGS)/$(3)_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO1_LOGS)/$(3)_*.log; exit 1; fi
+endef
+
+$(ECO1_STAMPS)/extract_route: $(ECO1_BUILD)/route.def FORCE
+	$(call eco1_stamp,$(ECO1_BUILD)/route.def flow/extract.tcl flow/settings.tcl $(ECO1_KIT),$(ECO1_EXTRACTION))
+
+$(ECO1_BUILD)/route_spef/done: $(ECO1_STAMPS)/extract_route
+	$(call eco1_extract,$(ECO1_BUILD)/route.def,$(ECO1_BUILD)/route_spef,extract_route)
+	@touch $@
+
+ECO1_REPAIR_SCRIPTS := flow/settings.tcl flow/eco1_settings.tcl flow/eco1_connect.tcl flow/corners.tcl flow/padding.tcl flow/eco_state.tcl flow/eco1_repair.tcl
+$(ECO1_STAMPS)/repair: $(ECO1_BUILD)/route_spef/done FORCE
+	$(call eco1_stamp,$(ECO1_BUILD)/route.def $(addprefix $(ECO1_BUILD)/route_spef/,$(addsuffix .spef,$(EXTRACT_CORNERS))) \
+	  $(ECO1_BUILD)/changed_nets.txt $(FUNC_SDC) $(ECO1_KIT) $(ECO1_REPAIR_SCRIPTS),$(ECO1_LAYOUT))
+
+$(ECO1_BUILD)/repair.def: $(ECO1_STAMPS)/repair
+	$(call eco1_run,repair,$(ECO1_LAYOUT) flow/eco1_repair.tcl)
+	@cat $(ECO1_REPORTS)/eco1_repair.rpt | grep -v '^\(added\|resized\|moved\) '
+
+$(ECO1_STAMPS)/repair_route: $(ECO1_BUILD)/repair.def FORCE
+	$(call eco1_stamp,$(ECO1_BUILD)/repair.def $(ECO1_BUILD)/repair_nets.txt $(ECO1_KIT) $(ECO1_ROUTE_SCRIPTS),$(ECO1_LAYOUT))
+
+$(ECO1_BUILD)/repair_route.def: $(ECO1_STAMPS)/repair_route
+	$(call eco1_run,repair_route,env ECO_ROUTE_ROUND=repair_route ECO_ROUTE_IN=repair.def ECO_ROUTE_CHANGED=repair_nets.txt $(ECO1_LAYOUT) flow/eco1_route.tcl)
+	@grep -E '^(route:|eco repair_route round)' $(ECO1_LOGS)/repair_route.log
+	python3 flow/eco1_splice.py --routed $(ECO1_BUILD)/repair_route_scratch.def --patched $(ECO1_BUILD)/repair.def \
+	  --held $(ECO1_BUILD)/repair_route_held_nets.txt --out $@ --report $(ECO1_REPORTS)/eco1_repair_route_splice.rpt
 
 # FINAL LAYOUT AND NETLIST
 ECO1_FINISH_SCRIPTS := flow/settings.tcl flow/eco1_settings.tcl flow/eco1_connect.tcl flow/eco1_finish.tcl
-$(ECO1_STAMPS)/finish: $(ECO1_BUILD)/route.def FORCE
-	$(call eco1_stamp,$(ECO1_BUILD)/route.def $(ECO1_KIT) $(ECO1_FINISH_SCRIPTS),$(ECO1_LAYOUT))
+$(ECO1_STAMPS)/finish: $(ECO1_BUILD)/repair_route.def FORCE
+	$(call eco1_stamp,$(ECO1_BUILD)/repair_route.def $(ECO1_KIT) $(ECO1_FINISH_SCRIPTS),$(ECO1_LAYOUT))
 
 $(ECO1_BUILD)/final.def: $(ECO1_STAMPS)/finish
 	$(call eco1_run,finish,$(ECO1_LAYOUT) flow/eco1_finish.tcl)
@@ -132,14 +173,7 @@ $(ECO1_STAMPS)/extract: $(ECO1_BUILD)/final.def FORCE
 	$(call eco1_stamp,$(ECO1_BUILD)/final.def flow/extract.tcl flow/settings.tcl $(ECO1_KIT),$(ECO1_EXTRACTION))
 
 $(ECO1_BUILD)/spef/done: $(ECO1_STAMPS)/extract
-	@mkdir -p $(ECO1_LOGS) $(ECO1_BUILD)/spef
-	@echo "eco extract: $(EXTRACT_CORNERS)"
-	@pids=""; for corner in $(EXTRACT_CORNERS); do \
-	  $(TIME) -o $(ECO1_LOGS)/extract_$$corner.time env EXTRACT_DEF=$(ECO1_BUILD)/final.def EXTRACT_CORNER=$$corner \
-	    EXTRACT_SPEF=$(ECO1_BUILD)/spef/$$corner.spef $(ECO1_EXTRACTION) flow/extract.tcl > $(ECO1_LOGS)/extract_$$corner.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status -ne 0 ]; then tail -20 $(ECO1_LOGS)/extract_*.log; exit 1; fi
+	$(call eco1_extract,$(ECO1_BUILD)/final.def,$(ECO1_BUILD)/spef,extract_final)
 	@touch $@
 
 # TIMING WITH THE FINAL EXTRACTION

@@ -4,7 +4,7 @@ set_thread_count $threads
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef
-read_def $build_dir/route.def
+read_def $build_dir/repair_route.def
 source flow/eco1_connect.tcl
 check_placement -verbose
 

@@ -4,18 +4,20 @@ set_thread_count $threads
 
 # A scratch session from the DEF: the router's incremental mode would move the release
 # clock wires, so they are held here as special wiring, and the wiring of the other nets
-# is spliced back into the patched layout afterwards.
+# is spliced back into the patched layout afterwards. The first round routes the patched
+# layout, the second the repairs made with the first round's parasitics.
+set round_name $::env(ECO_ROUTE_ROUND)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef
-read_def $build_dir/patch.def
+read_def $build_dir/$::env(ECO_ROUTE_IN)
 source flow/eco1_connect.tcl
 set_routing_layers -signal $signal_layers
 source flow/padding.tcl
 set block [ord::get_db_block]
 
 # HELD CLOCK WIRES
-set file [open $build_dir/changed_nets.txt]
+set file [open $build_dir/$::env(ECO_ROUTE_CHANGED)]
 set changed [dict create]
 foreach name [split [read $file] \n] {
   if {$name ne ""} { dict set changed $name 1 }
@@ -50,7 +52,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held [$net getName]
 }
-set file [open $build_dir/held_nets.txt w]
+set file [open $build_dir/${round_name}_held_nets.txt w]
 puts $file [join [lsort $held] \n]
 close $file
 puts "route: [llength $held] clock nets held as special wiring, [dict size $changed] nets to route"
@@ -59,18 +61,19 @@ puts "route: [llength $held] clock nets held as special wiring, [dict size $chan
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -keep_to_tracks -congestion_report_file $report_dir/eco1_congestion.rpt
+global_route -keep_to_tracks -congestion_report_file $report_dir/eco1_${round_name}_congestion.rpt
 
 proc route_round {round} {
-  global report_dir seed
-  file delete $report_dir/eco1_drc.rpt
-  detailed_route -output_drc $report_dir/eco1_drc.rpt -or_seed $seed -verbose 1
+  global report_dir seed round_name
+  set drc $report_dir/eco1_${round_name}_drc.rpt
+  file delete $drc
+  detailed_route -output_drc $drc -or_seed $seed -verbose 1
   set violations 0
-  if {[file exists $report_dir/eco1_drc.rpt]} {
-    set violations [regexp -all -line {^violation type} [read [open $report_dir/eco1_drc.rpt]]]
+  if {[file exists $drc]} {
+    set violations [regexp -all -line {^violation type} [read [open $drc]]]
   }
-  set antennas [check_antennas -report_file $report_dir/eco1_antennas_$round.rpt]
-  puts "eco route round $round: $violations violations, $antennas antenna violations"
+  set antennas [check_antennas -report_file $report_dir/eco1_${round_name}_antennas_$round.rpt]
+  puts "eco $round_name round $round: $violations violations, $antennas antenna violations"
   list $violations $antennas
 }
 
@@ -94,7 +97,7 @@ while {$antennas && !$violations && $round < 3} {
   lassign [route_round $round] violations antennas
 }
 if {$violations || $antennas} {
-  write_def $build_dir/route_failed.def
+  write_def $build_dir/${round_name}_failed.def
   error "the ECO route left $violations violations and $antennas antenna violations"
 }
 
@@ -103,4 +106,4 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # FILL
 filler_placement $fill_cells
 source flow/eco1_connect.tcl
-write_def $build_dir/route_scratch.def
+write_def $build_dir/${round_name}_scratch.def
