@@ -1,10 +1,12 @@
 # SURVIVING MUTANTS OF THE RELEASE SIGN-OFF
-# Mutant 21 (a carry bit of pilot correlator 0) is proved with sby to change no output.
+# Mutant 21 (a carry bit of pilot correlator 0) and mutant 91 (the reader's slot register
+# loaded at every edge) are proved with sby to change no output.
 MUTANT_ANSWERS_DIR ?= build/mutant_answers
 
 .PHONY: mutant-answers mutant-answers-bad mutant-pilot-carry mutant-pilot-carry-bad mutant-pilot-carry-full-scale
-mutant-answers: mutant-pilot-carry
-mutant-answers-bad: mutant-pilot-carry-bad
+.PHONY: mutant-reader-issue mutant-reader-issue-bad
+mutant-answers: mutant-pilot-carry mutant-reader-issue
+mutant-answers-bad: mutant-pilot-carry-bad mutant-reader-issue-bad
 
 # PILOT CARRY (MUTANT 21)
 # The mutant clears bit 27 of mixed_carry in correlator 0 only when bit 26 of early_sum and of
@@ -68,3 +70,50 @@ mutant-pilot-carry-full-scale:
 	  grep -E '^(window|PASS|FAIL)' $(PILOT_CARRY_DIR)/full_scale/run.log; \
 	  grep -q '^PASS pilot_carry_full_scale_tb' $(PILOT_CARRY_DIR)/full_scale/run.log \
 	  || { echo "FAIL mutant-pilot-carry-full-scale: the mutant did not show at full scale"; exit 1; }
+
+# READER ISSUE (MUTANT 91)
+# The mutant loads i_slot from issue_slot at every edge instead of on issue. A miter of the
+# reader and its mutated copy, from any common start state, keeps every register equal but the
+# slot numbers of the read pipeline, which agree wherever their stage is valid, and every port
+# equal in every cycle. READER_ISSUE_RTL may name the reader of release 1.1, whose erased-slot
+# count the miter then compares as well.
+READER_ISSUE_RTL ?= rtl/rdc_buffer_read.sv
+READER_ISSUE_DIR := $(MUTANT_ANSWERS_DIR)/reader_issue
+
+define reader_issue_copy
+	@test -f $(READER_ISSUE_RTL) || { echo "FAIL mutant-reader-issue: no $(READER_ISSUE_RTL)"; exit 1; }
+	@rm -rf $(READER_ISSUE_DIR)/$(1) && mkdir -p $(READER_ISSUE_DIR)/$(1)
+	@cp rtl/rdc_sync.sv tests/mutants/reader_issue_miter.sv tests/mutants/reader_issue_proof.sby $(READER_ISSUE_DIR)/$(1)/
+	@cp $(READER_ISSUE_RTL) $(READER_ISSUE_DIR)/$(1)/rdc_buffer_read.sv
+	@sed -f tests/mutants/$(2).sed $(READER_ISSUE_RTL) | sed 's/^module rdc_buffer_read (/module rdc_buffer_read_mutant (/' \
+	  > $(READER_ISSUE_DIR)/$(1)/rdc_buffer_read_mutant.sv
+	@if sed 's/^module rdc_buffer_read (/module rdc_buffer_read_mutant (/' $(READER_ISSUE_RTL) \
+	  | cmp -s - $(READER_ISSUE_DIR)/$(1)/rdc_buffer_read_mutant.sv; then \
+	  echo "FAIL mutant-reader-issue: tests/mutants/$(2).sed changed nothing in $(READER_ISSUE_RTL)"; exit 1; fi
+endef
+
+# $(1) folder, $(2) task suffix
+define reader_issue_run
+	@cd $(READER_ISSUE_DIR)/$(1) && task=release; \
+	  if grep -q 'output logic \[7:0\] *erased_slots' rdc_buffer_read.sv; then task=eco; fi; \
+	  echo "$(READER_ISSUE_RTL): task $${task}$(2)"; \
+	  sby -f reader_issue_proof.sby $${task}$(2) > proof.log 2>&1; \
+	  cut -d' ' -f1 reader_issue_proof_$${task}$(2)/status > result 2>/dev/null; \
+	  grep -E 'summary: +failed assertion|DONE' proof.log | sed 's/^SBY [0-9:]* //'
+endef
+
+mutant-reader-issue:
+	$(call reader_issue_copy,proof,reader_issue_mutant)
+	$(call reader_issue_run,proof,)
+	@if [ "$$(cat $(READER_ISSUE_DIR)/proof/result)" = PASS ]; then \
+	  echo "PASS mutant-reader-issue: mutant 91 changes no port of the reader in any cycle"; \
+	else echo "FAIL mutant-reader-issue: the miter was not proved"; exit 1; fi
+
+# A copy that loads i_slot only for stored slots sends the words of an erased slot with the
+# slot number before it. The miter's ports alone must show that from a common start.
+mutant-reader-issue-bad:
+	$(call reader_issue_copy,bad,reader_issue_erased)
+	$(call reader_issue_run,bad,_ports)
+	@if [ "$$(cat $(READER_ISSUE_DIR)/bad/result)" = FAIL ]; then \
+	  echo "PASS mutant-reader-issue-bad: the miter finds the erased-slot fault at a port, as it must"; \
+	else echo "FAIL mutant-reader-issue-bad: no difference found"; exit 1; fi

@@ -1,0 +1,28 @@
+[tasks]
+release
+eco
+release_ports: release ports
+eco_ports: eco ports
+
+[options]
+~ports: mode prove
+~ports: depth 2
+ports: mode bmc
+ports: depth 12
+
+[engines]
+smtbmc yices
+
+[script]
+release: read_slang --top reader_issue_miter rdc_sync.sv rdc_buffer_read.sv rdc_buffer_read_mutant.sv reader_issue_miter.sv
+eco: read_slang -D ERASED_SLOTS --top reader_issue_miter rdc_sync.sv rdc_buffer_read.sv rdc_buffer_read_mutant.sv reader_issue_miter.sv
+# The reader's own assertion on slot_gray is the testbench's, not part of the miter
+chformal -remove t:$check a:src=rdc_buffer_read*.sv* %i
+ports: chformal -remove n:*invariant_*
+prep -top reader_issue_miter
+
+[files]
+rdc_sync.sv
+rdc_buffer_read.sv
+rdc_buffer_read_mutant.sv
+reader_issue_miter.sv
