@@ -325,4 +325,4 @@ include tools/mutants.mk
 include eco/source.mk
 include tools/eco1.mk
 include eco/eco.mk
--include tests/mutants/answers.mk
+include tests/mutants/answers.mk

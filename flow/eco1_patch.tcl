@@ -318,11 +318,9 @@ foreach {clock index} $eco_chain_of_clock {
     set here [centre $best]
   }
 
-  set enable_net [[$last findITerm SCE] getNet]
   set net $last_net
   foreach flop $ordered {
     [$flop findITerm SCD] connect $net
-    [$flop findITerm SCE] connect $enable_net
     set net [[$flop findITerm Q] getNet]
   }
   if {$port_load eq ""} {
@@ -426,6 +424,35 @@ foreach clock [lsort -unique [dict values $new_flops]] {
     $buffer setPlacementStatus PLACED
     lappend new_cells $buffer
     lappend new_leaves [list $buffer $leaf [llength $members]]
+
+    # The group's scan enable comes from a buffer of its own, fed where the nearest
+    # release flop's enable buffer is fed. The enable tree's leaves have too little slew
+    # left at ss for eight more loads (run 09).
+    set enable_flop ""
+    set enable_distance ""
+    foreach inst [$block getInsts] {
+      if {![dict exists $release [$inst getName]] || [$inst findITerm SCE] eq "NULL"} continue
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$enable_flop eq "" || $distance < $enable_distance} {
+        set enable_flop $inst
+        set enable_distance $distance
+      }
+    }
+    set enable_driver [[[$enable_flop findITerm SCE] getNet] getFirstOutput]
+    if {$enable_driver eq "NULL" || ![string match *__buf_* [[[$enable_driver getInst] getMaster] getName]]} {
+      error "the scan enable of [$enable_flop getName] comes from no buffer"
+    }
+    set enable_leaf [$enable_driver getInst]
+    set enable_buffer [odb::dbInst_create $block [$enable_leaf getMaster] "eco1_scan_enable_$leaf_index"]
+    set enable_net [odb::dbNet_create $block "eco1_scan_enable_net_$leaf_index"]
+    [$enable_buffer findITerm A] connect [[$enable_leaf findITerm A] getNet]
+    [$enable_buffer findITerm X] connect $enable_net
+    foreach flop $members { [$flop findITerm SCE] connect $enable_net }
+    $enable_buffer setLocation $gx $gy
+    $enable_buffer setPlacementStatus PLACED
+    lappend new_cells $enable_buffer
+    puts [format "scan enable %s: %s beside %s" [$enable_buffer getName] [[$enable_leaf getMaster] getName] [$enable_leaf getName]]
     puts [format "clock leaf %s: %d %s flops, fed beside %s (%.0f um away)" $name [llength $members] $clock \
       $nearest [expr {$nearest_distance / double($dbu)}]]
     incr leaf_index
