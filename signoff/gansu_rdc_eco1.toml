@@ -116,11 +116,13 @@ except = [
 reason = "release 1.1 adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
 
 # ECO SIZE
-# The first ECO run added 206 gates of the copied cones, 32 flops, 3 clock leaves and 47
-# repair buffers (load_slew*, buf_1 to buf_6) on the new nets, and no antenna diode.
+# The ECO run adds 206 gates of the copied cones, 32 flops, 3 clock leaves, 3 scan
+# enable buffers and 55 repair buffers on new and changed nets (load_slew* and antload1,
+# buf_1 to buf_6: 48 before routing and 7 with the routed parasitics), and no antenna
+# diode (run 09).
 [[goal]]
 figure = "cells_added"
-max = 288
+max = 299
 
 [[goal]]
 figure = "cells_moved"
