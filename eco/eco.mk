@@ -192,7 +192,7 @@ eco-clock-report: $(ECO1_BUILD)/spef/done
 # OWN CHECKS ON THE ECO LAYOUT
 # Equivalence of the final netlist with the patched RTL, the scan shift through all eight
 # chains with their new lengths, and the four-state check of the patched RTL.
-.PHONY: eco-equivalence eco-scan-shift eco-four-state eco-views eco-signoff-command
+.PHONY: eco-equivalence eco-scan-shift eco-four-state eco-views eco-signoff-command eco-layer-diff
 eco-equivalence: $(ECO1_BUILD)/final.def
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO1_BUILD)/final.v \
 	  EQUIVALENCE_DIR=$(ECO1_BUILD)/equivalence_final EQUIVALENCE_RTL="$(ECO1_RTL)"
@@ -217,3 +217,8 @@ eco-signoff-command:
 # testbench.
 ci-eco-function: $(ECO1_SOURCE)/done
 	signoff run signoff/$(ECO1).toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(SIGNOFF_CORES)
+
+# MASK LAYERS
+# Where the ECO's GDS differs from release 1.0's, layer by layer.
+eco-layer-diff: $(ECO1_BUILD)/final.gds $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/layer_diff.py $(BUILD)/final.gds $(ECO1_BUILD)/final.gds $(ECO1_REPORTS)/eco1_layer_diff.rpt
