@@ -13,3 +13,17 @@ gansu_rdc,setup_slack_ns,1.91671
 gansu_rdc,synth_cells,25340
 gansu_rdc,timed_endpoints,22857
 gansu_rdc,wire_length_um,1.69691e+06
+gansu_rdc_eco1,bench_cycles_per_block,1500
+gansu_rdc_eco1,cell_area_um2,292459
+gansu_rdc_eco1,core_area_um2,5.43857e+06
+gansu_rdc_eco1,die_area_um2,5.54058e+06
+gansu_rdc_eco1,excepted_endpoints,9244
+gansu_rdc_eco1,exceptions,20
+gansu_rdc_eco1,hold_slack_ns,0.083161
+gansu_rdc_eco1,max_delays_ns,120.465
+gansu_rdc_eco1,period_ns,11.947
+gansu_rdc_eco1,power_mw,72.7938
+gansu_rdc_eco1,setup_slack_ns,1.91457
+gansu_rdc_eco1,synth_cells,25501
+gansu_rdc_eco1,timed_endpoints,23049
+gansu_rdc_eco1,wire_length_um,1.71835e+06
