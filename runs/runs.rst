@@ -17,6 +17,7 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 06   f832776   drift        --         --       --         --        --     --
 07   67a1764   GDS          +1.734     0        +0.064     0         0      226,793
 08   5550241   sign-off     +1.917     0        +0.066     0         0      230,034
+09   e2c9a51   sign-off     +1.915     0        +0.083     0         0      232,016
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -32,7 +33,11 @@ layouts that close the clock targets with the sign-off extraction, now the
 flow's own, and add the ECO stage; its row is the last layout of the series,
 with the flow's timing on the sign-off SPEF. Run 08 is the closing sign-off
 and the release build, from a clean checkout, with the views and the release
-run of the sign-off command.
+run of the sign-off command. Run 09 is release 1.1, a functional ECO on run
+08's layout that adds ``ERASED_SLOTS``, signed off together with release 1.0
+from a clean checkout. Its area is the synthesized area of the patched RTL,
+and its overflow and DRC columns are those of the ECO's routing, whose global
+route found 41 gcell edges over the adjusted capacity, each with free tracks.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
