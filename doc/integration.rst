@@ -15,6 +15,43 @@ checks. Since run 05 the LMS has gained a tap leak, which changes nothing at
 the ports or in the register map.
 
 
+Release 1.1
+===========
+
+Release 1.1 adds the read-only register ``ERASED_SLOTS`` (address 0x3A), the
+number of erased slots in the last track read in full, for the deck's
+firmware to detect a clogged head. It was made as a functional ECO on the
+routed layout of release 1.0 (run 09), and it changes the following for the
+chip.
+
+* Masks: the new cells sit in free rows among the release cells, none of which
+  moved, fill is placed anew around them, and the changed nets are routed on
+  met1 to met4. A layer-by-layer XOR of the two GDS files (``make
+  eco-layer-diff``, run 09) finds these mask layers changed: nwell, diff,
+  poly, licon1, li1, mcon, met1, via, met2, via2, met3, via3, met4, and the
+  nsdm, psdm and npc implants. dnwell, tap, via4, met5 and hvtp are
+  unchanged, and so are the block's pin shapes on met2, met3 and met5. The
+  run record gives the count of changed polygons on each layer. The outline,
+  the pins, their order and the supply straps are those of release 1.0.
+* Register map: ``ERASED_SLOTS`` at 0x3A, home sys, reset 0x00. Its rules,
+  with a reset of each domain alone and a read in the cycle of an update, are
+  in the Gansu-RDC interface.
+* Scan: chain 6 (``clk_sys``) grows from 610 to 634 flops and chain 7
+  (``clk_ring``) from 146 to 154. The new flops follow the last flop of their
+  chain, between it and ``scan_out``, so the release 1.0 flops keep their
+  places counted from ``scan_in``, and the first 24 and 8 bits shifted out
+  are those of the new flops. The longest chain now takes 634 shift cycles,
+  25.4 us at 25 MHz.
+* Ports, modes, supplies and constraints are unchanged.
+
+The hand-off views of release 1.1 are built by ``make -f eco/views.mk views``
+into ``build/gansu_rdc_eco1/views``, with the same files and read-back checks
+as those of release 1.0 (see Hand-off views). The chip must take the release
+1.1 abstract, timing models, netlists and SPEF together, since the abstract's
+pin shapes are unchanged but the timing and the netlist are not. Figures in
+the rest of these notes are release 1.0's unless they name run 09.
+
+
 Outline and orientation
 =======================
 
@@ -472,27 +509,32 @@ The block has eight scan chains that never mix clocks. ``scan_in[n]`` and
 The macros are not in the chains, and their contents are undefined after
 shifting.
 
-.. list-table:: Scan chains (run 08)
+.. list-table:: Scan chains (runs 08 and 09)
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 20 30 25 25
 
    * - Chain
      - Clock
-     - Flops
+     - Flops, release 1.0
+     - Flops, release 1.1
    * - 0 to 5
      - ``clk_smp``
      - 481, 482, 481, 482, 481, 482
+     - unchanged
    * - 6
      - ``clk_sys``
      - 610
+     - 634
    * - 7
      - ``clk_ring``
      - 146
+     - 154
 
-The chains hold 3,645 flops in all. The longest, chain 6, takes 610 shift
-cycles, or 24.4 us at the 25 MHz shift clock. The lengths are those that the
-scan shift check traced from the run 08 netlist, and it shifted a pattern
-through every chain.
+The chains hold 3,645 flops in release 1.0 and 3,677 in release 1.1. The
+longest, chain 6, takes 610 shift cycles (24.4 us at the 25 MHz shift clock)
+in release 1.0 and 634 (25.4 us) in release 1.1. The lengths are those that
+the scan shift check traced from each release's final netlist, and it shifted
+a pattern through every chain of both.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -14,9 +14,10 @@ The block is built in sky130 (sky130_fd_sc_hd cells and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) from SystemVerilog RTL to GDS as one
 flat level, ``gansu_rdc``. It runs at 83.7 MHz. The plan estimated about
 36,000 cells, and release 1.0 has 25,340 cells in run 08's synthesis, as the
-table under Size by unit shows. The cell count of release 1.1 is not yet
-measured. Port timing, the register map and the outcome wherever requests
-meet are given in the interface specification.
+table under Size by unit shows. The patched RTL of release 1.1 synthesizes to
+25,501 cells (run 09). Its layout keeps every cell of release 1.0 except the
+134 that its ECO removed, and adds 299. Port timing, the register map and the
+outcome wherever requests meet are given in the interface specification.
 
 
 Data flow
