@@ -1,12 +1,14 @@
 # SURVIVING MUTANTS OF THE RELEASE SIGN-OFF
 # Mutant 21 (a carry bit of pilot correlator 0) and mutant 91 (the reader's slot register
-# loaded at every edge) are proved with sby to change no output.
+# loaded at every edge) are proved with sby to change no output, and so is the survivor of the
+# second draw on release 1.1 (the ring-to-smp request synchronizer's second flop without its
+# reset).
 MUTANT_ANSWERS_DIR ?= build/mutant_answers
 
 .PHONY: mutant-answers mutant-answers-bad mutant-pilot-carry mutant-pilot-carry-bad mutant-pilot-carry-full-scale
-.PHONY: mutant-reader-issue mutant-reader-issue-bad
-mutant-answers: mutant-pilot-carry mutant-reader-issue
-mutant-answers-bad: mutant-pilot-carry-bad mutant-reader-issue-bad
+.PHONY: mutant-reader-issue mutant-reader-issue-bad mutant-request-sync mutant-request-sync-bad
+mutant-answers: mutant-pilot-carry mutant-reader-issue mutant-request-sync
+mutant-answers-bad: mutant-pilot-carry-bad mutant-reader-issue-bad mutant-request-sync-bad
 
 # PILOT CARRY (MUTANT 21)
 # The mutant clears bit 27 of mixed_carry in correlator 0 only when bit 26 of early_sum and of
@@ -117,3 +119,43 @@ mutant-reader-issue-bad:
 	@if [ "$$(cat $(READER_ISSUE_DIR)/bad/result)" = FAIL ]; then \
 	  echo "PASS mutant-reader-issue-bad: the miter finds the erased-slot fault at a port, as it must"; \
 	else echo "FAIL mutant-reader-issue-bad: no difference found"; exit 1; fi
+
+# REQUEST SYNCHRONIZER (SECOND DRAW)
+# The survivor of the second draw on release 1.1 takes the reset off the second flop of
+# u_registers.u_smp_write.u_request_sync, which then loads the first flop at every edge. Its
+# reset comes from a reset synchronizer, so it is low for at least one edge, at which both
+# flops of the copy take 0. A miter of the synchronizer and its mutated copy behind that reset
+# synchronizer, from a reset in the first cycle, is proved by k-induction to give the same
+# output in every cycle out of reset.
+REQUEST_SYNC_DIR := $(MUTANT_ANSWERS_DIR)/request_sync
+
+# $(1) folder, $(2) sed file of the mutated copy
+define request_sync_run
+	@rm -rf $(REQUEST_SYNC_DIR)/$(1) && mkdir -p $(REQUEST_SYNC_DIR)/$(1)
+	@cp rtl/rdc_reset_sync.sv rtl/rdc_sync.sv tests/mutants/request_sync_miter.sv tests/mutants/request_sync_proof.sby \
+	  $(REQUEST_SYNC_DIR)/$(1)/
+	@sed -f tests/mutants/$(2).sed rtl/rdc_sync.sv | sed 's/^module rdc_sync #(/module rdc_sync_mutant #(/' \
+	  > $(REQUEST_SYNC_DIR)/$(1)/rdc_sync_mutant.sv
+	@if sed 's/^module rdc_sync #(/module rdc_sync_mutant #(/' rtl/rdc_sync.sv \
+	  | cmp -s - $(REQUEST_SYNC_DIR)/$(1)/rdc_sync_mutant.sv; then \
+	  echo "FAIL mutant-request-sync: tests/mutants/$(2).sed changed nothing in rtl/rdc_sync.sv"; exit 1; fi
+	@cd $(REQUEST_SYNC_DIR)/$(1) && sby -f request_sync_proof.sby > proof.log 2>&1; \
+	  cut -d' ' -f1 request_sync_proof/status > result 2>/dev/null; \
+	  grep -E 'summary: +failed assertion|DONE' proof.log | sed 's/^SBY [0-9:]* //'
+endef
+
+mutant-request-sync:
+	$(call request_sync_run,proof,request_sync_mutant)
+	@if [ "$$(cat $(REQUEST_SYNC_DIR)/proof/result)" = PASS ]; then \
+	  echo "PASS mutant-request-sync: the synchronizer without the second flop's reset gives the same request out of reset"; \
+	else echo "FAIL mutant-request-sync: the miter was not proved"; exit 1; fi
+
+# A copy whose second flop holds its value through the reset carries a request of before the
+# reset past it; the miter must find that.
+mutant-request-sync-bad:
+	$(call request_sync_run,bad,request_sync_hold)
+	@if [ "$$(cat $(REQUEST_SYNC_DIR)/bad/result)" = FAIL ]; then \
+	  echo "PASS mutant-request-sync-bad: the miter finds the held request after a reset, as it must"; \
+	else echo "FAIL mutant-request-sync-bad: no difference found"; exit 1; fi
+
+include $(sort $(wildcard tests/mutants/answers_*.mk))
