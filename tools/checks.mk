@@ -31,6 +31,18 @@ define simulate
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS $(2)' $(3); then echo "FAIL $(2) (exit $$status)"; exit 1; fi
 endef
 
+# Run a bench from a file list with its top module $(2) and the defines named in $(4). The
+# first passes only with the bench's closing PASS line; the second leaves the verdict to the
+# caller, since a run on a mutated copy must fail, and stops a run that hangs.
+define simulate_top
+	$(call simulate,$(1),$(2),$(3),--top $(2) $(addprefix -D,$(4)))
+endef
+
+define simulate_bench
+	@echo "$(2): simulating, log in $(3)"
+	@timeout 120 $(SIMULATE) -f $(1) --top $(2) $(addprefix -D,$(4)) > $(3) 2>&1 || true
+endef
+
 # CLOCK REPORT
 # Needs a design with its clock tree: the routed DEF by default, or an OpenROAD database
 # (CLOCK_ODB). SPEF files named by corner are read from CLOCK_SPEF_DIR when all three are
