@@ -1,14 +1,17 @@
 # SURVIVING MUTANTS OF THE RELEASE SIGN-OFF
 # Mutant 21 (a carry bit of pilot correlator 0) and mutant 91 (the reader's slot register
-# loaded at every edge) are proved with sby to change no output, and so is the survivor of the
-# second draw on release 1.1 (the ring-to-smp request synchronizer's second flop without its
-# reset).
+# loaded at every edge) are proved with sby to change no output. The survivors of the second
+# draw on release 1.1 (--seed 2) are answered by the targets under SECOND DRAW and in the
+# answers_*.mk files; their numbers are those of that draw.
 MUTANT_ANSWERS_DIR ?= build/mutant_answers
 
 .PHONY: mutant-answers mutant-answers-bad mutant-pilot-carry mutant-pilot-carry-bad mutant-pilot-carry-full-scale
 .PHONY: mutant-reader-issue mutant-reader-issue-bad mutant-request-sync mutant-request-sync-bad
-mutant-answers: mutant-pilot-carry mutant-reader-issue mutant-request-sync
-mutant-answers-bad: mutant-pilot-carry-bad mutant-reader-issue-bad mutant-request-sync-bad
+.PHONY: mutant-answers-second-draw mutant-last-accepted-eco
+mutant-answers: mutant-pilot-carry mutant-reader-issue mutant-answers-second-draw
+mutant-answers-bad: mutant-pilot-carry-bad mutant-reader-issue-bad mutant-request-sync-bad mutant-deframer-word-last-bad
+mutant-answers-second-draw: mutant-request-sync mutant-answers-window mutant-answers-frontend \
+  mutant-answers-counters mutant-last-accepted-eco
 
 # PILOT CARRY (MUTANT 21)
 # The mutant clears bit 27 of mixed_carry in correlator 0 only when bit 26 of early_sum and of
@@ -120,8 +123,8 @@ mutant-reader-issue-bad:
 	  echo "PASS mutant-reader-issue-bad: the miter finds the erased-slot fault at a port, as it must"; \
 	else echo "FAIL mutant-reader-issue-bad: no difference found"; exit 1; fi
 
-# REQUEST SYNCHRONIZER (SECOND DRAW)
-# The survivor of the second draw on release 1.1 takes the reset off the second flop of
+# SECOND DRAW: REQUEST SYNCHRONIZER (MUTANT 108)
+# Mutant 108 of the second draw on release 1.1 takes the reset off the second flop of
 # u_registers.u_smp_write.u_request_sync, which then loads the first flop at every edge. Its
 # reset comes from a reset synchronizer, so it is low for at least one edge, at which both
 # flops of the copy take 0. A miter of the synchronizer and its mutated copy behind that reset
@@ -158,4 +161,11 @@ mutant-request-sync-bad:
 	  echo "PASS mutant-request-sync-bad: the miter finds the held request after a reset, as it must"; \
 	else echo "FAIL mutant-request-sync-bad: no difference found"; exit 1; fi
 
-include $(sort $(wildcard tests/mutants/answers_*.mk))
+# SECOND DRAW: READER OF RELEASE 1.1 (MUTANT 22)
+# The bench of mutant 22 on the patched reader, where it also checks ERASED_SLOTS.
+mutant-last-accepted-eco: $(ECO1_SOURCE)/done
+	$(MAKE) --no-print-directory mutant-last-accepted LAST_ACCEPTED_RTL=$(ECO1_SOURCE)/rtl/rdc_buffer_read.sv
+
+include tests/mutants/answers_window.mk
+include tests/mutants/answers_frontend.mk
+include tests/mutants/answers_counters.mk
