@@ -150,7 +150,7 @@ endef
 mutant-request-sync:
 	$(call request_sync_run,proof,request_sync_mutant)
 	@if [ "$$(cat $(REQUEST_SYNC_DIR)/proof/result)" = PASS ]; then \
-	  echo "PASS mutant-request-sync: the synchronizer without the second flop's reset gives the same request out of reset"; \
+	  echo "PASS mutant-request-sync: second-draw mutant 108, the synchronizer without the second flop's reset gives the same request out of reset"; \
 	else echo "FAIL mutant-request-sync: the miter was not proved"; exit 1; fi
 
 # A copy whose second flop holds its value through the reset carries a request of before the

@@ -43,7 +43,7 @@ mutant-bad-id-count:
 	$(call counters_mutate,rtl/rdc_buffer_write.sv,tests/mutants/counters_hold_seven.sed,$(BAD_ID_DIR)/hold_seven.sv,mutant-bad-id-count)
 	$(call bad_id_files,$(BAD_ID_DIR)/hold_seven.sv,$(BAD_ID_DIR)/hold_seven.f)
 	$(call counters_must_fail,$(BAD_ID_DIR)/hold_seven.f,counters_tb,$(BAD_ID_DIR)/hold_seven.log,,mutant-bad-id-count,BAD_ID_COUNT)
-	@echo "PASS mutant-bad-id-count: the counter bench passes the RTL and fails mutants 28 and 105"
+	@echo "PASS mutant-bad-id-count: the counter bench passes the RTL and fails second-draw mutants 28 and 105"
 
 # LAST WORD ACCEPTED (MUTANT 22)
 # After a clk_smp reset the last word of slot 185 can wait at the port into the next track, and
@@ -69,4 +69,4 @@ mutant-last-accepted:
 	$(call counters_mutate,$(LAST_ACCEPTED_RTL),tests/mutants/last_accepted_mutant.sed,$(LAST_ACCEPTED_DIR)/mutant.sv,mutant-last-accepted)
 	$(call last_accepted_files,$(LAST_ACCEPTED_DIR)/mutant.sv,$(LAST_ACCEPTED_DIR)/mutant.f)
 	$(call counters_must_fail,$(LAST_ACCEPTED_DIR)/mutant.f,last_accepted_tb,$(LAST_ACCEPTED_DIR)/mutant.log,$(LAST_ACCEPTED_DEFINES),mutant-last-accepted,counted before its last word)
-	@echo "PASS mutant-last-accepted: the reader bench passes $(LAST_ACCEPTED_RTL) and fails mutant 22"
+	@echo "PASS mutant-last-accepted: the reader bench passes $(LAST_ACCEPTED_RTL) and fails second-draw mutant 22"

@@ -35,7 +35,7 @@ endef
 mutant-deframer-word-last:
 	$(call deframer_word_last_run,proof,,prove)
 	@if [ "$$(cat $(DEFRAMER_WORD_LAST_DIR)/proof/result)" = PASS ]; then \
-	  echo "PASS mutant-deframer-word-last: mutant 8 changes no register and no port of the deframer"; \
+	  echo "PASS mutant-deframer-word-last: second-draw mutant 8 changes no register and no port of the deframer"; \
 	else echo "FAIL mutant-deframer-word-last: the miter was not proved"; exit 1; fi
 
 # A base copy that starts a block with data_count at 8 reaches a count of 15 inside the block,
@@ -70,4 +70,4 @@ mutant-gain-step-reset:
 	    echo "FAIL mutant-gain-step-reset: the bench passed the mutated copy"; exit 1; fi; \
 	  if ! grep -q '^FAIL gain_reset_tb: after the reset in mid-run' $(GAIN_STEP_RESET_DIR)/mutant.log; then \
 	    echo "FAIL mutant-gain-step-reset: the mutated copy did not fail after the reset in mid-run"; exit 1; fi
-	@echo "PASS mutant-gain-step-reset: the bench passes the RTL and catches mutant 11 after a reset in mid-run"
+	@echo "PASS mutant-gain-step-reset: the bench passes the RTL and catches second-draw mutant 11 after a reset in mid-run"

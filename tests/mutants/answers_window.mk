@@ -34,14 +34,14 @@ endef
 # cycles, and the next track end is lost.
 mutant-window-open-gap:
 	$(call window_answer_run,$@,rtl/rdc_window.sv,window_open_gap,window_drain_tb,(gap after one sample): front_enable_next is 0)
-	@echo "PASS $@: the bench catches mutant 18 on a one-sample window after a gap of 255 cycles"
+	@echo "PASS $@: the bench catches second-draw mutant 18 on a one-sample window after a gap of 255 cycles"
 
 # READ WINDOW, TRACK END (MUTANT 91)
 # The mutant drops window_open from track_end, which then pulses when a gap of 255 cycles ends
 # on the last drain cycle. A gap that short must join the two windows into one track.
 mutant-window-open-end:
 	$(call window_answer_run,$@,rtl/rdc_window.sv,window_open_end,window_drain_tb,(window after 255): track_end is 1)
-	@echo "PASS $@: the bench catches mutant 91 at a gap of 255 cycles"
+	@echo "PASS $@: the bench catches second-draw mutant 91 at a gap of 255 cycles"
 
 # INTERPOLATOR SATURATION (MUTANT 2)
 # The limit is reachable from the front end. Out of reset the gain is 4 and the adapted taps are
@@ -50,4 +50,4 @@ mutant-window-open-end:
 # 254/256. A larger gain G makes the wave full scale at -512 and 511.
 mutant-interpolator-saturation:
 	$(call window_answer_run,$@,rtl/rdc_interpolator.sv,interpolator_saturation,interpolator_saturation_tb,interp_y 479)
-	@echo "PASS $@: the bench catches mutant 2 at the positive limit"
+	@echo "PASS $@: the bench catches second-draw mutant 2 at the positive limit"
