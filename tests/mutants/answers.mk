@@ -7,10 +7,11 @@ MUTANT_ANSWERS_DIR ?= build/mutant_answers
 
 .PHONY: mutant-answers mutant-answers-bad mutant-pilot-carry mutant-pilot-carry-bad mutant-pilot-carry-full-scale
 .PHONY: mutant-reader-issue mutant-reader-issue-bad mutant-request-sync mutant-request-sync-bad
-.PHONY: mutant-answers-second-draw mutant-last-accepted-eco
+.PHONY: mutant-answers-second-draw mutant-last-accepted-eco mutant-write-sync mutant-write-sync-bad
 mutant-answers: mutant-pilot-carry mutant-reader-issue mutant-answers-second-draw
-mutant-answers-bad: mutant-pilot-carry-bad mutant-reader-issue-bad mutant-request-sync-bad mutant-deframer-word-last-bad
-mutant-answers-second-draw: mutant-request-sync mutant-answers-window mutant-answers-frontend \
+mutant-answers-bad: mutant-pilot-carry-bad mutant-reader-issue-bad mutant-request-sync-bad mutant-write-sync-bad \
+  mutant-deframer-word-last-bad
+mutant-answers-second-draw: mutant-request-sync mutant-write-sync mutant-answers-window mutant-answers-frontend \
   mutant-answers-counters mutant-last-accepted-eco
 
 # PILOT CARRY (MUTANT 21)
@@ -160,6 +161,41 @@ mutant-request-sync-bad:
 	@if [ "$$(cat $(REQUEST_SYNC_DIR)/bad/result)" = FAIL ]; then \
 	  echo "PASS mutant-request-sync-bad: the miter finds the held request after a reset, as it must"; \
 	else echo "FAIL mutant-request-sync-bad: no difference found"; exit 1; fi
+
+# SECOND DRAW: WRITE REQUEST SYNCHRONIZER (MUTANT 104)
+# Mutant 104 takes the reset off the first flop of u_registers.u_sys_write.u_request_sync,
+# which then samples the ring's request during the clk_sys reset. Both sides of that handshake
+# are reset by rst_sys_n and rst_ring_n together, and the ring side leaves reset two clk_ring
+# edges after the pins, so the request is still 0 at every sys edge in reset. The miter models
+# the ring side on clk_sys edges, since clk_ring is the slower clock, and sees each ring edge
+# at the earliest sys edge. With a ring side that leaves reset with the pins the same miter
+# must fail.
+WRITE_SYNC_DIR := $(MUTANT_ANSWERS_DIR)/write_sync
+
+# $(1) folder, $(2) task, $(3) status that the task must end with
+define write_sync_run
+	@rm -rf $(WRITE_SYNC_DIR)/$(1) && mkdir -p $(WRITE_SYNC_DIR)/$(1)
+	@cp rtl/rdc_reset_sync.sv rtl/rdc_sync.sv tests/mutants/write_sync_miter.sv tests/mutants/write_sync_proof.sby \
+	  $(WRITE_SYNC_DIR)/$(1)/
+	@sed -f tests/mutants/write_sync_mutant.sed rtl/rdc_sync.sv | sed 's/^module rdc_sync #(/module rdc_sync_mutant #(/' \
+	  > $(WRITE_SYNC_DIR)/$(1)/rdc_sync_mutant.sv
+	@if sed 's/^module rdc_sync #(/module rdc_sync_mutant #(/' rtl/rdc_sync.sv \
+	  | cmp -s - $(WRITE_SYNC_DIR)/$(1)/rdc_sync_mutant.sv; then \
+	  echo "FAIL mutant-write-sync: tests/mutants/write_sync_mutant.sed changed nothing in rtl/rdc_sync.sv"; exit 1; fi
+	@cd $(WRITE_SYNC_DIR)/$(1) && timeout 300 sby -f write_sync_proof.sby $(2) > proof.log 2>&1; \
+	  status=$$(cut -d' ' -f1 write_sync_proof_$(2)/status 2>/dev/null); \
+	  grep -E 'summary: +failed assertion|DONE' proof.log | sed 's/^SBY [0-9:]* //'; \
+	  if [ "$${status:-ERROR}" != "$(3)" ]; then \
+	    echo "FAIL mutant-write-sync: task $(2) ended $${status:-without a status}, not $(3)"; exit 1; fi
+endef
+
+mutant-write-sync:
+	$(call write_sync_run,proof,prove,PASS)
+	@echo "PASS mutant-write-sync: second-draw mutant 104, the synchronizer without the first flop's reset gives the same request out of reset"
+
+mutant-write-sync-bad:
+	$(call write_sync_run,bad,unsynchronized,FAIL)
+	@echo "PASS mutant-write-sync-bad: the miter finds the early request of a ring side without its reset synchronizer, as it must"
 
 # SECOND DRAW: READER OF RELEASE 1.1 (MUTANT 22)
 # The bench of mutant 22 on the patched reader, where it also checks ERASED_SLOTS.
