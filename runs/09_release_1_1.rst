@@ -330,9 +330,7 @@ The sign-off's draw on the patched design caught 26 of 30 mutants over all
 modules and 20 of 20 in control logic. The four survivors are release 1.0's
 3, 18, 19 and 21; none lies in code that the patch added or changed. In the
 release 1.0 half of the same run the draw was run 08's, with 91 surviving as
-well. The patched testbench was also run on a second draw (``--seed 2``),
-which caught 30 of 30 and 19 of 20 and put a mutant on a new mirror bit,
-which it caught. ``make eco-bench-bad`` breaks the patched reader twice (a
+well. ``make eco-bench-bad`` breaks the patched reader twice (a
 count one too high, and no clear when a track starts), and the patched
 testbench stops with its ``ERASED_SLOTS`` message on each.
 
@@ -368,6 +366,55 @@ was.
 The sign-off's own draw still counts 21 and 91 as survivors when its
 one-minute proof leaves them undecided, since it does not read these proofs.
 
+Second mutant draw
+------------------
+
+A second draw (``signoff run ... --only mutants --seed 2``) was run on the
+build of the release run, as a review. It put one mutant on a new bit of the
+sys status word (6, ``held[10]`` inverted), which the patched testbench
+caught. It left 6 survivors of 30 over all modules (80%, under the draw's bar
+of 85%) and 4 of 20 in control logic, all in release 1.0 logic, and the
+sign-off's one-minute proofs decided none of them. The same draw on run 09's
+build had been noted as 30 of 30 and 19 of 20 with 108 the only survivor; that
+report was not kept, and two runs here, one beside other runs and one alone,
+gave the figures above. Each survivor now has a unit bench that catches it or
+a proof, each with its failing case (``make mutant-answers-second-draw``, a
+few seconds once the patched copy is built):
+
+=====  =========================================  =========================================
+draw   mutant                                     answer
+=====  =========================================  =========================================
+2      interpolator's positive limit 511 made     bench: a full-scale square wave saturates
+       479                                        at 511 out of reset
+8      deframer's ``word_last`` without its       proof: a block starts at a count of 16,
+       block-count term                           so the count of 15 never occurs in one
+11     ``gain_step`` without its reset            bench: a step pending at a reset in
+                                                  mid-run is applied after it
+18     ``window_open`` dropped from               bench: a one-sample window after a gap
+       ``front_enable_next``                      of 255 cycles loses its drain
+22     last word of a track taken outside         bench: a word held across a ``clk_smp``
+       FINISH                                     reset counts the next track early (both
+                                                  readers)
+28     bit 6 of the failing-ID count inverted     bench: 300 failing IDs, count checked
+                                                  after each
+91     ``window_open`` dropped from               bench: a gap of 255 cycles gives a
+       ``track_end``                              track end
+104    first flop of the ring-to-sys request      proof: the ring side leaves reset after
+       synchronizer without its reset             the sys side, with the ring side
+                                                  modelled on ``clk_sys`` edges
+105    bit 7 of the failing-ID count cleared      bench: as for 28, to saturation
+108    second flop of the ring-to-smp request     proof: the reset synchronizer holds the
+       synchronizer without its reset             reset over an edge
+=====  =========================================  =========================================
+
+Seven of the ten change an output that the testbench of release 1.0 does not
+reach: a gap of exactly 255 cycles, full-scale input, a reset with a gain
+step pending, an odd number of failing IDs, and a last word held across a
+``clk_smp`` reset. The testbench stays as it was, since it is frozen with
+release 1.0, and the sign-off's own draw does not run these benches. The
+mutated copies are written by hand after the mutated netlist, and may differ
+from the sign-off's own mutation in form.
+
 Not checked
 -----------
 
@@ -385,9 +432,9 @@ Not checked
   frame reads the domain's control register, as release 1.0's does, and
   ``ERASED_SLOTS`` is read in the second frame, about 5 ring cycles later.
   After a ring reset ``ERASED_SLOTS`` is the first frame.
-* A second mutant draw (``--seed 2``) on the patched design left one survivor
-  in release 1.0 logic, ``u_registers.u_smp_write.u_request_sync.q`` without
-  its reset (30 of 30 and 19 of 20 caught); it has no proof or test.
+* The proof of second-draw mutant 104 rests on a model of the ring side on
+  ``clk_sys`` edges, which holds because ``clk_ring`` is the slower clock; it
+  is not a proof over both clocks.
 * As for release 1.0: the SRAM has a typical view only, metal density is not
   checked, the rtl check leaves the equalizer's sums to random simulation,
   and the Liberty models of the views are functional mode only.
