@@ -1,5 +1,7 @@
 kind = "block"
 kit = "sky130hd"
+# A ceiling rather than the planned size: twice the specification's estimate of
+# about 36,000 cells, because synthesis settings alone move the count by half.
 cells = 72000
 
 [[corner]]
