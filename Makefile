@@ -93,7 +93,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 	@$(LAYOUT) flow/cell_report.tcl > $(LOGS)/cell_report.log 2>&1 || (tail -20 $(LOGS)/cell_report.log; exit 1)
 
 # FLOORPLAN: outline, macros, rows, taps and pins
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(GRADE_SETTINGS) $(PIN_REFERENCE)
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v $(FUNC_SDC) $(KIT) $(FLOORPLAN_SCRIPTS),$(LAYOUT))
 
@@ -102,20 +102,20 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan
 
 # POWER GRID
 $(STAMPS)/power: $(BUILD)/floorplan.def FORCE
-	$(call stamp,$(BUILD)/floorplan.def $(KIT) flow/settings.tcl flow/libraries.tcl flow/power.tcl,$(LAYOUT))
+	$(call stamp,$(BUILD)/floorplan.def $(KIT) flow/settings.tcl $(GRADE_SETTINGS) flow/libraries.tcl flow/power.tcl,$(LAYOUT))
 
 $(BUILD)/power.def: $(STAMPS)/power
 	$(call run,power,$(LAYOUT) flow/power.tcl)
 
 # SCAN SWAP AND GLOBAL PLACEMENT
 $(STAMPS)/global_place: $(BUILD)/power.def FORCE
-	$(call stamp,$(BUILD)/power.def $(FUNC_SDC) $(KIT) flow/settings.tcl flow/libraries.tcl flow/scan_swap.tcl flow/place_global.tcl,$(LAYOUT))
+	$(call stamp,$(BUILD)/power.def $(FUNC_SDC) $(KIT) flow/settings.tcl $(GRADE_SETTINGS) flow/libraries.tcl flow/scan_swap.tcl flow/place_global.tcl,$(LAYOUT))
 
 $(BUILD)/global_place.def: $(STAMPS)/global_place
 	$(call run,global_place,$(LAYOUT) flow/place_global.tcl)
 
 # SCAN STITCH, CLOCK TAP POINT, REPAIR AND DETAILED PLACEMENT
-PLACE_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/padding.tcl flow/scan_stitch.tcl flow/clock_tap.tcl flow/place.tcl flow/timing_report.tcl
+PLACE_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/libraries.tcl flow/padding.tcl flow/scan_stitch.tcl flow/clock_tap.tcl flow/place.tcl flow/timing_report.tcl
 $(STAMPS)/place: $(BUILD)/global_place.def FORCE
 	$(call stamp,$(BUILD)/global_place.def $(FUNC_SDC) $(KIT) $(PLACE_SCRIPTS),$(LAYOUT))
 
@@ -124,7 +124,7 @@ $(BUILD)/place.def: $(STAMPS)/place
 	@sed -n '1,12p' $(REPORTS)/place_timing.rpt
 
 # CLOCK TREE AND REPAIR AT BOTH CORNERS
-CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/padding.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts.tcl flow/corner_report.tcl
+CTS_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/padding.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts.tcl flow/corner_report.tcl
 $(STAMPS)/cts: $(BUILD)/place.def FORCE
 	$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(KIT) $(CTS_SCRIPTS),$(LAYOUT))
 
@@ -133,7 +133,7 @@ $(BUILD)/cts.def: $(STAMPS)/cts
 	@sed -n '1,16p' $(REPORTS)/cts_timing.rpt
 
 # GLOBAL AND DETAILED ROUTE
-ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/padding.tcl flow/route.tcl flow/corner_report.tcl
+ROUTE_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/padding.tcl flow/route.tcl flow/corner_report.tcl
 $(STAMPS)/route: $(BUILD)/cts.def FORCE
 	$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(KIT) $(ROUTE_SCRIPTS),$(LAYOUT))
 
@@ -156,13 +156,13 @@ define extract
 	@echo "$(3): $$(cat $(LOGS)/$(3)_ss_100C_1v60.time) for the slow corner"
 endef
 
-$(BUILD)/route_spef/done: $(BUILD)/route.def flow/extract.tcl flow/settings.tcl
+$(BUILD)/route_spef/done: $(BUILD)/route.def flow/extract.tcl flow/settings.tcl $(GRADE_SETTINGS)
 	$(call extract,$(BUILD)/route.def,$(BUILD)/route_spef,extract_route)
 	@touch $@
 
 # ECO ON THE ROUTED DESIGN
 # Repair with the sign-off extraction. It changes nothing when nothing is left.
-ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/padding.tcl flow/eco_state.tcl flow/eco.tcl flow/corner_report.tcl
+ECO_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/padding.tcl flow/eco_state.tcl flow/eco.tcl flow/corner_report.tcl
 $(STAMPS)/eco: $(BUILD)/route_spef/done FORCE
 	$(call stamp,$(BUILD)/route.def $(addprefix $(BUILD)/route_spef/,$(addsuffix .spef,$(EXTRACT_CORNERS))) $(FUNC_SDC) $(KIT) $(ECO_SCRIPTS),$(LAYOUT))
 
@@ -170,7 +170,7 @@ $(BUILD)/eco.def: $(STAMPS)/eco
 	$(call run,eco,$(LAYOUT) flow/eco.tcl)
 
 # FILL AND NETLIST
-FINISH_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/finish.tcl
+FINISH_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/finish.tcl
 $(STAMPS)/finish: $(BUILD)/eco.def FORCE
 	$(call stamp,$(BUILD)/eco.def $(FUNC_SDC) $(KIT) $(FINISH_SCRIPTS),$(LAYOUT))
 
@@ -179,7 +179,7 @@ $(BUILD)/final.def: $(STAMPS)/finish
 
 # FINAL PARASITICS AND TIMING
 # The clock report and the hand-off views read these SPEF files.
-$(BUILD)/spef/done: $(BUILD)/final.def flow/extract.tcl flow/settings.tcl
+$(BUILD)/spef/done: $(BUILD)/final.def flow/extract.tcl flow/settings.tcl $(GRADE_SETTINGS)
 	$(call extract,$(BUILD)/final.def,$(BUILD)/spef,extract_final)
 	@touch $@
 
@@ -326,3 +326,7 @@ include eco/source.mk
 include tools/eco1.mk
 include eco/eco.mk
 include tests/mutants/answers.mk
+
+# RELEASE 1.2
+include fast/source.mk
+include fast/fast.mk

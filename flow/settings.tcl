@@ -142,3 +142,9 @@ set routing_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_setup_floor -0.05      ;# worst setup slack on global routes, to route in detail
 set diode_cell sky130_fd_sc_hd__diode_2
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# SPEED GRADE
+# A grade's build names a file of its own settings, read over the ones above.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}
