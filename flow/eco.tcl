@@ -22,6 +22,9 @@ source flow/corner_report.tcl
 source flow/eco_state.tcl
 set before [eco_state]
 lassign $before setup_before hold_before slews capacitances fanouts
+set case_slews [case_net_slews]
+set slews [expr {$slews + $case_slews}]
+lset before 2 $slews
 
 set placed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -32,7 +35,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Each repair runs only on a real miss, so that a design with nothing left is not
 # touched. Cells that are neither new nor resized keep their places.
 global_route -start_incremental
-if {$slews || $capacitances || $fanouts} {
+if {$case_slews} {
+  unset_case_analysis [get_ports $mode_ports]
+  repair_design
+  read_sdc $func_sdc
+} elseif {$slews || $capacitances || $fanouts} {
   repair_design
 }
 if {$setup_before < 0} {

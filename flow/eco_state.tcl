@@ -13,3 +13,13 @@ proc eco_state {} {
   list [worst max] [worst min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
 }
+
+# The timer leaves nets under case analysis out of its slew count, while sign-off checks
+# the nets of scan_en and test_mode in every mode. They are counted with the mode ports
+# free, and the constraints are read again after.
+proc case_net_slews {} {
+  unset_case_analysis [get_ports $::mode_ports]
+  set count [sta::max_slew_violation_count]
+  read_sdc $::func_sdc
+  return $count
+}

@@ -16,6 +16,7 @@ source flow/corner_report.tcl
 # ECO BEFORE AND AFTER
 source flow/eco_state.tcl
 set after [eco_state]
+lset after 2 [expr {[lindex $after 2] + [case_net_slews]}]
 set before [read [open $report_dir/eco_before.txt]]
 set file [open $report_dir/eco.rpt w]
 puts $file "ECO on the routed design, with the sign-off extraction before and after"

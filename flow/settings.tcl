@@ -83,6 +83,7 @@ set tap_point_offset 40.0        ;# west of the macro stack, on the spine's cent
 
 # SCAN
 set scan_enable scan_en
+set mode_ports {scan_en test_mode}   ;# held by case analysis in each mode
 set scan_chain_clocks {clk_smp clk_smp clk_smp clk_smp clk_smp clk_smp clk_sys clk_ring}
 set sync_first_stage {\.meta(\[[0-9]+\])?\$}   ;# first flop of rdc_sync and rdc_reset_sync
 
