@@ -15,7 +15,8 @@ $(FAST_SOURCE)/stamp: $(ECO1_SOURCE)/done FORCE
 	$(call stamp,$(ECO1_SOURCE)/stamp $(FAST_PATCHES) fast/source.mk,fast grade source)
 
 # The copy's own paths replace release 1.1's in design.json and in the testbench's case
-# folder. A hunk that needs fuzz or fails stops the copy.
+# folder. A hunk that needs fuzz or fails stops the copy. The cases are made again from
+# the copy's model, since the grade's patches change the stalls case.
 $(FAST_SOURCE)/done: $(FAST_SOURCE)/stamp
 	rm -rf $(addprefix $(FAST_SOURCE)/,rtl tb model tests design.json logs done)
 	mkdir -p $(FAST_SOURCE)/logs
@@ -32,4 +33,14 @@ $(FAST_SOURCE)/done: $(FAST_SOURCE)/stamp
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  period = design["clocks"][0]["period_ns"]; \
 	  sys.exit(0 if period == 9.558 else "fast-source: clk_smp is %s ns in design.json, not 9.558" % period)' $(FAST_SOURCE)/design.json
+	@rm -f $(FAST_SOURCE)/tests/cases/*.hex
+	@names=$$(cd $(FAST_SOURCE)/model && python3 -c 'import make_cases; print(" ".join(make_cases.CASES))'); \
+	  echo "fast-source: making cases $$names"; pids=""; \
+	  for name in $$names; do \
+	    (cd $(FAST_SOURCE) && python3 model/make_cases.py --output tests/cases $$name) > $(FAST_SOURCE)/logs/case_$$name.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  cat $(FAST_SOURCE)/logs/case_*.log; \
+	  if [ $$status -ne 0 ]; then echo "fast-source: a case could not be made"; exit 1; fi
 	@touch $@

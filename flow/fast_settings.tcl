@@ -5,3 +5,10 @@ set func_sdc constraints/gansu_rdc_fast_func.sdc
 # Pins as release 1.0 placed them. Outline, macros, rows, taps and grid come from the
 # same scripts and settings, and the floorplan check compares the macros with release 1.0.
 set pin_reference build/gansu_rdc/floorplan.def
+
+# REPAIR
+# Release 1.0's margins left the ADC input path at +0.093 ns of hold at ff in sign-off,
+# under the grade's aim of 0.1 ns. The flow repairs hold to 0.15 ns on estimates and to
+# 0.12 ns on the routed design.
+set hold_margin 0.15
+set eco_hold_margin 0.12
