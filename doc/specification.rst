@@ -16,8 +16,10 @@ flat level, ``gansu_rdc``. It runs at 83.7 MHz. The plan estimated about
 36,000 cells, and release 1.0 has 25,340 cells in run 08's synthesis, as the
 table under Size by unit shows. The patched RTL of release 1.1 synthesizes to
 25,501 cells (run 09). Its layout keeps every cell of release 1.0 except the
-134 that its ECO removed, and adds 299. Port timing, the register map and the
-outcome wherever requests meet are given in the interface specification.
+134 that its ECO removed, and adds 299. Release 1.2, the fast grade, is
+release 1.1's function with ``clk_smp`` at 104.625 MHz, laid out anew on the
+footprint of release 1.0 (see Fast grade). Port timing, the register map and
+the outcome wherever requests meet are given in the interface specification.
 
 
 Data flow
@@ -1138,3 +1140,224 @@ Unit testbenches cover what the top-level runs cannot see directly:
 Scripts outside the testbench cover the scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset, the
 clock report and the floorplan checks.
+
+
+Fast grade
+==========
+
+Release 1.2 is a second speed grade of the block, for decks whose channel
+runs at up to 1.25 times the nominal bit rate. ``clk_smp`` stays at twice the
+bit rate, so it runs at up to 104.625 MHz. The grade has release 1.1's
+function, ``ERASED_SLOTS`` included, and is placed, clocked and routed anew on
+the footprint of release 1.0, as the chip integration notes give under
+Release 1.2. Releases 1.0 and 1.1 are built and signed off as before.
+
+The design is unchanged for the grade, and it has no RTL patch. Its copy of
+the sources is release 1.1's patched copy with two patches applied after
+release 1.1's. One sets the ``clk_smp`` period in the grade's ``design.json``,
+and the other changes the stalls case (see Verification of the grade).
+
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Clock
+     - Releases 1.0 and 1.1
+     - Fast grade
+     - Note
+   * - ``clk_smp``
+     - 11.947 ns (83.7 MHz)
+     - 9.558 ns (104.625 MHz)
+     - 1.25 times nominal
+   * - ``clk_sys``
+     - 18.518 ns
+     - 18.518 ns
+     - unchanged
+   * - ``clk_ring``
+     - 50.0 ns
+     - 50.0 ns
+     - unchanged
+   * - shift, all three
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+     - unchanged, timed with the release's shift constraints
+
+* The setup uncertainty of ``clk_smp`` stays at the specification's 0.36 ns.
+  That is more than 3% of the new period (0.287 ns), and the sign-off holds
+  the constraints to no less than the specification's figure. Hold
+  uncertainty stays at 50 ps.
+* Two bounds follow the ``clk_smp`` period. The crossings from ``clk_sys``
+  and ``clk_ring`` into ``clk_smp`` are bounded by one ``clk_smp`` period, and
+  so are the paths from the three reset pins to their synchronizers. Both
+  bounds are 9.558 ns in the grade.
+* The grade's functional constraints
+  (``constraints/gansu_rdc_fast_func.sdc``) set the clock and both bounds
+  from one variable. The sign-off checks that a bound exists but not its
+  value, so a bound left at 11.947 ns would pass it.
+* The grade's ``design.json`` gives the testbench and the workload run the
+  same 9.558 ns, so the activity for power and IR drop is taken at the
+  grade's period.
+
+
+Margins at 9.558 ns
+-------------------
+
+The period is 11.947 - 9.558 = 2.389 ns shorter. The uncertainty is fixed,
+so every setup margin in ns loses the whole of that.
+
+* Setup. Release 1.0 closed ``clk_smp`` with +1.917 ns at ss (run 08). The
+  same layout at 9.558 ns would have 1.917 - 2.389 = -0.47 ns, which is why
+  the grade is synthesized, placed, clocked and routed anew at its own
+  period.
+* Ports. The port budgets stay in ns, because the ADC, the error-correction
+  block, the servo and the ring keep their own timing whatever our clock.
+  Counted from the mean clock arrival, the ADC inputs keep
+  9.558 - 5.4 - 0.36 = 3.80 ns for the wire and the input register's setup
+  (6.19 ns at 11.947 ns). The servo outputs keep
+  9.558 - 5.0 - 0.36 = 4.20 ns for the register's clock to output and the
+  wire (6.59 ns). The stream and the ring run on unchanged clocks and keep
+  their margins.
+* Latencies. Every latency and count in ``clk_smp`` cycles is unchanged. The
+  timing loop takes 10 of its 12 cycles and the pilot output 6 of its 8,
+  constant, and each add-compare-select one. In time each is 20% shorter
+  (9.558 / 11.947 = 0.800). A bit still spans two samples, so the loop keeps
+  its stability in cycles, and the servo of a fast deck subtracts the same 6
+  cycles of its ``clk_smp``.
+* Macro read. ``clk_sys`` is unchanged, so the SRAM read data still has half
+  a ``clk_sys`` cycle and the margin under Macro read stands.
+
+
+Gate enables at 9.558 ns
+------------------------
+
+Each regional gate's enable is launched by a register on a leaf of about
+2.9 ns insertion at ss and captured at the gate. In the routed layouts the
+gate's clock pin sees the edge about 0.49 ns after the block's clock pin,
+earlier than the first estimate under Clock insertion. The enable path
+therefore has the period less about 2.4 ns, less the uncertainty and the
+gate's setup time:
+
+  9.558 - (2.9 - 0.49) - 0.36 = 6.79 ns
+
+for clock to output, wire, logic and the gate's setup, against 9.18 ns at
+11.947 ns. The offset between a gate and its leaves does not scale with the
+period, so every enable slack loses the whole 2.389 ns.
+
+* ``strobe`` and ``front_enable`` come straight from a register and have room
+  to spare.
+* ``write_gate_enable`` is an OR of about ten requests. Its 2.447 ns in
+  release 1.1 (run 09) would leave 2.447 - 2.389 = +0.06 ns on the same
+  layout.
+
+We therefore aim at 0.3 ns of enable slack at ss on every gate. Should the
+buffer-write enable miss it, the request registers and the OR are placed
+beside the buffer-write gate, or the enable is registered one cycle ahead as
+the strobe is.
+
+
+Verification of the grade
+-------------------------
+
+The grade is judged by release 1.1's testbench and cases. The testbench was
+locked before the grade's work began. Two things differ:
+
+* The grade's ``design.json`` runs every testbench run at 9.558 ns, the
+  workload included, and the sign-off's power and IR checks take that
+  workload's activity.
+* The stalls run uses three tracks of six blocks (slots 0 to 5) in place of
+  four. Releases 1.0 and 1.1 keep the four-block case. The grade's cases are
+  generated again from its own copy of the model.
+
+The stalls run requires, as part of its own set-up, a track that streams with
+a block dropped for an overrun. Such a block must start while the reader still
+owns the held copy of the track before it. Reading a track takes at least
+4,092 ``clk_sys`` cycles at either grade (see Throughput), while the case's
+tape schedule shrinks with the ``clk_smp`` period. In the four-block case at
+9.558 ns the second track ended 13 us before the read of the first one ended.
+The held copy was still owned, so the second track was lost whole, and the
+run failed its set-up check. With six blocks the second track ends 15.6 us
+after the first read ends at 9.558 ns and 38 us after it at 11.947 ns, and
+the run passes at both periods.
+
+
+First layouts (run 10)
+----------------------
+
+Run 10 made the grade's first routed layouts. Its figures stand here until
+those of the grade's sign-off build replace them. Setup is timed with the
+sign-off's extraction, hold is the flow's report, and the clock figures are
+the clock report's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 12 30
+
+   * - Target
+     - Limit
+     - Aim
+     - Run 10
+   * - Setup slack, ss_100C_1v60
+     - at least 0
+     -
+     - +0.923 ns (release 1.1: +1.915 ns at 11.947 ns, run 09)
+   * - Hold slack, ff_n40C_1v95
+     - at least 0
+     - 0.1 ns
+     - +0.136 ns
+   * - ``clk_smp`` insertion, ss
+     - 3.5 ns
+     -
+     - 3.101 ns
+   * - ``clk_smp`` skew, ss
+     - 0.6 ns
+     -
+     - 0.287 ns
+   * - ``clk_smp`` region means, ss
+     - within 0.3 ns
+     -
+     - 0.138 ns apart
+   * - ``clk_sys`` insertion, ss
+     - 3.0 ns
+     -
+     - 2.848 ns
+   * - ``clk_sys`` skew, ss
+     - 0.5 ns
+     -
+     - 0.235 ns
+   * - Clock pin slew, tt
+     - 150 ps
+     - 135 ps
+     - 130.8 ps
+   * - ``clk_smp`` flops behind the gates
+     - at least 75%
+     -
+     - 86.2%
+   * - Enable slack, bit-rate gate, ss
+     - at least 0
+     - 0.3 ns
+     - 5.713 ns
+   * - Enable slack, front-end gate, ss
+     - at least 0
+     - 0.3 ns
+     - 4.904 ns
+   * - Enable slack, buffer-write gate, ss
+     - at least 0
+     - 0.3 ns
+     - 1.399 ns
+
+The worst buffer-write enable path is launched by ``u_window.window_open``.
+The gate's clock pin sees the edge at 0.492 ns, and its leaves at 2.907 ns on
+average. The enable met the 0.3 ns aim with no RTL change, because synthesis
+at the 9.558 ns target built the OR of requests shallower than at
+11.947 ns. For the hold aim, the grade's settings repair hold to 0.15 ns on
+estimates and to 0.12 ns on the routed design.
+
+The post-route repair stage had to buffer the ``test_mode`` net. Seven of its
+pins had 1.067 ns of transition against the 1.0 ns limit, which the flow's
+timer did not count because the net is under case analysis in the functional
+mode. The repair stage now counts slew on the ``scan_en`` and ``test_mode``
+nets with the mode ports left free, as the sign-off does.
