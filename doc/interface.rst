@@ -28,7 +28,7 @@ is driven by ``sky130_fd_sc_hd__buf_2`` and every output is loaded with
      - 1
      - in
      -
-     - 11.947 ns
+     - 11.947 ns, fast grade 9.558 ns
      - sample clock, twice the bit rate
    * - ``rst_smp_n``
      - 1
@@ -177,6 +177,12 @@ is driven by ``sky130_fd_sc_hd__buf_2`` and every output is loaded with
 
 Chains 0 to 5 are on ``clk_smp``, chain 6 on ``clk_sys`` and chain 7 on
 ``clk_ring``. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+The fast grade (release 1.2) has the ports, registers and behaviour of
+release 1.1 with ``clk_smp`` at 9.558 ns (104.625 MHz). Every budget in the
+table keeps its value in ns. Every latency, count and spacing that this
+document gives in ``clk_smp`` cycles keeps its number of cycles, so it is 20%
+shorter in time.
 
 
 ADC input
