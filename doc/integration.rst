@@ -52,6 +52,45 @@ pin shapes are unchanged but the timing and the netlist are not. Figures in
 the rest of these notes are release 1.0's unless they name run 09.
 
 
+Release 1.2
+===========
+
+Release 1.2 is the fast grade: release 1.1's function, ``ERASED_SLOTS``
+included, with ``clk_smp`` at 9.558 ns (104.625 MHz) in place of 11.947 ns,
+for decks whose channel runs up to 25% faster. It is synthesized, placed,
+clocked and routed anew on the footprint of release 1.0, so the chip can take
+either grade in the same slot.
+
+* Footprint: the die, the core, the pin shapes and their order, the macro
+  places and orientations, the power grid and its met5 straps are those of
+  release 1.0. The pin table, Outline and orientation, Pins, and the straps
+  and strap ends under Supplies hold for the grade as they stand. The
+  grade's sign-off compares its final DEF with release 1.0's on ports, pins,
+  pin order and outline and on the met5 and via4 layers, and the floorplan
+  check compares every macro's origin and orientation with release 1.0's
+  DEF.
+* Masks: every layer up to met4 is drawn anew apart from the pin shapes, and
+  via4 and met5 are release 1.0's.
+* Timing: the grade has its own timing views at 9.558 ns and its own
+  constraints, ``constraints/gansu_rdc_fast_func.sdc`` for the functional
+  mode and the release's ``constraints/gansu_rdc_shift.sdc`` for shift. The
+  port budgets under Port timing are unchanged in ns. Inside the block the
+  reset pins' paths are held within one ``clk_smp`` period, 9.558 ns.
+* Clock balance: the chip balances its interface registers against the
+  grade's own mean insertion, from the grade's clock report, not against the
+  figures under Balancing at the chip.
+* Scan: the chains are stitched anew on the grade's placement, so the order
+  of the flops in each chain comes from the grade's netlist.
+* Power: the figures under Supplies and IR drop are release 1.0's at
+  11.947 ns and do not hold for the grade.
+* Ports, modes, the register map and the supply pins are unchanged.
+
+The grade's hand-off views are built by ``make fast-views``. The chip must
+take the grade's abstract, timing models, netlists and SPEF together, since
+the abstract's pin shapes are release 1.0's but the timing and the netlist
+are not.
+
+
 Outline and orientation
 =======================
 
