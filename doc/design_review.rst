@@ -12,8 +12,18 @@ failing case. Faults found more than once are listed once. The plan was then
 corrected for every finding (rows 1 to 15).
 
 The corrected plan was reviewed again in the same way, and the six cases it
-found are rows 16 to 21. The fixes are those in the specification. Every row
-names the testbench run, unit test or flow check that covers it.
+found are rows 16 to 21.
+
+The plan of release 1.2, the fast grade, was reviewed in the same way against
+the requirements, the locked limits and the released design, for faults in its
+budgets, limits and mode changes. The setup arithmetic, the kept uncertainty,
+the port budgets, hold, clock insertion, the SRAM's minimum period, the shift
+mode and the reset of each domain alone held. The five faults it found are
+rows 22 to 26, and the plan was corrected for each.
+
+The fixes are those in the specification and the sign-off configurations.
+Every row names the testbench run, unit test, flow check or run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +219,48 @@ names the testbench run, unit test or flow check that covers it.
        reset.
      - reset_smp, reset_sys and reset_ring runs (reads in the first frame
        after each reset)
+   * - 22
+     - The functional constraints bound the crossings into ``clk_smp`` and
+       the three reset pins with a literal 11.947 ns. A grade SDC that
+       changed only the clock would pass the sign-off, which checks that a
+       bound exists but not its value, and crossing paths of up to 11.947 ns
+       would pass at a 9.558 ns clock.
+     - serious
+     - The grade's SDC sets the clock and both bounds from one period.
+     - the grade's functional SDC, and run 10's record of the bounds as the
+       sign-off read them
+   * - 23
+     - The buffer-write gate enable had 2.447 ns of slack at ss in release
+       1.1, so the same path keeps about +0.06 ns at 9.558 ns. It is an OR of
+       about ten registered requests into a gate whose clock arrives about
+       2.4 ns before the leaves, and the plan's fixes aimed only at the
+       timing loop.
+     - serious
+     - 0.3 ns of enable slack at ss is the aim on every gate, with the
+       request registers and the OR beside the gate, or the enable
+       registered one cycle ahead.
+     - clock report on the grade's routed layout (run 10)
+   * - 24
+     - A frozen table of ports, pins, pin order and outline passes a layout
+       with a macro row moved by one 6.9 um step, or a grid with another
+       strap pitch, so it does not prove the footprint.
+     - serious
+     - The grade's sign-off configuration freezes met5 and via4, which hold
+       only the grid since signals stop at met4. The floorplan check
+       compares every macro's origin and orientation with release 1.0's DEF.
+     - frozen check of the sign-off, floorplan check and its failing
+       demonstration (``make fast-check-floorplan-bad``)
+   * - 25
+     - The locked limits had been renewed with an added comment, so the
+       lock check of every configuration failed against the project's copy.
+     - minor
+     - The locked file is copied before any other work on the grade.
+     - lock check of the sign-off
+   * - 26
+     - The testbench and the workload run take the ``clk_smp`` period from
+       ``design.json``, and the power check needs the workload at the SDC's
+       period within 1%. With release 1.1's ``design.json`` the grade's
+       bench, workload, power and IR drop would be taken at 11.947 ns.
+     - minor
+     - The grade has its own ``design.json`` at 9.558 ns.
+     - bench and power checks of the sign-off on the grade (run 10)
