@@ -84,6 +84,7 @@ switch -- $step {
     # The project SDC is read as the flow reads it, with both corners and their
     # parasitics, so that each clock takes the same reference register.
     set mode $::env(VIEWS_MODE)
+    set source_sdc $::env(VIEWS_SOURCE_SDC)
     read_db $build_dir/final.odb
     source flow/corners.tcl
     foreach corner [dict keys $corners] {
@@ -92,7 +93,7 @@ switch -- $step {
     set ::clock_tree_built 1
     set hold_corner [lindex [dict keys [dict filter $corners value min]] 0]
     source scripts/integration_sdc.tcl
-    write_integration_sdc constraints/${design}_$mode.sdc $views_dir/${design}_$mode.sdc $slow_corner $hold_corner \
+    write_integration_sdc $source_sdc $views_dir/${design}_$mode.sdc $slow_corner $hold_corner \
       "the routed design in $build_dir/final.odb with its SPEF at [join [dict keys $corners] { and }]"
   }
 
