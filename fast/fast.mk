@@ -8,7 +8,7 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL="$(FAST_RTL)" F
   GRADE_SETTINGS=$(FAST_SETTINGS) PIN_REFERENCE=$(BUILD)/floorplan.def \
   CHECK_DESIGN_DIR=$(FAST_BUILD) CLOCK_SDC=$(FAST_SDC)
 
-.PHONY: fast fast-place fast-route fast-check-floorplan fast-clock-report
+.PHONY: fast fast-place fast-route fast-check-floorplan fast-clock-report fast-views fast-views-bad
 fast: $(FAST_SOURCE)/done $(BUILD)/floorplan.def
 	$(FAST_FLOW) final CLOCK_NAME=fast_clock_report
 
@@ -23,3 +23,15 @@ fast-check-floorplan: fast-place
 
 fast-clock-report:
 	$(FAST_FLOW) clock-report CLOCK_NAME=fast_clock_report
+
+# HAND-OFF VIEWS
+# The release's views and their checks, written into the grade's own build folder from
+# the grade's functional SDC and release 1.0's shift SDC. The grade must fit release
+# 1.0's slot, so its abstract is compared with release 1.0's.
+FAST_VIEWS = $(FAST_FLOW) VIEW_REFERENCE_LEF=$(VIEWS_DIR)/$(DESIGN).lef
+
+fast-views: $(FAST_SOURCE)/done $(BUILD)/floorplan.def $(VIEWS_DIR)/$(DESIGN).lef
+	$(FAST_VIEWS) views
+
+fast-views-bad: $(FAST_SOURCE)/done $(BUILD)/floorplan.def $(VIEWS_DIR)/$(DESIGN).lef
+	$(FAST_VIEWS) views-bad
