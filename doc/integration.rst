@@ -411,6 +411,9 @@ one of them the abstract is placed in a wrapper and timed with the models and
 the integration SDC. It timed 108 of 108 ports through the block at every
 corner, with a worst setup slack of 1.919 ns at ss and a worst hold slack of 0.068 ns at ff,
 close to the sign-off's 1.917 ns and 0.066 ns.
+The same check holds each clock of the integration SDC to the least period that
+the models give its pin at that corner. In the release 1.0 views the least
+``clk_smp`` period is 9.99 ns at ss, against the 11.947 ns clock.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -458,6 +461,40 @@ For example, the ADC inputs of run 08 get 8.497 ns max and 1.032 ns min from
 the edge at the ``clk_smp`` pin, which are the 5.4 ns and 0.0 ns of the
 project's constraints plus the reference register's derated arrival at ss and
 at ff.
+
+The fast grade's views are built by ``make fast-views`` into
+``build/gansu_rdc_fast/views``, from the grade's layout in
+``build/gansu_rdc_fast``. They have the same file names as release 1.0's, and
+the folder tells the grades apart. The macro and the libraries inside the
+models keep release 1.0's names (``gansu_rdc``, ``gansu_rdc_ss_100C_1v60`` and
+so on), so that the chip can take either grade in the same slot, but it must
+not load the models of both grades in one run. The functional SDC and the
+timing models are made from the grade's constraints with ``clk_smp`` at
+9.558 ns, and the shift SDC from release 1.0's shift constraints. The block
+check also compares the grade's abstract with release 1.0's: the size and
+every pin, supplies included, must match in layer and shape, while antenna
+areas may differ. The grade's views passed every check.
+
+.. list-table:: Block check of the fast grade's views
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Ports timed
+     - Worst slack
+     - Least ``clk_smp`` period
+   * - ss_100C_1v60
+     - 108 of 108
+     - 0.801 ns setup
+     - 8.38 ns
+   * - tt_025C_1v80
+     - 108 of 108
+     - 1.005 ns setup
+     - 4.55 ns
+   * - ff_n40C_1v95
+     - 108 of 108
+     - 0.946 ns setup, 0.121 ns hold
+     - 3.13 ns
 
 
 Resets
