@@ -6,6 +6,11 @@ set func_sdc constraints/gansu_rdc_fast_func.sdc
 # same scripts and settings, and the floorplan check compares the macros with release 1.0.
 set pin_reference build/gansu_rdc/floorplan.def
 
+# The floorplan check (scripts/check_floorplan.tcl) compares every macro's origin and
+# orientation and every pin's shapes and layers with this DEF of release 1.0; sign-off
+# names the release's final.def in FOOTPRINT_REFERENCE. No stage reads it.
+set footprint_reference [expr {[info exists ::env(FOOTPRINT_REFERENCE)] ? $::env(FOOTPRINT_REFERENCE) : "build/gansu_rdc/floorplan.def"}]
+
 # REPAIR
 # Release 1.0's margins left the ADC input path at +0.093 ns of hold at ff in sign-off,
 # under the grade's aim of 0.1 ns. The flow repairs hold to 0.15 ns on estimates and to

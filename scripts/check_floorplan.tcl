@@ -13,7 +13,14 @@ proc verdict {ok item detail} {
   puts [format "%s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
 }
 
-foreach file [list $tech_lef $cell_lef $macro_lef $placed_def $floorplan_def] {
+# A speed grade on release 1.0's footprint names a DEF of that release (footprint_reference
+# in its settings file); every macro's origin and orientation and every pin's shapes are
+# then compared with it. The release's own check has none.
+set reference_def [expr {[info exists footprint_reference] ? $footprint_reference : ""}]
+
+set inputs [list $tech_lef $cell_lef $macro_lef $placed_def $floorplan_def]
+if {$reference_def ne ""} { lappend inputs $reference_def }
+foreach file $inputs {
   if {![file readable $file]} {
     puts "FAIL missing input $file"
     puts "0 passed, 1 failed"
@@ -296,6 +303,167 @@ while {[llength $queue]} {
   set widest [expr {max($widest, $sinks)}]
 }
 verdict [expr {$enables == $scan_flops + 3 && $widest <= 64}] "scan_en tree" "$enables SCE pins reached, widest net drives $widest pins"
+
+# RELEASE 1.0 FOOTPRINT
+# The reference DEF is read as text: its COMPONENTS for the macros (a component is a macro
+# when its master is a block in the LEF) and its PINS for the pin shapes, each shape moved
+# by its port's placement and orientation. Pins of the layout are taken from the database,
+# whose boxes are absolute. A power or ground pin is left out when the reference has none,
+# as a floorplan from before the power grid.
+if {$reference_def ne ""} {
+  # DEF orientation to the database's name, and the shape transform of each.
+  set def_orients {N R0 W R90 S R180 E R270 FN MY FW MXR90 FS MX FE MYR90}
+  proc orient_point {orient px py} {
+    switch -- $orient {
+      N  { list $px $py }
+      W  { list [expr {-$py}] $px }
+      S  { list [expr {-$px}] [expr {-$py}] }
+      E  { list $py [expr {-$px}] }
+      FN { list [expr {-$px}] $py }
+      FS { list $px [expr {-$py}] }
+      FW { list $py $px }
+      FE { list [expr {-$py}] [expr {-$px}] }
+    }
+  }
+  proc unescape {name} { string map {\\ ""} $name }
+
+  set ref_units ""
+  set ref_macros [dict create]
+  set ref_pins [dict create]
+  set ref_problems {}
+  set block_masters [dict create]
+  set file [open $reference_def]
+  set section ""
+  set sections_read {}
+  set entry ""
+  while {[gets $file line] >= 0} {
+    if {$section eq ""} {
+      if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+) ;} $line -> ref_units]} continue
+      if {[regexp {^(COMPONENTS|PINS) [0-9]+ ;} $line -> section]} { set entry "" }
+      continue
+    }
+    if {[string match "END $section*" $line]} {
+      lappend sections_read $section
+      if {"COMPONENTS" in $sections_read && "PINS" in $sections_read} break
+      set section ""
+      continue
+    }
+    append entry " " [string trim $line]
+    if {[string index $entry end] ne ";"} continue
+    set entry [string trim $entry]
+    if {$section eq "COMPONENTS"} {
+      if {[regexp {^- (\S+) (\S+)} $entry -> name master_name]} {
+        if {![dict exists $block_masters $master_name]} {
+          set master [$db findMaster $master_name]
+          dict set block_masters $master_name [expr {$master ne "NULL" && [$master isBlock]}]
+        }
+        if {[dict get $block_masters $master_name]} {
+          if {[regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orient] && [dict exists $def_orients $orient]} {
+            dict set ref_macros [unescape $name] [list $x $y [dict get $def_orients $orient]]
+          } else {
+            lappend ref_problems "component not understood: $entry"
+          }
+        }
+      }
+    } else {
+      if {![regexp {^- (\S+) (.*);$} $entry -> name body]} {
+        lappend ref_problems "pin not understood: $entry"
+        set entry ""
+        continue
+      }
+      set use [expr {[regexp {\+ USE (\S+)} $body -> use] ? $use : "SIGNAL"}]
+      set ports [regexp -all -inline {\+ PORT(?:(?!\+ PORT).)*} $body]
+      if {[llength $ports] == 0} { set ports [list $body] }
+      set shapes {}
+      foreach port $ports {
+        if {[regexp {\+ (POLYGON|VIA) } $port]} { lappend ref_problems "pin $name: polygon or via shapes"; continue }
+        if {![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $port -> x y orient] || ![dict exists $def_orients $orient]} {
+          lappend ref_problems "pin $name: no placement"
+          continue
+        }
+        foreach {- layer x1 y1 x2 y2} [regexp -all -inline {\+ LAYER (\S+)(?: [^(]*)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $port] {
+          lassign [orient_point $orient $x1 $y1] ax ay
+          lassign [orient_point $orient $x2 $y2] bx by
+          lappend shapes [list $layer [expr {$x + min($ax, $bx)}] [expr {$y + min($ay, $by)}] [expr {$x + max($ax, $bx)}] [expr {$y + max($ay, $by)}]]
+        }
+      }
+      dict set ref_pins [unescape $name] [list $use [lsort $shapes]]
+    }
+    set entry ""
+  }
+  close $file
+
+  set units [$block getDefUnits]
+  verdict [expr {$ref_units == $units && [llength $ref_problems] == 0}] "footprint reference" \
+    "$reference_def: [dict size $ref_macros] macros, [dict size $ref_pins] pins, $ref_units units a micron (layout $units)[expr {[llength $ref_problems] ? ", [llength $ref_problems] entries not understood: [lrange $ref_problems 0 2]" : ""}]"
+
+  # MACROS: origin and orientation of each, and none missing or added.
+  proc def_point {x y} { format "( %d %d )" $x $y }
+  set seen {}
+  foreach inst $macros {
+    set name [unescape [$inst getName]]
+    lappend seen $name
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    if {![dict exists $ref_macros $name]} {
+      verdict 0 "footprint macro" "$name at [def_point $x $y] $orient, not in the reference"
+      continue
+    }
+    lassign [dict get $ref_macros $name] rx ry rorient
+    set changes {}
+    if {$x != $rx || $y != $ry} { lappend changes [format "moved %.3f %.3f um" [um [expr {$x - $rx}]] [um [expr {$y - $ry}]]] }
+    if {$orient ne $rorient} { lappend changes "turned" }
+    verdict [expr {[llength $changes] == 0}] "footprint macro" [format "%s at %s %s, reference %s %s%s" $name [def_point $x $y] $orient \
+      [def_point $rx $ry] $rorient [expr {[llength $changes] ? " ([join $changes {, }])" : ""}]]
+  }
+  foreach name [dict keys $ref_macros] {
+    if {$name ni $seen} { verdict 0 "footprint macro" "$name of the reference is not in the layout" }
+  }
+
+  # PINS: the shapes and layers of each pin, one line for each pin that differs.
+  set ref_has_power 0
+  dict for {name pin} $ref_pins {
+    if {[lindex $pin 0] in {POWER GROUND}} { set ref_has_power 1 }
+  }
+  set compared 0
+  set skipped 0
+  set differing 0
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    set name [unescape [$bterm getName]]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set shapes [lsort $shapes]
+    lappend seen $name
+    if {![dict exists $ref_pins $name]} {
+      if {[$bterm getSigType] in {POWER GROUND} && !$ref_has_power} { incr skipped; continue }
+      incr differing
+      verdict 0 "footprint pin" "$name: [llength $shapes] shapes, not in the reference"
+      continue
+    }
+    incr compared
+    set ref_shapes [lindex [dict get $ref_pins $name] 1]
+    if {$shapes ne $ref_shapes} {
+      incr differing
+      set only_layout [lmap shape $shapes { if {$shape in $ref_shapes} continue; set shape }]
+      set only_ref [lmap shape $ref_shapes { if {$shape in $shapes} continue; set shape }]
+      verdict 0 "footprint pin" "$name: layout [lrange $only_layout 0 1], reference [lrange $only_ref 0 1] ([llength $only_layout] and [llength $only_ref] shapes differ, layer x1 y1 x2 y2)"
+    }
+  }
+  dict for {name pin} $ref_pins {
+    if {$name ni $seen} {
+      incr differing
+      verdict 0 "footprint pin" "$name of the reference is not in the layout"
+    }
+  }
+  if {$differing == 0} {
+    verdict 1 "footprint pins" "$compared pins with the reference's shapes and layers[expr {$skipped ? ", $skipped power and ground pins not in the reference" : ""}]"
+  }
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
