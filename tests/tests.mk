@@ -143,3 +143,63 @@ mutant-formal-bad:
 	@cd $(MUTANT_FORMAL_DIR)/viterbi_output && sby -f viterbi_reset_detector.sby > detector.log 2>&1; \
 	  tail -1 detector.log; grep -q 'DONE (FAIL' detector.log || { echo "FAIL mutant-formal-bad: no difference found"; exit 1; }
 	@echo "PASS mutant-formal-bad: the detector part finds the detector that outputs the worse state"
+
+# LATENCY BENCHES
+# The timing loop's latency (tests/unit/loop_latency_tb.sv, budget 12 cycles) and the
+# pilot's, from the strobe edge that closes a window to servo_error_valid
+# (tests/unit/pilot_latency_tb.sv, the same in every window, budget 8 cycles), alone and
+# on the RTL in UNIT_RTL. unit-frontend and unit-detector run the same benches on rtl/; a
+# speed grade names its own copy. Each -bad target passes only when its bench fails.
+UNIT_RTL ?= rtl
+UNIT_LATENCY_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+LOOP_LATENCY_RTL = $(UNIT_RTL)/rdc_interpolator.sv $(UNIT_RTL)/rdc_timing_loop.sv
+PILOT_LATENCY_RTL = $(UNIT_RTL)/rdc_viterbi.sv $(UNIT_RTL)/rdc_deframer.sv $(PILOT_LATENCY_PILOT)
+PILOT_LATENCY_PILOT ?= $(UNIT_RTL)/rdc_pilot.sv
+
+.PHONY: unit-loop-latency unit-loop-latency-bad unit-pilot-latency unit-pilot-latency-bad
+unit-loop-latency:
+	$(call require_files,$(LOOP_LATENCY_RTL),unit-loop-latency)
+	@mkdir -p $(UNIT_BUILD)/loop_latency
+	@echo "unit-loop-latency: $(LOOP_LATENCY_RTL), log in $(UNIT_BUILD)/loop_latency"
+	@verilator $(UNIT_LATENCY_FLAGS) $(LOOP_LATENCY_EXTRA) --top-module loop_latency_tb -Mdir $(UNIT_BUILD)/loop_latency/obj \
+	  $(LOOP_LATENCY_RTL) tests/unit/loop_latency_tb.sv > $(UNIT_BUILD)/loop_latency/build.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/loop_latency/build.log; echo "FAIL unit-loop-latency: build error"; exit 1; }
+	@$(UNIT_BUILD)/loop_latency/obj/Vloop_latency_tb > $(UNIT_BUILD)/loop_latency/run.log 2>&1; status=$$?; \
+	  grep -E 'strobe spacing|other spacing|^trial|PASS|FAIL' $(UNIT_BUILD)/loop_latency/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS loop latency' $(UNIT_BUILD)/loop_latency/run.log; then \
+	    echo "FAIL unit-loop-latency (exit $$status)"; exit 1; fi
+
+# Two registers between interpolator and loop must break the 12-cycle budget.
+unit-loop-latency-bad:
+	@if $(MAKE) --no-print-directory unit-loop-latency UNIT_BUILD=$(UNIT_BUILD)/loop_latency_bad \
+	  LOOP_LATENCY_EXTRA=-GEXTRA_STAGES=2 > $(UNIT_BUILD)/loop_latency_bad.out 2>&1; then \
+	  cat $(UNIT_BUILD)/loop_latency_bad.out; echo "FAIL unit-loop-latency-bad: the bench passed a loop two stages longer"; exit 1; fi
+	@grep -E 'FAIL loop latency above' $(UNIT_BUILD)/loop_latency_bad.out \
+	  || { cat $(UNIT_BUILD)/loop_latency_bad.out; echo "FAIL unit-loop-latency-bad: failed for another reason"; exit 1; }
+	@echo "PASS unit-loop-latency-bad: the bench fails on a loop two stages longer, as it must"
+
+unit-pilot-latency:
+	$(call require_files,$(PILOT_LATENCY_RTL),unit-pilot-latency)
+	@mkdir -p $(UNIT_BUILD)/pilot_latency
+	@echo "unit-pilot-latency: $(PILOT_LATENCY_RTL), log in $(UNIT_BUILD)/pilot_latency"
+	@verilator $(UNIT_LATENCY_FLAGS) --top-module pilot_latency_tb -Mdir $(UNIT_BUILD)/pilot_latency/obj -o latency_sim \
+	  tests/unit/pilot_latency_tb.sv $(PILOT_LATENCY_RTL) > $(UNIT_BUILD)/pilot_latency/build.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/pilot_latency/build.log; echo "FAIL unit-pilot-latency: build error"; exit 1; }
+	@$(UNIT_BUILD)/pilot_latency/obj/latency_sim > $(UNIT_BUILD)/pilot_latency/run.log 2>&1; status=$$?; \
+	  grep -E 'pilot latency|pulses|PASS|FAIL' $(UNIT_BUILD)/pilot_latency/run.log | head -20; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS pilot_latency_tb' $(UNIT_BUILD)/pilot_latency/run.log; then \
+	    echo "FAIL unit-pilot-latency (exit $$status)"; exit 1; fi
+
+# A pilot whose servo_error_valid comes three clk_free cycles later (tests/unit/pilot_late.sed)
+# must break the 8-cycle budget; two cycles later would still be within it.
+unit-pilot-latency-bad:
+	@mkdir -p $(UNIT_BUILD)/pilot_latency_bad
+	@sed -f tests/unit/pilot_late.sed $(UNIT_RTL)/rdc_pilot.sv > $(UNIT_BUILD)/pilot_latency_bad/rdc_pilot.sv
+	@if cmp -s $(UNIT_RTL)/rdc_pilot.sv $(UNIT_BUILD)/pilot_latency_bad/rdc_pilot.sv; then \
+	  echo "FAIL unit-pilot-latency-bad: pilot not changed"; exit 1; fi
+	@if $(MAKE) --no-print-directory unit-pilot-latency UNIT_BUILD=$(UNIT_BUILD)/pilot_latency_bad \
+	  PILOT_LATENCY_PILOT=$(UNIT_BUILD)/pilot_latency_bad/rdc_pilot.sv > $(UNIT_BUILD)/pilot_latency_bad/run.out 2>&1; then \
+	  cat $(UNIT_BUILD)/pilot_latency_bad/run.out; echo "FAIL unit-pilot-latency-bad: the bench passed a later servo_error_valid"; exit 1; fi
+	@grep -E '^FAIL window 0 latency' $(UNIT_BUILD)/pilot_latency_bad/run.out \
+	  || { cat $(UNIT_BUILD)/pilot_latency_bad/run.out; echo "FAIL unit-pilot-latency-bad: failed for another reason"; exit 1; }
+	@echo "PASS unit-pilot-latency-bad: the bench fails on a pilot three cycles later, as it must"
