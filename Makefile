@@ -246,17 +246,21 @@ doc/layout.png: $(REPORTS)/final.png
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 CI_STEPS := function unit four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
-  equivalence equivalence-bad early scan-shift-placed eco-function
+  equivalence equivalence-bad early scan-shift-placed eco-function \
+  fast-function fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad
 
-# Run every step named in $(1) as make target $(2)STEP, even after a failure, and count them.
+# Run every step named in $(1) as make target $(2)STEP, even after a failure, count them,
+# and give each step's wall time.
 define run_steps
-	@passed=0; failed=0; \
+	@passed=0; failed=0; times=""; all=$$(date +%s); \
 	for step in $(1); do \
-	  echo "== $$step"; \
+	  echo "== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $(2)$$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	  times="$$times$$(printf '%-28s %5d s' $$step $$(($$(date +%s) - start)))\n"; \
 	done; \
 	$(MAKE) --no-print-directory runtime; \
+	printf "$$times"; printf '%-28s %5d s\n' total $$(($$(date +%s) - all)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
@@ -278,12 +282,15 @@ ci-%:
 	$(MAKE) --no-print-directory $*
 
 # SIGN-OFF
-# Both configurations from a clean checkout: release 1.0's layout and the release 1.1 ECO
-# on it, the sign-off command and the project's own checks on each routed design. Every part runs even after a failure, the last line
+# Every configuration from a clean checkout: release 1.0's layout, the release 1.1 ECO on
+# it and the fast grade of release 1.2 on its footprint, the sign-off command and the
+# project's own checks on each routed design. Every part runs even after a failure, the last line
 # counts them, and any failure fails the target. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
-  eco-layout eco-command eco-clock-report eco-scan-shift eco-four-state eco-equivalence
+  eco-layout eco-command eco-clock-report eco-scan-shift eco-four-state eco-equivalence \
+  fast-layout fast-check-floorplan fast-command fast-clock-report fast-scan-shift fast-four-state fast-equivalence \
+  fast-unit-loop fast-unit-pilot
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-)
@@ -302,6 +309,16 @@ signoff-eco-layout:
 
 signoff-eco-command:
 	$(MAKE) --no-print-directory eco-signoff-command
+
+signoff-fast-layout:
+	$(MAKE) --no-print-directory fast
+
+# The grade's macros and pins against release 1.0's final layout.
+signoff-fast-check-floorplan:
+	$(MAKE) --no-print-directory fast-check-floorplan FAST_FOOTPRINT_REFERENCE=$(BUILD)/final.def
+
+signoff-fast-command:
+	$(MAKE) --no-print-directory fast-signoff-command
 
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final
