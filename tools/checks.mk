@@ -91,15 +91,17 @@ CLOCK_DOC_DEF ?= $(BUILD)/final.def
 CLOCK_DOC_SPEF_DIR ?= $(BUILD)/spef
 CLOCK_DOC ?= doc/clock_report.rst
 CLOCK_DOC_NAME ?= clock_doc
+CLOCK_DOC_COMMAND ?= make clock-doc BUILD=$(BUILD)
+CLOCK_DOC_TITLE ?= Gansu-RDC clock report
 CLOCK_DOC_BAD_DIR := $(CHECK_DIR)/clock/doc_bad
 
 # The document names its commit, and counts changed tracked files other than itself.
 CLOCK_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)
-CLOCK_DIRTY = $(shell git status --porcelain --untracked-files=no -- . ':(exclude)doc/clock_report.rst' 2>/dev/null | wc -l)
+CLOCK_DIRTY = $(shell git status --porcelain --untracked-files=no -- . ':(exclude)$(CLOCK_DOC)' 2>/dev/null | wc -l)
 
 clock-doc:
 	$(call clock_report,$(CLOCK_DOC_DEF),$(CLOCK_DOC_NAME),,CLOCK_SPEF_DIR=$(CLOCK_DOC_SPEF_DIR) CLOCK_RST=$(CLOCK_DOC) \
-	  CLOCK_COMMIT=$(CLOCK_COMMIT) CLOCK_DIRTY=$(CLOCK_DIRTY) CLOCK_COMMAND="make clock-doc BUILD=$(BUILD)")
+	  CLOCK_COMMIT=$(CLOCK_COMMIT) CLOCK_DIRTY=$(CLOCK_DIRTY) CLOCK_COMMAND="$(CLOCK_DOC_COMMAND)" CLOCK_TITLE="$(CLOCK_DOC_TITLE)")
 
 # The document must not be written when the ff SPEF is missing.
 clock-doc-bad:
