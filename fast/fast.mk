@@ -8,7 +8,7 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL="$(FAST_RTL)" F
   GRADE_SETTINGS=$(FAST_SETTINGS) PIN_REFERENCE=$(BUILD)/floorplan.def \
   CHECK_DESIGN_DIR=$(FAST_BUILD) CLOCK_SDC=$(FAST_SDC)
 
-.PHONY: fast fast-place fast-route fast-check-floorplan fast-check-floorplan-bad fast-clock-report fast-views fast-views-bad
+.PHONY: fast fast-place fast-route fast-check-floorplan fast-check-floorplan-bad fast-clock-report fast-clock-doc fast-views fast-views-bad
 fast: $(FAST_SOURCE)/done $(BUILD)/floorplan.def
 	$(FAST_FLOW) final CLOCK_NAME=fast_clock_report
 
@@ -40,6 +40,11 @@ fast-check-floorplan-bad: fast-place
 
 fast-clock-report:
 	$(FAST_FLOW) clock-report CLOCK_NAME=fast_clock_report
+
+# The grade's clock report as a document, from its own SPEF files.
+fast-clock-doc:
+	$(FAST_FLOW) clock-doc CLOCK_DOC=doc/fast_clock_report.rst CLOCK_DOC_NAME=fast_clock_doc \
+	  CLOCK_DOC_COMMAND="make fast-clock-doc" CLOCK_DOC_TITLE="Gansu-RDC clock report, fast grade"
 
 # HAND-OFF VIEWS
 # The release's views and their checks, written into the grade's own build folder from
