@@ -77,18 +77,41 @@ either grade in the same slot.
   port budgets under Port timing are unchanged in ns. Inside the block the
   reset pins' paths are held within one ``clk_smp`` period, 9.558 ns.
 * Clock balance: the chip balances its interface registers against the
-  grade's own mean insertion, from the grade's clock report, not against the
-  figures under Balancing at the chip.
+  grade's own mean insertion, in the table below (clock report of run 10),
+  not against the figures under Balancing at the chip.
 * Scan: the chains are stitched anew on the grade's placement, so the order
   of the flops in each chain comes from the grade's netlist.
 * Power: the figures under Supplies and IR drop are release 1.0's at
-  11.947 ns and do not hold for the grade.
+  11.947 ns. The grade takes 79.6 mW on the workload at 9.558 ns, and its
+  static drop is 0.66% (11.9 mV) on each rail, with each macro taken as
+  4 mW (run 10).
 * Ports, modes, the register map and the supply pins are unchanged.
 
 The grade's hand-off views are built by ``make fast-views``. The chip must
 take the grade's abstract, timing models, netlists and SPEF together, since
 the abstract's pin shapes are release 1.0's but the timing and the netlist
 are not.
+
+.. list-table:: Mean clock insertion of the fast grade (run 10)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk_smp``
+     - 2.928 ns
+     - 1.623 ns
+     - 1.081 ns
+   * - ``clk_sys``
+     - 2.665 ns
+     - 1.498 ns
+     - 1.005 ns
+   * - ``clk_ring``
+     - 2.609 ns
+     - 1.474 ns
+     - 0.991 ns
 
 
 Outline and orientation
@@ -512,7 +535,8 @@ timing models are made from the grade's constraints with ``clk_smp`` at
 9.558 ns, and the shift SDC from release 1.0's shift constraints. The block
 check also compares the grade's abstract with release 1.0's: the size and
 every pin, supplies included, must match in layer and shape, while antenna
-areas may differ. The grade's views passed every check.
+areas may differ. The grade's views of run 10 passed every check, with the
+figures below.
 
 .. list-table:: Block check of the fast grade's views
    :header-rows: 1

@@ -1284,13 +1284,12 @@ after the first read ends at 9.558 ns and 38 us after it at 11.947 ns, and
 the run passes at both periods.
 
 
-First layouts (run 10)
-----------------------
+Results (run 10)
+----------------
 
-Run 10 made the grade's first routed layouts. Its figures stand here until
-those of the grade's sign-off build replace them. Setup is timed with the
-sign-off's extraction, hold is the flow's report, and the clock figures are
-the clock report's.
+Run 10 signed off the grade from a clean checkout. Setup and hold are the
+sign-off's, on its own extraction, and the clock figures are the clock
+report's.
 
 .. list-table::
    :header-rows: 1
@@ -1303,11 +1302,11 @@ the clock report's.
    * - Setup slack, ss_100C_1v60
      - at least 0
      -
-     - +0.923 ns (release 1.1: +1.915 ns at 11.947 ns, run 09)
+     - +1.043 ns (release 1.1: +1.915 ns at 11.947 ns, run 09)
    * - Hold slack, ff_n40C_1v95
      - at least 0
      - 0.1 ns
-     - +0.136 ns
+     - +0.118 ns
    * - ``clk_smp`` insertion, ss
      - 3.5 ns
      -
@@ -1331,7 +1330,7 @@ the clock report's.
    * - Clock pin slew, tt
      - 150 ps
      - 135 ps
-     - 130.8 ps
+     - 131.3 ps
    * - ``clk_smp`` flops behind the gates
      - at least 75%
      -
@@ -1348,13 +1347,18 @@ the clock report's.
      - at least 0
      - 0.3 ns
      - 1.399 ns
+   * - Static IR drop, each rail
+     - 3%
+     -
+     - 0.66% (11.9 mV), at 79.6 mW
 
 The worst buffer-write enable path is launched by ``u_window.window_open``.
 The gate's clock pin sees the edge at 0.492 ns, and its leaves at 2.907 ns on
 average. The enable met the 0.3 ns aim with no RTL change, because synthesis
 at the 9.558 ns target built the OR of requests shallower than at
 11.947 ns. For the hold aim, the grade's settings repair hold to 0.15 ns on
-estimates and to 0.12 ns on the routed design.
+estimates and to 0.12 ns on the routed design, where release 1.0's margins
+left the ADC input at +0.093 ns.
 
 The post-route repair stage had to buffer the ``test_mode`` net. Seven of its
 pins had 1.067 ns of transition against the 1.0 ns limit, which the flow's
