@@ -27,3 +27,17 @@ gansu_rdc_eco1,setup_slack_ns,1.91457
 gansu_rdc_eco1,synth_cells,25501
 gansu_rdc_eco1,timed_endpoints,23049
 gansu_rdc_eco1,wire_length_um,1.71835e+06
+gansu_rdc_fast,bench_cycles_per_block,1500
+gansu_rdc_fast,cell_area_um2,301873
+gansu_rdc_fast,core_area_um2,5.43857e+06
+gansu_rdc_fast,die_area_um2,5.54058e+06
+gansu_rdc_fast,excepted_endpoints,9244
+gansu_rdc_fast,exceptions,20
+gansu_rdc_fast,hold_slack_ns,0.118415
+gansu_rdc_fast,max_delays_ns,118.076
+gansu_rdc_fast,period_ns,9.558
+gansu_rdc_fast,power_mw,79.58
+gansu_rdc_fast,setup_slack_ns,1.04338
+gansu_rdc_fast,synth_cells,26791
+gansu_rdc_fast,timed_endpoints,23049
+gansu_rdc_fast,wire_length_um,1.67703e+06
