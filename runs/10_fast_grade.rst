@@ -167,7 +167,8 @@ Sign-off and checks
 
 ``make signoff SIGNOFF_ARGS=--record`` took 83 minutes and ended ``21 passed,
 0 failed``. Releases 1.0 and 1.1 gave SIGNOFF PASS with the figures of runs 08
-and 09. The grade's configuration, in brief::
+and 09, and their final DEFs were the same byte for byte as before the grade's
+changes to the flow. The grade's configuration, in brief::
 
    signoff 1.6d: gansu_rdc_fast (block, sky130hd)
    PASS  crossings    8 of 8 items passed, 68 s
