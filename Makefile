@@ -347,3 +347,7 @@ include tests/mutants/answers.mk
 # RELEASE 1.2
 include fast/source.mk
 include fast/fast.mk
+
+# RELEASE 1.3
+include lp/source.mk
+include lp/lp.mk

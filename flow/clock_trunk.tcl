@@ -165,12 +165,53 @@ set sys_y [expr {[$core yMin] + ((([$pin_box yMin] + [$pin_box yMax]) / 2 - [$co
 set sys_x [expr {[$core xMax] - [ord::microns_to_dbu $trunk_pin_offset] - [$trunk_master getWidth]}]
 set sys_x [expr {[$core xMin] + (($sys_x - [$core xMin]) / $site) * $site}]
 set band_edge [ord::microns_to_dbu [expr {$spine_width / 2 + $macro_height / 2}]]
+
+# READ-SIDE GATES
+# Where the read side is gated, the registers behind the read gate join the groups as
+# gated sinks, and each bank's clk1 gate joins them in its macro's place. A sink is
+# grouped by the place of the pin that it stands for.
+set read_gate [expr {[info exists sys_read_gate] ? [$block findInst $sys_read_gate] : "NULL"}]
+set sink_kind [dict create]
+set sink_place [dict create]
 set sys_sinks {}
-set far_x $sys_x
 foreach iterm [$sys_net getITerms] {
   if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst eq $read_gate} {
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$gated isInputSignal]} continue
+      lappend sys_sinks $gated
+      dict set sink_kind $gated gated
+      dict set sink_place $gated $gated
+    }
+    continue
+  }
   lappend sys_sinks $iterm
-  set far_x [expr {min($far_x, [lindex [$iterm getAvgXY] 1])}]
+  set gclk [$inst findITerm GCLK]
+  if {$gclk ne "NULL"} {
+    foreach pin [[$gclk getNet] getITerms] {
+      if {[$pin isInputSignal]} break
+    }
+    dict set sink_kind $iterm macros
+    dict set sink_place $iterm $pin
+  } else {
+    dict set sink_kind $iterm [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+    dict set sink_place $iterm $iterm
+  }
+}
+if {$read_gate ne "NULL"} {
+  set read_enable [[$read_gate findITerm GATE] getNet]
+  set read_test [[$read_gate findITerm SCE] getNet]
+  set read_net [[$read_gate findITerm GCLK] getNet]
+  [$read_gate findITerm CLK] disconnect
+}
+proc sink_xy {iterm} {
+  global sink_place
+  lrange [[dict get $sink_place $iterm] getAvgXY] 1 2
+}
+set far_x $sys_x
+foreach iterm $sys_sinks {
+  set far_x [expr {min($far_x, [lindex [sink_xy $iterm] 0])}]
 }
 set sys_step [ord::microns_to_dbu $sys_chain_step]
 set stages [expr {1 + max(0, int(ceil(double($sys_x - $far_x - $sys_step / 2) / $sys_step)))}]
@@ -178,10 +219,10 @@ set stages [expr {1 + max(0, int(ceil(double($sys_x - $far_x - $sys_step / 2) / 
 # Sinks by stage, band and kind
 set groups [dict create]
 foreach iterm $sys_sinks {
-  lassign [$iterm getAvgXY] found x y
+  lassign [sink_xy $iterm] x y
   set stage [expr {min($stages - 1, max(0, int(round(double($sys_x - $x) / $sys_step))))}]
   set band [expr {$y > $sys_y + $band_edge ? "north" : ($y < $sys_y - $band_edge ? "south" : "spine")}]
-  set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macros" : "registers"}]
+  set kind [dict get $sink_kind $iterm]
   dict lappend groups [list $stage $band $kind] $iterm
 }
 
@@ -208,7 +249,10 @@ foreach key [lsort [dict keys $groups]] {
   lassign $key stage band kind
   set members [dict get $groups $key]
   set node [lindex $nodes $stage]
-  if {$band eq "spine" && $stage == $stages - 1 && [llength [lsearch -all -index 0 [dict keys $groups] $stage]] == 1} {
+  if {$kind eq "gated" && $band ne "spine"} {
+    error "[llength $members] gated sinks at the outer edge of stage $stage, where a gate would cost a stage"
+  }
+  if {$kind eq "registers" && $band eq "spine" && $stage == $stages - 1 && [llength [lsearch -all -index 0 [dict keys $groups] $stage]] == 1} {
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $node
@@ -221,7 +265,7 @@ foreach key [lsort [dict keys $groups]] {
   set sum_x 0
   set sum_y 0
   foreach iterm $members {
-    lassign [$iterm getAvgXY] found x y
+    lassign [sink_xy $iterm] x y
     incr sum_x $x
     incr sum_y $y
   }
@@ -229,7 +273,7 @@ foreach key [lsort [dict keys $groups]] {
   set mid_y [expr {$sum_y / [llength $members]}]
   set best ""
   foreach iterm $members {
-    lassign [$iterm getAvgXY] found x y
+    lassign [sink_xy $iterm] x y
     set distance [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
@@ -253,8 +297,57 @@ foreach key [lsort [dict keys $groups]] {
     [$driver findITerm X] connect $node
     lappend trunk_cells $driver
   }
+  # A bank gate stands at its macro's pin in place of the buffer, each on the driver.
+  if {$kind eq "macros" && [[$near getInst] findITerm GCLK] ne "NULL"} {
+    foreach iterm $members {
+      set gate [$iterm getInst]
+      lassign [sink_xy $iterm] x y
+      set x [expr {$x - [ord::microns_to_dbu $macro_halo] - [[$gate getMaster] getWidth]}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $node
+      lappend sys_roots [$gate getName]
+      lappend trunk_cells $gate
+    }
+    puts [format "clk_sys chain stage %d %s: %d bank gates" $stage $band [llength $members]]
+    continue
+  }
+
+  # A gated group gets a clone of the read gate where its branch buffer would stand.
+  if {$kind eq "gated"} {
+    lassign [[$near getInst] getLocation] x y
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+    if {[$read_gate findITerm CLK] ne "NULL" && [[$read_gate findITerm CLK] getNet] eq "NULL"} {
+      set gate $read_gate
+      set net $read_net
+    } else {
+      set gate [odb::dbInst_create $block [$read_gate getMaster] ${sys_clock}_read_gate_$stage]
+      [$gate findITerm GATE] connect $read_enable
+      [$gate findITerm SCE] connect $read_test
+      set net [odb::dbNet_create $block ${sys_clock}_read_$stage]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $node
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend sys_roots [$gate getName]
+    lappend root_cells $gate
+    lappend tree_nets [$net getName]
+    puts [format "clk_sys chain stage %d %s: %d gated registers on %s" $stage $band [llength $members] [$gate getName]]
+    continue
+  }
+
   if {$kind eq "macros"} {
-    lassign [$near getAvgXY] found x y
+    lassign [sink_xy $near] x y
     set x [expr {$x - [ord::microns_to_dbu $macro_halo] - [$trunk_master getWidth]}]
     set master $trunk_master
   } elseif {$band ne "spine"} {
