@@ -17,7 +17,9 @@ foreach cell [concat $trunk_cells $root_cells] {
 set_dont_touch [lmap cell [concat $trunk_cells $root_cells] { $cell getName }]
 set held_nets [list [$port_net getName] [$sys_net getName]]
 foreach cell $trunk_cells {
-  set net [[[$cell findITerm X] getNet] getName]
+  set output [$cell findITerm X]
+  if {$output eq "NULL"} { set output [$cell findITerm GCLK] }
+  set net [[$output getNet] getName]
   if {$net ni $tree_nets} { lappend held_nets $net }
 }
 set_dont_touch $held_nets

@@ -8,6 +8,7 @@ set footprint_reference [expr {[info exists ::env(FOOTPRINT_REFERENCE)] ? $::env
 # The read side's registers hang on clones of this gate, one for each group on the
 # clk_sys chain, in place of the group's branch buffer.
 set sys_read_gate u_gate_read.u_cell
+set sys_chain_step 900.0
 
 # REPAIR
 # As for the fast grade, hold is repaired to 0.15 ns on estimates and to 0.12 ns on the
