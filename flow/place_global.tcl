@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
 source flow/scan_swap.tcl
+if {[info exists spare_cells]} { source flow/spares.tcl }
 global_connect
 
 # GLOBAL PLACEMENT
