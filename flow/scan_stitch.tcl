@@ -44,8 +44,9 @@ proc serpentine {flops bands} {
 
 # FLOPS BY CLOCK
 set flops [dict create]
+# Spare flops have their clock tied low and join no chain.
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   dict lappend flops [clock_port [$inst findITerm CLK]] $inst
 }
 foreach clock [lsort -unique $scan_chain_clocks] {
