@@ -51,6 +51,7 @@ verdict [expr {abs($ratio / $aspect - 1) <= 0.02}] outline [format "%.1f x %.1f 
 # STARTING UTILIZATION
 # Cells of the synthesized netlist, as the floorplan holds them before taps, plus macros.
 set area 0.0
+set netlist_cells 0
 set file [open $floorplan_def]
 set inside 0
 while {[gets $file line] >= 0} {
@@ -61,6 +62,7 @@ while {[gets $file line] >= 0} {
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "unknown cell $master_name in $floorplan_def" }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$master isBlock]} { incr netlist_cells }
 }
 close $file
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -241,9 +243,10 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops join no chain.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set on_chains 0
 for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
@@ -303,6 +306,124 @@ while {[llength $queue]} {
   set widest [expr {max($widest, $sinks)}]
 }
 verdict [expr {$enables == $scan_flops + 3 && $widest <= 64}] "scan_en tree" "$enables SCE pins reached, widest net drives $widest pins"
+
+# SPARE CELLS
+# A build whose settings name spare cells (spare_cells) has groups of them placed by
+# flow/spares.tcl. They are counted in each standard-cell area by where they stand, and
+# every area must hold at least one group and its share by size to within one group.
+if {[info exists spare_cells]} {
+  set stack_west [$core xMax]
+  set stack_east [$core xMin]
+  set spine_south [$core yMin]
+  set spine_north [$core yMax]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set stack_west [expr {min($stack_west, [$box xMin])}]
+    set stack_east [expr {max($stack_east, [$box xMax])}]
+    if {[$box yMin] > $centre_y} {
+      set spine_north [expr {min($spine_north, [$box yMin])}]
+    } else {
+      set spine_south [expr {max($spine_south, [$box yMax])}]
+    }
+  }
+  set areas [dict create \
+    west [list [$core xMin] [$core yMin] [expr {$stack_west - $halo}] [$core yMax]] \
+    spine [list $stack_west [expr {$spine_south + $halo}] $stack_east [expr {$spine_north - $halo}]] \
+    east [list [expr {$stack_east + $halo}] [$core yMin] [$core xMax] [$core yMax]]]
+
+  set clearance [ord::microns_to_dbu $spare_clearance]
+  set keep_outs [list [list [$core xMin] [expr {$centre_y - $clearance}] [$core xMax] [expr {$centre_y + $clearance}]]]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend keep_outs [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+      }
+    }
+  }
+
+  set planned_contents [dict create $spare_tie 1]
+  set group_size 0
+  foreach {name count} $spare_cells {
+    dict incr planned_contents $name $count
+    incr group_size $count
+  }
+  set planned_contents [lsort -stride 2 [dict get $planned_contents]]
+  set planned [expr {max(3, round($netlist_cells * $spare_share / $group_size))}]
+
+  # Groups by name (spare_AREA_NN_CELL), each checked for its contents, its wiring (every
+  # input on the tie cell's low output, every output open), its fixing and its place.
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_([a-z]+)_[0-9]+)_} [$inst getName] -> prefix]} { dict lappend groups $prefix $inst }
+  }
+  set by_area [dict map {name area} $areas { expr 0 }]
+  set faults {}
+  foreach prefix [lsort -dictionary [dict keys $groups]] {
+    set members [dict get $groups $prefix]
+    set contents [dict create]
+    set low NULL
+    foreach inst $members {
+      dict incr contents [[$inst getMaster] getName]
+      if {[[$inst getMaster] getName] eq $spare_tie} { set low [[$inst findITerm LO] getNet] }
+    }
+    set problems {}
+    if {[lsort -stride 2 [dict get $contents]] ne $planned_contents} { lappend problems contents }
+    set box {}
+    foreach inst $members {
+      if {![$inst isFixed]} { lappend problems "[$inst getName] not fixed" }
+      set cell [$inst getBBox]
+      set corners [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+      if {[llength $box] == 0} { set box $corners }
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$cell xMin])}] [expr {min($y1, [$cell yMin])}] [expr {max($x2, [$cell xMax])}] [expr {max($y2, [$cell yMax])}]]
+      if {[[$inst getMaster] getName] eq $spare_tie} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($low eq "NULL" || $net ne $low)} { lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not tied" }
+        if {[$iterm isOutputSignal] && $net ne "NULL"} { lappend problems "[$inst getName]/[[$iterm getMTerm] getName] connected" }
+      }
+    }
+    set where ""
+    dict for {name area} $areas {
+      lassign $area ax1 ay1 ax2 ay2
+      lassign $box x1 y1 x2 y2
+      if {$x1 >= $ax1 && $y1 >= $ay1 && $x2 <= $ax2 && $y2 <= $ay2} { set where $name }
+    }
+    if {$where eq ""} {
+      lappend problems "outside the areas"
+    } else {
+      dict incr by_area $where
+      if {![string match spare_${where}_* $prefix]} { lappend problems "stands in the $where area" }
+    }
+    foreach keep_out $keep_outs {
+      lassign $box x1 y1 x2 y2
+      lassign $keep_out kx1 ky1 kx2 ky2
+      if {$x1 < $kx2 && $kx1 < $x2 && $y1 < $ky2 && $ky1 < $y2} {
+        lappend problems "within [format %.1f $spare_clearance] um of the centre line or a pin"
+        break
+      }
+    }
+    if {[llength $problems]} { lappend faults "$prefix: [lindex $problems 0]" }
+  }
+
+  set count [dict size $groups]
+  verdict [expr {$count == $planned}] "spare count" [format "%d groups of %d cells and a tie, %.2f %% of %d synthesized cells (plan %d groups)" \
+    $count $group_size [expr {100.0 * $count * $group_size / $netlist_cells}] $netlist_cells $planned]
+  set sizes [dict map {name area} $areas {
+    lassign $area x1 y1 x2 y2
+    expr {double($x2 - $x1) * ($y2 - $y1)}
+  }]
+  set total [tcl::mathop::+ {*}[dict values $sizes]]
+  dict for {name size} $sizes {
+    set share [expr {$planned * $size / $total}]
+    set here [dict get $by_area $name]
+    verdict [expr {$here >= 1 && abs($here - max(1.0, $share)) < 1.0}] "spare groups $name" [format "%d groups (%.1f by the area's size)" $here $share]
+  }
+  verdict [expr {[llength $faults] == 0}] "spare contents" "$count groups checked, [llength $faults] faulty [join [lrange $faults 0 2] ", "]"
+}
 
 # RELEASE 1.0 FOOTPRINT
 # The reference DEF is read as text: its COMPONENTS for the macros (a component is a macro
