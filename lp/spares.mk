@@ -1,9 +1,15 @@
 # SPARE CELLS
 # The build's settings name the spare cells (spare_cells); flow/spares.tcl places them.
 
+SPARE_TABLE ?= doc/spare_cells.rst
+SPARE_TABLE_DEF ?= $(BUILD)/final.def
 SPARE_BAD_DIR := $(BUILD)/spares_bad
 
-.PHONY: check-floorplan-bad-spares
+.PHONY: spare-table check-floorplan-bad-spares
+
+# The DEF is read as it stands, so this never starts the layout.
+spare-table:
+	env SPARE_TABLE_DEF=$(SPARE_TABLE_DEF) SPARE_TABLE=$(SPARE_TABLE) $(VIEWER) scripts/spare_table.tcl
 
 # The floorplan check must fail on a layout whose east strip has lost its spare groups:
 # their components go, with every connection to them.
