@@ -109,7 +109,7 @@ $(BUILD)/power.def: $(STAMPS)/power
 
 # SCAN SWAP AND GLOBAL PLACEMENT
 $(STAMPS)/global_place: $(BUILD)/power.def FORCE
-	$(call stamp,$(BUILD)/power.def $(FUNC_SDC) $(KIT) flow/settings.tcl $(GRADE_SETTINGS) flow/libraries.tcl flow/scan_swap.tcl flow/place_global.tcl,$(LAYOUT))
+	$(call stamp,$(BUILD)/power.def $(FUNC_SDC) $(KIT) flow/settings.tcl $(GRADE_SETTINGS) flow/libraries.tcl flow/scan_swap.tcl flow/spares.tcl flow/place_global.tcl,$(LAYOUT))
 
 $(BUILD)/global_place.def: $(STAMPS)/global_place
 	$(call run,global_place,$(LAYOUT) flow/place_global.tcl)
@@ -351,3 +351,4 @@ include fast/fast.mk
 # RELEASE 1.3
 include lp/source.mk
 include lp/lp.mk
+include lp/spares.mk

@@ -4,6 +4,22 @@
 set pin_reference build/gansu_rdc/floorplan.def
 set footprint_reference [expr {[info exists ::env(FOOTPRINT_REFERENCE)] ? $::env(FOOTPRINT_REFERENCE) : "build/gansu_rdc/floorplan.def"}]
 
+# SPARE CELLS
+# One group of spare gates, by master and count. Each group also gets one tie cell whose
+# low output holds every input of the group.
+set spare_cells {
+  sky130_fd_sc_hd__nand2_1 2
+  sky130_fd_sc_hd__nor2_1 2
+  sky130_fd_sc_hd__inv_2 2
+  sky130_fd_sc_hd__mux2_1 1
+  sky130_fd_sc_hd__a21o_1 1
+  sky130_fd_sc_hd__sdfxtp_1 2
+}
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_share 0.015            ;# spare cells over the cells of the synthesized netlist
+set spare_rows 2                 ;# placement rows that one group takes
+set spare_clearance 50.0         ;# um, from the core's centre line and from every signal pin
+
 # CLOCK TRUNK
 # The read side's registers hang on clones of this gate, one for each group on the
 # clk_sys chain, in place of the group's branch buffer.

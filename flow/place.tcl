@@ -45,7 +45,15 @@ write_verilog $build_dir/place.v
 estimate_parasitics -placement
 source flow/timing_report.tcl
 
-# An unconstrained endpoint or a missing port delay stops the flow.
-if {[file size $report_dir/place_check_setup.rpt] > 0} {
-  error "check_setup: [string trim [read [open $report_dir/place_check_setup.rpt]]]"
+# An unconstrained endpoint or a missing port delay stops the flow. Spare flops have their
+# clock tied low, so their clock pins, and only those, may be listed as unclocked.
+set file [open $report_dir/place_check_setup.rpt]
+set lines [split [string trim [read $file]] \n]
+close $file
+set spare_clocks [lsearch -all -regexp $lines {^\s+spare_[^/ ]+/CLK$}]
+set unclocked [lsearch -all -inline -regexp $lines {^Warning: There are [0-9]+ unclocked register/latch pins\.$}]
+set others [lsearch -all -inline -not -regexp $lines {^\s+spare_[^/ ]+/CLK$|^Warning: There are [0-9]+ unclocked register/latch pins\.$|^$}]
+if {[llength $others] || ([llength $unclocked] && [lindex $unclocked 0] ne "Warning: There are [llength $spare_clocks] unclocked register/latch pins.")} {
+  error "check_setup: [join $lines \n]"
 }
+if {[llength $spare_clocks]} { puts "check_setup: [llength $spare_clocks] spare flop clock pins tied low, nothing else" }

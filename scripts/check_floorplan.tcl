@@ -305,7 +305,12 @@ while {[llength $queue]} {
   }
   set widest [expr {max($widest, $sinks)}]
 }
-verdict [expr {$enables == $scan_flops + 3 && $widest <= 64}] "scan_en tree" "$enables SCE pins reached, widest net drives $widest pins"
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} { incr clock_gates }
+}
+verdict [expr {$enables == $scan_flops + $clock_gates && $widest <= 64}] "scan_en tree" \
+  "$enables SCE pins reached for $scan_flops scan flops and $clock_gates clock gates, widest net drives $widest pins"
 
 # SPARE CELLS
 # A build whose settings name spare cells (spare_cells) has groups of them placed by
