@@ -8,6 +8,10 @@ CELL_MODELS := $(CHECK_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(CHECK_KIT)/sk
 SRAM_MODEL := $(CHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SIMULATE = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --seed $(SIM_SEED)
 
+# One run of a bench on one thread, for runs that go side by side: $(1) is its file list and
+# $(2) its top module. Plusargs follow.
+SIMULATE_THREAD = $(SIMULATE) --threads 1 --build-threads 1 -f $(1) --top $(2)
+
 STA_TOOL = openroad -no_init -no_splash -threads 4 -exit
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
