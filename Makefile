@@ -352,3 +352,4 @@ include fast/fast.mk
 include lp/source.mk
 include lp/lp.mk
 include lp/spares.mk
+include lp/gates.mk
