@@ -219,15 +219,35 @@ proc clock_root {pin} {
 }
 
 # GATES
+# The clones of the read-side gate share its enable. Repair may have split that net
+# with buffers, so each gate's enable is followed back through buffers to its source.
+proc enable_source {cell} {
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]]
+  for {set depth 0} {$depth < 100 && $net ne ""} {incr depth} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} break
+    set driver [get_cells -of_objects $drivers]
+    if {![get_property $driver is_buffer]} break
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+  }
+  expr {$net eq "" ? "" : [get_full_name $net]}
+}
+
 set region_names {u_gate_front "front end" u_gate_bit "bit rate" u_gate_write "buffer write"}
+set gate_cells [get_cells -quiet -hierarchical -filter "ref_name =~ *dlclkp*"]
+set read_enable ""
+foreach cell $gate_cells {
+  if {[regexp {^u_gate_read[./]} [get_full_name $cell]]} { set read_enable [enable_source $cell] }
+}
 set gate_domain {}
 set gate_region {}
-foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ *dlclkp*"] {
+foreach cell $gate_cells {
   set name [get_full_name $cell]
   set label $name
   dict for {prefix region} $region_names {
     if {[regexp "^${prefix}\[./\]" $name]} { set label $region }
   }
+  if {$read_enable ne "" && [enable_source $cell] eq $read_enable} { set label "read side" }
   lassign [clock_root [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]] kind port
   dict set gate_domain $name [expr {$kind eq "port" ? $port : "unknown"}]
   dict set gate_region $name $label
@@ -239,40 +259,80 @@ dict for {prefix region} $region_names {
 
 # SINKS
 set sinks {}
-set leaf_load {}
+set gate_sinks {}
 set untraced 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   lassign [clock_root $pin] kind root stages
   set cell [get_cells -of_objects $pin]
   set macro [expr {![string match sky130_fd_sc_* [get_property $cell ref_name]]}]
+  set own_gate 0
+  set gate ""
   if {$kind eq "port"} {
     set domain $root
     set region ungated
   } elseif {$kind eq "gate"} {
     set domain [dict get $gate_domain $root]
     set region [dict get $gate_region $root]
+    set gate $root
+    dict lappend gate_sinks $root $macro
+    if {$stages == 0 && $macro} {
+      set own_gate [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1}]
+    }
   } else {
     incr untraced
     continue
   }
-  lappend sinks [list $pin $domain $region $stages $macro]
-  dict incr leaf_load [list $domain $region [get_full_name [get_nets -of_objects $pin]]]
+  lappend sinks [list $pin $domain $region $stages $macro $own_gate $gate]
 }
 verdict [expr {$untraced == 0}] "clock pins traced" "[llength $sinks] traced, $untraced reach no port or gate"
 
+# BANK GATES
+# A clk_sys gate with only macro pins behind it gates a bank's clk1.
+dict for {gate kinds} $gate_sinks {
+  if {[dict get $gate_domain $gate] eq "clk_sys" && [dict get $gate_region $gate] eq $gate && 0 ni $kinds} {
+    dict set gate_region $gate "bank clk1"
+  }
+}
+set sinks [lmap sink $sinks {
+  set gate [lindex $sink 6]
+  if {$gate ne ""} { lset sink 2 [dict get $gate_region $gate] }
+  set sink
+}]
+
+# Where clk_sys is gated, every gate on it must fall in one of its regions.
+set sys_gates [dict keys [dict filter $gate_domain value clk_sys]]
+if {[llength $sys_gates]} {
+  set sys_gate_regions [lmap gate $sys_gates { dict get $gate_region $gate }]
+  set read_gates [llength [lsearch -all -exact $sys_gate_regions "read side"]]
+  set bank_gates [llength [lsearch -all -exact $sys_gate_regions "bank clk1"]]
+  set stray [lmap gate $sys_gates {
+    if {[dict get $gate_region $gate] in {"read side" "bank clk1"}} continue
+    set gate
+  }]
+  verdict [expr {![llength $stray]}] "gates clk_sys" [expr {[llength $stray] ?
+    "in no region: [join $stray {, }]" : "$read_gates read side, $bank_gates bank clk1"}]
+}
+
+# Clock pins on each leaf net
+set leaf_load {}
+foreach sink $sinks {
+  lassign $sink pin domain region
+  dict incr leaf_load [list $domain $region [get_full_name [get_nets -of_objects $pin]]]
+}
+
 # REGIONS
 # Each domain's regions in a fixed order, then its whole.
-set known {clk_smp {"front end" "bit rate" "buffer write" ungated} clk_sys ungated clk_ring ungated}
+set known {clk_smp {"front end" "bit rate" "buffer write" ungated} clk_sys {"read side" "bank clk1" ungated} clk_ring ungated}
 set regions {}
 set flops {}
 set macros {}
 set direct {}
 foreach sink $sinks {
-  lassign $sink pin domain region stages macro
+  lassign $sink pin domain region stages macro own_gate
   foreach key [list [list $domain $region] [list $domain all]] {
     dict incr flops $key [expr {!$macro}]
     dict incr macros $key $macro
-    dict incr direct $key [expr {$stages == 0}]
+    dict incr direct $key [expr {$stages == 0 && !$own_gate}]
   }
 }
 dict for {domain names} $known {
@@ -286,7 +346,8 @@ foreach key [dict keys $flops] {
 
 # TREE
 # The tree is missing where a sink hangs on its region's root net, or where one
-# net drives more clock pins than a leaf cluster holds.
+# net drives more clock pins than a leaf cluster holds. A macro pin alone on the
+# output of its gate is not counted, because that gate stands in place of the pin buffer.
 set leaf_limit 64
 set largest {}
 dict for {key load} $leaf_load {
@@ -379,23 +440,42 @@ set smp_flops [expr {[dict exists $flops {clk_smp all}] ? [dict get $flops {clk_
 set smp_gated [expr {$smp_flops - ([dict exists $flops {clk_smp ungated}] ? [dict get $flops {clk_smp ungated}] : 0)}]
 set share [expr {$smp_flops ? double($smp_gated) / $smp_flops : 0.0}]
 
+# The clk_sys share has no limit.
+proc tally {table key} {
+  expr {[dict exists $table $key] ? [dict get $table $key] : 0}
+}
+set sys_flops [tally $flops {clk_sys all}]
+set sys_read [tally $flops {clk_sys {read side}}]
+set sys_pins [tally $macros {clk_sys all}]
+set sys_bank [tally $macros {clk_sys {bank clk1}}]
+set sys_share [expr {$sys_flops ? double($sys_read) / $sys_flops : 0.0}]
+
 # REPORT
 say ""
 say [format "clk_smp flops behind the gates: %d of %d (%.1f %%)" $smp_gated $smp_flops [expr {100.0 * $share}]]
+if {[llength $sys_gates]} {
+  say [format "clk_sys flops behind the read-side gates: %d of %d (%.1f %%), clk1 pins behind their gates: %d of %d" \
+    $sys_read $sys_flops [expr {100.0 * $sys_share}] $sys_bank $sys_pins]
+}
 set summaries {}
 set latest_sinks {}
 set gate_clock {}
+set gate_leaves {}
+set gate_load {}
+set gate_width [tcl::mathfunc::max 22 {*}[lmap gate [dict keys $gate_region] { string length $gate }]]
 foreach corner [dict keys $corners] {
   set times {}
   set latest {}
   set missing 0
+  set leaf_times {}
   foreach sink $sinks {
-    lassign $sink pin domain region
+    lassign $sink pin domain region stages macro own_gate gate
     set time [arrival $pin $corner]
     if {$time eq ""} {
       incr missing
       continue
     }
+    if {$gate ne ""} { dict lappend leaf_times $gate $time }
     foreach key [list [list $domain $region] [list $domain all]] {
       dict lappend times $key $time
       if {![dict exists $latest $key] || $time > [lindex [dict get $latest $key] 0]} {
@@ -427,16 +507,26 @@ foreach corner [dict keys $corners] {
   }
   dict set summaries $corner $summary
 
-  # Gates, with their clock against the mean of their region's leaves
-  say [format "  %-22s %-13s %8s %7s %8s  %s" gate region "slack ns" "CLK ns" "leaf ns" "launched by"]
+  # Gates, with their clock against the mean of their own leaves, their delay from CLK to
+  # GCLK, and their load: the clock pins behind them and the pins and capacitance on GCLK
+  say [format "  %-*s %-13s %8s %7s %8s %8s %6s %6s %8s  %s" $gate_width gate region "slack ns" "CLK ns" "leaf ns" \
+    "delay ns" sinks fanout "load fF" "launched by"]
   dict for {gate slack} [dict get $enable $corner] {
     set region [dict get $gate_region $gate]
     set time [arrival [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"] $corner]
     dict set gate_clock $corner $gate $time
-    set key [list [dict get $gate_domain $gate] $region]
-    set leaves [expr {[dict exists $summary $key] ? [lindex [dict get $summary $key] 1] : ""}]
-    say [format "  %-22s %-13s %8s %7s %8s  %s" $gate $region \
-      [ns $slack "no path"] [ns $time] [ns $leaves] \
+    set leaves [expr {[dict exists $leaf_times $gate] ? [lindex [statistics [dict get $leaf_times $gate]] 1] : ""}]
+    dict set gate_leaves $corner $gate $leaves
+    set sink_count [expr {[dict exists $gate_sinks $gate] ? [llength [dict get $gate_sinks $gate]] : 0}]
+    set output [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == GCLK"]
+    set output_time [arrival $output $corner]
+    set delay [expr {$time eq "" || $output_time eq "" ? "" : $output_time - $time}]
+    set net [get_nets -quiet -of_objects $output]
+    set pins [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+    set load [expr {$net eq "" ? "" : 1e15 * [$net capacitance $corner max]}]
+    dict set gate_load $corner $gate [list $delay $sink_count $pins $load]
+    say [format "  %-*s %-13s %8s %7s %8s %8s %6d %6d %8s  %s" $gate_width $gate $region \
+      [ns $slack "no path"] [ns $time] [ns $leaves] [ns $delay] $sink_count $pins [expr {$load eq "" ? "none" : [format %.1f $load]}] \
       [expr {$slack eq "" ? "" : [dict get $launch $corner $gate]}]]
   }
 
@@ -637,6 +727,11 @@ if {$document_file ne ""} {
   lappend doc {*}[rst_paragraph "Arrivals are taken without the constraints' derates, as the\
     mean of the early and late arrival at each flop and macro clock pin. Skew is the\
     greatest less the least."]
+  if {[llength $sys_gates]} {
+    lappend doc {*}[rst_paragraph "In ``clk_sys`` the read side holds the registers behind the\
+      read-side gate and its clones, which share its enable, and bank clk1 holds the macros'\
+      ``clk1`` pins, each behind its bank gate."]
+  }
   foreach corner [dict keys $corners] {
     set summary [dict get $summaries $corner]
     lappend doc {*}[rst_heading $corner ~]
@@ -661,22 +756,25 @@ if {$document_file ne ""} {
   lappend doc {*}[rst_heading Gates -]
   lappend doc {*}[rst_paragraph "The enable slack is the setup check at the gate's GATE pin,\
     with derates, and the launching register starts its worst path. The gate clock is the\
-    arrival at the CLK pin and the mean leaf is that of the region's flop and macro clock\
-    pins, both without derates."]
+    arrival at the CLK pin and the mean leaf is that of the flop and macro clock pins behind\
+    the gate, both without derates. The gate delay runs from CLK to GCLK. The gate's load is\
+    given by the clock pins behind it, the input pins on its GCLK net (its fanout) and that\
+    net's capacitance at the corner, wire and pins together."]
   set rows {}
   dict for {gate region} $gate_region {
     foreach corner [dict keys $corners] {
       set slack [dict get $enable $corner $gate]
       set time [dict get $gate_clock $corner $gate]
-      set key [list [dict get $gate_domain $gate] $region]
-      set summary [dict get $summaries $corner]
-      set leaves [expr {[dict exists $summary $key] ? [lindex [dict get $summary $key] 1] : ""}]
+      set leaves [dict get $gate_leaves $corner $gate]
+      lassign [dict get $gate_load $corner $gate] delay sink_count pins load
       lappend rows [list "``$gate``" $region $corner [ns $slack] \
         [expr {$slack eq "" ? "none" : "``[dict get $launch $corner $gate]``"}] \
-        [ns $time] [ns $leaves] [ns [expr {$time eq "" || $leaves eq "" ? "" : $leaves - $time}]]]
+        [ns $time] [ns $delay] $sink_count $pins [expr {$load eq "" ? "none" : [format %.1f $load]}] \
+        [ns $leaves] [ns [expr {$time eq "" || $leaves eq "" ? "" : $leaves - $time}]]]
     }
   }
-  lappend doc {*}[rst_table {Gate Region Corner "Enable slack (ns)" "Launching register" "Gate clock (ns)" "Mean leaf (ns)" "Leaves after gate (ns)"} $rows]
+  lappend doc {*}[rst_table {Gate Region Corner "Enable slack (ns)" "Launching register" "Gate clock (ns)" "Gate delay (ns)"
+    "Clock pins" Fanout "Load (fF)" "Mean leaf (ns)" "Leaves after gate (ns)"} $rows]
 
   # Gated share
   lappend doc {*}[rst_heading "Gated share" -]
@@ -689,6 +787,11 @@ if {$document_file ne ""} {
     lappend rows [list [lindex $key 1] $count [format "%.1f" [expr {$smp_flops ? 100.0 * $count / $smp_flops : 0.0}]]]
   }
   lappend doc {*}[rst_table {Region Flops "Share (%)"} $rows]
+  if {[llength $sys_gates]} {
+    lappend doc {*}[rst_paragraph [format "In ``clk_sys``, %d of the %d flops (%.1f %%) are behind the\
+      read-side gates, and %d of the %d ``clk1`` pins are behind their bank gates. No limit is\
+      set for this share." $sys_read $sys_flops [expr {100.0 * $sys_share}] $sys_bank $sys_pins]]
+  }
 
   # Breakdown
   lappend doc {*}[rst_heading "Insertion delay at $slow_corner" -]
