@@ -16,7 +16,7 @@ STA_TOOL = openroad -no_init -no_splash -threads 4 -exit
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Each -bad target gives its check a broken input and passes only when the check fails.
-.PHONY: checks clock-report clock-report-bad clock-doc clock-doc-bad scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: checks clock-report clock-report-bad clock-report-bad-bank clock-doc clock-doc-bad scan-shift scan-shift-bad four-state four-state-bad
 checks: clock-report scan-shift four-state
 
 # Fail with a message unless every named file exists.
@@ -86,6 +86,28 @@ clock-report-bad:
 	@grep -E '^FAIL clock (tree|report)' $(CHECK_DIR)/clock/clock_bad.out
 	@grep -q '^FAIL clock tree' $(CHECK_DIR)/clock/clock_bad.out || { echo "FAIL clock-report-bad: failed for another reason"; exit 1; }
 	@echo "PASS clock-report-bad: the report failed on $(CLOCK_BAD_DEF), as it must"
+
+# A macro pin alone on its bank gate passes the tree check, but a register there must not.
+# The first register on a leaf net of a copy of a gated-read layout is moved onto the
+# clk1 gate of g_bank[0], and parasitics are estimated, since the SPEF no longer fits.
+CLOCK_BANK_BAD_DEF ?= $(CHECK_DESIGN_DIR)/final.def
+CLOCK_BANK_BAD_DIR := $(CHECK_DIR)/clock/bank_bad
+
+clock-report-bad-bank:
+	$(call require_files,$(CLOCK_BANK_BAD_DEF),clock report)
+	@rm -rf $(CLOCK_BANK_BAD_DIR) && mkdir -p $(CLOCK_BANK_BAD_DIR)
+	@perl -0777 -pe '/^    - clknet_leaf_\S+ \( \S+ X \) \( (\S+) CLK \)/m or die "no register on a leaf net\n"; my $$pin = "( $$1 CLK )"; \
+	  s/ \Q$$pin\E// or die "register pin not found\n"; \
+	  s/(\( g_bank\\\[0\\\]\.u_sram\.u_clk1_gate\.u_cell GCLK \))/$$1 $$pin/ or die "no clk1 gate on g_bank[0]\n"' \
+	  $(CLOCK_BANK_BAD_DEF) > $(CLOCK_BANK_BAD_DIR)/moved.def
+	@if $(CHECK_MAKE) clock-report CLOCK_DEF=$(CLOCK_BANK_BAD_DIR)/moved.def CLOCK_SPEF_DIR= CLOCK_NAME=bank_bad/clock_bank_bad \
+	  > $(CLOCK_BANK_BAD_DIR)/clock_bank_bad.out 2>&1; then \
+	  cat $(CLOCK_BANK_BAD_DIR)/clock_bank_bad.out; echo "FAIL clock-report-bad-bank: the report passed a register on a bank gate"; exit 1; fi
+	@grep -E '^FAIL (clock tree|gates clk_sys|clock report)' $(CLOCK_BANK_BAD_DIR)/clock_bank_bad.out
+	@grep -q '^FAIL clock tree .*g_bank\[0\]\.u_sram\.u_clk1_gate' $(CLOCK_BANK_BAD_DIR)/clock_bank_bad.out \
+	  && grep -q '^FAIL gates clk_sys' $(CLOCK_BANK_BAD_DIR)/clock_bank_bad.out \
+	  || { echo "FAIL clock-report-bad-bank: failed for another reason"; exit 1; }
+	@echo "PASS clock-report-bad-bank: the report failed on a register moved onto the clk1 gate of g_bank[0], as it must"
 
 # CLOCK DOCUMENT
 # The clock report of $(BUILD) as a reStructuredText document, from the build's own
