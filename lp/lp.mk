@@ -61,7 +61,7 @@ lp-views-bad: $(LP_SOURCE)/done $(BUILD)/floorplan.def $(VIEWS_DIR)/$(DESIGN).le
 # OWN CHECKS ON THE BUILD'S LAYOUT
 # Equivalence of the final netlist with the build's RTL copy, the scan shift through all
 # eight chains and the four-state check of the copy. The layout checks need make lp first.
-.PHONY: lp-equivalence lp-scan-shift lp-four-state lp-signoff-command lp-function lp-early
+.PHONY: lp-equivalence lp-scan-shift lp-four-state lp-signoff-command lp-function lp-bench lp-early
 lp-equivalence: $(LP_SOURCE)/done
 	$(call require_files,$(LP_BUILD)/final.v,lp-equivalence)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LP_BUILD)/final.v \
@@ -80,10 +80,15 @@ lp-signoff-command:
 	@grep -q '^SIGNOFF PASS' build/signoff/$(LP).out
 
 # CONTINUOUS INTEGRATION
-# The build's lock, design and bench checks on its source copy, and the constraints and
-# taps on its placement.
+# The build's lock and design checks on its source copy, and the constraints and taps on
+# its placement.
 lp-function: $(LP_SOURCE)/done
-	signoff run signoff/$(LP).toml --only lock,design,bench --out build/signoff/ci_lp_function -j $(SIGNOFF_CORES)
+	signoff run signoff/$(LP).toml --only lock,design --out build/signoff/ci_lp_function -j $(SIGNOFF_CORES)
+
+# The locked testbench's ten runs on the build's copy.
+LP_BENCH_OUT ?= build/signoff/lp_function_bench
+lp-bench: $(LP_SOURCE)/done
+	signoff run signoff/$(LP).toml --only design,bench --out $(LP_BENCH_OUT) -j $(SIGNOFF_CORES)
 
 lp-early: lp-place
 	signoff run signoff/$(LP).toml --early $(LP_BUILD)/place.def --out build/signoff/ci_lp_early -j $(SIGNOFF_CORES)
