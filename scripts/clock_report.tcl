@@ -261,6 +261,7 @@ dict for {prefix region} $region_names {
 set sinks {}
 set gate_sinks {}
 set untraced 0
+set spare_tied 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   lassign [clock_root $pin] kind root stages
   set cell [get_cells -of_objects $pin]
@@ -278,6 +279,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {$stages == 0 && $macro} {
       set own_gate [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1}]
     }
+  } elseif {$kind eq "other" && [string match spare_* [get_full_name $cell]] \
+      && [string match *conb* [get_property [get_cells $root] ref_name]]} {
+    incr spare_tied
+    continue
   } else {
     incr untraced
     continue
@@ -285,6 +290,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lappend sinks [list $pin $domain $region $stages $macro $own_gate $gate]
 }
 verdict [expr {$untraced == 0}] "clock pins traced" "[llength $sinks] traced, $untraced reach no port or gate"
+if {$spare_tied} { say "spare flops with their clock pin tied low: $spare_tied" }
 
 # BANK GATES
 # A clk_sys gate with only macro pins behind it gates a bank's clk1.
