@@ -247,7 +247,9 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 CI_STEPS := function unit four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed eco-function \
-  fast-function fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad
+  fast-function fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad \
+  lp-function lp-cases-bad lp-place lp-check-floorplan lp-check-floorplan-bad lp-check-floorplan-bad-spares lp-early \
+  lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide
 
 # Run every step named in $(1) as make target $(2)STEP, even after a failure, count them,
 # and give each step's wall time.
@@ -283,14 +285,16 @@ ci-%:
 
 # SIGN-OFF
 # Every configuration from a clean checkout: release 1.0's layout, the release 1.1 ECO on
-# it and the fast grade of release 1.2 on its footprint, the sign-off command and the
-# project's own checks on each routed design. Every part runs even after a failure, the last line
+# it, the fast grade of release 1.2 and the low-power build of release 1.3 on its
+# footprint, the sign-off command and the project's own checks on each routed design. Every part runs even after a failure, the last line
 # counts them, and any failure fails the target. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
   eco-layout eco-command eco-clock-report eco-scan-shift eco-four-state eco-equivalence \
   fast-layout fast-check-floorplan fast-command fast-clock-report fast-scan-shift fast-four-state fast-equivalence \
-  fast-unit-loop fast-unit-pilot
+  fast-unit-loop fast-unit-pilot \
+  lp-layout lp-check-floorplan lp-command lp-clock-report lp-clock-report-bad-bank lp-scan-shift lp-four-state \
+  lp-equivalence lp-gate-bench
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-)
@@ -319,6 +323,16 @@ signoff-fast-check-floorplan:
 
 signoff-fast-command:
 	$(MAKE) --no-print-directory fast-signoff-command
+
+signoff-lp-layout:
+	$(MAKE) --no-print-directory lp
+
+# The build's macros and pins against release 1.0's final layout.
+signoff-lp-check-floorplan:
+	$(MAKE) --no-print-directory lp-check-floorplan LP_FOOTPRINT_REFERENCE=$(BUILD)/final.def
+
+signoff-lp-command:
+	$(MAKE) --no-print-directory lp-signoff-command
 
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final

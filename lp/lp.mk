@@ -9,7 +9,8 @@ LP_FLOW = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL="$(LP_RTL)" FUNC_SD
   GRADE_SETTINGS=$(LP_SETTINGS) PIN_REFERENCE=$(BUILD)/floorplan.def \
   CHECK_DESIGN_DIR=$(LP_BUILD) CLOCK_SDC=$(LP_SDC)
 
-.PHONY: lp lp-place lp-route lp-check-floorplan lp-check-floorplan-bad lp-clock-report lp-clock-doc lp-views lp-views-bad
+.PHONY: lp lp-place lp-route lp-check-floorplan lp-check-floorplan-bad lp-check-floorplan-bad-spares lp-clock-report \
+  lp-clock-report-bad-bank lp-clock-doc lp-views lp-views-bad
 lp: $(LP_SOURCE)/done $(BUILD)/floorplan.def
 	$(LP_FLOW) final CLOCK_NAME=lp_clock_report
 
@@ -41,6 +42,15 @@ lp-check-floorplan-bad: lp-place
 
 lp-clock-report:
 	$(LP_FLOW) clock-report CLOCK_NAME=lp_clock_report
+
+# The report must fail on a copy of the routed layout with one register moved onto the
+# clk1 gate of g_bank[0].
+lp-clock-report-bad-bank:
+	$(LP_FLOW) clock-report-bad-bank
+
+# The floorplan check must fail on the build's placement without its east strip's spares.
+lp-check-floorplan-bad-spares: lp-place
+	$(LP_FLOW) check-floorplan-bad-spares
 
 # The build's clock report as a document, from its own SPEF files.
 lp-clock-doc:
