@@ -29,6 +29,7 @@ include tools/checks.mk
 include tools/equivalence.mk
 include tests/tests.mk
 include scripts/doc.mk
+include scripts/power.mk
 include tests/drift/drift.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
