@@ -1,9 +1,4 @@
 # POWER BREAKDOWN
-# The sign-off's power of each instance (power/instances.tsv in POWER_OUT) by clock domain,
-# unit and kind, checked against its report.json, from the connectivity of the layout
-# POWER_DEF, into the reStructuredText tables POWER_TABLE. The defaults are the release
-# configuration's. The inputs are read as they stand, so this never starts the layout
-# or the sign-off.
 
 POWER_OUT ?= build/signoff/$(DESIGN)
 POWER_DEF ?= $(BUILD)/final.def
@@ -11,7 +6,7 @@ POWER_TABLE ?= $(BUILD)/reports/power_breakdown.rst
 POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
 POWER_MACRO_LEF ?= $(BUILD)/kit/$(MACRO).lef
 POWER_BAD_DIR ?= build/power_breakdown_bad
-# One OpenROAD thread: the session reads the DEF in seconds.
+# One thread is enough because the script only reads the DEF and walks the nets.
 POWER_THREADS ?= 1
 
 POWER_RUN = env POWER_DEF=$(POWER_DEF) POWER_LIMITS=$(POWER_LIMITS) POWER_MACRO_LEF=$(POWER_MACRO_LEF) \
@@ -20,12 +15,11 @@ POWER_RUN = env POWER_DEF=$(POWER_DEF) POWER_LIMITS=$(POWER_LIMITS) POWER_MACRO_
 .PHONY: power-breakdown power-breakdown-bad
 power-breakdown power-breakdown-bad: THREADS = $(POWER_THREADS)
 
+# The inputs are read as they stand, so this never starts the layout or the sign-off.
 power-breakdown: $(POWER_MACRO_LEF)
 	env POWER_OUT=$(POWER_OUT) POWER_TABLE=$(POWER_TABLE) $(POWER_RUN)
 
-# The script must fail, and write no table, on (a) a copy of instances.tsv with the
-# switching power on line 1001 replaced by text and (b) an output folder without
-# instances.tsv, each with its own FAIL line.
+# No table may be written from a non-numeric power value or a missing instances.tsv.
 power-breakdown-bad: $(POWER_MACRO_LEF)
 	@test -f $(POWER_OUT)/power/instances.tsv -a -f $(POWER_OUT)/report.json || \
 	  { echo "FAIL power-breakdown-bad: missing input in $(POWER_OUT)"; exit 1; }

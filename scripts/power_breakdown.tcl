@@ -1,6 +1,3 @@
-# Power of the sign-off's power check, each instance of its power/instances.tsv, by
-# clock domain, unit and kind, with the fixed macro allowance of the limits file. The sum
-# must give report.json's power_mw. The layout DEF gives the connectivity.
 source flow/settings.tcl
 
 # SETTINGS AND VERDICTS
@@ -25,8 +22,6 @@ proc finish {} {
 }
 
 # INPUTS
-# POWER_OUT is a sign-off output folder, POWER_DEF the layout it signed off and
-# POWER_TABLE the reStructuredText file to write.
 set out_dir [setting POWER_OUT build/signoff/$design]
 set table_file $out_dir/power/instances.tsv
 set report_file $out_dir/report.json
@@ -42,8 +37,6 @@ if {$rst_file eq ""} { verdict 0 output "POWER_TABLE names no file" }
 if {$failed} finish
 
 # INSTANCES.TSV
-# Every line after the header: instance, cell, then internal, switching, leakage and total
-# power in W, the total the sum of the three to a part in a million.
 set header "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set columns {internal_w switching_w leakage_w total_w}
 set number {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$}
@@ -94,8 +87,7 @@ if {$failed} finish
 puts "read $table_file: [llength $table_order] instances on lines 2 to $line_number"
 
 # REPORT.JSON AND LIMITS
-# Each figure is found by its quoted key, so "power_mw" does not match "macro_power_mw".
-# The allowance is the limits file's [power] macro_mw.MASTER, in mW for each instance.
+# Keys are matched with their quotes to avoid power_mw also matching macro_power_mw.
 set file [open $report_file]
 set text [read $file]
 close $file
@@ -107,6 +99,7 @@ foreach figure {power_mw internal_power_mw switching_power_mw leakage_power_mw c
 }
 if {![dict exists $figures power_mw]} { verdict 0 report.json "no power_mw in $report_file" }
 
+# Macro allowance, mW per instance
 set macro_mw [dict create]
 set section ""
 set file [open $limits_file]
@@ -126,10 +119,7 @@ read_lef $macro_lef
 read_def $def_file
 set block [ord::get_db_block]
 
-# Each master's kind, and the pin that takes the clock: macro (a LEF block, clock pins
-# clkN), physical (fill, tap, decap, antenna diode, tie), gate (clock gate, CLK), flop (a
-# standard cell with a clock pin, latches too), buffer (buffer, inverter or delay cell,
-# which can be in the clock tree) or logic.
+# Master kind and clock pin
 proc master_kind {master} {
   global master_info
   set name [$master getName]
@@ -154,7 +144,7 @@ proc master_kind {master} {
   set master_info($name) [list $kind $clock_pin]
 }
 
-# Names as the table gives them: DEF escapes are dropped.
+# DEF escapes are dropped so that names match the table.
 set layout_order {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -176,8 +166,8 @@ verdict [expr {[llength $strays] == 0}] "table instances in the layout" \
 verdict [expr {[llength $other_cell] == 0}] "table cells" \
   "[expr {[llength $other_cell] ? "[llength $other_cell] instances of another cell in the layout: [lrange $other_cell 0 2]" : "each instance's cell is its layout master"}]"
 
-# Layout instances missing from the table are reported, not failed: fill, tap and decap
-# cells carry no power, and the sum check below catches any power left out.
+# Layout instances missing from the table are only noted. Fill, tap and decap cells
+# carry no power, and the sum check catches any power left out.
 set missing [dict create]
 set physical [dict create]
 foreach name $layout_order {
@@ -185,7 +175,7 @@ foreach name $layout_order {
   if {$kind_of($name) eq "physical"} { dict incr physical [regsub {^.*__([a-z]+).*$} $master {\1}] }
   if {![info exists power($name)]} { dict lappend missing [expr {$kind_of($name) eq "physical" ? "physical" : "power-bearing"}] $name }
 }
-set note "[llength $layout_order] layout instances, [expr {[llength $layout_order] - [llength [concat {*}[dict values $missing]]]}] in the table, physical cells [join [lmap {k v} $physical { list $k $v }] {, }]"
+set note "[llength $layout_order] layout instances, [expr {[llength $layout_order] - [llength [concat {*}[dict values $missing]]]}] in the table, physical cells [join [lmap {type count} $physical { list $type $count }] {, }]"
 if {[dict size $missing] == 0} {
   verdict 1 "layout instances in the table" "$note, every one in the table"
 } else {
@@ -197,9 +187,8 @@ if {[dict size $missing] == 0} {
 if {$failed} finish
 
 # CLOCK NETWORKS
-# Each clock is followed from its port through buffers, inverters, delay cells and the CLK
-# pins of clock gates. Such a cell is in the clock tree when its output reaches a register
-# or macro clock pin through such cells only. A clock on any other pin is counted.
+# A buffer or clock gate on a clock net counts as clock tree only when it reaches a
+# register or macro clock pin.
 proc output_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -246,7 +235,7 @@ foreach clock $clocks {
       }
     }
   }
-  # Leaves first: a cell stays when a load is a clock pin or a cell that stays.
+  # Prune from the leaves
   foreach name [lreverse $order] {
     set reaches 0
     foreach net [output_nets $inst_of($name)] {
@@ -260,8 +249,6 @@ foreach clock $clocks {
 }
 
 # KIND
-# macro, flop, clock tree, other logic (combinational, repair and hold buffers, and
-# clock-network cells that reach no clock pin), physical (fill, tap, decap, diode, tie).
 set kinds {macro flop "clock tree" "other logic" physical}
 foreach name $layout_order {
   switch -- $kind_of($name) {
@@ -271,11 +258,8 @@ foreach name $layout_order {
 }
 
 # DOMAIN
-# A flop takes the clock on its clock pin, a clock tree cell its clock, macros have a row of
-# their own. Other logic takes the domains of the register, clock gate enable and macro
-# input pins in its forward cone, up to the first such pin; a macro pin of port N is in
-# the domain of its clkN. Logic whose cone holds several domains is 'several', only output
-# ports 'ports only', nothing 'no load'. Physical cells are 'none'.
+# Other logic takes the clocks of the register, clock gate and macro pins in its fanout
+# cone, and a cone with more than one clock is counted as several.
 set bit {clk_smp 1 clk_sys 2 clk_ring 4 port 8}
 proc pin_domain {name pin} {
   global pin_clock tree_clock clock_pin_of kind kind_of
@@ -349,13 +333,8 @@ foreach name $layout_order {
 verdict [expr {$no_clock == 0}] "register clocks" "[expr {$no_clock ? "$no_clock flops on no traced clock" : "every flop on one of [join $clocks {, }]"}], [llength $clock_data] clock loads on other pins[expr {[llength $clock_data] ? ": [lrange $clock_data 0 2]" : ""}]"
 
 # UNIT
-# A name with a hierarchy prefix (u_equalizer.x, g_bank[3].x) is in that unit; the reset
-# synchronizers u_rst_* and clock gates u_gate_* are one unit each. A clock tree cell
-# without one is 'clock tree'. Any other cell without one (synthesis, repair, hold and
-# antenna cells) takes the unit that most of the cell pins it drives have, cells without
-# a prefix taking theirs by the same rule. One that drives no cell with a unit (output
-# port buffers, antenna loads) takes the unit that most of the cells driving it have,
-# else 'top level'. Fill and tap cells, which have no signal pin, are 'physical'.
+# A cell without a hierarchy prefix (synthesis, repair and hold cells) takes the unit of
+# most of its loads, or else of most of its drivers.
 proc prefix_unit {name} {
   if {![regexp {^([^.]+)\.} $name -> top]} { return "" }
   regsub {\[.*$} $top {} top
@@ -408,11 +387,10 @@ proc unit {name} {
 }
 
 # SUMS
-# Each group holds the count and the internal, switching, leakage and total power in W.
 proc add {table key values} {
   global sums keys
   if {![info exists sums($table,$key)]} {
-    set sums($table,$key) {0 0.0 0.0 0.0 0.0}
+    set sums($table,$key) {0 0.0 0.0 0.0 0.0} ;# count, internal, switching, leakage, total W
     lappend keys($table) $key
   }
   set sums($table,$key) [lmap sum $sums($table,$key) value [list 1 {*}$values] { expr {$sum + $value} }]
@@ -444,16 +422,16 @@ dict for {master count} $macros {
   lappend allowance_label [format "%d x %.3f mW" $count $each]
 }
 set allowance_label "macro allowance ([join $allowance_label {, }])"
-set grand [expr {[lindex $instance_sum 4] + $allowance}]
+set grand_total [expr {[lindex $instance_sum 4] + $allowance}]
 
 # SUM CHECK
 set power_mw [expr {[dict exists $figures power_mw] ? [dict get $figures power_mw] : 0.0}]
-set error_pct [expr {$power_mw > 0 ? 100.0 * ($grand * 1000.0 - $power_mw) / $power_mw : 100.0}]
-verdict [expr {abs($error_pct) <= 0.1}] "sum" [format "instances %.3f mW + allowance %.3f mW = %.3f mW, report.json power_mw %.3f mW (%+.4f%%, limit 0.1%%)" \
-  [expr {1000 * [lindex $instance_sum 4]}] [expr {1000 * $allowance}] [expr {1000 * $grand}] $power_mw $error_pct]
+set error_percent [expr {$power_mw > 0 ? 100.0 * ($grand_total * 1000.0 - $power_mw) / $power_mw : 100.0}]
+verdict [expr {abs($error_percent) <= 0.1}] "sum" [format "instances %.3f mW + allowance %.3f mW = %.3f mW, report.json power_mw %.3f mW (%+.4f%%, limit 0.1%%)" \
+  [expr {1000 * [lindex $instance_sum 4]}] [expr {1000 * $allowance}] [expr {1000 * $grand_total}] $power_mw $error_percent]
 
 # TABLES
-# A reStructuredText simple table: every first cell has text.
+# Every row must start with text, because an empty first cell continues the row above.
 set lines {}
 proc say {line} {
   global lines
@@ -492,26 +470,26 @@ proc table {caption rows} {
 }
 proc mw {watts} { format %.3f [expr {1000.0 * $watts}] }
 proc group_rows {table title order} {
-  global sums allowance allowance_label instance_sum grand
+  global sums allowance allowance_label instance_sum grand_total
   set rows [list [list $title cells "internal mW" "switching mW" "leakage mW" "total mW" share]]
   foreach key $order {
     if {![info exists sums($table,$key)]} continue
     lassign $sums($table,$key) count internal switching leakage total
-    lappend rows [list $key $count [mw $internal] [mw $switching] [mw $leakage] [mw $total] [format %.1f%% [expr {100.0 * $total / $grand}]]]
+    lappend rows [list $key $count [mw $internal] [mw $switching] [mw $leakage] [mw $total] [format %.1f%% [expr {100.0 * $total / $grand_total}]]]
   }
-  lappend rows [list $allowance_label "" "" "" "" [mw $allowance] [format %.1f%% [expr {100.0 * $allowance / $grand}]]]
+  lappend rows [list $allowance_label "" "" "" "" [mw $allowance] [format %.1f%% [expr {100.0 * $allowance / $grand_total}]]]
   lassign $instance_sum count internal switching leakage total
-  lappend rows [list total $count [mw $internal] [mw $switching] [mw $leakage] [mw $grand] 100.0%]
+  lappend rows [list total $count [mw $internal] [mw $switching] [mw $leakage] [mw $grand_total] 100.0%]
 }
 
 set domains [concat $clocks [list $macro_label several "ports only" "no load" "no clock" none]]
-# Units from the largest total down.
+# Largest unit first
 set units [lmap pair [lsort -real -decreasing -index 0 [lmap key $keys(unit) { list [lindex $sums(unit,$key) 4] $key }]] { lindex $pair 1 }]
 
 say "Power of each instance of the sign-off's power check by clock domain, unit and kind,"
 say "with the limits' fixed allowance for each macro, in mW. Inputs read:"
 say ""
-foreach file [list $table_file $report_file $def_file $limits_file $tech_lef $cell_lef $macro_lef] {
+foreach file $inputs {
   say "- ``$file`` (sha256 [string range [lindex [exec sha256sum $file] 0] 0 15])"
 }
 say ""
@@ -519,7 +497,7 @@ table "By clock domain:" [group_rows domain domain $domains]
 table "By unit:" [group_rows unit unit $units]
 table "By kind:" [group_rows kind kind $kinds]
 
-# A cell of the cross tables: the count (field 0) or total power (field 4) of a group.
+# Cross tables
 proc cell {table key field} {
   global sums allowance
   set extra [expr {(($table eq "kind" && $key eq "macro") || $table eq "total") && $field == 4 ? $allowance : 0.0}]
@@ -541,7 +519,7 @@ foreach {caption field} {"By clock domain and kind, total mW:" 4 "Instances by c
   table $caption $rows
 }
 
-# The sign-off's own groups, for comparison only: its tool sorts instances by rules of its own.
+# The sign-off groups instances by different rules, so these rows are for comparison only.
 proc kind_mw {args} {
   set total 0.0
   foreach kind $args { if {[info exists ::sums(kind,$kind)]} { set total [expr {$total + [lindex $::sums(kind,$kind) 4]}] } }
@@ -549,7 +527,7 @@ proc kind_mw {args} {
 }
 set rows [list {"report.json figure" "report.json mW" "this breakdown mW" "from"}]
 foreach {figure mine from} [list \
-  power_mw [expr {1000.0 * $grand}] "all instances and the allowance" \
+  power_mw [expr {1000.0 * $grand_total}] "all instances and the allowance" \
   internal_power_mw [expr {1000.0 * [lindex $instance_sum 1]}] "internal, all instances" \
   switching_power_mw [expr {1000.0 * [lindex $instance_sum 2]}] "switching, all instances" \
   leakage_power_mw [expr {1000.0 * [lindex $instance_sum 3]}] "leakage, all instances" \
