@@ -107,3 +107,18 @@ lp-early: lp-place
 # The build's routed layout at 800 pixels wide.
 doc/lp_layout.png: $(LP_BUILD)/reports/final.png
 	magick $< -resize 800x $@
+
+# POWER BREAKDOWN
+# The sign-off's instance power of release 1.1 and of the build, by clock domain, unit
+# and kind, from each configuration's own sign-off output.
+.PHONY: lp-power-breakdown eco-power-breakdown lp-power-breakdown-bad
+lp-power-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/$(LP) POWER_DEF=$(LP_BUILD)/final.def \
+	  POWER_TABLE=$(LP_BUILD)/reports/power_breakdown.rst
+
+eco-power-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_OUT=build/signoff/gansu_rdc_eco1 \
+	  POWER_DEF=build/gansu_rdc_eco1/final.def POWER_TABLE=build/gansu_rdc_eco1/reports/power_breakdown.rst
+
+lp-power-breakdown-bad:
+	$(MAKE) --no-print-directory power-breakdown-bad POWER_OUT=build/signoff/$(LP) POWER_DEF=$(LP_BUILD)/final.def

@@ -4,7 +4,7 @@ import re
 import sys
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__s(?:e)?df\w+_\d+$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(?:buf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|probe_p)_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(?:buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|probe_p)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(?:inv|clkinv|clkinvlp)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(?:sdlclkp|dlclkp)_\d+$")
 
