@@ -8,6 +8,10 @@ EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 # would send the release flow to rebuild with it.
 EQUIVALENCE_RTL ?= $(filter-out $(wildcard $(RTL_STUBS)/*.sv),$(RTL))
 EQUIVALENCE_VERSION := eqcheck 0.14.0
+# Extra job lines. The low-power build names the resets here: its cloned read-side
+# clock gates have no partner in the RTL, and from an arbitrary power-up the checker
+# finds no relation between the registers, so that build is proved from reset.
+EQUIVALENCE_JOB_EXTRA ?=
 
 .PHONY: equivalence equivalence-bad
 equivalence: $(EQUIVALENCE_NETLIST) $(KIT)
@@ -31,6 +35,7 @@ equivalence: $(EQUIVALENCE_NETLIST) $(KIT)
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "budget_wall_s: 1200" \
+	  $(EQUIVALENCE_JOB_EXTRA) \
 	  "threads: $(THREADS)" \
 	  "report_json: report.json" \
 	  "log_file: equivalence.log" > $(EQUIVALENCE_DIR)/job.yaml
