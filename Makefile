@@ -295,7 +295,8 @@ SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
   fast-layout fast-check-floorplan fast-command fast-clock-report fast-scan-shift fast-four-state fast-equivalence \
   fast-unit-loop fast-unit-pilot \
   lp-layout lp-check-floorplan lp-command lp-clock-report lp-clock-report-bad-bank lp-scan-shift lp-four-state \
-  lp-equivalence lp-gate-bench lp-power-breakdown eco-power-breakdown lp-power-breakdown-bad
+  lp-equivalence lp-equivalence-bad lp-gate-bench lp-mutant-answers lp-power-breakdown eco-power-breakdown \
+  lp-power-breakdown-bad
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-)

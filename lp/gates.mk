@@ -16,19 +16,20 @@ define gate_bench
 	  tests/lp/gate_bench.sh $(1) $(LP_SOURCE)/tests/cases "$(GATE_BENCH_RUNS)" $(CELL_MODELS) $(SRAM_MODEL) $(2)
 endef
 
-.PHONY: lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide
+.PHONY: lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide lp-gate-bench-mutant-98
 lp-gate-bench: $(LP_SOURCE)/done
 	@$(call gate_bench,$(GATE_BENCH_DIR)/build,$(LP_RTL))
 
 # Run the bench on a copy of the build's RTL whose reader gate request is changed by the
-# sed script $(2), and pass only if it fails with a line that matches $(3).
+# sed script $(2), and pass only if it fails with a line that matches $(3). The script
+# edits the reader, or the file named by $(4).
 define gate_bench_fault
 	@rm -rf $(GATE_BENCH_DIR)/$(1) && mkdir -p $(GATE_BENCH_DIR)/$(1)/rtl
 	@cp $(LP_RTL) $(GATE_BENCH_DIR)/$(1)/rtl/
-	@sed -i '$(2)' $(GATE_BENCH_DIR)/$(1)/rtl/rdc_buffer_read.sv
-	@if cmp -s $(LP_SOURCE)/rtl/rdc_buffer_read.sv $(GATE_BENCH_DIR)/$(1)/rtl/rdc_buffer_read.sv; then \
+	@sed -i '$(2)' $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv)
+	@if cmp -s $(LP_SOURCE)/rtl/$(or $(4),rdc_buffer_read.sv) $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv); then \
 	  echo "FAIL lp-gate-bench-$(1): the fault changed nothing"; exit 1; fi
-	@diff $(LP_SOURCE)/rtl/rdc_buffer_read.sv $(GATE_BENCH_DIR)/$(1)/rtl/rdc_buffer_read.sv | grep '^[<>]'
+	@diff $(LP_SOURCE)/rtl/$(or $(4),rdc_buffer_read.sv) $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv) | grep '^[<>]'
 	@if $(call gate_bench,$(GATE_BENCH_DIR)/$(1)/build,$(addprefix $(GATE_BENCH_DIR)/$(1)/rtl/,$(notdir $(LP_RTL)))) \
 	  > $(GATE_BENCH_DIR)/$(1)/bench.out 2>&1; then \
 	  cat $(GATE_BENCH_DIR)/$(1)/bench.out; echo "FAIL lp-gate-bench-$(1): the bench passed the changed request"; exit 1; fi
@@ -53,3 +54,10 @@ lp-gate-bench-erase: $(LP_SOURCE)/done
 lp-gate-bench-wide: $(LP_SOURCE)/done
 	$(call gate_bench_fault,wide,s/assign active = state != IDLE/assign active = hand_ready || state != IDLE/,^FAIL workload idle span)
 	@echo "PASS lp-gate-bench-wide: the bench fails on a request that holds the gate open, as it must"
+
+# MUTANT 98
+# The sign-off's mutant draw on the build leaves the read gate's enable stuck at 1, which
+# no port shows. The gate then passes every edge, so the idle span fails.
+lp-gate-bench-mutant-98: $(LP_SOURCE)/done
+	$(call gate_bench_fault,mutant_98,s/assign read_gate_enable = reader_active | sys_reg_gate_request;/assign read_gate_enable = 1 | sys_reg_gate_request;/,^FAIL workload idle span,gansu_rdc.sv)
+	@echo "PASS lp-gate-bench-mutant-98: the bench fails on mutant 98 of the build's draw, as it must"

@@ -69,13 +69,22 @@ lp-views-bad: $(LP_SOURCE)/done $(BUILD)/floorplan.def $(VIEWS_DIR)/$(DESIGN).le
 	$(LP_VIEWS) views-bad
 
 # OWN CHECKS ON THE BUILD'S LAYOUT
-# Equivalence of the final netlist with the build's RTL copy, the scan shift through all
-# eight chains and the four-state check of the copy. The layout checks need make lp first.
-.PHONY: lp-equivalence lp-scan-shift lp-four-state lp-signoff-command lp-function lp-bench lp-early
+# Equivalence of the final netlist with the build's RTL copy, from reset since the clones
+# of the read gate have no partner in the RTL, the scan shift through all eight chains
+# and the four-state check of the copy. The layout checks need make lp first.
+.PHONY: lp-equivalence lp-equivalence-bad lp-scan-shift lp-four-state lp-signoff-command lp-function lp-bench lp-early
 lp-equivalence: $(LP_SOURCE)/done
 	$(call require_files,$(LP_BUILD)/final.v,lp-equivalence)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LP_BUILD)/final.v \
-	  EQUIVALENCE_DIR=$(LP_BUILD)/equivalence_final EQUIVALENCE_RTL="$(LP_RTL)"
+	  EQUIVALENCE_DIR=$(LP_BUILD)/equivalence_final EQUIVALENCE_RTL="$(LP_RTL)" \
+	  EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'"
+
+# The check, from reset as above, must fail on a copy of the final netlist with one gate
+# changed.
+lp-equivalence-bad: $(LP_SOURCE)/done
+	$(call require_files,$(LP_BUILD)/final.v,lp-equivalence-bad)
+	$(LP_FLOW) equivalence-bad EQUIVALENCE_NETLIST=$(LP_BUILD)/final.v EQUIVALENCE_RTL="$(LP_RTL)" \
+	  EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'"
 
 lp-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LP_BUILD)/final.v SCAN_DIR=$(CHECK_DIR)/lp_scan
@@ -122,3 +131,13 @@ eco-power-breakdown:
 
 lp-power-breakdown-bad:
 	$(MAKE) --no-print-directory power-breakdown-bad POWER_OUT=build/signoff/$(LP) POWER_DEF=$(LP_BUILD)/final.def
+
+# MUTANT SURVIVORS
+# Of the sign-off's draw on the build, 3, 19 and 21 are release 1.0's survivors in units
+# that the build leaves unchanged, and keep their answers. 91 loads the reader's slot
+# register at every edge, which the miter proves changes no port of the build's reader. 98
+# holds the read gate's enable high, which only the gate bench sees.
+.PHONY: lp-mutant-answers
+lp-mutant-answers: $(LP_SOURCE)/done lp-gate-bench-mutant-98
+	$(MAKE) --no-print-directory mutant-reader-issue READER_ISSUE_RTL=$(LP_SOURCE)/rtl/rdc_buffer_read.sv
+	$(MAKE) --no-print-directory mutant-reader-issue-bad READER_ISSUE_RTL=$(LP_SOURCE)/rtl/rdc_buffer_read.sv

@@ -61,6 +61,11 @@ module reader_issue_miter (
     .erased_slots (design_erased_slots),
 `endif
     .reading      (design_reading)
+`ifdef READ_GATE
+    ,
+    .clk_read     (clk),
+    .active       ()
+`endif
   );
 
   rdc_buffer_read_mutant u_mutant (
@@ -86,6 +91,11 @@ module reader_issue_miter (
     .erased_slots (mutant_erased_slots),
 `endif
     .reading      (mutant_reading)
+`ifdef READ_GATE
+    ,
+    .clk_read     (clk),
+    .active       ()
+`endif
   );
 
   // REGISTERS THAT MUST AGREE
