@@ -249,8 +249,14 @@ foreach clock $clocks {
 }
 
 # KIND
-set kinds {macro flop "clock tree" "other logic" physical}
+# Spare cells are a kind of their own, whatever their master, since their clock and inputs
+# are tied.
+set kinds {macro flop "clock tree" "other logic" spare physical}
 foreach name $layout_order {
+  if {[string match spare_* $name]} {
+    set kind($name) spare
+    continue
+  }
   switch -- $kind_of($name) {
     macro - flop - physical { set kind($name) $kind_of($name) }
     default { set kind($name) [expr {[info exists in_tree($name)] ? "clock tree" : "other logic"}] }
@@ -311,6 +317,7 @@ foreach name $layout_order {
   switch -- $kind($name) {
     macro { set domain($name) $macro_label }
     physical { set domain($name) none }
+    spare { set domain($name) "none, spare cells" }
     "clock tree" { set domain($name) $tree_clock($name) }
     flop {
       set clock_pin $clock_pin_of($name)
@@ -367,8 +374,9 @@ proc forward_unit {name} {
   set forward_of($name) $unit
 }
 proc unit {name} {
-  global unit_of
+  global unit_of kind
   if {[info exists unit_of($name)]} { return $unit_of($name) }
+  if {$kind($name) eq "spare"} { return [set unit_of($name) "spare cells"] }
   set unit_of($name) ""
   set unit [forward_unit $name]
   if {$unit ne ""} { return [set unit_of($name) $unit] }
