@@ -21,6 +21,14 @@ the port budgets, hold, clock insertion, the SRAM's minimum period, the shift
 mode and the reset of each domain alone held. The five faults it found are
 rows 22 to 26, and the plan was corrected for each.
 
+The plan of release 1.3, the low-power build, was reviewed in the same way
+against the requirements, the locked limits and the released design's RTL,
+constraints, clock tree and instance power. The power arithmetic, the macro's
+half-cycle read path, the bank enables from the registered ``csb1``, scan
+shift with the test enable, the crossing entries, the resets of ``clk_sys``
+and ``clk_ring`` alone, ring writes and stalls held. The four faults it found
+are rows 27 to 30, and the plan was corrected for each.
+
 The fixes are those in the specification and the sign-off configurations.
 Every row names the testbench run, unit test, flow check or run that covers
 it.
@@ -264,3 +272,46 @@ it.
      - minor
      - The grade has its own ``design.json`` at 9.558 ns.
      - bench and power checks of the sign-off on the grade (run 10)
+   * - 27
+     - A gate in place of a branch buffer that drives a long run costs about
+       0.38 ns more at ss than the ``clkbuf_16`` there. Release 1.0's outer
+       group south of stage 2 (twelve flops, about 0.14 pF) would reach about
+       3.1 ns against 3.0 ns. Two stages feed two banks from one buffer, so a
+       gate for each bank's branch buffer has no place.
+     - serious
+     - Branches that drive long runs stay ungated, so the capture stage's
+       data and bank select stay on ``clk_sys``. One gate per bank stands at
+       its ``clk1`` pin on the existing run driver, and each gate's delay is
+       stated from its load.
+     - clock report of the build's routed layout, with each gate's delay and
+       load (run 11)
+   * - 28
+     - The sys status handshake's source reloads every 10 to 14 ``clk_sys``
+       cycles for ever. An enable that takes its load opens the gates about
+       one edge in twelve, so no idle span can be shown, and the power
+       estimate left out the ungated chain (about 0.33 mW).
+     - serious
+     - The status source stays ungated and out of the enable. The estimate
+       is 59.3 mW, and the gate bench shows at least 1,000 idle cycles
+       without an edge.
+     - gate bench idle span (``make lp-gate-bench``) and its failing run on
+       an enable held open (``make lp-gate-bench-wide``)
+   * - 29
+     - A ``clk_smp`` reset alone while slot 40 streams with ``sb_ready`` high
+       empties the port and releases the held copy while the reader is still
+       in ERASE with words 6 to 21 to send. A gate opened only by the listed
+       events then closes, and the block never reaches ``sb_last``.
+     - serious
+     - The enable is the reader not idle, a word in its pipeline or FIFO,
+       ``sb_valid``, or a pending request or ``SYS_CONTROL`` write. It has no
+       reset term, because a reset net into an enable can glitch it.
+     - gate bench run ``reset_smp`` and its failing run without the ERASE
+       state (``make lp-gate-bench-erase``)
+   * - 30
+     - Spare cells with tied inputs and open outputs need not be reported by
+       the structure check, and an allowance entry that matches nothing
+       fails it.
+     - serious
+     - The build's configuration has an entry only if the check reports the
+       spares. It did not, so there is none.
+     - structure check of the sign-off (run 11)

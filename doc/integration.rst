@@ -114,6 +114,72 @@ are not.
      - 0.991 ns
 
 
+Release 1.3
+===========
+
+Release 1.3 is the low-power build: release 1.1's function, ``ERASED_SLOTS``
+included, at the nominal clocks, with the read side of ``clk_sys`` and the
+eight SRAM read ports gated and with 38 groups of spare cells. It is
+synthesized, placed, clocked and routed anew on the footprint of release 1.0,
+so the chip can take it in the same slot as any other release.
+
+* Footprint: the die, the core, the pin shapes and their order, the macro
+  places and orientations, the power grid and its met5 straps are those of
+  release 1.0, and so are the pin table, Outline and orientation, Pins, and
+  the straps under Supplies. The build's sign-off compares its final DEF with
+  release 1.0's on ports, pins, pin order and outline and on met5 and via4,
+  and the floorplan check compares every macro's origin and orientation with
+  release 1.0's DEF.
+* Timing: release 1.0's constraints for both modes, and the port budgets
+  under Port timing, unchanged.
+* Clock balance: the chip balances its interface registers against the
+  build's own mean insertion, in the table below (clock report of run 11).
+* Power: 58.4 mW on the workload at tt, against 72.8 mW for release 1.1, and
+  a static drop of 0.49% (8.8 mV) on each rail with each macro taken as 4 mW
+  (run 11). Of the 14.4 mW saved, 11.9 mW is the SRAMs' ``clk1`` pins and most
+  of the rest the ``clk_sys`` tree and flops. The figure depends on the read
+  duty, about 2.2% on the workload; a deck that streams for longer draws more.
+* Scan: the chains are stitched anew on the build's placement. Chain 6 still
+  holds every ``clk_sys`` flop (634), and the read gate opens in shift mode
+  through ``scan_en``. The spare flops are on no chain.
+* Ports, modes, the register map and the supply pins are unchanged.
+
+The hand-off views are built by ``make lp-views``, which reads them back: 115
+pins equal to release 1.0's abstract and 108 of 108 ports timed through the
+block at each corner.
+
+.. list-table:: Mean clock insertion of the low-power build (run 11)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk_smp``
+     - 3.009 ns
+     - 1.662 ns
+     - 1.106 ns
+   * - ``clk_sys``
+     - 2.686 ns
+     - 1.472 ns
+     - 0.971 ns
+   * - ``clk_ring``
+     - 2.053 ns
+     - 1.160 ns
+     - 0.777 ns
+
+Spare cells
+-----------
+
+The groups are listed below for the next metal-only change. A change takes a
+spare's inputs off its group's tie net and connects its output. The spare
+flops need a clock net as well, which is one more wire from the nearest leaf
+of the clock tree, and a place in a scan chain if they are to be tested.
+
+.. include:: spare_cells.rst
+
+
 Outline and orientation
 =======================
 

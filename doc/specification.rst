@@ -1365,3 +1365,183 @@ pins had 1.067 ns of transition against the 1.0 ns limit, which the flow's
 timer did not count because the net is under case analysis in the functional
 mode. The repair stage now counts slew on the ``scan_en`` and ``test_mode``
 nets with the mode ports left free, as the sign-off does.
+
+
+Low-power build
+===============
+
+Release 1.3 is release 1.1's function at the nominal clocks, with the read
+side of ``clk_sys`` gated and with spare cells for later metal-only fixes. It
+is placed, clocked and routed anew on the footprint of release 1.0, as the
+chip integration notes give under Release 1.3. Releases 1.0 to 1.2 are built
+and signed off as before.
+
+The build exists for the camcorder's battery. The workload writes one track
+(283,688 ``clk_smp`` cycles) and reads it once (4,092 words), so the read side
+works for about 2.2% of the time, while ``clk_sys`` runs the reader and the
+eight ``clk1`` pins at every edge. The SRAM view charges about 13.8 pJ for
+each edge of a clock pin, selected or not, so the eight ``clk1`` pins alone
+drew 11.9 mW of release 1.1's 72.8 mW.
+
+The build's copy of the sources is release 1.1's patched copy with the RTL
+patch of ``lp/patches/`` applied after it. The patch changes ``rtl/`` only.
+The testbench, the model and the cases are release 1.1's, and ``make``
+compares the copy's cases with the committed ones before any run.
+
+
+Read-side gates
+---------------
+
+Two kinds of gate are added, both ``rdc_clock_gate`` (``sdlclkp_4``) with the
+test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Gate
+     - Enable
+     - Behind it
+   * - ``u_gate_read`` (``clk_sys_read``)
+     - ``reader_active | sys_reg_gate_request``
+     - every register of ``u_buffer_read`` but those listed below, and
+       ``u_registers.sys_control_bit``
+   * - ``g_bank[i].u_sram.u_clk1_gate``
+     - ``~sram_csb1[i]``
+     - the ``clk1`` pin of bank i
+
+``reader_active`` is high when the reader is not in IDLE, when a word is in
+its read pipeline (``i_valid``, ``m_valid``, ``c_valid``) or its FIFO, when
+``sb_valid`` is high, or when the synchronized track request is pending
+(``toggle_sync`` differs from ``toggle_seen``). ``sys_reg_gate_request`` is
+the sys write handshake's ``sys_load``, high in the cycle before the edge
+that loads ``SYS_CONTROL``. Every register behind the read gate changes only
+at an edge after a cycle in which one of these is high, or under reset.
+
+The enable has no reset term. The resets clear their flops without an edge,
+and a reset net into a gate's enable could glitch it. A ``clk_smp`` reset alone
+while a slot streams abandons the track and leaves the reader in ERASE with
+the rest of the block to send, which keeps ``reader_active`` high until the
+erased words have reached ``sb_last``.
+
+A bank's ``clk1`` gate passes exactly the edges at which the registered
+``sram_csb1`` selects that bank, which are the only edges at which the macro
+reads. The macro's read data then holds until its next read.
+
+The following ``clk_sys`` flops stay on the free-running clock:
+
+* the synchronizers (``u_toggle_sync``, ``u_hand_sync`` and the destination
+  of the sys write handshake) and the reset synchronizers, since they must
+  see every edge to pass a change
+* the enable logic, that is the sys write handshake's ``dst_load`` register.
+  The reader's registers that feed ``reader_active`` sit behind the gate, since
+  they hold their values while it is closed.
+* the source of the sys status handshake, whose request and held word reload
+  every 10 to 14 cycles for ever, so that a gate there would be open about one
+  edge in twelve and the enable could not close
+* the capture stage's data and bank select (``c_data``, ``m_select``). These
+  registers stand by the macros' outer edges at the end of long clock runs,
+  where a gate in place of the run driver would cost about 0.38 ns at ss.
+  While the reader is idle the select is zero and so is the captured word, so
+  they draw clock pin power only.
+
+No port behaves differently, and no latency in cycles changes. A ring read of
+``SYS_CONTROL`` still answers from its ring-side shadow, and a ring write to it
+still lands about 6 ring cycles later, now through an edge that
+``sys_load`` opens.
+
+
+Clock structure
+---------------
+
+``clk_sys`` keeps its chain of ``clkbuf_16`` cells west along the spine, with
+steps of 900 um in place of 600 um, so the chain has three stages in place of
+four. The longer step wins back the delay that the bank gates add at the far
+columns (3.096 ns at ss with 600 um steps, 2.715 ns with 900 um, run 11).
+
+* Each group of gated registers on a chain stage hangs on a clone of the read
+  gate, placed where the group's branch buffer stood, and the tree builder
+  builds the local tree below it. The clones share the read gate's enable and
+  test enable.
+* Each bank gate stands at its macro's ``clk1`` pin in place of the pin
+  buffer. Where one run driver fed two banks, both gates hang on it.
+* Ungated registers keep their branch buffers, the outer groups with a
+  ``clkbuf_16`` beside the stage that drives the long run.
+
+No stage is added on any path. A gate's delay follows its load and its input
+slew (clock report of run 11, ss_100C_1v60):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Gate
+     - Load
+     - Delay, ss
+     - Delay, tt
+   * - read gate and its two clones (one tree root each)
+     - 8.6 to 10.1 fF
+     - 0.30 to 0.31 ns
+     - 0.15 ns
+   * - bank gates on the stage 1 run drivers (banks 0, 1, 4, 5)
+     - 7.8 to 8.8 fF
+     - 0.41 to 0.42 ns
+     - 0.20 ns
+   * - bank gates on the stage 2 run drivers (banks 2, 3, 6, 7)
+     - 7.6 to 8.1 fF
+     - 0.30 ns
+     - 0.14 ns
+
+The bank gates on stage 1 see the slow edge at the end of a long run driven
+by one ``clkbuf_16`` for two gates. The branch buffers that the gates replace
+cost about 0.3 ns at ss. The enable paths have nearly a whole ``clk_sys``
+period, since the gates' clock arrives late in the tree, and every enable
+slack is above 12 ns at ss.
+
+The leaf clusters are at most 110 um across in the build, against 150 um in
+release 1.0. The wider clusters left one front-end leaf of 30 pins at 137 ps
+of clock pin slew at tt, over the aim of 135 ps.
+
+
+Spare cells
+-----------
+
+The build carries 38 groups of ten spare cells, 1.5% of the 25,611 cells of
+its netlist. Each group holds two ``nand2_1``, two ``nor2_1``, two ``inv_2``,
+one ``mux2_1``, one ``a21o_1`` and two ``sdfxtp_1`` scan flops, with one
+``conb_1`` whose low output ties every input of the group. Outputs are open.
+The spare flops have CLK, D, SCD and SCE tied low and are on no scan chain.
+
+The groups are spread over the standard-cell area in proportion to its parts:
+29 in the logic west of the macros, 4 in the spine and 5 in the east strip. They
+are placed and fixed before global placement and held against repair. The
+spine groups stand at least 50 um from the core's centre line, clear of the
+clock chains and the spine's trees. At 30 um the write region's east tree
+came out two levels deeper and ``clk_smp`` insertion reached 3.623 ns at ss.
+The integration notes list every group with its place.
+
+A spare flop has no clock, so its clock pin is the one pin that the
+constraint checks may list as unclocked. The flow's own check allows exactly
+the spare flops' clock pins, and the clock report counts them apart.
+
+
+Verification of the build
+-------------------------
+
+* The locked testbench, with release 1.1's patch, passes all ten runs on the
+  build's copy.
+* A gate bench of the build (``tests/lp/``) runs two copies of the build on
+  the same inputs, one with the power-saving gates forced open, and compares
+  every output port on every cycle over the workload, stalls and reset cases.
+  The front-end and bit-rate gates are functional enables (the drain and the
+  strobe), so the forced copy keeps them on their enables. The bench also
+  counts the edges of the read gate and the eight ``clk1`` gates while no track
+  is pending, fails on any, and requires a span of at least 1,000 ``clk_sys``
+  cycles without one. It checks that a ``clk_smp`` reset alone while a slot
+  streams with ``sb_ready`` high finishes the cut block's erased words to
+  ``sb_last``, with nothing more of that track after it.
+* The bench fails on an enable without the state term, on one without the
+  ERASE state, and on one held open.
+* Equivalence of the final netlist with the build's RTL is proved from
+  reset, since the two clones of the read gate have no partner in the RTL. The
+  sign-off's own equivalence and RTL checks compare from matching states.
