@@ -41,3 +41,17 @@ gansu_rdc_fast,setup_slack_ns,1.04338
 gansu_rdc_fast,synth_cells,26791
 gansu_rdc_fast,timed_endpoints,23049
 gansu_rdc_fast,wire_length_um,1.67703e+06
+gansu_rdc_lp,bench_cycles_per_block,1500
+gansu_rdc_lp,cell_area_um2,302185
+gansu_rdc_lp,core_area_um2,5.43857e+06
+gansu_rdc_lp,die_area_um2,5.54058e+06
+gansu_rdc_lp,excepted_endpoints,9244
+gansu_rdc_lp,exceptions,20
+gansu_rdc_lp,hold_slack_ns,0.164251
+gansu_rdc_lp,max_delays_ns,120.465
+gansu_rdc_lp,period_ns,11.947
+gansu_rdc_lp,power_mw,58.3883
+gansu_rdc_lp,setup_slack_ns,1.57718
+gansu_rdc_lp,synth_cells,25611
+gansu_rdc_lp,timed_endpoints,23071
+gansu_rdc_lp,wire_length_um,1.70651e+06
