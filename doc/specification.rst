@@ -1480,15 +1480,15 @@ slew (clock report of run 11, ss_100C_1v60):
      - Delay, ss
      - Delay, tt
    * - read gate and its two clones (one tree root each)
-     - 8.6 to 10.1 fF
+     - 8.9 to 9.5 fF
      - 0.30 to 0.31 ns
      - 0.15 ns
    * - bank gates on the stage 1 run drivers (banks 0, 1, 4, 5)
-     - 7.8 to 8.8 fF
+     - 7.9 to 8.7 fF
      - 0.41 to 0.42 ns
      - 0.20 ns
    * - bank gates on the stage 2 run drivers (banks 2, 3, 6, 7)
-     - 7.6 to 8.1 fF
+     - 7.8 to 8.0 fF
      - 0.30 ns
      - 0.14 ns
 
@@ -1496,7 +1496,7 @@ The bank gates on stage 1 see the slow edge at the end of a long run driven
 by one ``clkbuf_16`` for two gates. The branch buffers that the gates replace
 cost about 0.3 ns at ss. The enable paths have nearly a whole ``clk_sys``
 period, since the gates' clock arrives late in the tree, and every enable
-slack is above 12 ns at ss.
+slack is above 12.4 ns at ss.
 
 The leaf clusters are at most 110 um across in the build, against 150 um in
 release 1.0. The wider clusters left one front-end leaf of 30 pins at 137 ps

@@ -19,6 +19,7 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 08   5550241   sign-off     +1.917     0        +0.066     0         0      230,034
 09   e2c9a51   sign-off     +1.915     0        +0.083     0         0      232,016
 10   0049eb6   sign-off     +1.043     0        +0.118     0         0      237,634
+11   0580c26   sign-off     +1.577     0        +0.164     0         0      232,186
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -43,7 +44,10 @@ Run 10 is release 1.2, the fast grade, synthesized, placed and routed anew on
 release 1.0's footprint and signed off with releases 1.0 and 1.1 from a clean
 checkout. Its slack is at its own ``clk_smp`` period of 9.558 ns, and its
 global route found 6 gcell edges over the adjusted capacity, each with free
-tracks.
+tracks. Run 11 is release 1.3, the low-power build, placed and routed anew on
+release 1.0's footprint with the read side's clocks gated and spare cells,
+and signed off with releases 1.0 to 1.2 from a clean checkout. Its global
+route found 761 gcell edges over the adjusted capacity, each with free tracks.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
