@@ -267,7 +267,11 @@ and the timing models time 108 of 108 ports at each corner::
 minutes and ended ``31 passed, 0 failed``. The build's steps took 139 s of it.
 On a clean clone of ``aca4c38``, which adds the build's clock tree settings and
 documents, it ended ``31 passed, 0 failed`` again in 31 minutes, with the
-release run above beside it on the same 15 cores.
+release run above beside it on the same 15 cores, and on a clean clone of
+``01a73d3`` alone in 30 minutes (1,823 s), of which the build's steps took
+313 s. The machine was not the one of the 17-minute run, and the steps were
+the same, so the slower figures are the machine's; CI is over its aim of
+about 20 minutes there.
 
 Not checked, or estimated
 -------------------------
