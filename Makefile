@@ -34,7 +34,7 @@ include tests/drift/drift.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
-.PHONY: all ci signoff synth floorplan power global_place place cts route route-eco finish gds final correlation check-floorplan check-floorplan-bad check-floorplan-bad-die picture runtime clean FORCE
+.PHONY: all ci ci-bench ci-layout signoff synth floorplan power global_place place cts route route-eco finish gds final correlation check-floorplan check-floorplan-bad check-floorplan-bad-die picture runtime clean FORCE
 all: place check-floorplan picture
 
 synth: $(BUILD)/synth.v
@@ -70,9 +70,9 @@ KIT := $(BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib $(BUILD)/kit/$(MACRO).lef
 # files' times say.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(sort $(1)) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	  { sha256sum $(sort $(1)) > $$new && echo '$(2)' >> $$new; } || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Run a stage, keep its log, and note its run time and peak memory. A constraint that
@@ -243,14 +243,21 @@ doc/layout.png: $(REPORTS)/final.png
 	magick $< -resize 800x $@
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, and the last line counts them.
+# Every step runs even after a failure, and the last line counts them. Once the three
+# patched copies of the sources are made, two lanes run side by side: the sign-off
+# command's function checks and the simulator benches in one, the layout steps and their
+# checks in the other. They share only those copies, whose stamps are written through a
+# file of each shell's own. The layout lane prints as it goes; the bench lane's log is
+# printed once both have ended. A lane that ends without its count fails the target.
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
-CI_STEPS := function unit four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
-  equivalence equivalence-bad early scan-shift-placed eco-function \
-  fast-function fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad \
-  lp-function lp-cases-bad lp-place lp-check-floorplan lp-check-floorplan-bad lp-check-floorplan-bad-spares lp-early \
+CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-bad \
   lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide
+CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
+  equivalence equivalence-bad early scan-shift-placed \
+  fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad \
+  lp-place lp-check-floorplan lp-check-floorplan-bad lp-check-floorplan-bad-spares lp-early
+CI_STEPS := $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
 
 # Run every step named in $(1) as make target $(2)STEP, even after a failure, count them,
 # and give each step's wall time.
@@ -268,9 +275,32 @@ define run_steps
 	test $$failed -eq 0
 endef
 
+CI_LOG := $(BUILD)/ci
 ci:
-	@mkdir -p $(BUILD)/ci
-	$(call run_steps,$(CI_STEPS),ci-)
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@all=$$(date +%s); \
+	echo "== sources"; \
+	if $(MAKE) --no-print-directory $(ECO1_SOURCE)/done $(FAST_SOURCE)/done $(LP_SOURCE)/done; then prepared=1; \
+	else prepared=0; echo "FAILED sources"; fi; \
+	$(MAKE) --no-print-directory ci-bench > $(CI_LOG)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-layout 2>&1 | tee $(CI_LOG)/layout.log; \
+	wait $$bench; \
+	echo "== bench lane, from $(CI_LOG)/bench.log"; cat $(CI_LOG)/bench.log; \
+	passed=$$prepared; failed=$$((1 - prepared)); \
+	for lane in bench layout; do \
+	  count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CI_LOG)/$$lane.log | tail -n 1); \
+	  if [ -z "$$count" ]; then echo "FAILED $$lane lane: it ended without its count"; failed=$$((failed + 1)); continue; fi; \
+	  set -- $$count; passed=$$((passed + $$1)); failed=$$((failed + $$3)); \
+	done; \
+	printf '%-28s %5d s\n' "ci, both lanes" $$(($$(date +%s) - all)); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq $(words sources $(CI_STEPS))
+
+ci-bench:
+	$(call run_steps,$(CI_BENCH_STEPS),ci-)
+
+ci-layout:
+	$(call run_steps,$(CI_LAYOUT_STEPS),ci-)
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(SIGNOFF_CORES)
