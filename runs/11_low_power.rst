@@ -270,8 +270,10 @@ documents, it ended ``31 passed, 0 failed`` again in 31 minutes, with the
 release run above beside it on the same 15 cores, and on a clean clone of
 ``01a73d3`` alone in 30 minutes (1,823 s), of which the build's steps took
 313 s. The machine was not the one of the 17-minute run, and the steps were
-the same, so the slower figures are the machine's; CI is over its aim of
-about 20 minutes there.
+the same. With the steps in two lanes side by side once the patched sources
+are made (commit ``ad5a6b6``), a clean clone ended ``32 passed, 0 failed`` in
+909 s: 864 s in the lane of the sign-off command's function checks and the
+simulator benches, 805 s in the layout lane.
 
 Not checked, or estimated
 -------------------------
