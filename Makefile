@@ -399,3 +399,6 @@ include lp/source.mk
 include lp/lp.mk
 include lp/spares.mk
 include lp/gates.mk
+
+# RELEASE 1.4
+include eco2/source.mk

@@ -584,6 +584,65 @@ Reset of clk_ring alone
   update.
 * The stream, the servo outputs and the buffer are not affected.
 
+Reset-domain crossings
+----------------------
+
+A reset that joins two domains is asserted at once from either pin, so a
+register that it clears can change while logic on another reset of the same
+clock runs on. That logic then sees the change asynchronously to its clock.
+The crossing from ``SYS_CONTROL`` into the reader is of this kind.
+
+A ``clk_ring`` reset alone asserts ``sys_ring_rst_n``, which returns
+``read_enable`` (``SYS_CONTROL`` bit 0) to its reset value of 1 without a
+``clk_sys`` edge, while the reader stays out of reset on ``sys_rst_n``. The
+event needs the reset to come while the firmware holds ``read_enable`` low
+and the write side holds a track. The reader then waits in IDLE with the
+request pending, and ``read_enable`` is the term of ``start`` that changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 30 38
+
+   * - Receiver
+     - Since
+     - Window
+     - What follows
+   * - D pins of the reader's state flops, through ``start``
+     - release 1.0
+     - the change arrives within the flops' setup and hold aperture about a
+       rising ``clk_sys`` edge that reaches them
+     - each flop that ``start`` loads may take the change at that edge or at
+       the next, or go metastable, and the flops need not agree
+   * - enable latch of the read gate and its clones, through the request
+       qualified by ``read_enable`` (see Metal-only change of the low-power
+       build)
+     - release 1.4
+     - the change arrives within the latch's setup and hold aperture about a
+       rising ``clk_sys`` edge (the latch is transparent while ``clk_sys`` is
+       low and closes at the rising edge)
+     - if the latch takes the new value, the gate passes that edge and the
+       track starts at it, and if it takes the old value, the track starts at
+       the next edge. A latch that resolves late can raise its output while
+       ``clk_sys`` is high, which puts a short pulse on the gated clock that
+       some flops behind the gate may take and others miss.
+   * - enable latch of the read gate and its clones, through ``sys_load``
+       (``sys_reg_gate_request``)
+     - release 1.3
+     - the reset arrives in the cycle in which ``sys_load`` is high, within
+       the latch's aperture about the next rising edge
+     - the load of ``SYS_CONTROL`` that the edge would make is lost, which is
+       harmless because the same reset holds that register. The short-pulse
+       hazard is the same as in the row above.
+
+A ``clk_sys`` reset alone also moves two enable terms at once, since the
+request falls as ``read_enable`` returns to 1, and the qualified request can
+glitch. Every register behind the read gate is then held in reset, so a pulse
+on the gated clock changes nothing.
+
+From release 1.4 the state flops see the edge in question only if the latch
+passes it. A later release with base-layer changes retimes ``read_enable``
+into the reader's reset domain, which removes the crossing at both receivers.
+
 
 Modes
 =====
@@ -1417,6 +1476,8 @@ its read pipeline (``i_valid``, ``m_valid``, ``c_valid``) or its FIFO, when
 the sys write handshake's ``sys_load``, high in the cycle before the edge
 that loads ``SYS_CONTROL``. Every register behind the read gate changes only
 at an edge after a cycle in which one of these is high, or under reset.
+Release 1.4 qualifies the pending request with ``read_enable`` (see Metal-only
+change of the low-power build).
 
 The enable has no reset term. The resets clear their flops without an edge,
 and a reset net into a gate's enable could glitch it. A ``clk_smp`` reset alone
@@ -1545,3 +1606,77 @@ Verification of the build
 * Equivalence of the final netlist with the build's RTL is proved from
   reset, since the two clones of the read gate have no partner in the RTL. The
   sign-off's own equivalence and RTL checks compare from matching states.
+
+
+Metal-only change of the low-power build
+========================================
+
+Release 1.4 is release 1.3 with one change to the enable of the read gate. It
+is made in release 1.3's routed layout with the build's spare cells. The base
+layers are unchanged, and only the masks of the changed metal and via layers
+are made anew. The spare cells used and the layout's figures are given in the
+chip integration notes and in the release's run record. Releases 1.0 to 1.3
+are built and signed off as before.
+
+In release 1.3 ``u_gate_read`` opens whenever a track request is pending,
+whether or not the reader may start it. While the firmware holds
+``read_enable`` low and the write side holds a track, the gate stays open, and
+the 560 gated ``clk_sys`` flops and the clock tree below the read gates take
+every edge with nothing in them changing. That costs about 2 mW. Release 1.1,
+whose read side is ungated, draws 1.64 mW in its ``clk_sys`` flops and
+1.71 mW in the ``clk_sys`` tree, against 0.23 mW and 0.92 mW in release 1.3 at
+the workload's 2.2% read duty.
+
+The release's copy of the sources is release 1.3's copy with the RTL patch of
+``eco/read_enable_gate/`` applied after release 1.3's. The testbench, the
+model and the cases stay release 1.1's.
+
+
+Read gate enable
+----------------
+
+The pending-request term of ``reader_active`` becomes the request qualified
+by ``read_enable`` (``request && read_enable``), which ``start`` needs as well.
+The other terms stay as listed under Read-side gates, and
+``sys_reg_gate_request`` still opens the gate for the edge that loads
+``SYS_CONTROL``. After a write that sets ``read_enable``, the next edge sees
+the qualified request, and a held track starts at the same edge as in release
+1.3.
+
+``start`` also needs ``hand_ready``, but the enable does not. A hand-off reset
+clears ``toggle_sync`` and ``toggle_seen`` together, and with them the request.
+
+The following stay as in release 1.3:
+
+* The enable names no reset.
+* The bank gates take the registered ``sram_csb1``, which is high while the
+  reader is idle, so they are not affected.
+* No port behaves differently, and no latency in cycles changes.
+
+The enable now carries ``read_enable``, which a ``clk_ring`` reset alone
+returns to 1 asynchronously to ``clk_sys``. If that happens while reading is
+disabled and a track is held, the change reaches the read gate's enable latch
+as well as the reader's state flops, which have seen it since release 1.0.
+Whichever value the latch takes, the track starts at the edge nearest the
+change or at the next one. If the latch resolves late, the gated clock can
+carry a short pulse. This is a known weakness of release 1.4, and its window
+is given under Reset-domain crossings.
+
+
+Verification of the change
+--------------------------
+
+* The locked testbench passes all ten runs on the release's copy.
+* The gate bench (``tests/lp/``) gains the run ``read_disabled``. It writes
+  ``read_enable`` low, lets one track arrive and be held and loses the next,
+  so ``OVERRUN_COUNT`` and ``LOST_TRACKS`` rise. It then writes
+  ``read_enable`` high, and the held track streams. The ports must equal the
+  forced-open copy's on every cycle. Once the read pipeline has drained, the
+  gated ``clk_sys`` registers must see no edge for the whole disabled span,
+  which lasts at least 1,000 ``clk_sys`` cycles. The run fails on release
+  1.3's enable.
+* The gate bench also gains ``read_disabled_reset_ring``, which takes a
+  ``clk_ring`` reset alone while reading is disabled and a track is held. The
+  reset is applied at zero delay, which checks the function but does not
+  exercise the metastability.
+* The sign-off's mutant draw is made on the release's patched RTL.
