@@ -402,3 +402,4 @@ include lp/gates.mk
 
 # RELEASE 1.4
 include eco2/source.mk
+include eco2/gates.mk

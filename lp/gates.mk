@@ -9,16 +9,17 @@ GATE_BENCH_RUNS ?= workload stalls reset_smp reset_sys reset_ring
 GATE_BENCH_THREADS ?= 4
 GATE_BENCH_ARGS ?=
 
-# Run the bench into folder $(1) on the RTL files $(2).
+# Run the bench into folder $(1) on the RTL files $(2): the runs $(3) on the cases of the
+# source copy $(4).
 define gate_bench
 	THREADS=$(GATE_BENCH_THREADS) PLUSARGS="$(GATE_BENCH_ARGS)" \
 	  SIMULATE_COMMAND="$(call SIMULATE_THREAD,$(1)/files.f,gate_bench)" \
-	  tests/lp/gate_bench.sh $(1) $(LP_SOURCE)/tests/cases "$(GATE_BENCH_RUNS)" $(CELL_MODELS) $(SRAM_MODEL) $(2)
+	  tests/lp/gate_bench.sh $(1) $(4)/tests/cases "$(3)" $(CELL_MODELS) $(SRAM_MODEL) $(2)
 endef
 
 .PHONY: lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide lp-gate-bench-mutant-98
 lp-gate-bench: $(LP_SOURCE)/done
-	@$(call gate_bench,$(GATE_BENCH_DIR)/build,$(LP_RTL))
+	@$(call gate_bench,$(GATE_BENCH_DIR)/build,$(LP_RTL),$(GATE_BENCH_RUNS),$(LP_SOURCE))
 
 # Run the bench on a copy of the build's RTL whose reader gate request is changed by the
 # sed script $(2), and pass only if it fails with a line that matches $(3). The script
@@ -30,7 +31,7 @@ define gate_bench_fault
 	@if cmp -s $(LP_SOURCE)/rtl/$(or $(4),rdc_buffer_read.sv) $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv); then \
 	  echo "FAIL lp-gate-bench-$(1): the fault changed nothing"; exit 1; fi
 	@diff $(LP_SOURCE)/rtl/$(or $(4),rdc_buffer_read.sv) $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv) | grep '^[<>]'
-	@if $(call gate_bench,$(GATE_BENCH_DIR)/$(1)/build,$(addprefix $(GATE_BENCH_DIR)/$(1)/rtl/,$(notdir $(LP_RTL)))) \
+	@if $(call gate_bench,$(GATE_BENCH_DIR)/$(1)/build,$(addprefix $(GATE_BENCH_DIR)/$(1)/rtl/,$(notdir $(LP_RTL))),$(GATE_BENCH_RUNS),$(LP_SOURCE)) \
 	  > $(GATE_BENCH_DIR)/$(1)/bench.out 2>&1; then \
 	  cat $(GATE_BENCH_DIR)/$(1)/bench.out; echo "FAIL lp-gate-bench-$(1): the bench passed the changed request"; exit 1; fi
 	@grep -E '^FAIL' $(GATE_BENCH_DIR)/$(1)/bench.out

@@ -153,6 +153,7 @@ module gate_bench;
   real   ready_delay = 4.0;
   real   ring_delay = 10.0;
   int    reset_slot = 3;                 // resets fall in a block at this slot or later
+  int    case_words = 0;                 // leading words of the port compared with the case
   bit    comparing = 1'b0;
   int    sys_cycle = 0;
   int    smp_reset_cycle = -1;
@@ -546,6 +547,27 @@ module gate_bench;
     return sum;
   endfunction
 
+  // HELD SPAN
+  // read_enable low, a track held and the read pipeline drained. A run sets held_watch while it
+  // keeps reading disabled, and once the state is reached it must last until the watch ends.
+  bit held_watch = 1'b0;
+  bit held_before = 1'b0;
+  bit held_reached = 1'b0;
+  int held_cycles = 0;
+  int held_edges = 0;
+  int held_breaks = 0;
+
+  function automatic bit held_disabled();
+    return gated.u_registers.sys_control_bit === 1'b0 && track_pending() && reader_idle() && !sys_write_in_flight();
+  endfunction
+
+  // The cycle under way is dropped as well, since a reset that ends the span within it opens the
+  // gate for the next edge.
+  task automatic end_held_watch();
+    held_watch  = 1'b0;
+    held_before = 1'b0;
+  endtask
+
   // IDLE SPAN
   // An edge at a rising clk_sys edge follows from the state after the edge before, so the state
   // is sampled on each falling edge and judged against the edges up to the next falling edge.
@@ -560,6 +582,7 @@ module gate_bench;
 
   always @(negedge clk_sys) begin
     int edges;
+    bit held_now;
     edges        = gated_edges() - edges_before;
     edges_before = gated_edges();
     if (comparing) begin
@@ -571,6 +594,15 @@ module gate_bench;
             $display("EDGE %s at %0.1f ns: %0d gated edges with no track pending", run_name, $realtime, edges);
         end
       end
+      if (held_before) begin
+        held_cycles++;
+        if (edges != 0) begin
+          held_edges += edges;
+          if (held_edges <= PRINT_LIMIT)
+            $display("EDGE %s at %0.1f ns: %0d gated edges with a track held and read_enable low",
+                     run_name, $realtime, edges);
+        end
+      end
       span = (edges == 0) ? span + 1 : 0;
       if (span > longest_span)
         longest_span = span;
@@ -579,6 +611,15 @@ module gate_bench;
     end
     forced_before = forced_edges();
     idle_before   = reader_idle() && !track_pending() && !sys_write_in_flight();
+
+    held_now = held_watch && held_disabled();
+    if (comparing && held_watch && held_reached && !held_now) begin
+      held_breaks++;
+      if (held_breaks <= PRINT_LIMIT)
+        $display("HELD %s at %0.1f ns: the held state ended with reading still disabled", run_name, $realtime);
+    end
+    held_reached = held_reached || (comparing && held_now);
+    held_before  = comparing && held_now;
   end
 
   // STREAM MONITOR
@@ -590,6 +631,7 @@ module gate_bench;
   int framing_errors = 0;
   int stream_errors = 0;
   int last_word_cycle = 0;
+  int first_word_cycle = -1;
 
   // smp reset finish
   bit finish_armed = 1'b0;
@@ -631,6 +673,8 @@ module gate_bench;
   task automatic take_word();
     words_taken++;
     last_word_cycle = sys_cycle;
+    if (first_word_cycle < 0)
+      first_word_cycle = sys_cycle;
 
     if (after_finish) begin
       if (gated_sb_id !== 8'd0 || word_index != 0)
@@ -675,7 +719,7 @@ module gate_bench;
     if (gated_sb_last !== (word_index == WORDS - 1))
       frame_fail($sformatf("slot %0d word %0d: sb_last %b", gated_sb_id, word_index, gated_sb_last));
 
-    if (run_name == "workload" && words_taken <= stream_length) begin
+    if (words_taken <= case_words) begin
       logic [47:0] expected;
       expected = stream_file[words_taken - 1];
       if (gated_sb_data !== expected[31:0] || gated_sb_last !== expected[32] || gated_sb_erasure !== expected[33]
@@ -934,6 +978,112 @@ module gate_bench;
           $sformatf("TRACKS_READ %0d of %0d tracks", tracks_read, windows));
   endtask
 
+  // READING DISABLED
+  // The firmware clears read_enable while the first track is written, so that track is held
+  // with the reader idle. The reader has not left slot 0, so the overrun check drops every
+  // block of the second track and the track end counts it lost.
+  realtime ring_reset_time = -1.0;
+  realtime enable_rise_time = -1.0;
+  int      ring_reset_cycle = 0;
+
+  always @(negedge rst_ring_n)
+    if (comparing) begin
+      ring_reset_time  = $realtime;
+      ring_reset_cycle = sys_cycle;
+    end
+
+  always @(posedge gated.u_registers.sys_control_bit)
+    if (comparing && held_reached && enable_rise_time < 0.0)
+      enable_rise_time = $realtime;
+
+  task automatic disable_reading();
+    wait_adc(open_index[0] + 2000);
+    ring_write(REG_SYS_CONTROL, 8'h00);
+    ring_idle(30);
+    held_watch = 1'b1;
+  endtask
+
+  task automatic wait_words(input int count, input int limit);
+    int start;
+    start = sys_cycle;
+    while (words_taken < count && sys_cycle - start < limit)
+      @(posedge clk_sys);
+  endtask
+
+  // Held track readout
+  task automatic stream_held(input logic [7:0] tracks_before, input int words_before);
+    logic [7:0] tracks_read;
+    logic [7:0] overruns;
+    logic [7:0] lost;
+    wait_streaming(1, 20);
+    sys_control_toggle();
+    wait_words(words_before + TRACK_WORDS, 2 * TRACK_WORDS + 2000);
+    repeat (300) @(posedge clk_sys);
+    background_on = 1'b0;
+    final_reads(tracks_read, overruns, lost);
+    check(words_taken == words_before + TRACK_WORDS && track_starts == 1 && stream_errors == 0
+          && tracks_read === tracks_before + 8'd1, "held track",
+          $sformatf("%0d words from the gated copy once reading resumed, %0d expected, %0d unlike the case's first track; TRACKS_READ %0d, then %0d",
+                    words_taken - words_before, TRACK_WORDS, stream_errors, tracks_before, tracks_read));
+  endtask
+
+  task automatic run_read_disabled();
+    logic [7:0] tracks_before;
+    logic [7:0] overruns_before;
+    logic [7:0] lost_before;
+    logic [7:0] tracks_held;
+    logic [7:0] overruns_held;
+    logic [7:0] lost_held;
+    int         words_before;
+    start_tape();
+    background_on = 1'b1;
+    disable_reading();
+    final_reads(tracks_before, overruns_before, lost_before);
+
+    wait_adc(close_index[1] + DRAIN + 400);
+    final_reads(tracks_held, overruns_held, lost_held);
+    check(overruns_held > overruns_before && lost_held === lost_before + 8'd1 && tracks_held === tracks_before
+          && words_taken == 0, "track lost",
+          $sformatf("with reading disabled OVERRUN_COUNT went from %0d to %0d, LOST_TRACKS from %0d to %0d, TRACKS_READ from %0d to %0d, %0d words streamed",
+                    overruns_before, overruns_held, lost_before, lost_held, tracks_before, tracks_held, words_taken));
+
+    end_held_watch();
+    words_before = words_taken;
+    ring_write(REG_SYS_CONTROL, 8'h01);
+    stream_held(tracks_held, words_before);
+  endtask
+
+  // A ring reset alone returns SYS_CONTROL to 0x01 with no clk_sys edge, since the register's
+  // reset is asynchronous. The pending request then opens the gate, and the held track streams.
+  task automatic run_read_disabled_reset_ring();
+    logic [7:0] tracks_before;
+    logic [7:0] overruns_before;
+    logic [7:0] lost_before;
+    logic [7:0] control;
+    int         words_before;
+    start_tape();
+    background_on = 1'b1;
+    disable_reading();
+    final_reads(tracks_before, overruns_before, lost_before);
+
+    wait (held_cycles >= IDLE_SPAN_MIN + 200);
+    background_on = 1'b0;
+    ring_lock();
+    end_held_watch();
+    words_before = words_taken;
+    pulse_reset(2, 300.0);
+    repeat (4) @(posedge clk_ring);
+    ring_busy = 1'b0;
+    ring_read(REG_SYS_CONTROL, control);
+    background_on = 1'b1;
+    wait (track_starts >= 1);
+    check(control === 8'h01 && ring_reset_time >= 0.0 && enable_rise_time >= ring_reset_time && words_before == 0,
+          "ring reset",
+          $sformatf("SYS_CONTROL reads %02h, read_enable rose %0.1f ns after rst_ring_n fell, first word of the held track %0d clk_sys cycles after it",
+                    control, enable_rise_time - ring_reset_time, first_word_cycle - ring_reset_cycle));
+    stream_held(tracks_before, words_before);
+  endtask
+
   // MAIN
   initial begin
     real watchdog_ns;
@@ -955,6 +1105,11 @@ module gate_bench;
       $display("FAIL run %s", run_name);
       $finish;
     end
+    case (run_name)
+      "workload":                                  case_words = stream_length;
+      "read_disabled", "read_disabled_reset_ring": case_words = TRACK_WORDS;
+      default:                                     case_words = 0;
+    endcase
     // Flops behind closed gates see no clock in reset, so their reset net must fall. A first pulse
     // takes the synchronizer outputs high from any start state, and the second one resets the design.
     #(5.0);
@@ -977,12 +1132,14 @@ module gate_bench;
     watchdog_ns = adc_cycles * smp_period + 3.0 * readout_cycles * sys_period + 2.0e6;
     fork
       case (run_name)
-        "workload":   run_workload();
-        "stalls":     run_stalls();
-        "reset_smp":  run_reset_smp();
-        "reset_sys":  run_reset_sys();
-        "reset_ring": run_reset_ring();
-        default:      check(1'b0, "setup", $sformatf("unknown run %s", run_name));
+        "workload":                 run_workload();
+        "stalls":                   run_stalls();
+        "reset_smp":                run_reset_smp();
+        "reset_sys":                run_reset_sys();
+        "reset_ring":               run_reset_ring();
+        "read_disabled":            run_read_disabled();
+        "read_disabled_reset_ring": run_read_disabled_reset_ring();
+        default:                    check(1'b0, "setup", $sformatf("unknown run %s", run_name));
       endcase
       begin
         #(watchdog_ns);
@@ -1019,6 +1176,12 @@ module gate_bench;
     if (run_name == "workload")
       check(longest_span >= IDLE_SPAN_MIN, "idle span",
             $sformatf("%0d clk_sys cycles with no edge on the nine gated clocks, at least %0d", longest_span, IDLE_SPAN_MIN));
+    if (run_name == "read_disabled" || run_name == "read_disabled_reset_ring") begin
+      $display("FIGURE %s held_span %0d held_edges %0d", run_name, held_cycles, held_edges);
+      check(held_cycles >= IDLE_SPAN_MIN && held_edges == 0 && held_breaks == 0, "idle span",
+            $sformatf("%0d gated edges in %0d clk_sys cycles with a track held and read_enable low (at least %0d cycles, no edge), %0d breaks in the held state",
+                      held_edges, held_cycles, IDLE_SPAN_MIN, held_breaks));
+    end
     if (run_name == "reset_smp")
       check(smp_reset_cycle >= 0 && finish_done && finish_errors == 0 && finish_cycles <= FINISH_LIMIT
             && tracks_after_reset > 0, "smp reset finish",
