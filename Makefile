@@ -402,4 +402,6 @@ include lp/gates.mk
 
 # RELEASE 1.4
 include eco2/source.mk
+include tools/eco2.mk
+include eco2/eco2.mk
 include eco2/gates.mk
