@@ -405,3 +405,4 @@ include eco2/source.mk
 include tools/eco2.mk
 include eco2/eco2.mk
 include eco2/gates.mk
+include eco2/power_span.mk
