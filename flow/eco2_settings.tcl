@@ -13,3 +13,4 @@ set eco_new_net read_request_enabled
 set eco_and_master sky130_fd_sc_hd__a21o_1       ;# B1 left on the tie net, so X = A1 & A2
 set eco_long_wire 600.0          ;# um, Manhattan; a longer connection stops the stage for a repeater pair
 set eco_signal_layers met1-met3
+set spares_in_use {spare_east_03_a21o_a}   ;# the floorplan check holds the rest of the groups free

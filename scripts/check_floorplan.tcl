@@ -185,12 +185,17 @@ verdict [expr {[llength $wrong_layer] == 0}] "pin layers" "signal pins on met2 a
 
 # ROUTING LAYERS
 set high {}
+set decoder [odb::new_dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer {met5} {
-    if {[$wire getLength] > 0 && [string first $layer [$wire getRawWireData]] >= 0} { lappend high [$net getName] }
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    if {[[$decoder getLayer] getName] eq "met5"} {
+      lappend high [$net getName]
+      break
+    }
   }
 }
 verdict [expr {$signal_layers eq "met1-met4" && [llength $high] == 0}] "signal layers" "flow setting $signal_layers, [llength $high] signal nets above met4"
@@ -358,13 +363,16 @@ if {[info exists spare_cells]} {
   set planned [expr {max(3, round($netlist_cells * $spare_share / $group_size))}]
 
   # Groups by name (spare_AREA_NN_CELL), each checked for its contents, its wiring (every
-  # input on the tie cell's low output, every output open), its fixing and its place.
+  # input on the tie cell's low output, every output open, but for the spares that the
+  # settings list in use), its fixing and its place.
   set groups [dict create]
   foreach inst [$block getInsts] {
     if {[regexp {^(spare_([a-z]+)_[0-9]+)_} [$inst getName] -> prefix]} { dict lappend groups $prefix $inst }
   }
   set by_area [dict map {name area} $areas { expr 0 }]
   set faults {}
+  set in_use {}
+  if {![info exists spares_in_use]} { set spares_in_use {} }
   foreach prefix [lsort -dictionary [dict keys $groups]] {
     set members [dict get $groups $prefix]
     set contents [dict create]
@@ -384,12 +392,17 @@ if {[info exists spare_cells]} {
       lassign $box x1 y1 x2 y2
       set box [list [expr {min($x1, [$cell xMin])}] [expr {min($y1, [$cell yMin])}] [expr {max($x2, [$cell xMax])}] [expr {max($y2, [$cell yMax])}]]
       if {[[$inst getMaster] getName] eq $spare_tie} continue
+      set free 1
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
-        if {[$iterm isInputSignal] && ($low eq "NULL" || $net ne $low)} { lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not tied" }
-        if {[$iterm isOutputSignal] && $net ne "NULL"} { lappend problems "[$inst getName]/[[$iterm getMTerm] getName] connected" }
+        if {([$iterm isInputSignal] && ($low eq "NULL" || $net ne $low)) || ([$iterm isOutputSignal] && $net ne "NULL")} {
+          set free 0
+          if {[$inst getName] ni $spares_in_use} { lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not free" }
+        }
       }
+      if {!$free} { lappend in_use [$inst getName] }
+      if {$free && [$inst getName] in $spares_in_use} { lappend problems "[$inst getName] listed in use but free" }
     }
     set where ""
     dict for {name area} $areas {
@@ -427,6 +440,8 @@ if {[info exists spare_cells]} {
     set here [dict get $by_area $name]
     verdict [expr {$here >= 1 && abs($here - max(1.0, $share)) < 1.0}] "spare groups $name" [format "%d groups (%.1f by the area's size)" $here $share]
   }
+  verdict [expr {[lsort $in_use] eq [lsort $spares_in_use]}] "spares in use" \
+    "[llength $in_use] in use [join $in_use ", "], [llength $spares_in_use] listed in the settings"
   verdict [expr {[llength $faults] == 0}] "spare contents" "$count groups checked, [llength $faults] faulty [join [lrange $faults 0 2] ", "]"
 }
 

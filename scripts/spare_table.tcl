@@ -29,11 +29,50 @@ if {[dict size $groups] == 0} {
 }
 set area_order {west spine east}
 
+# PLACED LOGIC AROUND EACH GROUP
+# The groups were spread by area, not by where the logic stands. The share of a window of
+# 200 um on a side, centred on the group, that the design's cells cover (fill, decap, taps
+# and spares left out) tells whether a group stands inside the placed logic or in empty
+# core. Macros and their halos are taken out of the window first.
+set window [ord::microns_to_dbu 200.0]
+set logic_threshold 10.0         ;# % covered, below which a group stands in empty core
+set logic_boxes {}
+set macro_boxes {}
+set halo [ord::microns_to_dbu $macro_halo]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    continue
+  }
+  if {[string match spare_* [$inst getName]] || [regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} continue
+  lappend logic_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {max(0, min($ax2, $bx2) - max($ax1, $bx1)) * max(0, min($ay2, $by2) - max($ay1, $by1))}
+}
+proc logic_share {x y} {
+  global window logic_boxes macro_boxes block
+  set core [$block getCoreArea]
+  set frame [list [expr {max([$core xMin], $x - $window / 2)}] [expr {max([$core yMin], $y - $window / 2)}] \
+    [expr {min([$core xMax], $x + $window / 2)}] [expr {min([$core yMax], $y + $window / 2)}]]
+  set free [overlap $frame $frame]
+  foreach box $macro_boxes { set free [expr {$free - [overlap $frame $box]}] }
+  set covered 0
+  foreach box $logic_boxes { incr covered [overlap $frame $box] }
+  expr {$free > 0 ? 100.0 * $covered / $free : 0.0}
+}
+
 set rows {}
 set flops {}
 set contents ""
 set tie ""
 set by_area [dict create]
+set by_setting [dict create logic 0 "empty core" 0]
 foreach prefix [lsort -dictionary [dict keys $groups]] {
   regexp {^spare_([a-z]+)_} $prefix -> area
   set members [dict get $groups $prefix]
@@ -79,8 +118,12 @@ foreach prefix [lsort -dictionary [dict keys $groups]] {
     exit 1
   }
   dict incr by_area $area
+  set share [logic_share [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  set setting [expr {$share >= $logic_threshold ? "logic" : "empty core"}]
+  dict incr by_setting $setting
   lappend rows [list [lsearch -exact $area_order $area] "``$prefix``" $area [um $x1] [um $y1] \
-    "[um [expr {$x2 - $x1}]] x [um [expr {$y2 - $y1}]]" [expr {[llength $used] ? [join $used ", "] : "--"}]]
+    "[um [expr {$x2 - $x1}]] x [um [expr {$y2 - $y1}]]" [format %.0f $share] $setting \
+    [expr {[llength $used] ? [join $used ", "] : "--"}]]
 }
 set rows [lsort -integer -index 0 $rows]
 set rows [lmap row $rows { lrange $row 1 end }]
@@ -134,11 +177,15 @@ puts $file [rst_table {Cell "In each group"} [lmap {name count} $contents { list
 puts $file ""
 if {[llength $flops]} {
   puts $file [paragraph "The spare flops ([join [lmap name $flops { format "``%s``" $name }] ", "]) have CLK, D, SCD and SCE tied\
-low and are on no scan chain. Every spare output is open."]
+low and are on no scan chain. Every spare output is open unless the spare is listed as in use."]
 }
 puts $file [paragraph "Each group is given by the south-west corner of its cells and their extent, in um\
 from the die's south-west corner. A spare that drives a net or whose inputs have left\
-the tie net is listed as in use."]
-puts $file [rst_table {Group Area "x (um)" "y (um)" "Size (um)" "In use"} $rows]
+the tie net is listed as in use. Logic is the share of a window of 200 um on a side,\
+centred on the group and clear of the macros and their halos, that the design's cells\
+cover (fill, decap, taps and spares left out). A group under [format %.0f $logic_threshold]% stands in empty core,\
+where a change would need long wires: [dict get $by_setting logic] groups stand in the placed logic\
+and [dict get $by_setting "empty core"] in empty core."]
+puts $file [rst_table {Group Area "x (um)" "y (um)" "Size (um)" "Logic (%)" "Setting" "In use"} $rows]
 close $file
 puts "spare table: [dict size $groups] groups ($areas_text) written to $output"
