@@ -243,7 +243,7 @@ doc/layout.png: $(REPORTS)/final.png
 	magick $< -resize 800x $@
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, and the last line counts them. Once the three
+# Every step runs even after a failure, and the last line counts them. Once the four
 # patched copies of the sources are made, two lanes run side by side: the sign-off
 # command's function checks and the simulator benches in one, the layout steps and their
 # checks in the other. They share only those copies, whose stamps are written through a
@@ -252,7 +252,8 @@ doc/layout.png: $(REPORTS)/final.png
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-bad \
-  lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide
+  lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide \
+  eco2-function eco2-gate-bench eco2-gate-bench-release13
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \
   fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad \
@@ -280,7 +281,7 @@ ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
 	@all=$$(date +%s); \
 	echo "== sources"; \
-	if $(MAKE) --no-print-directory $(ECO1_SOURCE)/done $(FAST_SOURCE)/done $(LP_SOURCE)/done; then prepared=1; \
+	if $(MAKE) --no-print-directory $(ECO1_SOURCE)/done $(FAST_SOURCE)/done $(LP_SOURCE)/done $(ECO2_SOURCE)/done; then prepared=1; \
 	else prepared=0; echo "FAILED sources"; fi; \
 	$(MAKE) --no-print-directory ci-bench > $(CI_LOG)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-layout 2>&1 | tee $(CI_LOG)/layout.log; \
@@ -317,8 +318,10 @@ ci-%:
 # SIGN-OFF
 # Every configuration from a clean checkout: release 1.0's layout, the release 1.1 ECO on
 # it, the fast grade of release 1.2 and the low-power build of release 1.3 on its
-# footprint, the sign-off command and the project's own checks on each routed design. Every part runs even after a failure, the last line
-# counts them, and any failure fails the target. SIGNOFF_ARGS can add --record.
+# footprint, the release 1.4 metal-only change on release 1.3's layout, the sign-off
+# command and the project's own checks on each routed design. Every part runs even after
+# a failure, the last line counts them, and any failure fails the target. SIGNOFF_ARGS
+# can add --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
   eco-layout eco-command eco-clock-report eco-scan-shift eco-four-state eco-equivalence \
@@ -326,7 +329,10 @@ SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
   fast-unit-loop fast-unit-pilot \
   lp-layout lp-check-floorplan lp-command lp-clock-report lp-clock-report-bad-bank lp-scan-shift lp-four-state \
   lp-equivalence lp-equivalence-bad lp-gate-bench lp-mutant-answers lp-power-breakdown eco-power-breakdown \
-  lp-power-breakdown-bad
+  lp-power-breakdown-bad \
+  eco2-layout eco2-check-floorplan eco2-check-floorplan-bad eco2-command eco2-clock-report eco2-clock-compare-bad eco2-nets-bad eco2-finish-bad \
+  eco2-scan-shift eco2-four-state eco2-equivalence eco2-equivalence-bad eco2-gate-bench eco2-gate-bench-release13 \
+  eco2-gate-bench-mutant-98 eco2-power-span eco2-power-span-bad
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-)
@@ -365,6 +371,15 @@ signoff-lp-check-floorplan:
 
 signoff-lp-command:
 	$(MAKE) --no-print-directory lp-signoff-command
+
+signoff-eco2-layout:
+	$(MAKE) --no-print-directory eco2
+
+signoff-eco2-command:
+	$(MAKE) --no-print-directory eco2-signoff-command
+
+signoff-eco2-clock-report:
+	$(MAKE) --no-print-directory eco2-reports
 
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final

@@ -18,9 +18,9 @@ ifneq ($(BUILD),$(ECO2_BUILD))
 .PHONY: eco2 eco2-layout eco2-synth eco2-patch eco2-route eco2-reports eco2-clock-compare eco2-nets eco2-masks \
   eco2-spare-table eco2-nets-bad eco2-finish-bad eco2-clock-compare-bad
 eco2: lp
-	$(MAKE) --no-print-directory eco2-layout
+	$(MAKE) --no-print-directory eco2-layout eco2-reports
 
-eco2-layout: $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/synth.v eco2-reports eco2-nets eco2-masks
+eco2-layout: $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/synth.v eco2-nets eco2-masks
 	$(ECO2_FLOW) $(ECO2_REPORTS)/final.png
 
 eco2-patch: $(ECO2_BUILD)/patch.def
@@ -183,3 +183,78 @@ eco2-spare-table: $(ECO2_BUILD)/final.def
 	$(ECO2_FLOW) spare-table SPARE_TABLE_DEF=$(ECO2_BUILD)/final.def
 
 endif
+
+# OWN CHECKS ON THE RELEASE 1.4 LAYOUT
+# As for release 1.3: the floorplan and spare check against release 1.0's footprint,
+# equivalence of the final netlist with the patched RTL from reset, the scan shift through
+# all eight chains and the four-state check of the patched copy.
+.PHONY: eco2-check-floorplan eco2-check-floorplan-bad eco2-equivalence eco2-equivalence-bad eco2-scan-shift eco2-four-state \
+  eco2-signoff-command eco2-function eco2-views eco2-views-bad
+# The spare plan follows release 1.3's synthesized netlist, read from its floorplan.
+eco2-check-floorplan: GRADE_SETTINGS = $(ECO2_SETTINGS)
+eco2-check-floorplan: $(ECO2_BUILD)/final.def
+	$(call require_files,$(BUILD)/final.def $(LP_BUILD)/floorplan.def,eco2-check-floorplan)
+	env FOOTPRINT_REFERENCE=$(BUILD)/final.def CHECK_DEF=$(ECO2_BUILD)/final.def CHECK_FLOORPLAN_DEF=$(LP_BUILD)/floorplan.def \
+	  $(VIEWER) scripts/check_floorplan.tcl
+
+# The check must fail on the same layout read with release 1.3's settings, which list no
+# spare in use.
+eco2-check-floorplan-bad: GRADE_SETTINGS = flow/lp_settings.tcl
+eco2-check-floorplan-bad: $(ECO2_BUILD)/final.def
+	$(call require_files,$(BUILD)/final.def $(LP_BUILD)/floorplan.def,eco2-check-floorplan-bad)
+	@mkdir -p $(ECO2_BAD_DIR)
+	@if env FOOTPRINT_REFERENCE=$(BUILD)/final.def CHECK_DEF=$(ECO2_BUILD)/final.def CHECK_FLOORPLAN_DEF=$(LP_BUILD)/floorplan.def \
+	    $(VIEWER) scripts/check_floorplan.tcl > $(ECO2_BAD_DIR)/check_floorplan.log 2>&1; then \
+	  echo "FAIL eco2-check-floorplan-bad: the check passed a spare in use that the settings do not list"; exit 1; fi
+	@grep '^FAIL' $(ECO2_BAD_DIR)/check_floorplan.log
+	@grep -q '^FAIL spare contents .*spare_east_03_a21o_a/A1 not free' $(ECO2_BAD_DIR)/check_floorplan.log \
+	  || { echo "FAIL eco2-check-floorplan-bad: failed for another reason"; exit 1; }
+	@echo "PASS eco2-check-floorplan-bad: the check failed on a spare in use that the settings do not list, as it must"
+
+eco2-equivalence: $(ECO2_SOURCE)/done
+	$(call require_files,$(ECO2_BUILD)/final.v,eco2-equivalence)
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO2_BUILD)/final.v \
+	  EQUIVALENCE_DIR=$(ECO2_BUILD)/equivalence_final EQUIVALENCE_RTL="$(ECO2_RTL)" \
+	  EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'"
+
+# The same check must fail on release 1.3's final netlist, whose read gate request is not
+# qualified by read_enable.
+eco2-equivalence-bad: $(ECO2_SOURCE)/done
+	$(call require_files,$(LP_BUILD)/final.v,eco2-equivalence-bad)
+	@if $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LP_BUILD)/final.v \
+	    EQUIVALENCE_DIR=$(ECO2_BUILD)/equivalence_release13 EQUIVALENCE_RTL="$(ECO2_RTL)" \
+	    EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'" \
+	    > $(ECO2_BUILD)/equivalence_release13.out 2>&1; then \
+	  cat $(ECO2_BUILD)/equivalence_release13.out; echo "FAIL eco2-equivalence-bad: release 1.3's netlist passed"; exit 1; fi
+	@tail -5 $(ECO2_BUILD)/equivalence_release13.out
+	@echo "PASS eco2-equivalence-bad: release 1.3's netlist is not equivalent to the patched RTL, as it must be"
+
+eco2-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO2_BUILD)/final.v SCAN_DIR=$(CHECK_DIR)/eco2_scan
+
+eco2-four-state: $(ECO2_SOURCE)/done
+	$(MAKE) --no-print-directory four-state CHECK_RTL="$(ECO2_RTL)" FOUR_STATE_DIR=$(CHECK_DIR)/eco2_four_state
+
+# The sign-off command on release 1.4's configuration; its verdict line decides.
+eco2-signoff-command:
+	@mkdir -p build/signoff
+	@set -o pipefail; signoff run signoff/$(ECO2).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(ECO2).out
+	@grep -q '^SIGNOFF PASS' build/signoff/$(ECO2).out
+
+# CONTINUOUS INTEGRATION
+# The lock and design checks on the patched copy.
+eco2-function: $(ECO2_SOURCE)/done
+	signoff run signoff/$(ECO2).toml --only lock,design --out build/signoff/ci_eco2_function -j $(SIGNOFF_CORES)
+
+# HAND-OFF VIEWS
+# Written from release 1.0's SDCs into the release's own folder; the abstract must equal
+# release 1.3's, since a chip that took release 1.3 takes this one in the same slot.
+ECO2_VIEWS = $(ECO2_FLOW) VIEW_REFERENCE_LEF=$(LP_BUILD)/views/$(DESIGN).lef
+
+eco2-views: $(ECO2_BUILD)/final.def
+	$(call require_files,$(LP_BUILD)/views/$(DESIGN).lef,eco2-views)
+	$(ECO2_VIEWS) views
+
+eco2-views-bad: $(ECO2_BUILD)/final.def
+	$(call require_files,$(LP_BUILD)/views/$(DESIGN).lef,eco2-views-bad)
+	$(ECO2_VIEWS) views-bad
