@@ -217,17 +217,12 @@ eco2-equivalence: $(ECO2_SOURCE)/done
 	  EQUIVALENCE_DIR=$(ECO2_BUILD)/equivalence_final EQUIVALENCE_RTL="$(ECO2_RTL)" \
 	  EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'"
 
-# The same check must fail on release 1.3's final netlist, whose read gate request is not
-# qualified by read_enable.
+# The check, from reset as above, must fail on a copy of the final netlist with one gate
+# changed.
 eco2-equivalence-bad: $(ECO2_SOURCE)/done
-	$(call require_files,$(LP_BUILD)/final.v,eco2-equivalence-bad)
-	@if $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LP_BUILD)/final.v \
-	    EQUIVALENCE_DIR=$(ECO2_BUILD)/equivalence_release13 EQUIVALENCE_RTL="$(ECO2_RTL)" \
-	    EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'" \
-	    > $(ECO2_BUILD)/equivalence_release13.out 2>&1; then \
-	  cat $(ECO2_BUILD)/equivalence_release13.out; echo "FAIL eco2-equivalence-bad: release 1.3's netlist passed"; exit 1; fi
-	@tail -5 $(ECO2_BUILD)/equivalence_release13.out
-	@echo "PASS eco2-equivalence-bad: release 1.3's netlist is not equivalent to the patched RTL, as it must be"
+	$(call require_files,$(ECO2_BUILD)/final.v,eco2-equivalence-bad)
+	$(ECO2_FLOW) equivalence-bad EQUIVALENCE_NETLIST=$(ECO2_BUILD)/final.v EQUIVALENCE_RTL="$(ECO2_RTL)" \
+	  EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'"
 
 eco2-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO2_BUILD)/final.v SCAN_DIR=$(CHECK_DIR)/eco2_scan
