@@ -20,8 +20,16 @@ ifneq ($(BUILD),$(ECO2_BUILD))
 eco2: lp
 	$(MAKE) --no-print-directory eco2-layout eco2-reports
 
-eco2-layout: $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/synth.v eco2-nets eco2-masks
+eco2-layout: $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/synth.v eco2-nets eco2-masks $(ECO2_REPORTS)/eco2_detail.png
 	$(ECO2_FLOW) $(ECO2_REPORTS)/final.png
+
+# PICTURE
+# The changed nets and the spare in use, with the cells around them.
+$(ECO2_REPORTS)/eco2_detail.png: $(ECO2_BUILD)/final.def flow/eco2_picture.tcl
+	$(call eco2_run,picture,$(ECO2_VIEWER) flow/eco2_picture.tcl)
+
+doc/eco2_detail.png: $(ECO2_REPORTS)/eco2_detail.png
+	magick $< -resize 900x $@
 
 eco2-patch: $(ECO2_BUILD)/patch.def
 eco2-route: $(ECO2_BUILD)/final.def
