@@ -29,6 +29,15 @@ shift with the test enable, the crossing entries, the resets of ``clk_sys``
 and ``clk_ring`` alone, ring writes and stalls held. The four faults it found
 are rows 27 to 30, and the plan was corrected for each.
 
+The plan of release 1.4, the metal-only change on the low-power build, was
+reviewed in the same way against the requirements, the release 1.3 patch, the
+reader and register RTL, the interface, the spare table, run records 09 and 11
+and the sign-off command's rules on frozen layouts, equivalence and power. The
+qualified enable held through a track start, the ``SYS_CONTROL`` write landing,
+the pipeline drain, each reset alone, a stopped ``clk_sys`` and scan shift, and
+``hand_ready`` was shown not to be needed. The five faults it found are rows 31
+to 35, and the plan was corrected for each.
+
 The fixes are those in the specification and the sign-off configurations.
 Every row names the testbench run, unit test, flow check or run that covers
 it.
@@ -315,3 +324,52 @@ it.
      - The build's configuration has an entry only if the check reports the
        spares. It did not, so there is none.
      - structure check of the sign-off (run 11)
+   * - 31
+     - The router's incremental mode rips up neighbouring nets, clock nets
+       among them, and the frozen clock-tree item compares cells, places and
+       sinks, not wires, so wires moved beside the change would go unseen and
+       the mask list would grow.
+     - serious
+     - Every net but the changed ones is held as special wiring while they
+       are routed, the release wiring is put back, and the nets that differ
+       from release 1.3's DEF are listed beside the mask count.
+     - net comparison (``make eco2-nets``, 4 nets, all changed) and its failing
+       run (``make eco2-nets-bad``), mask comparison (run 12)
+   * - 32
+     - The new cell sits in the read gates' enable path and will likely set
+       its slack, and new wires beside clock wires moved a clock arrival by
+       12 ps and ``clk_sys`` insertion by 35 ps in release 1.1's ECO, so
+       figures held within 5 ps of release 1.3 would fail.
+     - serious
+     - Each enable slack is held to at least 0 (aim 0.3 ns) and its change
+       reported, with hold at ff on the changed paths and their slew, and the
+       clock figures are compared with release 1.3's within 40 ps.
+     - timing of both layouts and the clock comparison (``make
+       eco2-reports``) and its failing run (``make eco2-clock-compare-bad``)
+   * - 33
+     - With one track held and the reader idle, every block of the next
+       track is dropped and the track is counted lost, so a proof run that
+       expects two tracks to stream fails.
+     - minor
+     - The run expects ``OVERRUN_COUNT`` and ``LOST_TRACKS`` to rise and one
+       track to stream.
+     - gate bench run ``read_disabled`` (``make eco2-gate-bench``)
+   * - 34
+     - A ring reset alone sets ``read_enable`` asynchronously, which has
+       reached the reader's ``start`` at its state flops since release 1.0
+       and now also reaches the read gate's enable latch.
+     - minor
+     - A bench run takes that reset in the disabled state, and the
+       specification lists the crossing with its window. A later base-layer
+       release retimes ``read_enable``.
+     - gate bench run ``read_disabled_reset_ring``, specification
+       (Reset-domain crossings)
+   * - 35
+     - No cell may be added or resized, and release 1.1's ECO left a long
+       connection at 1.75 ns slew.
+     - minor
+     - A new connection longer than 600 um needs a pair of spare inverters
+       as its repeater, and the netlist edit stops on one. None was needed,
+       so the repeater itself is untried.
+     - the netlist edit's length check; the longest new connection is 82 um
+       (run 12)
