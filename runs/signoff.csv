@@ -27,6 +27,20 @@ gansu_rdc_eco1,setup_slack_ns,1.91457
 gansu_rdc_eco1,synth_cells,25501
 gansu_rdc_eco1,timed_endpoints,23049
 gansu_rdc_eco1,wire_length_um,1.71835e+06
+gansu_rdc_eco2,bench_cycles_per_block,1500
+gansu_rdc_eco2,cell_area_um2,302185
+gansu_rdc_eco2,core_area_um2,5.43857e+06
+gansu_rdc_eco2,die_area_um2,5.54058e+06
+gansu_rdc_eco2,excepted_endpoints,9244
+gansu_rdc_eco2,exceptions,20
+gansu_rdc_eco2,hold_slack_ns,0.164292
+gansu_rdc_eco2,max_delays_ns,120.465
+gansu_rdc_eco2,period_ns,11.947
+gansu_rdc_eco2,power_mw,58.3884
+gansu_rdc_eco2,setup_slack_ns,1.57718
+gansu_rdc_eco2,synth_cells,25898
+gansu_rdc_eco2,timed_endpoints,23071
+gansu_rdc_eco2,wire_length_um,1.7067e+06
 gansu_rdc_fast,bench_cycles_per_block,1500
 gansu_rdc_fast,cell_area_um2,301873
 gansu_rdc_fast,core_area_um2,5.43857e+06
