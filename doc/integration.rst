@@ -169,6 +169,77 @@ block at each corner.
      - 1.160 ns
      - 0.777 ns
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with the read gates' pending-request term qualified
+by ``read_enable``, made in metal alone on release 1.3's routed layout with one
+of its spare cells. While the firmware holds ``read_enable`` low and a track
+is held, the read side's clock now stops, which saves 2.26 mW in that state
+(specification, Metal-only change of the low-power build). On the workload,
+where reading is always enabled, the power is release 1.3's.
+
+A chip that took release 1.3 takes release 1.4 in the same slot with new
+masks for six layers only. Every cell, fill cell and tap, the clock tree, the
+power grid, the pins and the abstract are release 1.3's.
+
+.. list-table:: Masks that differ from release 1.3 (run 12, GDS layer by layer)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - GDS layer
+     - Shapes that differ
+     - Area that differs
+   * - mcon
+     - 67/44
+     - 7
+     - 0.20 um2
+   * - met1
+     - 68/20
+     - 14
+     - 39.07 um2
+   * - via
+     - 68/44
+     - 18
+     - 0.36 um2
+   * - met2
+     - 69/20
+     - 16
+     - 23.19 um2
+   * - via2
+     - 69/44
+     - 19
+     - 0.76 um2
+   * - met3
+     - 70/20
+     - 8
+     - 96.54 um2
+
+The other 46 layers of the GDS, li1, via3, met4, via4, met5, the pin and
+label layers and every base layer among them, are equal to release 1.3's.
+
+The change uses ``spare_east_03_a21o_a`` (``a21o_1``, B1 left on its group's
+tie net, so X is A1 and A2). It sits in the east strip beside the reader, 39 um
+from the request buffer, 82 um from the nearest pin of ``read_enable`` and
+59 um from the enable gate that it now drives. Four nets differ from release
+1.3's DEF, each rerouted on met1 to met3: the request (``net3691``), a
+buffered copy of ``read_enable`` (``net1942``), the new net
+``read_request_enabled`` and the group's tie net.
+
+* Timing: release 1.0's constraints for both modes and the port budgets under
+  Port timing, unchanged. Clock insertion, skew, clock pin slew and gate
+  delays are release 1.3's within 1 ps, so the mean insertion table of release
+  1.3 holds.
+* Hand-off views: ``make eco2-views`` writes them from the release's layout and
+  compares the abstract with release 1.3's. The timing models are regenerated
+  from the new parasitics.
+* Reset-domain crossing: a ``clk_ring`` reset alone while reading is disabled
+  and a track is held reaches the read gate's enable latch asynchronously
+  (specification, Reset-domain crossings). Until a release with base-layer
+  changes retimes ``read_enable``, the chip should not assert ``rst_ring_n``
+  alone while reading is disabled and a track is held.
+
 Spare cells
 -----------
 
@@ -176,6 +247,15 @@ The groups are listed below for the next metal-only change. A change takes a
 spare's inputs off its group's tie net and connects its output. The spare
 flops need a clock net as well, which is one more wire from the nearest leaf
 of the clock tree, and a place in a scan chain if they are to be tested.
+
+The groups were spread over each standard-cell area in proportion to its size,
+not where the logic stands, so 23 of the 38 stand in empty core: the west
+area's southern and northern bands and the corners of the east strip. A change
+in the logic near them needs long wires and, past about 600 um, a spare
+inverter pair as a repeater. The 15 groups inside the placed logic are west
+groups 10 to 12, 14 to 16, 19 and 20, the four spine groups and east groups 2
+to 4. Release 1.4 used one ``a21o_1`` of east group 3, so 37 groups are whole
+and east group 3 has its other nine cells free.
 
 .. include:: spare_cells.rst
 

@@ -20,6 +20,7 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 09   e2c9a51   sign-off     +1.915     0        +0.083     0         0      232,016
 10   0049eb6   sign-off     +1.043     0        +0.118     0         0      237,634
 11   0580c26   sign-off     +1.577     0        +0.164     0         0      232,186
+12   fe96ec7   sign-off     +1.577     0        +0.164     0         0      232,186
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -48,6 +49,12 @@ tracks. Run 11 is release 1.3, the low-power build, placed and routed anew on
 release 1.0's footprint with the read side's clocks gated and spare cells,
 and signed off with releases 1.0 to 1.2 from a clean checkout. Its global
 route found 761 gcell edges over the adjusted capacity, each with free tracks.
+Run 12 is release 1.4, a metal-only change of run 11's layout with one spare
+cell, signed off with releases 1.0 to 1.3 from a clean checkout. Its netlist is
+release 1.3's with the spare connected, so its area is release 1.3's. Its
+overflow and DRC columns are those of the route of the four changed nets,
+whose global route wrote no congestion report (it writes one only on
+overflow), and of the finish stage's check of the spliced DEF.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
