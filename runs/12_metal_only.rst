@@ -190,12 +190,13 @@ Sign-off and checks
 -------------------
 
 In run 12, ``make signoff SIGNOFF_ARGS=--record`` on the fresh clone, the sign-off
-command gave SIGNOFF PASS on releases 1.0, 1.1 and 1.2, with the figures of runs 08 to
-10, and no step had failed. The final DEFs of releases 1.0, 1.1 and 1.3 were the same
-byte for byte as those that release 1.3's commit (``4fd657c``) builds (sha256
-``85c4e2b4061afb98``, ``8dd3ef08ccc95ec9`` and ``8bba27f5ee1c9003``). Release 1.3's
-sign-off and the steps of release 1.4 were still running when this record was
-written, so release 1.4's figures below come from the working tree's runs.
+command gave SIGNOFF PASS on releases 1.0, 1.1, 1.2 and 1.3, and the rows that it
+recorded for them equal those of runs 08 to 11 in ``runs/signoff.csv``. No step had
+failed. The final DEFs of releases 1.0, 1.1 and 1.3 were the same byte for byte as
+those that release 1.3's commit (``4fd657c``) builds (sha256 ``85c4e2b4061afb98``,
+``8dd3ef08ccc95ec9`` and ``8bba27f5ee1c9003``). Release 1.3's own checks and the
+steps of release 1.4 were still running when this record was written, so release
+1.4's figures below come from the working tree's runs.
 
 Release 1.4's configuration, with ``--record`` in the working tree (37 minutes,
 8 jobs), in brief::
