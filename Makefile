@@ -421,3 +421,8 @@ include tools/eco2.mk
 include eco2/eco2.mk
 include eco2/gates.mk
 include eco2/power_span.mk
+
+# RELEASE 1.5: RESET-DOMAIN CROSSINGS RETIMED AT THEIR RECEIVERS
+include eco3/source.mk
+include eco3/eco3.mk
+include eco3/gates.mk

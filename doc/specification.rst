@@ -557,6 +557,13 @@ Reset of clk_smp alone
   at the first edge that samples ``adc_gap`` low. If that is in mid-track, the
   channel acquires at the next sync pattern and the track ends normally at
   the next head gap.
+* From release 1.5 on the low-power line, if a track is pending with the
+  reader idle in the cycle in which the reset asserts, the reader can start it
+  at the next ``clk_sys`` edge on the retimed request and abandons it two
+  edges later, when ``hand_ready`` falls. No word of it reaches the port, and
+  ``TRACKS_READ`` and ``ERASED_SLOTS`` do not change. A track whose last word
+  has been taken completes only if its hand-off end is still out of reset in
+  the cycle before the completing edge.
 
 Reset of clk_sys alone
 ----------------------
@@ -569,7 +576,9 @@ Reset of clk_sys alone
 * ``SYS_CONTROL`` and its shadow return to 0x01. ``TRACKS_READ`` and
   ``SYS_STATUS`` read 0, and so does ``ERASED_SLOTS`` in release 1.1. Ring
   writes to ``SYS_CONTROL`` are dropped and flagged.
-* The channel, the buffer write side and the servo outputs run on.
+* The channel, the buffer write side and the servo outputs run on. From
+  release 1.5 on the low-power line the write side sees the held copy
+  released one ``clk_smp`` cycle after the reset asserts.
 
 Reset of clk_ring alone
 -----------------------
@@ -583,65 +592,141 @@ Reset of clk_ring alone
   before the reset is applied afterwards. The mirrors read 0 until their next
   update.
 * The stream, the servo outputs and the buffer are not affected.
+* From release 1.5 on the low-power line the channel keeps the control
+  registers' old values for one more ``clk_smp`` cycle, and the reader sees
+  ``read_enable`` return to 1 one ``clk_sys`` cycle after the register does.
 
 Reset-domain crossings
 ----------------------
 
-A reset that joins two domains is asserted at once from either pin, so a
-register that it clears can change while logic on another reset of the same
-clock runs on. That logic then sees the change asynchronously to its clock.
-The crossing from ``SYS_CONTROL`` into the reader is of this kind.
+Six of the nine reset networks join two pins and assert at once from either
+of them. A register on such a network can therefore be cleared by the foreign
+pin between edges of its own clock, while logic of the same clock on the
+domain's own network runs on and reads it. The receiver then sees a change
+that is asynchronous to its clock. Its flops can go metastable or disagree
+(the reader's state flops), a multi-bit update that no reset restores can be
+torn (the equalizer taps, the loop integrator), and at a clock gate's enable
+latch a late change can put a short pulse on the gated clock. The joined
+networks themselves stay, because they keep both ends of every handshake and
+of the hand-off consistent through a reset of one domain alone, also with
+another clock stopped.
 
-A ``clk_ring`` reset alone asserts ``sys_ring_rst_n``, which returns
-``read_enable`` (``SYS_CONTROL`` bit 0) to its reset value of 1 without a
-``clk_sys`` edge, while the reader stays out of reset on ``sys_rst_n``. The
-event needs the reset to come while the firmware holds ``read_enable`` low
-and the write side holds a track. The reader then waits in IDLE with the
-request pending, and ``read_enable`` is the term of ``start`` that changes.
+Releases 1.0 to 1.4 carry the crossings below. Release 1.5 closes them on the
+low-power line (see Reset-domain retiming). Releases 1.1 and 1.2 keep them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 30 38
+   :widths: 8 26 32 34
+
+   * - Pin
+     - Source (network)
+     - Receivers on the same clock
+     - Release 1.5
+   * - ring
+     - ``SYS_CONTROL`` bit 0, ``read_enable`` (``sys_ring``)
+     - reader ``start``, and from release 1.4 the read gates' enable through
+       the qualified request
+     - ``read_enable_retimed``. The register moves to the free ``clk_sys``.
+   * - ring
+     - ``sys_load`` (``sys_ring``)
+     - read gates' enable, for the edge that loads ``SYS_CONTROL`` (releases
+       1.3 and 1.4)
+     - term removed, since ``SYS_CONTROL`` no longer sits behind the gate
+   * - ring
+     - ``SMP_CONTROL``, ``LOOP_GAIN``, ``ADAPT_STEP``, ``PILOT_SHIFT``
+       (``smp_ring``)
+     - gain and tap adaptation, loop filter, pilot output shift
+     - ``smp_control_bits_retimed``, ``loop_gain_retimed``,
+       ``adapt_step_retimed``, ``pilot_shift_bits_retimed``
+   * - ring
+     - ``smp_load`` (``smp_ring``)
+     - buffer-write gate's enable (releases 1.3 and 1.4)
+     - term removed. The four registers move to the free ``clk_smp``.
+   * - smp
+     - ``toggle_sync``, ``toggle_seen`` (``sys_hand``)
+     - reader ``start``, read gates' enable
+     - ``request_retimed``
+   * - smp
+     - ``position`` (``sys_hand``)
+     - ``complete``, and so the reader state, ``TRACKS_READ`` and
+       ``ERASED_SLOTS``
+     - ``position_zero_retimed``, which also takes ``sys_hand_rst_n`` as data
+   * - sys
+     - ``ack_sync``, ``ack_seen``, ``held_busy``, reader position synchronizer
+       (``smp_hand``)
+     - block admission and ``OVERRUN_COUNT``, ``LOST_TRACKS``, buffer-write
+       gate's enable
+     - ``held_busy_retimed``, ``reader_position_retimed``,
+       ``ack_arrival_retimed``, ``track_lost_retimed``
+   * - smp, sys
+     - ``ring_smp_rst_n`` and ``ring_sys_rst_n`` read as data, ring ends of
+       the write queues (``ring_smp``, ``ring_sys``)
+     - ``RING_STATUS`` flags
+     - ``status_set_retimed``
+   * - smp, sys
+     - shadows and mirrors (``ring_smp``, ``ring_sys``)
+     - ``ring_out_data`` through the read multiplexer
+     - left as it is. The word goes only to the port, and the one read byte
+       that meets a domain's reset can carry a mix of old and reset bits.
+
+The ring's accept terms (``smp_accept``, ``sys_accept``) also read the joined
+networks as data, but everything they load is cleared by the same network, so
+they are not a crossing. A synchronizer's first stage that samples a network
+(``hand_ready`` in both buffer units) is a crossing into a synchronizer and
+is not listed.
+
+Each retiming flop sits on its receiver's own network and on the ungated
+clock, samples one source signal or one function of source signals, and gives
+its receivers a whole cycle. Each retimed path gains one cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Path
+     - Extra cycle
+   * - Track start
+     - A pending track starts one ``clk_sys`` cycle after the request and
+       ``read_enable`` reach the reader, two edges after the synchronized
+       toggle and after the edge that loads ``read_enable``.
+   * - ``complete``
+     - The reader completes a track one ``clk_sys`` cycle after its position
+       wraps to 0, and the acknowledgement toggles at that edge.
+   * - Write side's view of the reader
+     - The write side takes the reader position and the acknowledgement one
+       ``clk_smp`` cycle after its synchronizers, releases the held copy one
+       cycle later, and counts a lost track one cycle after its track end.
+   * - Channel's use of a ring-written value
+     - The channel sees an smp control register's new value one ``clk_smp``
+       cycle after the register loads.
+   * - Ring's view of a domain's reset
+     - A ``RING_STATUS`` flag is set one ``clk_ring`` cycle after its event.
+       A write that the queue drops at a domain's reset is flagged from the
+       same sample of the joined network that dropped it.
+
+In release 1.4 the ``SYS_CONTROL`` crossing has the following windows. The
+event needs a ``clk_ring`` reset alone while the firmware holds
+``read_enable`` low and the write side holds a track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
    * - Receiver
-     - Since
      - Window
      - What follows
-   * - D pins of the reader's state flops, through ``start``
-     - release 1.0
+   * - reader's state flops, through ``start`` (since release 1.0)
      - the change arrives within the flops' setup and hold aperture about a
-       rising ``clk_sys`` edge that reaches them
+       rising ``clk_sys`` edge
      - each flop that ``start`` loads may take the change at that edge or at
        the next, or go metastable, and the flops need not agree
-   * - enable latch of the read gate and its clones, through the request
-       qualified by ``read_enable`` (see Metal-only change of the low-power
-       build)
-     - release 1.4
-     - the change arrives within the latch's setup and hold aperture about a
-       rising ``clk_sys`` edge (the latch is transparent while ``clk_sys`` is
-       low and closes at the rising edge)
-     - if the latch takes the new value, the gate passes that edge and the
-       track starts at it, and if it takes the old value, the track starts at
-       the next edge. A latch that resolves late can raise its output while
-       ``clk_sys`` is high, which puts a short pulse on the gated clock that
-       some flops behind the gate may take and others miss.
-   * - enable latch of the read gate and its clones, through ``sys_load``
-       (``sys_reg_gate_request``)
-     - release 1.3
-     - the reset arrives in the cycle in which ``sys_load`` is high, within
-       the latch's aperture about the next rising edge
-     - the load of ``SYS_CONTROL`` that the edge would make is lost, which is
-       harmless because the same reset holds that register. The short-pulse
-       hazard is the same as in the row above.
-
-A ``clk_sys`` reset alone also moves two enable terms at once, since the
-request falls as ``read_enable`` returns to 1, and the qualified request can
-glitch. Every register behind the read gate is then held in reset, so a pulse
-on the gated clock changes nothing.
-
-From release 1.4 the state flops see the edge in question only if the latch
-passes it. A later release with base-layer changes retimes ``read_enable``
-into the reader's reset domain, which removes the crossing at both receivers.
+   * - enable latch of the read gate and its clones, through the qualified
+       request (release 1.4) or ``sys_load`` (releases 1.3 and 1.4)
+     - the change arrives within the latch's aperture about a rising
+       ``clk_sys`` edge
+     - a latch that resolves late can raise its output while ``clk_sys`` is
+       high, which puts a short pulse on the gated clock that some flops
+       behind the gate may take and others miss
 
 
 Modes
