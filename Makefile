@@ -425,4 +425,5 @@ include eco2/power_span.mk
 # RELEASE 1.5: RESET-DOMAIN CROSSINGS RETIMED AT THEIR RECEIVERS
 include eco3/source.mk
 include eco3/eco3.mk
+include eco3/rdc_check.mk
 include eco3/gates.mk

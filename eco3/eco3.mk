@@ -48,6 +48,20 @@ eco3-signoff-command:
 	@set -o pipefail; signoff run signoff/$(ECO3).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(ECO3).out
 	@grep -q '^SIGNOFF PASS' build/signoff/$(ECO3).out
 
+# HAND-OFF VIEWS
+# Written from release 1.0's SDCs into the release's own folder. The abstract must equal
+# release 1.4's, since a chip that took release 1.4 takes this one in the same slot.
+.PHONY: eco3-views eco3-views-bad
+ECO3_VIEWS = $(ECO3_FLOW) VIEW_REFERENCE_LEF=$(ECO2_BUILD)/views/$(DESIGN).lef
+
+eco3-views: $(ECO3_BUILD)/final.def
+	$(call require_files,$(ECO2_BUILD)/views/$(DESIGN).lef,eco3-views)
+	$(ECO3_VIEWS) views
+
+eco3-views-bad: $(ECO3_BUILD)/final.def
+	$(call require_files,$(ECO2_BUILD)/views/$(DESIGN).lef,eco3-views-bad)
+	$(ECO3_VIEWS) views-bad
+
 # CONTINUOUS INTEGRATION
 # The lock and design checks on the patched copy.
 eco3-function: $(ECO3_SOURCE)/done
