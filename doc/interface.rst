@@ -309,7 +309,8 @@ The minimum frame is 3 bytes, and the minimum distance between frame starts
 is 4 cycles. Writes to registers of one other domain (``clk_smp`` or
 ``clk_sys``) must start at least 8 cycles apart. A write takes effect at the
 ring edge after the one that samples its byte 2. Read data is the value at
-the edge that samples byte 2.
+the edge that samples byte 2. From release 1.5 on the low-power line a
+``RING_STATUS`` flag is set one ring cycle after its event.
 
 Registers
 ---------
@@ -448,7 +449,9 @@ Writes and reads across domains
 * An accepted write to an smp or sys register is applied in its home domain a
   few cycles of that clock after the handshake request arrives, all bits of
   the register at one edge. The channel sees the old value up to that edge and
-  the new value after it.
+  the new value after it. From release 1.5 on the low-power line it sees the
+  new value one ``clk_smp`` cycle later, and the reader sees a new
+  ``read_enable`` one ``clk_sys`` cycle later.
 
 
 Meetings on one resource
@@ -470,7 +473,9 @@ Meetings on one resource
    * - Block start while the reader finishes
      - The held copy is owned until the acknowledgement reaches ``clk_smp``.
        A block that starts just before, while the position has already
-       wrapped to 0, is dropped as an overrun.
+       wrapped to 0, is dropped as an overrun. From release 1.5 on the
+       low-power line the write side takes the position and the
+       acknowledgement one ``clk_smp`` cycle after its synchronizers.
    * - Track end while the reader owns the held copy
      - The ending track is dropped, ``LOST_TRACKS`` increments and the reader
        continues with its track. The blocks of the dropped track that were
@@ -512,7 +517,9 @@ Meetings on one resource
    * - Ring write to an smp register in mid-track
      - Clocks only the registers behind the buffer-write gate, each loading
        only under its specific condition. The detector and the front end take
-       no extra edge, and no block or bit is lost or added.
+       no extra edge, and no block or bit is lost or added. From release 1.5
+       on the low-power line the smp registers run on the free ``clk_smp``
+       and the gate takes no edge for the write.
    * - Ring write during a head gap
      - The register changes, and the loop, tap and pilot state stay as they
        are.

@@ -1765,3 +1765,52 @@ Verification of the change
   reset is applied at zero delay, which checks the function but does not
   exercise the metastability.
 * The sign-off's mutant draw is made on the release's patched RTL.
+
+
+Reset-domain retiming
+=====================
+
+Release 1.5 is release 1.4 with every reset-domain crossing of the low-power
+line closed at its receiver (see Resets, Reset-domain crossings). It is made
+as a functional ECO on release 1.4's routed layout, as release 1.1's ECO was
+made on release 1.0's. The joined reset networks, the handshakes, the
+synchronizers and every port stay as they are. Releases 1.0 to 1.4 are built
+and signed off as before, and the nominal line (release 1.1) and the fast
+grade (release 1.2) keep the crossings.
+
+The release's copy of the sources is release 1.4's copy with the RTL patch of
+``eco/reset_retime/`` applied after release 1.4's. The testbench, the model
+and the cases stay release 1.1's.
+
+
+Retiming flops
+--------------
+
+Each path from a register on a joined network, or from a joined network read
+as data, into logic of the same clock on a network that lacks the foreign pin
+passes one retiming flop on the receiver's own network. The 43 flops are
+listed in the table under Reset-domain crossings. Each runs on the ungated
+clock of its domain, since several feed a gate enable and the rest must
+sample every cycle, and each is named ``*_retimed``.
+
+Two registers move off their gates, because a gate enable that loads them
+would need a joined-network term on the same edge:
+
+* ``SYS_CONTROL`` runs on the free ``clk_sys``, and ``sys_load`` leaves the
+  read gates' enable. The reader reads ``read_enable`` through
+  ``read_enable_retimed``.
+* ``SMP_CONTROL``, ``LOOP_GAIN``, ``ADAPT_STEP`` and ``PILOT_SHIFT`` run on
+  the free ``clk_smp``, and ``smp_load`` leaves the buffer-write gate's
+  enable. The channel reads them through their retimed copies, which reset to
+  the registers' reset values.
+
+The reader's completion term ``position_zero_retimed`` samples ``position ==
+0`` together with ``sys_hand_rst_n``, so a hand-off reset in the cycle before
+completion stops the track from being completed or counted. The ring's flag
+term ``status_set_retimed`` samples the joined networks at the same edge as
+the accept terms, so a write that meets a domain's reset is dropped and
+flagged one ring cycle later.
+
+Each retimed path gains the one cycle given under Reset-domain crossings. The
+outcomes that change with a reset of one domain alone are given in the
+sections on each reset.
