@@ -253,7 +253,9 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-bad \
   lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide \
-  eco2-function eco2-gate-bench eco2-gate-bench-release13
+  eco2-function eco2-gate-bench eco2-gate-bench-release13 \
+  eco3-function eco3-gate-bench eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad \
+  eco3-reset-bench eco3-reset-bench-release14 eco3-reset-bench-release14-count
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \
   fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad \
@@ -281,7 +283,7 @@ ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
 	@all=$$(date +%s); \
 	echo "== sources"; \
-	if $(MAKE) --no-print-directory $(ECO1_SOURCE)/done $(FAST_SOURCE)/done $(LP_SOURCE)/done $(ECO2_SOURCE)/done; then prepared=1; \
+	if $(MAKE) --no-print-directory $(ECO1_SOURCE)/done $(FAST_SOURCE)/done $(LP_SOURCE)/done $(ECO2_SOURCE)/done $(ECO3_SOURCE)/done; then prepared=1; \
 	else prepared=0; echo "FAILED sources"; fi; \
 	$(MAKE) --no-print-directory ci-bench > $(CI_LOG)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci-layout 2>&1 | tee $(CI_LOG)/layout.log; \
@@ -311,6 +313,15 @@ ci-early: $(BUILD)/place.def
 
 ci-scan-shift-placed: $(BUILD)/place.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/place.v
+
+# The crossing check reads the patched copies' synthesized netlists.
+ci-eco3-rdc-check ci-eco3-rdc-check-bad:
+	$(MAKE) --no-print-directory eco3-synth
+	$(MAKE) --no-print-directory $(patsubst ci-%,%,$@)
+
+ci-eco3-rdc-check-release14:
+	$(MAKE) --no-print-directory eco2-synth
+	$(MAKE) --no-print-directory eco3-rdc-check-release14
 
 ci-%:
 	$(MAKE) --no-print-directory $*

@@ -38,6 +38,16 @@ the pipeline drain, each reset alone, a stopped ``clk_sys`` and scan shift, and
 ``hand_ready`` was shown not to be needed. The five faults it found are rows 31
 to 35, and the plan was corrected for each.
 
+The first plan of release 1.5 cleared each joined reset synchronizer by its
+own pin alone, with its first stage sampling the foreign pin, in metal alone.
+It was reviewed in the same way against the requirements, the reset, register,
+hand-off and reader RTL, the locked testbench, the specification's and the
+interface description's reset rules, the integration notes and run records 11
+and 12. The 200 ns minimum pulse, the single-clock registers changing at an
+edge, the locked runs' ring writes and the metal edit itself held. The seven
+faults it found are rows 36 to 42. The plan was rewritten: the joined networks
+stay, and each crossing is retimed at its receiver by a functional ECO.
+
 The fixes are those in the specification and the sign-off configurations.
 Every row names the testbench run, unit test, flow check or run that covers
 it.
@@ -373,3 +383,69 @@ it.
        so the repeater itself is untried.
      - the netlist edit's length check; the longest new connection is 82 um
        (run 12)
+   * - 36
+     - With each joined synchronizer cleared by its own pin, a ``clk_sys``
+       reset alone with the reader mid-slot clears ``slot_gray`` at once while
+       ``smp_hand_rst_n`` asserts two ``clk_smp`` edges later, so the write
+       side samples a position jump and a false acknowledgement. The locked
+       run ``reset_sys`` stops on ``a_position_jump``, and the ring
+       handshakes tear in the same way.
+     - serious
+     - The joined networks are kept, so both ends of every crossing still
+       clear together, and each crossing is closed inside its clock by a
+       retiming flop at the receiver.
+     - locked testbench run ``reset_sys`` on the release's copy (``make
+       eco3-bench``, 16 of 16 items)
+   * - 37
+     - With ``ring_sys_rst_n`` asserting up to two ring edges late, a
+       ``SYS_CONTROL`` write decoded at the first edge is accepted and lost,
+       and bit 4 of ``RING_STATUS`` is never set.
+     - serious
+     - The networks are unchanged, and the flags take the accept's own
+       sample of the joined network through ``status_set_retimed``, so such a
+       write is still dropped and flagged, one ring cycle later.
+     - reset bench runs ``smp`` and ``sys`` (``make eco3-reset-bench``)
+   * - 38
+     - With ``clk_smp`` stopped, a ``clk_sys`` reset alone clears only the
+       reader end, so a handed-over track streams again. With ``clk_sys``
+       stopped, a ring reset leaves ``read_enable`` at 0 while the register
+       reads 0x01.
+     - serious
+     - The networks are unchanged, and the bench takes each reset alone with
+       each other clock stopped.
+     - reset bench runs ``sys_stop_smp`` and ``ring_stop_sys``, with the
+       other stopped-clock runs
+   * - 39
+     - The crossing list missed ``smp_load`` into the write gate's enable
+       latch and ``position`` into ``complete``, the state, ``TRACKS_READ``
+       and ``ERASED_SLOTS``, and a same-clock check would have passed with
+       row 36 standing.
+     - serious
+     - Both rows are added, with the ring's use of ``ring_smp_rst_n`` and
+       ``ring_sys_rst_n`` as data. The project's crossing check runs on the
+       kept networks, where the crossings are same-clock, and must find
+       every row on release 1.4's netlist.
+     - ``make eco3-rdc-check`` and its failing run on release 1.4 (``make
+       eco3-rdc-check-release14``, 9 of 9 rows found)
+   * - 40
+     - A ``clk_smp`` reset alone would abandon the track about two
+       ``clk_sys`` cycles later.
+     - moderate
+     - Moot with the networks kept. Each retimed path's extra cycle is given
+       in the specification.
+     - specification (Resets, Reset-domain crossings)
+   * - 41
+     - Timing the paths through clear arcs puts the reset pins' delay bound on
+       whole reset trees.
+     - minor
+     - Moot. The paths into the retiming flops start at registers of the same
+       clock and are timed as usual.
+     - setup and hold of the sign-off (``gansu_rdc_eco3``)
+   * - 42
+     - A run that resets registers already at their reset values shows no
+       crossing.
+     - minor
+     - Every reset bench run writes non-reset values into every ring
+       register that its reset clears before the reset.
+     - the checker's failing runs on release 1.4, one for each reset (``make
+       eco3-reset-bench-release14``)
