@@ -201,7 +201,7 @@ own checks on its final layout all passed:
   634 on ``clk_sys`` and chain 7 of 154 on ``clk_ring``, 128 bits returned
   from each
 * the four-state check of the grade's RTL, no output unknown after reset
-* equivalence of the final netlist with the grade's RTL (``EQUIVALENT``)
+* equivalence of the final netlist with the grade's RTL, proved
 * the latency benches on the grade's RTL: the loop at most 10 cycles over
   strobe spacings 1 to 3, and the pilot 6 cycles over 8 windows
 

@@ -85,11 +85,11 @@ ss. The tree of the write region's east branch came out five levels deep
 50 um from the centre line the tree has four levels and insertion was
 3.119 ns.
 
-11c. The eqcheck run on the final netlist gave no answer (exit 2, no
-relation between the registers found), naming the read gate's two clones as
-latches without a partner in the RTL. With the three resets held for four
-ticks the proof closed (``EQUIVALENT``), so the build's own equivalence check
-starts from reset. The sign-off's equivalence and RTL checks passed without
+11c. The equivalence check on the final netlist gave no answer, since it
+found no relation between the registers, and it named the read gate's two
+clones as latches without a partner in the RTL. With the three resets held for
+four ticks the proof closed, so the build's own equivalence check starts from
+reset. The sign-off's equivalence and RTL checks passed without
 that.
 
 11d. The scan shift check stopped on chain 6 at a ``bufbuf_8`` that repair had
@@ -211,7 +211,7 @@ checks on its final layout all passed:
   from each
 * the four-state check of the build's RTL, no output unknown after reset
 * equivalence of the final netlist with the build's RTL from reset
-  (``EQUIVALENT``), and its failing run on a netlist with one gate changed
+  (proved), and its failing run on a netlist with one gate changed
 * the gate bench: no port differs from the forced copy in any run, no gated
   edge with no track pending, and the longest span without one 181,106
   ``clk_sys`` cycles in the workload run::

@@ -178,7 +178,7 @@ use. Read without that list, the check fails on the used spare
 processes it takes under 5.
 
 12g. The equivalence check's failing run first compared release 1.3's netlist with the
-patched RTL. eqcheck gave no answer within its budget (INCONCLUSIVE after 1,059 s), so
+patched RTL. The equivalence checker gave no answer within its budget (1,059 s), so
 the failing run is now the final netlist with one gate changed, as for release 1.3,
 which it finds not equivalent.
 
@@ -235,7 +235,7 @@ The release's own checks all passed in the working tree: the floorplan and spare
 comparison and the comparison's failing run, the net comparison's and the finish
 check's failing runs, the scan shift through all eight chains, the four-state check of
 the patched copy, equivalence of the final netlist with the patched RTL from reset
-(``EQUIVALENT``) and its failing run on one gate changed, the gate bench's seven runs,
+(proved) and its failing run on one gate changed, the gate bench's seven runs,
 its failing run on release 1.3's enable, mutant 98, and the power on the held span with
 its failing run.
 
