@@ -255,7 +255,8 @@ CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-
   lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide \
   eco2-function eco2-gate-bench eco2-gate-bench-release13 \
   eco3-function eco3-gate-bench eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad \
-  eco3-reset-bench eco3-reset-bench-release14 eco3-reset-bench-release14-count
+  eco3-reset-bench eco3-reset-bench-release14 eco3-reset-bench-release14-count eco3-reset-bench-bad \
+  eco3-mutant-answers
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \
   fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad \
@@ -438,5 +439,6 @@ include eco3/source.mk
 include tools/eco3_bench.mk
 include eco3/eco3.mk
 include eco3/bench.mk
+include eco3/mutants.mk
 include eco3/rdc_check.mk
 include eco3/gates.mk

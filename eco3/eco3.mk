@@ -20,6 +20,16 @@ eco3-synth: $(ECO3_BUILD)/synth.v
 $(ECO3_BUILD)/synth.v: $(ECO3_SOURCE)/done FORCE
 	$(ECO3_FLOW) synth
 
+# FLOORPLAN AND SPARES
+# As for release 1.4: the macros and pins against release 1.0's footprint, and the spare
+# groups free but for the one that release 1.4 uses.
+.PHONY: eco3-check-floorplan
+eco3-check-floorplan: GRADE_SETTINGS = $(ECO3_SETTINGS)
+eco3-check-floorplan: $(ECO3_BUILD)/final.def
+	$(call require_files,$(BUILD)/final.def $(LP_BUILD)/floorplan.def,eco3-check-floorplan)
+	env FOOTPRINT_REFERENCE=$(BUILD)/final.def CHECK_DEF=$(ECO3_BUILD)/final.def CHECK_FLOORPLAN_DEF=$(LP_BUILD)/floorplan.def \
+	  $(VIEWER) scripts/check_floorplan.tcl
+
 # OWN CHECKS OF THE ROUTED LAYOUT
 # Equivalence of the final netlist with the patched RTL from reset, as for release 1.4,
 # its failing run on one gate changed, the scan shift through all eight chains and the

@@ -103,6 +103,7 @@ define reader_issue_run
 	@cd $(READER_ISSUE_DIR)/$(1) && task=release; \
 	  if grep -q 'output logic \[7:0\] *erased_slots' rdc_buffer_read.sv; then task=eco; fi; \
 	  if grep -q 'input  *logic  *clk_read' rdc_buffer_read.sv; then task=lp; fi; \
+	  if grep -q 'logic  *request_retimed;' rdc_buffer_read.sv; then task=eco3; fi; \
 	  echo "$(READER_ISSUE_RTL): task $${task}$(2)"; \
 	  sby -f reader_issue_proof.sby $${task}$(2) > proof.log 2>&1; \
 	  cut -d' ' -f1 reader_issue_proof_$${task}$(2)/status > result 2>/dev/null; \

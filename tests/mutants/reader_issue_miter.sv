@@ -164,6 +164,17 @@ module reader_issue_miter (
   assign same_count = 1'b1;
 `endif
 
+  // Release 1.5's retiming flops, on the free clock and the reader's own reset
+  logic same_retimed;
+
+`ifdef RETIMED
+  assign same_retimed = u_design.request_retimed == u_mutant.request_retimed
+    && u_design.read_enable_retimed == u_mutant.read_enable_retimed
+    && u_design.position_zero_retimed == u_mutant.position_zero_retimed;
+`else
+  assign same_retimed = 1'b1;
+`endif
+
   // START STATE
   // Both copies power up alike, in any state, reset or not.
   logic first = 1'b1;
@@ -174,7 +185,7 @@ module reader_issue_miter (
 
   always_comb begin
     if (first) begin
-      assume (same_control && same_pipeline && same_fifo && same_count);
+      assume (same_control && same_pipeline && same_fifo && same_count && same_retimed);
       assume (u_design.i_slot == u_mutant.i_slot && u_design.m_slot == u_mutant.m_slot
               && u_design.c_slot == u_mutant.c_slot);
     end
@@ -187,6 +198,7 @@ module reader_issue_miter (
     invariant_pipeline: assert (same_pipeline);
     invariant_fifo: assert (same_fifo);
     invariant_count: assert (same_count);
+    invariant_retimed: assert (same_retimed);
     invariant_issue_slot: assert (!u_design.i_valid || u_design.i_slot == u_mutant.i_slot);
     invariant_macro_slot: assert (!u_design.m_valid || u_design.m_slot == u_mutant.m_slot);
     invariant_capture_slot: assert (!u_design.c_valid || u_design.c_slot == u_mutant.c_slot);
