@@ -436,8 +436,10 @@ include eco2/power_span.mk
 
 # RELEASE 1.5: RESET-DOMAIN CROSSINGS RETIMED AT THEIR RECEIVERS
 include eco3/source.mk
+include tools/eco3_layout.mk
 include tools/eco3_bench.mk
 include eco3/eco3.mk
+include eco3/layout.mk
 include eco3/bench.mk
 include eco3/mutants.mk
 include eco3/rdc_check.mk

@@ -1,6 +1,7 @@
 # RELEASE 1.5 FUNCTIONAL ECO
 # The reset-domain crossings of the low-power line are retimed at their receivers on
-# release 1.4's routed layout. The tools that run each stage are set in tools/eco3.mk.
+# release 1.4's routed layout. The tools that run each stage are set in
+# tools/eco3_layout.mk and tools/eco3_bench.mk.
 ECO3_REPORTS := $(ECO3_BUILD)/reports
 ECO3_LOGS := $(ECO3_BUILD)/logs
 ECO3_STAMPS := $(ECO3_BUILD)/stamps

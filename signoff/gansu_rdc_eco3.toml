@@ -78,6 +78,17 @@ reason = "status words are held until the acknowledgement, and the ring domain l
 [frozen]
 start = "build/gansu_rdc_eco2/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_23137_", "_23138_", "_23151_", "_23152_", "_23159_", "_23160_", "_23161_",
+  "_23263_", "_23266_", "_23270_", "_23272_", "_23273_", "_43920_",
+  "*_retimed*",
+  "eco3_clock_leaf_*",
+  "u_registers.adapt_step*", "u_registers.loop_gain*", "u_registers.pilot_shift_bits*",
+  "u_registers.smp_control_bits*", "u_registers.sys_control_bit*",
+  "clkbuf_leaf_0_clk_write_branch_0", "clkbuf_leaf_1_clk_write_branch_0",
+  "clkbuf_leaf_2_clk_write_branch_0", "clkbuf_leaf_3_clk_write_branch_0",
+]
+reason = "release 1.5 removes the 13 gates of the old cones that its logic patch leaves without loads, adds 43 retiming flops (*_retimed) on ten new leaf buffers (eco3_clock_leaf_*) of their free-running clocks, and moves the 24 control registers off the read and write gates to free-running leaves, which leaves the four clk_write leaves that clocked them without sinks"
 
 # ECO SIZE
 [[goal]]
