@@ -330,8 +330,9 @@ ci-%:
 # SIGN-OFF
 # Every configuration from a clean checkout: release 1.0's layout, the release 1.1 ECO on
 # it, the fast grade of release 1.2 and the low-power build of release 1.3 on its
-# footprint, the release 1.4 metal-only change on release 1.3's layout, the sign-off
-# command and the project's own checks on each routed design. Every part runs even after
+# footprint, the release 1.4 metal-only change on release 1.3's layout, the release 1.5
+# ECO on release 1.4's layout, the sign-off command and the project's own checks on each
+# routed design. Every part runs even after
 # a failure, the last line counts them, and any failure fails the target. SIGNOFF_ARGS
 # can add --record.
 SIGNOFF_ARGS ?=
@@ -344,7 +345,11 @@ SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
   lp-power-breakdown-bad \
   eco2-layout eco2-check-floorplan eco2-check-floorplan-bad eco2-command eco2-clock-report eco2-clock-compare-bad eco2-nets-bad eco2-finish-bad \
   eco2-scan-shift eco2-four-state eco2-equivalence eco2-equivalence-bad eco2-gate-bench eco2-gate-bench-release13 \
-  eco2-gate-bench-mutant-98 eco2-power-span eco2-power-span-bad
+  eco2-gate-bench-mutant-98 eco2-power-span eco2-power-span-bad \
+  eco3 eco3-check-floorplan eco3-command eco3-check-bad eco3-function-check-bad eco3-clocks-bad eco3-nets-bad \
+  eco3-clock-compare-bad eco3-scan-shift eco3-four-state eco3-equivalence eco3-equivalence-bad eco3-gate-bench \
+  eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad eco3-reset-bench eco3-reset-bench-release14 \
+  eco3-reset-bench-release14-count eco3-reset-bench-bad eco3-mutant-answers
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-)
@@ -392,6 +397,9 @@ signoff-eco2-command:
 
 signoff-eco2-clock-report:
 	$(MAKE) --no-print-directory eco2-reports
+
+signoff-eco3-command:
+	$(MAKE) --no-print-directory eco3-signoff-command
 
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final

@@ -260,6 +260,123 @@ and east group 3 has its other nine cells free.
 .. include:: spare_cells.rst
 
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with every reset-domain crossing of the low-power
+line retimed at its receiver (specification, Reset-domain retiming). It was
+made as a functional ECO on release 1.4's routed layout (run 13). No port,
+pin, pin order, outline, supply strap or macro changes, and no release cell
+moved. A chip that took release 1.4 takes release 1.5 in the same slot, with
+the abstract of release 1.4, but the ECO adds cells, so base layers change
+too.
+
+.. list-table:: Mask layers that differ from release 1.4 (run 13, GDS layer by layer)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - GDS layer
+     - Shapes that differ
+     - Area that differs
+   * - nwell
+     - 64/20
+     - 31
+     - 9.06 um2
+   * - diff
+     - 65/20
+     - 693
+     - 907.97 um2
+   * - poly
+     - 66/20
+     - 1,119
+     - 647.50 um2
+   * - licon1
+     - 66/44
+     - 5,441
+     - 157.24 um2
+   * - li1
+     - 67/20
+     - 2,657
+     - 980.20 um2
+   * - mcon
+     - 67/44
+     - 1,169
+     - 33.29 um2
+   * - met1
+     - 68/20
+     - 1,863
+     - 2,636.91 um2
+   * - via
+     - 68/44
+     - 2,301
+     - 51.77 um2
+   * - met2
+     - 69/20
+     - 1,838
+     - 2,460.07 um2
+   * - via2
+     - 69/44
+     - 1,391
+     - 55.64 um2
+   * - met3
+     - 70/20
+     - 708
+     - 5,873.98 um2
+   * - via3
+     - 70/44
+     - 38
+     - 1.52 um2
+   * - met4
+     - 71/20
+     - 16
+     - 213.70 um2
+   * - nsdm
+     - 93/44
+     - 31
+     - 10.05 um2
+   * - psdm
+     - 94/20
+     - 100
+     - 171.48 um2
+   * - npc
+     - 95/20
+     - 161
+     - 458.74 um2
+
+The pin and label layers of the cells (64/16, 67/16, 68/16 and 122/16) and
+the cell boundary layer (236/0) also differ, since cells and fill were added
+and removed. tap, hvtp, via4, met5 and the block's pin shapes are equal to
+release 1.4's. New wires are on met1 to met3. met4 and via3 differ only where
+release wiring of a rerouted net was removed.
+
+* Cells: 149 added (43 retiming flops, 10 clock leaf buffers, 8 scan-enable
+  buffers, 34 gates of the new logic and 54 buffers on new and changed nets),
+  13 release gates removed, none moved or resized. 314 nets differ from
+  release 1.4's DEF, every one of them a changed, removed or repaired net.
+* Scan: the new flops follow the last flop of chain 3 (34 on ``clk_smp``),
+  chain 6 (3 on ``clk_sys``) and chain 7 (6 on ``clk_ring``). The chains'
+  ports and order are otherwise unchanged, and a test program must load the
+  longer chains.
+* Clocks: the retiming flops and the control registers moved off the read
+  and write gates hang on ten new leaf buffers of the free-running trees.
+  Every clock figure is within 40 ps of release 1.4's, and ``clk_sys``
+  insertion is 2.723 ns at ss. 84.4% of the ``clk_smp`` flops stay gated.
+* Ports: as given in the interface description. A ``RING_STATUS`` flag comes
+  one ring cycle after its event, the channel takes a ring-written smp
+  register one ``clk_smp`` cycle later, and a track starts one ``clk_sys``
+  cycle later.
+* Spare cells: ``spare_east_03_a21o_a`` stays in use, now taking the
+  retimed request and ``read_enable``. No other spare is used, so the groups
+  listed under Release 1.4 are still free.
+* Hand-off views: ``make eco3-views`` writes them from the release's layout
+  and compares the abstract with release 1.4's.
+* Resets: the restriction on asserting ``rst_ring_n`` alone while reading is
+  disabled, given for release 1.4, no longer applies on release 1.5.
+  Releases 1.1 and 1.2 keep their crossings (specification, Reset-domain
+  crossings).
+
+
 Outline and orientation
 =======================
 

@@ -299,6 +299,14 @@ eco3-clock-compare-bad:
 	@grep -E '^FAIL clk_sys insertion ss_100C_1v60 +[0-9.]+ ->' $(ECO3_BAD_DIR)/clock_compare.out
 	@echo "PASS eco3-clock-compare-bad: the comparison failed on a clk_sys insertion 50 ps later, as it must"
 
+# PICTURE
+# The routed layout with the cells that release 1.4 did not have highlighted.
+$(ECO3_REPORTS)/eco3.png: $(ECO3_BUILD)/final.def flow/eco3_picture.tcl
+	$(call eco3_run,picture,$(ECO3_VIEWER) flow/eco3_picture.tcl)
+
+doc/eco3_layout.png: $(ECO3_REPORTS)/eco3.png
+	magick $< -resize 900x $@
+
 # SIGN-OFF ITEMS BETWEEN LAYOUTS
 # Single items of the sign-off command, each into a folder of its own; make signoff runs
 # the whole sign-off.
