@@ -41,6 +41,20 @@ gansu_rdc_eco2,setup_slack_ns,1.57718
 gansu_rdc_eco2,synth_cells,25898
 gansu_rdc_eco2,timed_endpoints,23071
 gansu_rdc_eco2,wire_length_um,1.7067e+06
+gansu_rdc_eco3,bench_cycles_per_block,1500
+gansu_rdc_eco3,cell_area_um2,304423
+gansu_rdc_eco3,core_area_um2,5.43857e+06
+gansu_rdc_eco3,die_area_um2,5.54058e+06
+gansu_rdc_eco3,excepted_endpoints,9334
+gansu_rdc_eco3,exceptions,20
+gansu_rdc_eco3,hold_slack_ns,0.132674
+gansu_rdc_eco3,max_delays_ns,120.465
+gansu_rdc_eco3,period_ns,11.947
+gansu_rdc_eco3,power_mw,58.8189
+gansu_rdc_eco3,setup_slack_ns,1.31101
+gansu_rdc_eco3,synth_cells,26031
+gansu_rdc_eco3,timed_endpoints,23329
+gansu_rdc_eco3,wire_length_um,1.74001e+06
 gansu_rdc_fast,bench_cycles_per_block,1500
 gansu_rdc_fast,cell_area_um2,301873
 gansu_rdc_fast,core_area_um2,5.43857e+06
