@@ -315,17 +315,13 @@ ci-early: $(BUILD)/place.def
 ci-scan-shift-placed: $(BUILD)/place.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/place.v
 
-# The crossing check reads the patched copies' synthesized netlists. Their synthesis
-# reads the low-power build's kit copies, which a clean checkout does not have yet.
-LP_KIT = $(LP_BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib $(LP_BUILD)/kit/$(MACRO).lef
+# The crossing check reads the patched copies' synthesized netlists.
 
 ci-eco3-rdc-check ci-eco3-rdc-check-bad:
-	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_KIT)
 	$(MAKE) --no-print-directory eco3-synth
 	$(MAKE) --no-print-directory $(patsubst ci-%,%,$@)
 
 ci-eco3-rdc-check-release14:
-	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_KIT)
 	$(MAKE) --no-print-directory eco2-synth
 	$(MAKE) --no-print-directory eco3-rdc-check-release14
 

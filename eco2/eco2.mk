@@ -53,7 +53,9 @@ endef
 # The layout is release 1.3's netlist edited by hand; this netlist is the reference that
 # its equivalence is proved against.
 eco2-synth: $(ECO2_BUILD)/synth.v
+# It reads the low-power build's kit copies, which a checkout without that build lacks.
 $(ECO2_BUILD)/synth.v: $(ECO2_SOURCE)/done FORCE
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_KIT)
 	$(ECO2_FLOW) synth
 
 # NETLIST EDIT

@@ -18,7 +18,9 @@ ifneq ($(BUILD),$(ECO3_BUILD))
 # The release script on the patched copy; the ECO copies its new and changed cones into
 # release 1.4's layout, and the equivalence check compares the layout with it.
 eco3-synth: $(ECO3_BUILD)/synth.v
+# It reads the low-power build's kit copies, which a checkout without that build lacks.
 $(ECO3_BUILD)/synth.v: $(ECO3_SOURCE)/done FORCE
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_KIT)
 	$(ECO3_FLOW) synth
 
 # FLOORPLAN AND SPARES

@@ -4,6 +4,8 @@
 # workload that the power figure rests on is release 1.1's stimulus.
 LP := gansu_rdc_lp
 LP_BUILD := build/$(LP)
+# The build's copies of the SRAM views, which the releases on its layout read as well.
+LP_KIT = $(LP_BUILD)/kit/$(MACRO)_TT_1p8V_25C.lib $(LP_BUILD)/kit/$(MACRO).lef
 LP_SOURCE := $(LP_BUILD)/source
 LP_PATCHES := $(sort $(wildcard lp/patches/*.patch))
 LP_RTL := $(patsubst $(ECO1_SOURCE)/%,$(LP_SOURCE)/%,$(ECO1_RTL))
