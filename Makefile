@@ -206,8 +206,12 @@ $(BUILD)/final.v: $(BUILD)/final.def ;
 # The kit's cell layouts and the SRAM's are merged into the routed DEF.
 KLAYOUT_TECH := $(PLATFORM)/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(MACRO_DIR)/gds/$(MACRO).gds
-$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
+# The SRAM's LEF is a prerequisite: without it the stream draws a dummy macro at the wrong
+# origin, and a stream that reports a missing macro fails.
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py $(BUILD)/kit/$(MACRO).lef
 	$(call run,gds,env KLAYOUT_TECH=$(KLAYOUT_TECH) LEF_FILES="$(abspath $(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(MACRO).lef)" CELL_GDS="$(CELL_GDS)" $(STREAM) flow/stream.py)
+	@if grep -q 'Macro not found in LEF' $(LOGS)/gds.log; then \
+	  grep 'Macro not found in LEF' $(LOGS)/gds.log | head -3; rm -f $@; echo "FAIL gds: a macro is missing from the LEF files"; exit 1; fi
 
 # CHECKS AND PICTURES
 check-floorplan: $(BUILD)/place.def
