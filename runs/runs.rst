@@ -21,6 +21,7 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 10   0049eb6   sign-off     +1.043     0        +0.118     0         0      237,634
 11   0580c26   sign-off     +1.577     0        +0.164     0         0      232,186
 12   fe96ec7   sign-off     +1.577     0        +0.164     0         0      232,186
+13   c6f95e8   sign-off     +1.311     0        +0.133     0         0      235,774
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -55,6 +56,13 @@ release 1.3's with the spare connected, so its area is release 1.3's. Its
 overflow and DRC columns are those of the route of the four changed nets,
 whose global route wrote no congestion report (it writes one only on
 overflow), and of the finish stage's check of the spliced DEF.
+Run 13 is release 1.5, a functional ECO of run 12's layout that retimes every
+reset-domain crossing of the low-power line at its receiver (149 cells added,
+none moved), signed off with releases 1.0 to 1.3 from a clean checkout, where
+release 1.4's sign-off failed on a GDS streamed before its SRAM LEF copy
+existed (run 13's record). Its area is the synthesized area of the patched
+RTL, and its overflow and DRC columns are those of the route of the 314
+changed nets and of the finish stage's check.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
