@@ -370,7 +370,9 @@ release wiring of a rerouted net was removed.
   retimed request and ``read_enable``. No other spare is used, so the groups
   listed under Release 1.4 are still free.
 * Hand-off views: ``make eco3-views`` writes them from the release's layout
-  and compares the abstract with release 1.4's.
+  and compares the abstract with release 1.4's. In run 14 the abstract was
+  release 1.4's byte for byte, and the timing models of the three corners,
+  each written in a run of its own, were read back and timed in a wrapper.
 * Resets: the restriction on asserting ``rst_ring_n`` alone while reading is
   disabled, given for release 1.4, no longer applies on release 1.5.
   Releases 1.1 and 1.2 keep their crossings (specification, Reset-domain

@@ -22,6 +22,7 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 11   0580c26   sign-off     +1.577     0        +0.164     0         0      232,186
 12   fe96ec7   sign-off     +1.577     0        +0.164     0         0      232,186
 13   c6f95e8   sign-off     +1.311     0        +0.133     0         0      235,774
+14   ca32e5b   sign-off     +1.311     0        +0.133     0         0      235,774
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -63,6 +64,10 @@ release 1.4's sign-off failed on a GDS streamed before its SRAM LEF copy
 existed (run 13's record). Its area is the synthesized area of the patched
 RTL, and its overflow and DRC columns are those of the route of the 314
 changed nets and of the finish stage's check.
+Run 14 repeats run 13's clean-checkout sign-off with the stream fix, and
+signs off all six configurations with their own checks; it also builds the
+hand-off views and makes release 1.5's release run. Its row is release 1.5's,
+the same as run 13's.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
