@@ -61,7 +61,7 @@ Its crossing check, on the patched copy's synthesis and on release 1.4's::
 The ECO stage routed 300 changed nets and then 2 more after repair, with 30,519 and
 30,814 nets held as special wiring. The router's check found 0 markers by changed nets
 and 0 antenna violations. It also found 1,861 and 2,036 markers among held wires only,
-which come from the held wires' conversion to special wiring in the router's session;
+which come from the held wires' conversion to special wiring in the router's run;
 the spliced DEF gets the full check in the finish stage, and the sign-off DRC passes on
 the GDS.
 
