@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+# A check piped into tee or grep must still fail its recipe.
+.SHELLFLAGS := -o pipefail -c
 DESIGN := gansu_rdc
 BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports

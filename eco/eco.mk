@@ -10,7 +10,7 @@ ECO1_LOGS := $(ECO1_BUILD)/logs
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_KIT := $(addprefix $(ECO1_BUILD)/kit/,$(notdir $(KIT)))
 
-.PHONY: eco eco-synth eco-patch eco-check eco-check-bad eco-route eco-repair eco-final eco-clock-report
+.PHONY: eco eco-synth eco-patch eco-check eco-check-clock-compare eco-check-bad eco-route eco-repair eco-final eco-clock-report
 eco: $(ECO1_BUILD)/final.gds $(ECO1_REPORTS)/eco1_final_timing.rpt $(ECO1_REPORTS)/eco1.png
 	$(MAKE) --no-print-directory eco-clock-report
 
@@ -87,19 +87,25 @@ $(ECO1_BUILD)/patch_check.done: $(ECO1_BUILD)/patch.def flow/eco1_check.tcl
 	  CLOCK_NAME=eco1_release_estimate > $(ECO1_LOGS)/clock_release_estimate.log 2>&1
 	-@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO1_BUILD)/patch.def CLOCK_SPEF_DIR=$(ECO1_BUILD)/none \
 	  CLOCK_NAME=eco1_patch_estimate > $(ECO1_LOGS)/clock_patch_estimate.log 2>&1
-	python3 flow/eco1_clock_compare.py --release $(CHECK_DIR)/clock/eco1_release_estimate.rpt \
-	  --eco $(CHECK_DIR)/clock/eco1_patch_estimate.rpt | tee $(ECO1_REPORTS)/patch_clock_compare.rpt | grep -v '^PASS enable'
+	$(MAKE) --no-print-directory eco-check-clock-compare
 	@touch $@
+
+# The comparison alone, so that the failing demonstration runs this recipe.
+ECO1_COMPARE_PATCH ?= $(CHECK_DIR)/clock/eco1_patch_estimate.rpt
+ECO1_COMPARE_OUT ?= $(ECO1_REPORTS)/patch_clock_compare.rpt
+eco-check-clock-compare:
+	python3 flow/eco1_clock_compare.py --release $(CHECK_DIR)/clock/eco1_release_estimate.rpt \
+	  --eco $(ECO1_COMPARE_PATCH) | tee $(ECO1_COMPARE_OUT) | grep -v '^PASS enable'
 
 # The comparison must fail on a report whose clk_sys insertion at ss grew by 0.1 ns.
 eco-check-bad: $(ECO1_BUILD)/patch_check.done
 	@perl -pe 's/^((?:PASS|FAIL) clk_sys insertion ss_100C_1v60\s+)([0-9.]+)/$$1.sprintf("%.3f", $$2 + 0.1)/e' \
 	  $(CHECK_DIR)/clock/eco1_patch_estimate.rpt > $(ECO1_REPORTS)/eco1_patch_estimate_bad.rpt
-	@if python3 flow/eco1_clock_compare.py --release $(CHECK_DIR)/clock/eco1_release_estimate.rpt \
-	  --eco $(ECO1_REPORTS)/eco1_patch_estimate_bad.rpt > $(ECO1_REPORTS)/eco1_check_bad.out; then \
-	  cat $(ECO1_REPORTS)/eco1_check_bad.out; echo "FAIL eco-check-bad: the comparison passed a later clk_sys insertion"; exit 1; fi
+	@if $(MAKE) --no-print-directory eco-check-clock-compare ECO1_COMPARE_PATCH=$(ECO1_REPORTS)/eco1_patch_estimate_bad.rpt \
+	  ECO1_COMPARE_OUT=$(ECO1_REPORTS)/eco1_check_bad.out > $(ECO1_REPORTS)/eco1_check_bad.log 2>&1; then \
+	  cat $(ECO1_REPORTS)/eco1_check_bad.log; echo "FAIL eco-check-bad: the comparison recipe passed a later clk_sys insertion"; exit 1; fi
 	@grep -E '^FAIL clk_sys insertion ss_100C_1v60 +[0-9.]+ ->' $(ECO1_REPORTS)/eco1_check_bad.out
-	@echo "PASS eco-check-bad: the comparison failed on a clk_sys insertion 0.1 ns later, as it must"
+	@echo "PASS eco-check-bad: the comparison recipe failed on a clk_sys insertion 0.1 ns later, as it must"
 
 # ROUTE OF THE CHANGED NETS AND FILL
 # The release clock wires are held as special wiring in a scratch session, then spliced

@@ -2,6 +2,7 @@
 # The release's view rules on the ECO's layout: make -f eco/views.mk views. The layout,
 # its extraction and its GDS come from make eco, so no flow rule is needed here.
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 DESIGN := gansu_rdc
 BUILD := build/gansu_rdc_eco1
 THREADS ?= 8

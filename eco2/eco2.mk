@@ -15,7 +15,7 @@ ECO2_FLOW = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" F
 # The release flow's own rules make the GDS, the extraction, the picture and the clock
 # report in a run with BUILD set to this folder, where the rules below stand aside.
 ifneq ($(BUILD),$(ECO2_BUILD))
-.PHONY: eco2 eco2-layout eco2-synth eco2-patch eco2-route eco2-reports eco2-clock-compare eco2-nets eco2-masks \
+.PHONY: eco2 eco2-layout eco2-synth eco2-patch eco2-route eco2-reports eco2-clock-compare eco2-clock-compare-run eco2-nets eco2-masks \
   eco2-spare-table eco2-nets-bad eco2-finish-bad eco2-clock-compare-bad
 eco2: lp
 	$(MAKE) --no-print-directory eco2-layout eco2-reports
@@ -170,9 +170,15 @@ eco2-reports: $(ECO2_REPORTS)/eco2_timing.rpt $(ECO2_REPORTS)/release13_timing.r
 eco2-clock-compare:
 	$(call require_files,$(CHECK_DIR)/clock/lp_clock_report.rpt,eco2-clock-compare)
 	$(ECO2_FLOW) clock-report CLOCK_NAME=eco2_clock_report
+	$(MAKE) --no-print-directory eco2-clock-compare-run
+
+# The comparison alone, so that the failing demonstration runs this recipe.
+ECO2_COMPARE_REPORT ?= $(CHECK_DIR)/clock/eco2_clock_report.rpt
+ECO2_COMPARE_OUT ?= $(ECO2_REPORTS)/eco2_clock_compare.rpt
+eco2-clock-compare-run:
 	python3 flow/eco2_clock_compare.py --release $(CHECK_DIR)/clock/lp_clock_report.rpt \
-	  --eco $(CHECK_DIR)/clock/eco2_clock_report.rpt --release-timing $(ECO2_REPORTS)/release13_timing.rpt \
-	  --eco-timing $(ECO2_REPORTS)/eco2_timing.rpt | tee $(ECO2_REPORTS)/eco2_clock_compare.rpt
+	  --eco $(ECO2_COMPARE_REPORT) --release-timing $(ECO2_REPORTS)/release13_timing.rpt \
+	  --eco-timing $(ECO2_REPORTS)/eco2_timing.rpt | tee $(ECO2_COMPARE_OUT)
 
 # The comparison must fail on a report whose clk_sys insertion at ss grew by 50 ps.
 eco2-clock-compare-bad:
@@ -180,12 +186,11 @@ eco2-clock-compare-bad:
 	@mkdir -p $(ECO2_BAD_DIR)
 	@perl -pe 's/^((?:PASS|FAIL) clk_sys insertion ss_100C_1v60\s+)([0-9.]+)/$$1.sprintf("%.3f", $$2 + 0.05)/e' \
 	  $(CHECK_DIR)/clock/eco2_clock_report.rpt > $(ECO2_BAD_DIR)/eco2_clock_report.rpt
-	@if python3 flow/eco2_clock_compare.py --release $(CHECK_DIR)/clock/lp_clock_report.rpt \
-	  --eco $(ECO2_BAD_DIR)/eco2_clock_report.rpt --release-timing $(ECO2_REPORTS)/release13_timing.rpt \
-	  --eco-timing $(ECO2_REPORTS)/eco2_timing.rpt > $(ECO2_BAD_DIR)/clock_compare.out; then \
-	  cat $(ECO2_BAD_DIR)/clock_compare.out; echo "FAIL eco2-clock-compare-bad: the comparison passed a later clk_sys insertion"; exit 1; fi
+	@if $(MAKE) --no-print-directory eco2-clock-compare-run ECO2_COMPARE_REPORT=$(ECO2_BAD_DIR)/eco2_clock_report.rpt \
+	  ECO2_COMPARE_OUT=$(ECO2_BAD_DIR)/clock_compare.out > $(ECO2_BAD_DIR)/clock_compare.log 2>&1; then \
+	  cat $(ECO2_BAD_DIR)/clock_compare.log; echo "FAIL eco2-clock-compare-bad: the comparison recipe passed a later clk_sys insertion"; exit 1; fi
 	@grep -E '^FAIL clk_sys insertion ss_100C_1v60 +[0-9.]+ ->' $(ECO2_BAD_DIR)/clock_compare.out
-	@echo "PASS eco2-clock-compare-bad: the comparison failed on a clk_sys insertion 50 ps later, as it must"
+	@echo "PASS eco2-clock-compare-bad: the comparison recipe failed on a clk_sys insertion 50 ps later, as it must"
 
 # SPARE TABLE
 # Written from the release 1.4 layout, with the spares in use.
