@@ -259,8 +259,8 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-bad \
   lp-gate-bench lp-gate-bench-narrow lp-gate-bench-erase lp-gate-bench-wide \
-  eco2-function eco2-gate-bench eco2-gate-bench-release13 \
-  eco3-function eco3-gate-bench eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad \
+  eco2-gate-bench-release13 \
+  eco3-gate-bench eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad \
   eco3-reset-bench eco3-reset-bench-release14 eco3-reset-bench-release14-count eco3-reset-bench-bad \
   eco3-mutant-answers
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
@@ -335,13 +335,11 @@ ci-%:
 	$(MAKE) --no-print-directory $*
 
 # SIGN-OFF
-# Every configuration from a clean checkout: release 1.0's layout, the release 1.1 ECO on
-# it, the fast grade of release 1.2 and the low-power build of release 1.3 on its
-# footprint, the release 1.4 metal-only change on release 1.3's layout, the release 1.5
-# ECO on release 1.4's layout, the sign-off command and the project's own checks on each
-# routed design. Every part runs even after
-# a failure, the last line counts them, and any failure fails the target. SIGNOFF_ARGS
-# can add --record.
+# Every configuration from a clean checkout: the base layout, the nominal line's ECO on
+# it, the fast grade and the low-power line on its footprint, the sign-off command and
+# the project's own checks on each routed design, and the checks of the low-power line's
+# RTL that compare it with its earlier copies. Every part runs even after a failure, the
+# last line counts them, and any failure fails the target. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
   eco-layout eco-command eco-clock-report eco-scan-shift eco-four-state eco-equivalence \
@@ -350,13 +348,9 @@ SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
   lp-layout lp-check-floorplan lp-command lp-clock-report lp-clock-report-bad-bank lp-scan-shift lp-four-state \
   lp-equivalence lp-equivalence-bad lp-gate-bench lp-mutant-answers lp-power-breakdown eco-power-breakdown \
   lp-power-breakdown-bad \
-  eco2-layout eco2-check-floorplan eco2-check-floorplan-bad eco2-command eco2-clock-report eco2-clock-compare-bad eco2-nets-bad eco2-finish-bad \
-  eco2-scan-shift eco2-four-state eco2-equivalence eco2-equivalence-bad eco2-gate-bench eco2-gate-bench-release13 \
-  eco2-gate-bench-mutant-98 eco2-power-span eco2-power-span-bad \
-  eco3 eco3-check-floorplan eco3-command eco3-check-bad eco3-function-check-bad eco3-clocks-bad eco3-nets-bad \
-  eco3-clock-compare-bad eco3-scan-shift eco3-four-state eco3-equivalence eco3-equivalence-bad eco3-gate-bench \
-  eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad eco3-reset-bench eco3-reset-bench-release14 \
-  eco3-reset-bench-release14-count eco3-reset-bench-bad eco3-mutant-answers
+  eco2-gate-bench-release13 eco2-gate-bench-mutant-98 \
+  eco3-gate-bench eco3-synth eco3-rdc-check eco3-rdc-check-bad eco2-synth eco3-rdc-check-release14 \
+  eco3-reset-bench eco3-reset-bench-release14 eco3-reset-bench-release14-count eco3-reset-bench-bad eco3-mutant-answers
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),signoff-)
@@ -396,18 +390,6 @@ signoff-lp-check-floorplan:
 signoff-lp-command:
 	$(MAKE) --no-print-directory lp-signoff-command
 
-signoff-eco2-layout:
-	$(MAKE) --no-print-directory eco2
-
-signoff-eco2-command:
-	$(MAKE) --no-print-directory eco2-signoff-command
-
-signoff-eco2-clock-report:
-	$(MAKE) --no-print-directory eco2-reports
-
-signoff-eco3-command:
-	$(MAKE) --no-print-directory eco3-signoff-command
-
 signoff-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v EQUIVALENCE_DIR=$(BUILD)/equivalence_final
 
@@ -436,25 +418,20 @@ include tests/mutants/answers.mk
 include fast/source.mk
 include fast/fast.mk
 
-# RELEASE 1.3
+# LOW-POWER LINE
+# The copies of releases 1.3, 1.4 and 1.5 are made first, since the build lays out release
+# 1.5's function and its checks compare it with the earlier copies. The metal-only stage of
+# release 1.4 (eco2/eco2.mk, eco2/power_span.mk, tools/eco2.mk) and the ECO stage of release
+# 1.5 (eco3/eco3.mk, eco3/layout.mk, tools/eco3_layout.mk) built those releases on the
+# layouts of commit 417e416 and are not part of this build.
 include lp/source.mk
+include eco2/source.mk
+include eco3/source.mk
 include lp/lp.mk
 include lp/spares.mk
 include lp/gates.mk
-
-# RELEASE 1.4
-include eco2/source.mk
-include tools/eco2.mk
-include eco2/eco2.mk
 include eco2/gates.mk
-include eco2/power_span.mk
-
-# RELEASE 1.5: RESET-DOMAIN CROSSINGS RETIMED AT THEIR RECEIVERS
-include eco3/source.mk
-include tools/eco3_layout.mk
 include tools/eco3_bench.mk
-include eco3/eco3.mk
-include eco3/layout.mk
 include eco3/bench.mk
 include eco3/mutants.mk
 include eco3/rdc_check.mk

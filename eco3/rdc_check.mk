@@ -10,7 +10,22 @@ RDC_CHECK = python3 scripts/rdc_check.py --liberty $(SLOW_LIB) --liberty $(MACRO
   --reset rst_smp_n --reset rst_sys_n --reset rst_ring_n --hold test_mode=0 --hold scan_en=0 \
   --listed tests/rdc_check/listed_words.txt
 
-.PHONY: eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad
+.PHONY: eco3-synth eco2-synth eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad
+
+# NETLISTS
+# The release synthesis script on the copies of releases 1.5 and 1.4, each in a folder
+# of its own, so that the check can run beside the low-power build's layout. Both read
+# the low-power build's kit copies, which a checkout without that build lacks.
+RDC_SYNTH = $(MAKE) --no-print-directory BUILD=$(1) RTL="$(2)" FUNC_SDC=$(LP_SDC) GRADE_SETTINGS=$(LP_SETTINGS) \
+  CHECK_DESIGN_DIR=$(1) CLOCK_SDC=$(LP_SDC) synth
+
+eco3-synth: $(ECO3_SOURCE)/done
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_KIT)
+	$(call RDC_SYNTH,$(ECO3_BUILD),$(ECO3_RTL))
+
+eco2-synth: $(ECO2_SOURCE)/done
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_KIT)
+	$(call RDC_SYNTH,$(ECO2_BUILD),$(ECO2_RTL))
 
 # The netlist is made by eco3-synth.
 eco3-rdc-check:

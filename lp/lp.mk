@@ -1,23 +1,27 @@
 # LOW-POWER BUILD
-# Release 1.1's function at the nominal clocks with the read side's clocks gated and
-# spare cells, on release 1.0's footprint. The release flow runs again in the build's own
-# folder, with release 1.0's constraints, its copy of the RTL and its settings file
-# (flow/lp_settings.tcl), from synthesis to GDS.
+# Release 1.5's function at the nominal clocks, with the read side's clocks gated and
+# spare cells, on release 1.0's footprint: the copy of release 1.5 (the low-power patch,
+# the read gates' request and the reset-domain retiming on release 1.1's copy). The
+# release flow runs again in the build's own folder, with release 1.0's constraints, that
+# copy of the RTL and the build's settings file (flow/lp_settings.tcl), from synthesis to
+# GDS.
+LP_RELEASE_SOURCE := $(ECO3_SOURCE)
+LP_RELEASE_RTL := $(ECO3_RTL)
 LP_SDC := constraints/gansu_rdc_func.sdc
 LP_SETTINGS := flow/lp_settings.tcl
-LP_FLOW = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL="$(LP_RTL)" FUNC_SDC=$(LP_SDC) \
+LP_FLOW = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL="$(LP_RELEASE_RTL)" FUNC_SDC=$(LP_SDC) \
   GRADE_SETTINGS=$(LP_SETTINGS) PIN_REFERENCE=$(BUILD)/floorplan.def \
   CHECK_DESIGN_DIR=$(LP_BUILD) CLOCK_SDC=$(LP_SDC)
 
 .PHONY: lp lp-place lp-route lp-check-floorplan lp-check-floorplan-bad lp-check-floorplan-bad-spares lp-clock-report \
   lp-clock-report-bad-bank lp-clock-doc lp-views lp-views-bad
-lp: $(LP_SOURCE)/done $(BUILD)/floorplan.def
+lp: $(LP_RELEASE_SOURCE)/done $(BUILD)/floorplan.def
 	$(LP_FLOW) final CLOCK_NAME=lp_clock_report
 
-lp-place: $(LP_SOURCE)/done $(BUILD)/floorplan.def
+lp-place: $(LP_RELEASE_SOURCE)/done $(BUILD)/floorplan.def
 	$(LP_FLOW) place picture
 
-lp-route: $(LP_SOURCE)/done $(BUILD)/floorplan.def
+lp-route: $(LP_RELEASE_SOURCE)/done $(BUILD)/floorplan.def
 	$(LP_FLOW) route
 
 # The floorplan check, with every macro's origin and orientation and every pin's shapes
@@ -62,35 +66,35 @@ lp-clock-doc:
 # with release 1.0's, since the build must fit the same slot.
 LP_VIEWS = $(LP_FLOW) VIEW_REFERENCE_LEF=$(VIEWS_DIR)/$(DESIGN).lef
 
-lp-views: $(LP_SOURCE)/done $(BUILD)/floorplan.def $(VIEWS_DIR)/$(DESIGN).lef
+lp-views: $(LP_RELEASE_SOURCE)/done $(BUILD)/floorplan.def $(VIEWS_DIR)/$(DESIGN).lef
 	$(LP_VIEWS) views
 
-lp-views-bad: $(LP_SOURCE)/done $(BUILD)/floorplan.def $(VIEWS_DIR)/$(DESIGN).lef
+lp-views-bad: $(LP_RELEASE_SOURCE)/done $(BUILD)/floorplan.def $(VIEWS_DIR)/$(DESIGN).lef
 	$(LP_VIEWS) views-bad
 
 # OWN CHECKS ON THE BUILD'S LAYOUT
-# Equivalence of the final netlist with the build's RTL copy, from reset since the clones
+# Equivalence of the final netlist with release 1.5's copy, from reset since the clones
 # of the read gate have no partner in the RTL, the scan shift through all eight chains
 # and the four-state check of the copy. The layout checks need make lp first.
 .PHONY: lp-equivalence lp-equivalence-bad lp-scan-shift lp-four-state lp-signoff-command lp-function lp-bench lp-early
-lp-equivalence: $(LP_SOURCE)/done
+lp-equivalence: $(LP_RELEASE_SOURCE)/done
 	$(call require_files,$(LP_BUILD)/final.v,lp-equivalence)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LP_BUILD)/final.v \
-	  EQUIVALENCE_DIR=$(LP_BUILD)/equivalence_final EQUIVALENCE_RTL="$(LP_RTL)" \
+	  EQUIVALENCE_DIR=$(LP_BUILD)/equivalence_final EQUIVALENCE_RTL="$(LP_RELEASE_RTL)" \
 	  EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'"
 
 # The check, from reset as above, must fail on a copy of the final netlist with one gate
 # changed.
-lp-equivalence-bad: $(LP_SOURCE)/done
+lp-equivalence-bad: $(LP_RELEASE_SOURCE)/done
 	$(call require_files,$(LP_BUILD)/final.v,lp-equivalence-bad)
-	$(LP_FLOW) equivalence-bad EQUIVALENCE_NETLIST=$(LP_BUILD)/final.v EQUIVALENCE_RTL="$(LP_RTL)" \
+	$(LP_FLOW) equivalence-bad EQUIVALENCE_NETLIST=$(LP_BUILD)/final.v EQUIVALENCE_RTL="$(LP_RELEASE_RTL)" \
 	  EQUIVALENCE_JOB_EXTRA="'reset: {rst_smp_n: 0, rst_sys_n: 0, rst_ring_n: 0}' 'reset_cycles: 4'"
 
 lp-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LP_BUILD)/final.v SCAN_DIR=$(CHECK_DIR)/lp_scan
 
-lp-four-state: $(LP_SOURCE)/done
-	$(MAKE) --no-print-directory four-state CHECK_RTL="$(LP_RTL)" FOUR_STATE_DIR=$(CHECK_DIR)/lp_four_state
+lp-four-state: $(LP_RELEASE_SOURCE)/done
+	$(MAKE) --no-print-directory four-state CHECK_RTL="$(LP_RELEASE_RTL)" FOUR_STATE_DIR=$(CHECK_DIR)/lp_four_state
 
 # The sign-off command on the build's configuration; its verdict line decides.
 lp-signoff-command:
@@ -101,12 +105,12 @@ lp-signoff-command:
 # CONTINUOUS INTEGRATION
 # The build's lock and design checks on its source copy, and the constraints and taps on
 # its placement.
-lp-function: $(LP_SOURCE)/done
+lp-function: $(LP_RELEASE_SOURCE)/done
 	signoff run signoff/$(LP).toml --only lock,design --out build/signoff/ci_lp_function -j $(SIGNOFF_CORES)
 
 # The locked testbench's ten runs on the build's copy.
 LP_BENCH_OUT ?= build/signoff/lp_function_bench
-lp-bench: $(LP_SOURCE)/done
+lp-bench: $(LP_RELEASE_SOURCE)/done
 	signoff run signoff/$(LP).toml --only design,bench --out $(LP_BENCH_OUT) -j $(SIGNOFF_CORES)
 
 lp-early: lp-place

@@ -1,6 +1,6 @@
 include = "signoff/gansu_rdc.limits.toml"
 name = "gansu_rdc_lp"
-design = "build/gansu_rdc_lp/source/design.json"
+design = "build/gansu_rdc_eco3/source/design.json"
 
 [files]
 synth = "build/gansu_rdc_lp/synth.v"
