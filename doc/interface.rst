@@ -208,7 +208,9 @@ and ``sb_ready`` are both high. While ``sb_valid`` is high, ``sb_data``,
 ``sb_valid`` does not depend on ``sb_ready`` within a cycle, and it falls
 without a transfer only at a ``clk_sys`` reset. The receiver may hold
 ``sb_ready`` low for any time and may change it in any cycle. With
-``sb_ready`` high the stream moves one word per cycle.
+``sb_ready`` high the stream moves one word per cycle, except in the erased
+words that finish a block after a ``clk_smp`` reset (see Resets), which can
+have idle cycles between them, up to five in a block.
 
 Track and word order
 --------------------
@@ -259,9 +261,10 @@ speed. Its value is
 
   sat16(((I1^2 + Q1^2) - (I2^2 + Q2^2)) >>> PILOT_SHIFT)
 
-where I and Q are the 12-bit magnitudes of the correlations with the two
-pilots (f1 = 1/90, f2 = 1/60 of the bit rate). A positive error means more f1
-than f2.
+where I and Q are the magnitudes of the correlation sums with the two
+pilots (f1 = 1/90, f2 = 1/60 of the bit rate): bits 26 to 11 of each 28-bit
+sum, ones' complemented where the sum is negative, saturated at 4,095. A
+positive error means more f1 than f2.
 
 * The new value and ``servo_error_valid`` are registered at the sixth
   ``clk_smp`` edge after the edge that takes the window's last bit into the
@@ -396,7 +399,9 @@ ignore writes.
      - smp
      - RO
      - 0x00
-     - tracks dropped because the held copy was owned, saturating
+     - tracks dropped because the held copy was owned, or because they
+       ended while ``rst_sys_n`` held the hand-off in reset (see Resets),
+       saturating
    * - 0x34
      - ``BAD_ID_COUNT``
      - smp
@@ -510,8 +515,13 @@ Meetings on one resource
      - Dropped, with bit 1 or bit 4 of ``RING_STATUS`` set. The shadow keeps
        its reset value.
    * - Write to a domain whose clock is stopped
-     - Accepted, and the shadow takes the new value. After 16 ring cycles
-       without acknowledgement bit 2 or bit 5 is set. The queue stays busy,
+     - Accepted, and the shadow takes the new value. If no acknowledgement
+       has been seen at any of the 16 ring edges after the edge at which the
+       write takes effect, bit 2 or bit 5 is set at the next edge, the 18th
+       after the edge that samples the write's byte 2 (the 19th from release
+       1.5 on the low-power line). A read whose byte 2 is sampled 19 or more
+       edges after the write's byte 2 (20 from release 1.5) shows it. The
+       queue stays busy,
        and the write lands when the clock returns. Further writes to that
        domain meanwhile are dropped as queue busy.
    * - Ring write to an smp register in mid-track
@@ -567,8 +577,13 @@ that edge. No port accepts a transfer while the logic behind it is in reset.
      - run on
      - run on
    * - ``sb_*``
-     - a word at the port is held until taken, its block is finished with
-       ``sb_erasure`` high and zero data, then the track is abandoned
+     - the reader sees the reset at the second ``clk_sys`` edge after the
+       pin falls (the third if its synchronizer resolves late), and words
+       taken before then belong to the track as usual. The word at the port
+       then is held until taken, even the first word of a slot, its block is
+       finished with ``sb_erasure`` high and zero data, and the track is
+       abandoned. So up to two more words of the slot's own data, or a
+       further whole slot finished erased, can follow the assertion
      - ``sb_valid`` and all stream outputs 0 at once, the track is abandoned
      - run on
    * - ``ring_*``
@@ -580,7 +595,10 @@ that edge. No port accepts a transfer while the logic behind it is in reset.
        back to their reset values
    * - Buffer
      - current track lost, held copy released
-     - held copy released
+     - held copy released. A track that ends on the ``clk_smp`` side from
+       the assertion to the fourth ``clk_smp`` edge after the pin rises is
+       dropped, and counted in ``LOST_TRACKS`` unless it ends in the first
+       two ``clk_smp`` cycles after the assertion
      - unchanged
    * - ``ERASED_SLOTS`` (release 1.1)
      - unchanged, and the abandoned track does not update it
@@ -601,11 +619,12 @@ First access after each reset
 * ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
   ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.
 * ``clk_ring``: nothing is decoded or forwarded until a byte with
-  ``ring_in_frame`` low has been taken. If that byte is in the first cycle, a
-  frame whose header is in the second cycle is decoded. A frame that is
-  already running when the reset ends is dropped whole, and the next node
-  sees nothing of it. A frame cut by the reset's assertion reaches the next
-  node shortened, and that node acts on it only if its first 3 bytes got
+  ``ring_in_frame`` low has been taken. That byte leaves as 0 with the frame
+  flag low, and bytes are forwarded from the next one. If that byte is in the
+  first cycle, a frame whose header is in the second cycle is decoded. A frame
+  that is already running when the reset ends is dropped whole, and the next
+  node sees nothing of it. A frame cut by the reset's assertion reaches the
+  next node shortened, and that node acts on it only if its first 3 bytes got
   through.
 * Ring access to a domain just out of reset: the ring sees the reset end at
   the second ring edge after the pin rises, which can be later than the

@@ -291,8 +291,9 @@ The pilot extractor correlates the residual at each strobe with sine and
 cosine references of f1 and f2 (7-bit tables in 2-degree steps) over a window
 of 1,800 bits, ten periods of both pilots. The four sums are kept in
 carry-save form so that a strobe costs only the Booth select and three adder
-levels. At the window close the output stage adds each sum out, scales it to
-a 12-bit magnitude, forms the difference of the two pilots' powers
+levels. At the window close the output stage adds each sum out, takes bits 26
+to 11 of the 28-bit result as a magnitude (ones' complemented where it is
+negative) saturated at 4,095, forms the difference of the two pilots' powers
 (I^2 + Q^2), shifts it right by ``PILOT_SHIFT``, saturates it to 16 bits and
 registers it on the servo pins with a one-cycle ``servo_error_valid``. The
 output stage and the servo registers are on the ungated clock, so the latency
@@ -541,10 +542,13 @@ Reset of clk_smp alone
   the window is closed and the strobe is low.
 * The track being recorded is lost, and the current valid map is cleared.
   Macro contents are kept but not announced.
-* The hand-off is reset at both ends, and the reader abandons the track.
-  If a word of an unfinished block is at the port, the reader holds it until
-  it is accepted and finishes the block through ``sb_last`` with
-  ``sb_erasure`` set and zero data on the remaining words. It then sends
+* The hand-off is reset at both ends, and the reader abandons the track at
+  the second ``clk_sys`` edge after the assertion (the third if its
+  synchronizer of the smp end resolves late). Words taken before then belong
+  to the track as usual. The word at the port then, even the first word of a
+  slot, is held until it is accepted, and the reader finishes its block
+  through ``sb_last`` with ``sb_erasure`` set and zero data on the remaining
+  words, with idle cycles between them (up to five in a block). It then sends
   nothing more of the track, and ``sb_valid`` stays low until the next
   hand-off. The abandoned track does not change ``ERASED_SLOTS`` (release
   1.1).
