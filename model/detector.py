@@ -7,6 +7,8 @@ ID_END = 40
 FIRST_WORD_END = 48
 LAST_SLOT = 185
 LOSS_RUN = 32
+LOSS_DELAY = 49  # strobes from a decision to the deframer's edge that takes its detected bit
+LOSS_STAGES = LOSS_DELAY - 1  # after signal_lost, which is one strobe late
 
 
 def _signed(value, width):
@@ -112,11 +114,15 @@ class Deframer:
     edge after the last word ends the block (``block_done``).
 
     ``zero_run`` counts consecutive zero tentative decisions at strobes,
-    saturating at 32; ``signal_lost`` is high while it is 32.  An open block
-    is aborted at an edge where the run reaches (or stays at) 32, or where
-    the read window is seen to reopen (``window_open`` high at this edge and
-    low at the previous one).  Abort takes precedence over every other
-    event of that edge.  The reopening edge never matches a sync pattern.
+    saturating at 32; ``signal_lost`` is high while it is 32.  The loss flag
+    of an edge (the run at 32 after it) is delayed by ``LOSS_DELAY`` edges,
+    through ``signal_lost`` and ``LOSS_STAGES`` bits of ``lost_history``, so
+    that it meets the detected bit of the same sample.
+    An open block is aborted at an edge where the delayed flag is set and the
+    block still lacks data bits, or where the read window is seen to reopen
+    (``window_open`` high at this edge and low at the previous one).  Abort
+    takes precedence over every other event of that edge.  The reopening
+    edge never matches a sync pattern.
     """
 
     def __init__(self):
@@ -125,6 +131,7 @@ class Deframer:
     def reset(self):
         self.window_seen = 0
         self.zero_run = 0
+        self.lost_history = 0
         self.in_block = 0
         self.group_position = 0
         self.data_count = 0
@@ -170,7 +177,7 @@ class Deframer:
             zero_run = min(zero_run + 1, LOSS_RUN)
         else:
             zero_run = 0
-        lost = zero_run == LOSS_RUN
+        framed_lost = (self.lost_history >> (LOSS_STAGES - 1)) & 1
 
         inserted = self.in_block and self.group_position == 0
         shifter = self.shifter
@@ -184,7 +191,7 @@ class Deframer:
         self.abort_pending = 0
 
         if self.in_block:
-            if reopen or lost:
+            if reopen or (framed_lost and self.data_count != BLOCK_DATA_BITS):
                 self.abort_pending = 1
                 self.in_block = 0
             elif self.data_count == BLOCK_DATA_BITS:
@@ -216,6 +223,7 @@ class Deframer:
             self.group_position = 17
 
         self.shifter = shifter
+        self.lost_history = ((self.lost_history << 1) | self.signal_lost) & ((1 << LOSS_STAGES) - 1)
         self.zero_run = zero_run
         self.window_seen = window_open
 

@@ -33,6 +33,7 @@ CUT_MARGIN = 32  # coded bits between a drain end and the nearest block boundary
 SLOTS = tape_format.SLOTS
 WORDS = tape_format.STORED_WORDS
 SYNC_BITS = 16
+SYNC_ZEROS = (tape_format.SYNC & -tape_format.SYNC).bit_length() - 1  # zeros that end the pattern
 
 
 @dataclass
@@ -89,10 +90,10 @@ def detected_bits(record):
 def deframe(bits):
     """Blocks found in a coded bit stream by the sync search and the loss rule.
 
-    The loss rule counts the block's own bits here. The detector counts
-    tentative decisions, which lead the detected bits by the survivor depth,
-    so a dropout that starts within about 20 bits after a block also aborts
-    that block. The cases keep their dropouts clear of that span.
+    The loss rule counts zero bits from the zeros that end the sync pattern,
+    and a block is aborted when the 32nd zero is one of its own bits. The
+    deframer counts tentative decisions and delays the loss by the detector's
+    latency, which gives the same rule.
     """
     pattern = [(tape_format.SYNC >> (15 - i)) & 1 for i in range(SYNC_BITS)]
     events = []
@@ -105,7 +106,7 @@ def deframe(bits):
         if k >= SYNC_BITS - 1 and shift == tape_format.SYNC:
             first = k - SYNC_BITS  # the inserted bit before the sync pattern
             body = bits[k + 1:first + tape_format.CODED_BITS]
-            zeros = 0
+            zeros = SYNC_ZEROS
             aborted_at = None
             for offset, bit in enumerate(body):
                 zeros = zeros + 1 if bit == 0 else 0

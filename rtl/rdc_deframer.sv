@@ -30,7 +30,6 @@ module rdc_deframer (
   logic       reopen;
   logic [5:0] zero_run;
   logic [5:0] zero_run_next;
-  logic       lost;
 
   assign reopen = window_open & ~window_seen;
 
@@ -44,7 +43,6 @@ module rdc_deframer (
     end
   end
 
-  assign lost = zero_run_next[5];
   assign signal_lost = zero_run[5];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,6 +52,26 @@ module rdc_deframer (
     end else begin
       window_seen <= window_open;
       zero_run <= zero_run_next;
+    end
+  end
+
+  // LOSS AT THE FRAMED BIT
+  // A decision arrives 49 strobes ahead of its detected bit (48 through the
+  // detector and one into the shifter), so the loss may abort a block only
+  // when that bit is in hand. signal_lost is the loss flag one strobe late,
+  // and 48 more stages make up the rest.
+  localparam int LOSS_STAGES = 48;
+
+  logic [LOSS_STAGES-1:0] lost_history;
+  logic                   framed_lost;
+
+  assign framed_lost = lost_history[LOSS_STAGES-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_history <= '0;
+    end else begin
+      lost_history <= {lost_history[LOSS_STAGES-2:0], signal_lost};
     end
   end
 
@@ -110,7 +128,9 @@ module rdc_deframer (
       done_pending <= 1'b0;
       abort_pending <= 1'b0;
       if (in_block) begin
-        if (reopen | lost) begin
+        // At the full count the bit in hand follows the block, so its loss
+        // flag no longer aborts it.
+        if (reopen | (framed_lost & (data_count != BLOCK_DATA_BITS))) begin
           abort_pending <= 1'b1;
           in_block <= 1'b0;
         end else if (data_count == BLOCK_DATA_BITS) begin

@@ -91,6 +91,7 @@ module deframer_word_last_miter (
 
   assign same_state = u_design.window_seen == u_mutant.window_seen
     && u_design.zero_run == u_mutant.zero_run
+    && u_design.lost_history == u_mutant.lost_history
     && u_design.word == u_mutant.word
     && u_design.in_block == u_mutant.in_block
     && u_design.group_position == u_mutant.group_position

@@ -41,10 +41,10 @@ module viterbi_reset_deframer (
     .signal_lost(signal_lost_b));
 
   // START STATE AND DETECTOR FACTS
-  `define RESET_STATE(d) d.window_seen == 1'b0 && d.zero_run == '0 && d.word == '0 && d.in_block == 1'b0 \
-    && d.group_position == '0 && d.data_count == '0 && d.sync_pending == 1'b0 && d.start_pending == 1'b0 \
-    && d.word_pending == 1'b0 && d.done_pending == 1'b0 && d.abort_pending == 1'b0 && d.slot == '0 \
-    && d.id_ok == 1'b0 && d.word_index == '0
+  `define RESET_STATE(d) d.window_seen == 1'b0 && d.zero_run == '0 && d.lost_history == '0 && d.word == '0 \
+    && d.in_block == 1'b0 && d.group_position == '0 && d.data_count == '0 && d.sync_pending == 1'b0 \
+    && d.start_pending == 1'b0 && d.word_pending == 1'b0 && d.done_pending == 1'b0 && d.abort_pending == 1'b0 \
+    && d.slot == '0 && d.id_ok == 1'b0 && d.word_index == '0
 
   always_comb begin
     if (steps == 8'd0) begin
@@ -70,7 +70,8 @@ module viterbi_reset_deframer (
   always_comb begin
     if (steps >= 8'(SETTLED)) begin
       assert (u_design.word == u_mutant.word && u_design.window_seen == u_mutant.window_seen
-              && u_design.zero_run == u_mutant.zero_run && u_design.in_block == u_mutant.in_block
+              && u_design.zero_run == u_mutant.zero_run && u_design.lost_history == u_mutant.lost_history
+              && u_design.in_block == u_mutant.in_block
               && u_design.group_position == u_mutant.group_position && u_design.data_count == u_mutant.data_count
               && u_design.sync_pending == u_mutant.sync_pending && u_design.start_pending == u_mutant.start_pending
               && u_design.word_pending == u_mutant.word_pending && u_design.done_pending == u_mutant.done_pending
