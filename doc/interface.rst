@@ -240,8 +240,10 @@ to it in the track was written in full. In detail:
   ``BAD_ID_COUNT`` and changes nothing in the buffer.
 * The slot's valid bit is cleared at the block's start, before its first
   word, and set when all 22 words are stored. A block cut by loss of signal
-  (32 consecutive zero decisions) or by the end of the track leaves the slot
-  erased, even if an earlier block of the track had stored it.
+  (the 32nd of 32 consecutive zero decisions falls on one of its coded bits)
+  or by the end of the track leaves the slot erased, even if an earlier block
+  of the track had stored it. A block that ends before that decision is
+  stored.
 * A block cut before its ID is complete writes nothing, and a stored slot of
   the same number stays as it was.
 * A slot written twice in one track holds the later block.

@@ -272,11 +272,15 @@ The deframer searches the detected bit stream for the 16 sync bits, matched
 exactly. Inside a block it does not search. After the 750th coded bit it
 returns to the search. It drops the inserted bit of each group, judges the ID
 (it passes if IDP = ID0 xor ID1 and ID0 is at most 185) and hands the buffer
-the ID before the first word. A block is aborted on loss of signal, which is
-32 consecutive zero decisions, and when the next read window opens before it
-is complete. The buffer stops writing such a block already at the track end.
-While the signal is lost, adaptation and the loop integrator are frozen as
-well (``adapt_ok`` is the read window with no signal loss).
+the ID before the first word. Loss of signal is 32 consecutive zero decisions.
+A decision reaches the deframer 49 strobes ahead of its detected bit (48
+through the detector and one into the deframer), so the deframer delays the
+loss by 49 strobes and aborts a block only when the 32nd zero decision falls on
+one of the block's coded bits. A block whose 750th bit comes before that
+decision is complete. A block is also aborted when the next read window opens
+before it is complete. The buffer stops writing such a block already at the
+track end. While the signal is lost, adaptation and the loop integrator are
+frozen (``adapt_ok`` is the read window with no signal loss).
 
 Events that leave the bit-rate region for logic clocked in every cycle (sync
 mark, block start, word ready, block end and abort, pilot window close) are
