@@ -117,9 +117,9 @@ class Deframer:
     saturating at 32; ``signal_lost`` is high while it is 32.  The loss flag
     of an edge (the run at 32 after it) is delayed by ``LOSS_DELAY`` edges,
     through ``signal_lost`` and ``LOSS_STAGES`` bits of ``lost_history``, so
-    that it meets the detected bit of the same sample.
-    An open block is aborted at an edge where the delayed flag is set and the
-    block still lacks data bits, or where the read window is seen to reopen
+    that it meets the detected bit of the same sample.  An open block is
+    aborted at an edge where the delayed flag is set and the block still
+    lacks data bits, or where the read window is seen to reopen
     (``window_open`` high at this edge and low at the previous one).  Abort
     takes precedence over every other event of that edge.  The reopening
     edge never matches a sync pattern.
