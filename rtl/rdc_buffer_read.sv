@@ -64,6 +64,7 @@ module rdc_buffer_read (
   logic             block_end;
   logic             track_sent;          // a word of this track reached the port
   logic             last_accepted;
+  logic             hand_back;           // acknowledgement and position return to 0
   logic             complete;
   logic [7:0]       position;
   logic [7:0]       issue_slot;
@@ -82,6 +83,7 @@ module rdc_buffer_read (
   assign start     = state == IDLE && request && read_enable && hand_ready && pending == 3'd0;
   assign abandon   = (state == STREAM || state == FINISH) && !hand_ready;
   assign block_end = issue_word == 5'(WORDS - 1);
+  assign hand_back = state == FINISH && last_accepted && position == 8'hFF;
   assign complete  = state == FINISH && last_accepted && position == 8'd0;
   assign reading   = state != IDLE;
 
@@ -142,9 +144,10 @@ module rdc_buffer_read (
   end
 
   // READER POSITION AND ACKNOWLEDGEMENT
-  // After the last slot the position counts on through 255 to 0 in single
-  // Gray steps, and the acknowledgement follows. A direct jump to 0 could be
-  // sampled in clk_smp as any slot and drop blocks as false overruns.
+  // After the last slot the position counts on to 255 in single Gray steps
+  // and waits there until the last word is accepted. Its step to 0 leaves
+  // with the acknowledgement, since a 0 that the write side saw first would
+  // drop every block of the next track as an overrun.
   logic slot_passed;                     // last word of a slot issued last cycle
   logic position_step;
 
@@ -156,7 +159,8 @@ module rdc_buffer_read (
     end
   end
 
-  assign position_step = slot_passed || (state == FINISH && position != 8'd0);
+  assign position_step = slot_passed || hand_back
+                       || (state == FINISH && position != 8'hFF && position != 8'd0);
 
   always_ff @(posedge clk or negedge hand_rst_n) begin
     if (!hand_rst_n) begin
@@ -168,7 +172,7 @@ module rdc_buffer_read (
       if (start) begin
         toggle_seen <= toggle_sync;
       end
-      if (complete) begin
+      if (hand_back) begin
         ack_toggle <= ~ack_toggle;
       end
       if (position_step) begin

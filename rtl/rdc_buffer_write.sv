@@ -38,6 +38,7 @@ module rdc_buffer_write (
   // HAND-OFF SYNCHRONIZERS
   logic       ack_sync;
   logic [7:0] reader_gray_sync;
+  logic [7:0] reader_position_sync;
   logic [7:0] reader_position;
   logic       hand_ready;                // clk_sys end of the hand-off out of reset
 
@@ -63,7 +64,19 @@ module rdc_buffer_write (
   );
 
   for (genvar i = 0; i < 8; i++) begin : g_gray_decode
-    assign reader_position[i] = ^reader_gray_sync[7:i];
+    assign reader_position_sync[i] = ^reader_gray_sync[7:i];
+  end
+
+  // The reader steps its position to 0 at the edge that toggles the
+  // acknowledgement. The two synchronizers can take those changes a cycle
+  // apart, so the position passes one more register and never shows the 0
+  // ahead of the acknowledgement.
+  always_ff @(posedge clk_free or negedge hand_rst_n) begin
+    if (!hand_rst_n) begin
+      reader_position <= 8'd0;
+    end else begin
+      reader_position <= reader_position_sync;
+    end
   end
 
   // BLOCK ADMISSION
@@ -231,12 +244,17 @@ module rdc_buffer_write (
   // HAND-OFF CHECKS
   // The reader's position reaches zero by its one-bit step from 8'h80, or by
   // a reset that holds this end of the hand-off as well. Any other jump to
-  // zero could be sampled here as any slot.
-  a_position_jump: assert property (
-    @(posedge clk_free)
-    reader_slot_gray == 8'd0 && $past(reader_slot_gray) != 8'd0 && $past(reader_slot_gray) != 8'h80
-    |-> hand_rst_n !== 1'b1
-  ) else $error("reader position jumped to zero while the write side was out of reset");
+  // zero could be sampled here as any slot. The check runs at each change of
+  // the position rather than at clk_free edges, because the reader steps on
+  // through 8'h80 to zero while clk_smp is stopped.
+  logic [7:0] reader_gray_before;
+
+  always @(reader_slot_gray) begin
+    a_position_jump: assert (reader_slot_gray != 8'd0 || reader_gray_before == 8'd0 || reader_gray_before == 8'h80
+                             || hand_rst_n !== 1'b1)
+      else $error("reader position jumped to zero while the write side was out of reset");
+    reader_gray_before = reader_slot_gray;
+  end
 
   a_held_map: assert property (
     @(posedge clk_free) disable iff (hand_rst_n !== 1'b1)

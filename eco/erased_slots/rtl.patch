@@ -34,7 +34,7 @@
    output logic         reading
  );
  
-@@ -140,6 +141,29 @@
+@@ -142,6 +143,29 @@
        end
      end
    end
@@ -63,7 +63,7 @@
 +  end
  
    // READER POSITION AND ACKNOWLEDGEMENT
-   // After the last slot the position counts on through 255 to 0 in single
+   // After the last slot the position counts on to 255 in single Gray steps
 --- a/rtl/rdc_registers.sv
 +++ b/rtl/rdc_registers.sv
 @@ -31,6 +31,7 @@

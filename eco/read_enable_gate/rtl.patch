@@ -1,6 +1,6 @@
 --- a/rtl/rdc_buffer_read.sv
 +++ b/rtl/rdc_buffer_read.sv
-@@ -89,10 +89,14 @@
+@@ -91,10 +91,14 @@
    assign reading   = state != IDLE;
  
    // GATE REQUEST

@@ -77,7 +77,7 @@
      .erased_slots         (erased_slots),
 --- a/rtl/rdc_buffer_read.sv
 +++ b/rtl/rdc_buffer_read.sv
-@@ -81,22 +81,51 @@
+@@ -82,23 +82,52 @@
    logic             m_valid;
    logic             c_valid;
  
@@ -115,6 +115,7 @@
 +                   && pending == 3'd0;
    assign abandon   = (state == STREAM || state == FINISH) && !hand_ready;
    assign block_end = issue_word == 5'(WORDS - 1);
+   assign hand_back = state == FINISH && last_accepted && position == 8'hFF;
 -  assign complete  = state == FINISH && last_accepted && position == 8'd0;
 +  assign complete  = state == FINISH && last_accepted && position_zero_retimed;
    assign reading   = state != IDLE;
@@ -139,7 +140,7 @@
    // sb_ready never finds a word with nowhere to go.
 --- a/rtl/rdc_buffer_write.sv
 +++ b/rtl/rdc_buffer_write.sv
-@@ -72,6 +72,7 @@
+@@ -85,6 +85,7 @@
    logic        held_busy;                // held copy owned by the reader
    logic        ack_seen;
    logic        ack_arrival;
@@ -147,7 +148,7 @@
    logic        slot_in_range;
    logic        id_pass;
    logic        overrun;
-@@ -83,10 +84,37 @@
+@@ -96,10 +97,37 @@
    logic        block_bad_id;
    logic        block_overrun;
  
@@ -186,7 +187,7 @@
  
    always_ff @(posedge clk_write or negedge rst_n) begin
      if (!rst_n) begin
-@@ -163,7 +191,6 @@
+@@ -176,7 +204,6 @@
    assign block_complete = done_pending & (words_stored == 5'(WORDS));
  
    // VALID MAP
@@ -194,7 +195,7 @@
    logic [SLOTS-1:0] slot_select;
    logic [SLOTS-1:0] valid_map;
    logic [SLOTS-1:0] valid_map_next;
-@@ -262,7 +289,7 @@
+@@ -280,7 +307,7 @@
        if (start_pending && block_bad_id && bad_id_count != 8'hFF) begin
          bad_id_count <= bad_id_count + 8'd1;
        end
@@ -203,7 +204,7 @@
          lost_tracks <= lost_tracks + 8'd1;
        end
      end
-@@ -270,7 +297,10 @@
+@@ -288,7 +315,10 @@
  
    // GATE REQUEST
    // Every event that changes a register above opens the gate for the edge
@@ -215,7 +216,7 @@
    assign gate_request = block_start
                        | word_ready
                        | block_done
-@@ -280,6 +310,7 @@
+@@ -298,6 +328,7 @@
                        | write_pending
                        | done_pending
                        | track_pending
