@@ -472,10 +472,11 @@ Meetings on one resource
        slot is always read before it is written again.
    * - Block start while the reader finishes
      - The held copy is owned until the acknowledgement reaches ``clk_smp``.
-       A block that starts just before, while the position has already
-       wrapped to 0, is dropped as an overrun. From release 1.5 on the
-       low-power line the write side takes the position and the
-       acknowledgement one ``clk_smp`` cycle after its synchronizers.
+       Every slot has been read by then, and the position that the write
+       side sees returns to 0 no earlier than the acknowledgement, so the
+       block is written, also while the receiver holds the track's last
+       word. From release 1.5 on the low-power line the write side takes the
+       position and the acknowledgement one ``clk_smp`` cycle later.
    * - Track end while the reader owns the held copy
      - The ending track is dropped, ``LOST_TRACKS`` increments and the reader
        continues with its track. The blocks of the dropped track that were

@@ -690,12 +690,13 @@ its receivers a whole cycle. Each retimed path gains one cycle:
        ``read_enable`` reach the reader, two edges after the synchronized
        toggle and after the edge that loads ``read_enable``.
    * - ``complete``
-     - The reader completes a track one ``clk_sys`` cycle after its position
-       wraps to 0, and the acknowledgement toggles at that edge.
+     - The reader completes a track one ``clk_sys`` cycle later, two edges
+       after the edge that wraps its position to 0 and toggles the
+       acknowledgement.
    * - Write side's view of the reader
      - The write side takes the reader position and the acknowledgement one
-       ``clk_smp`` cycle after its synchronizers, releases the held copy one
-       cycle later, and counts a lost track one cycle after its track end.
+       ``clk_smp`` cycle later, releases the held copy one cycle later, and
+       counts a lost track one cycle after its track end.
    * - Channel's use of a ring-written value
      - The channel sees an smp control register's new value one ``clk_smp``
        cycle after the register loads.
@@ -848,17 +849,21 @@ Overrun
 -------
 
 The reader's slot position returns to ``clk_smp`` as a Gray code through a
-synchronizer. While the reader owns the held copy, a block whose slot the
-reader has not passed (position at most the slot) is not written, its bit
-stays clear and it is counted in ``OVERRUN_COUNT``. The synchronized position
-lags the true one, so the check errs on the safe side.
+synchronizer and one more register. While the reader owns the held copy, a
+block whose slot the reader has not passed (position at most the slot) is not
+written, its bit stays clear and it is counted in ``OVERRUN_COUNT``. The
+synchronized position lags the true one, so the check errs on the safe side.
 
 The position steps when the last word of a slot is issued to the macro, one
 ``clk_sys`` cycle before the macro reads it. This is safe because a block
 writes its first word at least eight strobes after its start, long after the
-read. After slot 185 the position counts on through 255 to 0 in single Gray
-steps, and only then does the acknowledgement toggle. A direct jump to 0 could
-be sampled on ``clk_smp`` as any slot.
+read. After slot 185 the position counts on to 255 in single Gray steps and
+stays there until the last word of slot 185 is accepted, so blocks of the next
+track are written while the receiver holds that word. It then steps to 0 at the
+edge that toggles the acknowledgement. The two synchronizers can take these
+changes a ``clk_smp`` cycle apart, and the extra register makes the write side
+see the acknowledgement no later than the 0. A direct jump to 0 could be
+sampled on ``clk_smp`` as any slot.
 
 Read side
 ---------
@@ -866,13 +871,13 @@ Read side
 On a new request, and while ``read_enable`` is set, the reader takes the held
 map through the handshake and streams slots 0 to 185 in order, 22 words each.
 A slot whose bit is clear is sent with ``sb_erasure`` set and zero data. The
-reader toggles the acknowledgement when the last word of slot 185 is accepted,
-which releases the held copy. ``TRACKS_READ`` counts the track at the edge
-that toggles the acknowledgement. Read data appears after the falling edge of
-``clk1``, so the path from the macro to its capture register has half a
-``clk_sys`` cycle. Only repeaters and the one-hot select of the eight ``dout1``
-buses lie in that path. Each ``dout1`` pin drives one ``buf_4`` beside the
-macro, since the pin allows only 27.6 fF.
+reader toggles the acknowledgement once the last word of slot 185 is accepted
+and its position has reached 255, which releases the held copy.
+``TRACKS_READ`` counts the track at the next ``clk_sys`` edge. Read data
+appears after the falling edge of ``clk1``, so the path from the macro to its
+capture register has half a ``clk_sys`` cycle. Only repeaters and the one-hot
+select of the eight ``dout1`` buses lie in that path. Each ``dout1`` pin
+drives one ``buf_4`` beside the macro, since the pin allows only 27.6 fF.
 
 Erased-slot count
 -----------------
