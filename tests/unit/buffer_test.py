@@ -165,6 +165,28 @@ def build_scenario(seed):
     s.read_all()
     s.counters()
 
+    # STALL ON THE LAST WORDS OF A TRACK
+    # Every slot of the held track has been read, so blocks of the next one are written.
+    s.command(OP_READY, READY_ALWAYS)
+    for slot in (3, 40, 90, 150):
+        s.block(slot)
+    assert s.track_end() == "moved"
+    first = s.held
+    s.command(OP_STALL, len(s.expected) + SLOTS * WORDS - 2)
+    s.command(OP_WAITACC, len(s.expected) + SLOTS * WORDS - 2)
+    s.command(OP_WAIT, 40)
+    s.model.reader_position(SLOTS)
+    for slot in range(20):
+        s.block(slot)
+    s.counters()
+    s.command(OP_RELEASE)
+    s.expected.extend(first)
+    s.command(OP_WAITIDLE)
+    s.model.acknowledge()
+    assert s.track_end() == "moved"
+    s.read_all()
+    s.counters()
+
     # RST_SMP_N ALONE WITH A WORD ON OFFER
     s.command(OP_READY, READY_MOSTLY)
     for slot in range(5):
