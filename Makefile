@@ -457,3 +457,6 @@ include eco3/bench.mk
 include eco3/mutants.mk
 include eco3/rdc_check.mk
 include eco3/gates.mk
+
+# REPAIRS
+include tests/repairs/buffer_finish.mk
