@@ -652,7 +652,7 @@ low-power line (see Reset-domain retiming). Releases 1.1 and 1.2 keep them.
        ``ERASED_SLOTS``
      - ``position_zero_retimed``, which also takes ``sys_hand_rst_n`` as data
    * - sys
-     - ``ack_sync``, ``ack_seen``, ``held_busy``, reader position synchronizer
+     - ``ack_sync``, ``ack_seen``, ``held_busy``, ``reader_position``
        (``smp_hand``)
      - block admission and ``OVERRUN_COUNT``, ``LOST_TRACKS``, buffer-write
        gate's enable
