@@ -472,11 +472,11 @@ Meetings on one resource
        slot is always read before it is written again.
    * - Block start while the reader finishes
      - The held copy is owned until the acknowledgement reaches ``clk_smp``.
-       Every slot has been read by then, and the position that the write
-       side sees returns to 0 no earlier than the acknowledgement, so the
-       block is written, also while the receiver holds the track's last
-       word. From release 1.5 on the low-power line the write side takes the
-       position and the acknowledgement one ``clk_smp`` cycle later.
+       Once the write side has seen the position pass slot 185, it sees 186
+       or above until the acknowledgement has arrived, also while the
+       receiver holds the track's last word, so the block is written. From
+       release 1.5 on the low-power line the write side takes the position
+       and the acknowledgement one ``clk_smp`` cycle later.
    * - Track end while the reader owns the held copy
      - The ending track is dropped, ``LOST_TRACKS`` increments and the reader
        continues with its track. The blocks of the dropped track that were
