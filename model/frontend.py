@@ -203,8 +203,9 @@ class FrontEnd:
         gain_now = self.gain()
 
         # read window
-        front_next = (not gap) or self.window_open or (
-            self.front_enable and self.drain_count != DRAIN - 1)
+        track_end = (self.front_enable and not self.window_open
+                     and self.drain_count == DRAIN - 1)
+        front_next = ((not gap) or self.window_open or self.front_enable) and not track_end
         front_next = 1 if front_next else 0
         if self.window_open:
             drain_next = 0

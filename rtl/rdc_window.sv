@@ -15,8 +15,10 @@ module rdc_window (
   logic       drain_last;
 
   assign drain_last        = drain_count == 8'(DRAIN - 1);
-  assign front_enable_next = ~adc_gap | window_open | (front_enable & ~drain_last);
+  // The front end stops for at least the cycle after a track end, even when the
+  // gap lasted exactly the drain, so that the next window acquires anew.
   assign track_end         = front_enable & ~window_open & drain_last;
+  assign front_enable_next = (~adc_gap | window_open | front_enable) & ~track_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

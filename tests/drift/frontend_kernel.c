@@ -321,7 +321,8 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
   int64_t gain_now = s->gain_acc >> 8;
 
   /* read window */
-  int64_t front_next = (!gap) || s->window_open || (s->front_enable && s->drain_count != DRAIN - 1);
+  int64_t track_end = s->front_enable && !s->window_open && s->drain_count == DRAIN - 1;
+  int64_t front_next = ((!gap) || s->window_open || s->front_enable) && !track_end;
   int64_t drain_next = s->window_open ? 0 : s->front_enable ? (s->drain_count + 1) & 0xFF : s->drain_count;
 
   /* strobe and its delayed copy, ungated */

@@ -27,20 +27,21 @@ define window_answer_run
 endef
 
 # READ WINDOW, FRONT END GATE (MUTANT 18)
-# The mutant drops window_open from front_enable_next. That term alone keeps the gate on when
-# adc_gap is high, the window is open and the drain counter is at 255. A gap of 255 cycles
-# followed by one open sample reopens the window on the last drain cycle and closes it again at
-# once. Without the term front_enable falls with that window instead of draining for 256
-# cycles, and the next track end is lost.
+# The mutant drops window_open from front_enable_next. That term alone starts the gate when
+# adc_gap is high, the window is open and the gate is off, which happens only in the cycle
+# after a track end. A gap of exactly 256 cycles followed by one open sample opens the window
+# in that cycle and closes it again at once. Without the term front_enable stays low instead of
+# draining for 256 cycles, and the next track end is lost.
 mutant-window-open-gap:
-	$(call window_answer_run,$@,rtl/rdc_window.sv,window_open_gap,window_drain_tb,(gap after one sample): front_enable_next is 0)
-	@echo "PASS $@: the bench catches second-draw mutant 18 on a one-sample window after a gap of 255 cycles"
+	$(call window_answer_run,$@,rtl/rdc_window.sv,window_open_gap,window_drain_tb,(gap after the sample after 256): front_enable_next is 0)
+	@echo "PASS $@: the bench catches second-draw mutant 18 on a one-sample window after a gap of 256 cycles"
 
 # READ WINDOW, TRACK END (MUTANT 91)
 # The mutant drops window_open from track_end, which then pulses when a gap of 255 cycles ends
-# on the last drain cycle. A gap that short must join the two windows into one track.
+# on the last drain cycle and stops the front end in the next. A gap that short must join the
+# two windows into one track.
 mutant-window-open-end:
-	$(call window_answer_run,$@,rtl/rdc_window.sv,window_open_end,window_drain_tb,(window after 255): track_end is 1)
+	$(call window_answer_run,$@,rtl/rdc_window.sv,window_open_end,window_drain_tb,(window after 255): front_enable_next is 0)
 	@echo "PASS $@: the bench catches second-draw mutant 91 at a gap of 255 cycles"
 
 # INTERPOLATOR SATURATION (MUTANT 2)

@@ -27,6 +27,7 @@ module window_drain_tb;
   // REFERENCE STATE
   logic expect_open = 1'b0;
   logic opened = 1'b0;              // the window has been open since reset
+  logic ended = 1'b0;               // track_end in the cycle before
   int   since_open = 0;             // cycles since the window was last open
   int   cycle = 0;
   int   errors = 0;
@@ -37,8 +38,10 @@ module window_drain_tb;
 
   // front_enable is high in the window and for the 256 cycles after it, and
   // track_end marks the last of those unless the window has reopened in it.
-  function automatic logic expected_enable(logic open, logic was_open, int since);
-    return open || (was_open && since <= DRAIN);
+  // front_enable is low in the cycle after a track end, even if the window has
+  // opened in it.
+  function automatic logic expected_enable(logic open, logic was_open, int since, logic ended);
+    return (open || (was_open && since <= DRAIN)) && !ended;
   endfunction
 
   task automatic mismatch(string name, logic seen, logic expected);
@@ -67,15 +70,15 @@ module window_drain_tb;
     next_open = !gap;
     next_opened = opened || expect_open;
     next_since = expect_open ? 1 : (since_open <= DRAIN) ? since_open + 1 : since_open;
-    expect_enable = expected_enable(expect_open, opened, since_open);
-    expect_end = !expect_open && opened && since_open == DRAIN;
+    expect_enable = expected_enable(expect_open, opened, since_open, ended);
+    expect_end = !expect_open && opened && since_open == DRAIN && !ended;
 
     if (window_open !== expect_open)
       mismatch("window_open", window_open, expect_open);
     if (front_enable !== expect_enable)
       mismatch("front_enable", front_enable, expect_enable);
-    if (front_enable_next !== expected_enable(next_open, next_opened, next_since))
-      mismatch("front_enable_next", front_enable_next, expected_enable(next_open, next_opened, next_since));
+    if (front_enable_next !== expected_enable(next_open, next_opened, next_since, expect_end))
+      mismatch("front_enable_next", front_enable_next, expected_enable(next_open, next_opened, next_since, expect_end));
     if (track_end !== expect_end)
       mismatch("track_end", track_end, expect_end);
     track_ends += (track_end === 1'b1);
@@ -86,6 +89,7 @@ module window_drain_tb;
     expect_open = next_open;
     opened = next_opened;
     since_open = next_since;
+    ended = expect_end;
   endtask
 
   task automatic run(string name, logic gap, int cycles);
@@ -112,6 +116,11 @@ module window_drain_tb;
     run("gap of 255 before one sample", 1'b1, 255);
     run("one open sample", 1'b0, 1);
     run("gap after one sample", 1'b1, 600);
+    run("window before a gap of 256", 1'b0, 300);
+    // The window reopens for one sample in the cycle after a track end
+    run("gap of 256 before one sample", 1'b1, 256);
+    run("one open sample after 256", 1'b0, 1);
+    run("gap after the sample after 256", 1'b1, 600);
     run("window after long gap", 1'b0, 300);
     run("gap of 1", 1'b1, 1);
     run("window after 1", 1'b0, 300);

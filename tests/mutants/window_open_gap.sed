@@ -1,2 +1,2 @@
 # Mutant 18: window_open is taken as 0 in the next state of front_enable
-s/^  assign front_enable_next = ~adc_gap | window_open | (front_enable \& ~drain_last);$/  assign front_enable_next = ~adc_gap | 1'b0 | (front_enable \& ~drain_last);/
+s/^  assign front_enable_next = (~adc_gap | window_open | front_enable) \& ~track_end;$/  assign front_enable_next = (~adc_gap | 1'b0 | front_enable) \& ~track_end;/
