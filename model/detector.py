@@ -105,11 +105,12 @@ class Deframer:
 
     Coded positions in a block run 0..749; position 0 of each 25-bit group
     is the inserted bit and is dropped.  The search compares the last 16
-    shifted bits with ``SYNC_PATTERN`` while ``bit_valid`` is high and no
-    block is open.  After the match (coded position 16) the block collects
-    data bits 16..719: the ID is judged once data bit 39 is in
-    (``block_start``), a word is ready after every 32 further bits, and the
-    edge after the last word ends the block (``block_done``).
+    shifted bits with ``SYNC_PATTERN`` while ``bit_valid`` and the timing
+    loop's ``locked`` are high and no block is open.  After the match (coded
+    position 16) the block collects data bits 16..719: the ID is judged once
+    data bit 39 is in (``block_start``), a word is ready after every 32
+    further bits, and the edge after the last word ends the block
+    (``block_done``).
 
     ``zero_run`` counts consecutive zero tentative decisions at strobes,
     saturating at 32; ``signal_lost`` is high while it is 32.  An open block
@@ -159,7 +160,7 @@ class Deframer:
             "signal_lost": self.signal_lost,
         }
 
-    def edge(self, bit_in, bit_valid, decision, window_open):
+    def edge(self, bit_in, bit_valid, decision, window_open, locked=1):
         """One bit-rate clock edge."""
         bit_in = 1 if bit_in else 0
         window_open = 1 if window_open else 0
@@ -209,7 +210,7 @@ class Deframer:
                 elif count >= FIRST_WORD_END and (count & 31) == 16:
                     self.word_pending = 1
                     self.word_index = (count - FIRST_WORD_END) >> 5
-        elif bit_valid and not reopen and (shifter & 0xFFFF) == SYNC_PATTERN:
+        elif bit_valid and locked and not reopen and (shifter & 0xFFFF) == SYNC_PATTERN:
             self.sync_pending = 1
             self.in_block = 1
             self.data_count = 16
@@ -236,7 +237,7 @@ class Detector:
         self.viterbi = Viterbi(depth)
         self.deframer = Deframer()
 
-    def cycle(self, strobe, strobe_delayed, bit_y, bit_decision, window_open):
+    def cycle(self, strobe, strobe_delayed, bit_y, bit_decision, window_open, locked=1):
         """Return this cycle's outputs, then apply the edge ending it.
 
         The returned dict holds the deframer outputs plus ``detected_bit``
@@ -248,6 +249,6 @@ class Detector:
         result["detected_valid"] = viterbi.bit_valid
         if strobe:
             self.deframer.edge(viterbi.bit_out, viterbi.bit_valid,
-                               bit_decision, window_open)
+                               bit_decision, window_open, locked)
             viterbi.edge(bit_y)
         return result

@@ -15,6 +15,15 @@ INTEGRATOR_LIMIT = 1 << 21
 # Timing-error decisions are binary for this many bits after a head gap
 ACQUIRE_BITS = 1024
 
+# Lock detector: strobes per window, residual magnitude of a doubtful strobe,
+# doubtful strobes of a window that sets the lock and of one that keeps it, and
+# windows in a row that fail to keep it before a half-bit phase step
+LOCK_WINDOW = 64
+DOUBT_LEVEL = 64
+LOCK_LIMIT = 2
+UNLOCK_LIMIT = 16
+STEP_WINDOWS = 4
+
 # Extra delay-line positions that line delay_line up with bit_y
 LMS_ALIGN = 13
 
@@ -165,7 +174,14 @@ class FrontEnd:
         self.mu = 0
         self.strobe = 0
         self.strobe_delayed = 0
-        self.acquire_count = 0
+        self.started = 0
+        self.acquire_count = ACQUIRE_BITS
+        self.lock_strobes = 0
+        self.doubt_count = 0
+        self.locked = 0
+        self.window_good = 0
+        self.bad_windows = 0
+        self.phase_step = 0
 
     def group_count(self):
         return (self.taps_count - 1 + 3) // 4
@@ -217,10 +233,42 @@ class FrontEnd:
         # strobe and its delayed copy, ungated
         strobe_next = self.interp_valid & front & front_next
         acquiring = self.acquire_count < ACQUIRE_BITS
-        if not front:
+        stopped = not front and self.started
+        phase_step = self.phase_step
+        if stopped:
             self.acquire_count = 0
         elif acquiring:
             self.acquire_count += strobe_next
+        self.started = 1
+
+        # lock detector, ungated
+        self.phase_step = 0
+        if stopped:
+            self.lock_strobes = 0
+            self.doubt_count = 0
+            self.locked = 0
+            self.window_good = 0
+            self.bad_windows = 0
+        elif bit:
+            doubts = self.doubt_count + (abs(self.bit_residual) >= DOUBT_LEVEL)
+            if self.lock_strobes == LOCK_WINDOW - 1:
+                good = doubts <= LOCK_LIMIT
+                if self.locked:
+                    self.locked = 1 if doubts <= UNLOCK_LIMIT else 0
+                else:
+                    self.locked = 1 if good and self.window_good else 0
+                self.window_good = 1 if good else 0
+                if self.locked or acquiring or doubts <= UNLOCK_LIMIT:
+                    self.bad_windows = 0
+                elif self.bad_windows == STEP_WINDOWS - 1:
+                    self.bad_windows = 0
+                    self.phase_step = 1
+                else:
+                    self.bad_windows += 1
+                self.doubt_count = 0
+            else:
+                self.doubt_count = doubts
+            self.lock_strobes = (self.lock_strobes + 1) % LOCK_WINDOW
         self.strobe_delayed = self.strobe
         self.strobe = strobe_next
         self.window_open = 1 - gap
@@ -233,7 +281,7 @@ class FrontEnd:
 
         # front-end registers
         if front:
-            self.step_front(adc, gain_now, taps_now, adapt_ok, acquiring)
+            self.step_front(adc, gain_now, taps_now, adapt_ok, acquiring, phase_step)
 
         self.cycle += 1
         return self.outputs()
@@ -278,7 +326,7 @@ class FrontEnd:
             self.lms_step = 0
         self.lms_sign = [1 if x < 0 else 0 for x in self.delay_line()]
 
-    def step_front(self, adc, gain_now, taps_now, adapt_ok, acquiring):
+    def step_front(self, adc, gain_now, taps_now, adapt_ok, acquiring, phase_step):
         taps = self.taps_count
         line = self.line
 
@@ -288,6 +336,8 @@ class FrontEnd:
             tau += NCO_PERIOD
         if self.control_valid:
             tau += self.control
+        if phase_step:
+            tau += NCO_ONE
         issue_next = 1 if tau < NCO_ONE else 0
         mu_next = 0 if tau < 0 else (tau >> 8) & 0xFF
 
@@ -426,7 +476,8 @@ class FrontEnd:
         Keys: strobe, strobe_delayed, bit_y, bit_decision, bit_residual
         (valid in a cycle with strobe = 1), window_open, front_enable,
         track_end, mu, issue, interp_y, interp_valid, eq_sample, sample,
-        gain, taps (list, index 0 newest), integ (integrator, 2^-24 samples).
+        gain, taps (list, index 0 newest), integ (integrator, 2^-24 samples),
+        locked (the lock detector's flag).
         """
         track_end = (self.front_enable and not self.window_open
                      and self.drain_count == DRAIN - 1)
@@ -448,4 +499,5 @@ class FrontEnd:
             "gain": self.gain(),
             "taps": self.taps(),
             "integ": self.integ,
+            "locked": self.locked,
         }

@@ -273,7 +273,7 @@ def run_samples(adc, gap, registers=None, trace=None):
     for cycle in range(len(adc)):
         closing = chain_pilot.close_pending and state["strobe_delayed"]
         seen = chain_detector.cycle(state["strobe"], state["strobe_delayed"], state["bit_y"],
-                                    state["bit_decision"], state["window_open"])
+                                    state["bit_decision"], state["window_open"], state["locked"])
         servo = chain_pilot.cycle(state["strobe"], state["strobe_delayed"], state["bit_residual"],
                                   state["window_open"], settings["pilot_shift"], seen["sync_mark"])
         if servo["servo_error_valid"]:

@@ -174,6 +174,7 @@ module gansu_rdc #(
   logic signed [9:0]  bit_y;
   logic signed [1:0]  bit_decision;
   logic signed [9:0]  bit_residual;
+  logic               loop_locked;
 
   rdc_gain u_gain (
     .clk_front (clk_front),
@@ -233,7 +234,8 @@ module gansu_rdc #(
     .strobe_delayed    (strobe_delayed),
     .bit_y             (bit_y),
     .bit_decision      (bit_decision),
-    .bit_residual      (bit_residual)
+    .bit_residual      (bit_residual),
+    .locked            (loop_locked)
   );
 
   // DETECTOR AND DEFRAMER
@@ -265,6 +267,7 @@ module gansu_rdc #(
     .bit_valid      (detected_valid),
     .decision       (bit_decision),
     .window_open    (window_open),
+    .loop_locked    (loop_locked),
     .strobe_delayed (strobe_delayed),
     .sync_mark      (sync_mark),
     .block_start    (block_start),

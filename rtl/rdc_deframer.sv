@@ -6,6 +6,7 @@ module rdc_deframer (
   input  logic              bit_valid,
   input  logic signed [1:0] decision,
   input  logic              window_open,
+  input  logic              loop_locked,
   input  logic              strobe_delayed,
   output logic              sync_mark,
   output logic              block_start,
@@ -86,7 +87,7 @@ module rdc_deframer (
   logic done_pending;
   logic abort_pending;
 
-  assign sync_found = bit_valid & ~reopen & (shifter_next[15:0] == SYNC_PATTERN);
+  assign sync_found = bit_valid & loop_locked & ~reopen & (shifter_next[15:0] == SYNC_PATTERN);
   assign id_last = (data_count == ID_LAST_BIT);
   assign word_last = (data_count[4:0] == 5'd15) & (data_count[9:5] != 5'd0);
 

@@ -16,7 +16,8 @@ module rdc_timing_loop (
   output logic              strobe_delayed,
   output logic signed [9:0] bit_y,
   output logic signed [1:0] bit_decision,
-  output logic signed [9:0] bit_residual
+  output logic signed [9:0] bit_residual,
+  output logic              locked
 );
 
   localparam int ACQUIRE_BITS = 1024;
@@ -25,25 +26,95 @@ module rdc_timing_loop (
   // The strobe is qualified with front_enable as well, because interp_valid
   // stays frozen through a head gap and would repeat the last bit when the
   // front end restarts.
+  // A reset can end in mid-track, so the count starts complete and the loop
+  // uses ternary decisions on whatever the tape carries. Only a stop of the
+  // front end after the first cycle, at a head gap, clears it for the next
+  // preamble.
   logic        strobe_next;
   logic [10:0] acquire_count;
   logic        acquiring;
+  logic        started;
+  logic        stopped;
 
   assign strobe_next = interp_valid & front_enable;
   assign acquiring   = acquire_count < 11'(ACQUIRE_BITS);
+  assign stopped     = ~front_enable & started;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       strobe         <= 1'b0;
       strobe_delayed <= 1'b0;
-      acquire_count  <= '0;
+      started        <= 1'b0;
+      acquire_count  <= 11'(ACQUIRE_BITS);
     end else begin
       strobe         <= strobe_next & front_enable_next;
       strobe_delayed <= strobe;
-      if (!front_enable)
+      started        <= 1'b1;
+      if (stopped)
         acquire_count <= '0;
       else if (acquiring)
         acquire_count <= acquire_count + 11'(strobe_next & front_enable_next);
+    end
+  end
+
+  // LOCK DETECTOR
+  // A strobe is doubtful when its residual is 64 or more. Two windows of 64
+  // strobes in a row with at most two doubtful strobes each set the lock, and
+  // a window with more than 16 clears it. Outside the sign-decision phase, four
+  // such windows in a row without lock step the NCO by half a bit, to leave a
+  // hang-up or a false lock half a bit off.
+  localparam int                LOCK_WINDOW  = 64;
+  localparam logic signed [9:0] DOUBT_LEVEL  = 10'sd64;
+  localparam int                LOCK_LIMIT   = 2;
+  localparam int                UNLOCK_LIMIT = 16;
+
+  logic [5:0] lock_strobes;
+  logic [6:0] doubt_count;
+  logic [6:0] doubts;
+  logic       window_last;
+  logic       window_good;
+  logic       window_bad;
+  logic       locked_next;
+  logic [1:0] bad_windows;
+  logic       phase_step;
+
+  assign doubts      = doubt_count + 7'(bit_residual >= DOUBT_LEVEL || bit_residual <= -DOUBT_LEVEL);
+  assign window_last = lock_strobes == 6'(LOCK_WINDOW - 1);
+  assign window_bad  = doubts > 7'(UNLOCK_LIMIT);
+  assign locked_next = locked ? ~window_bad : doubts <= 7'(LOCK_LIMIT) && window_good;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_strobes <= '0;
+      doubt_count  <= '0;
+      window_good  <= 1'b0;
+      locked       <= 1'b0;
+      bad_windows  <= '0;
+      phase_step   <= 1'b0;
+    end else begin
+      phase_step <= 1'b0;
+      if (stopped) begin
+        lock_strobes <= '0;
+        doubt_count  <= '0;
+        window_good  <= 1'b0;
+        locked       <= 1'b0;
+        bad_windows  <= '0;
+      end else if (strobe) begin
+        lock_strobes <= lock_strobes + 6'd1;
+        if (window_last) begin
+          doubt_count <= '0;
+          window_good <= doubts <= 7'(LOCK_LIMIT);
+          locked      <= locked_next;
+          if (locked_next || acquiring || !window_bad) begin
+            bad_windows <= '0;
+          end else begin
+            bad_windows <= bad_windows + 2'd1;
+            phase_step  <= &bad_windows;
+          end
+        end else begin
+          doubt_count <= doubts;
+        end
+      end
     end
   end
 
@@ -161,7 +232,8 @@ module rdc_timing_loop (
   // tau is the distance to the next bit in units of 2^-16 sample. It drops by
   // one sample a cycle, gains one bit period at each issue and takes the loop
   // correction as soon as it arrives. A bit falls between the current base
-  // sample and the next one when tau is below one sample.
+  // sample and the next one when tau is below one sample. A phase step adds
+  // one sample, half a bit.
   localparam logic signed [19:0] ONE    = 20'sd65536;
   localparam logic signed [19:0] PERIOD = 20'sd131072;
 
@@ -169,7 +241,7 @@ module rdc_timing_loop (
   logic signed [19:0] tau_next;
 
   assign tau_next = 20'(tau) - ONE + (issue ? PERIOD : 20'sd0)
-                    + (control_valid ? 20'(control) : 20'sd0);
+                    + (control_valid ? 20'(control) : 20'sd0) + (phase_step ? ONE : 20'sd0);
 
   always_ff @(posedge clk_front or negedge rst_n) begin
     if (!rst_n) begin

@@ -66,6 +66,7 @@ module drift_frontend #(
   logic signed [9:0]  bit_y;
   logic signed [1:0]  bit_decision;
   logic signed [9:0]  bit_residual;
+  logic               loop_locked;
 
   rdc_gain u_gain (
     .clk_front (clk_front),
@@ -125,7 +126,8 @@ module drift_frontend #(
     .strobe_delayed    (strobe_delayed),
     .bit_y             (bit_y),
     .bit_decision      (bit_decision),
-    .bit_residual      (bit_residual)
+    .bit_residual      (bit_residual),
+    .locked            (loop_locked)
   );
 
   // DETECTOR, FOR THE LOSS FLAG
@@ -159,6 +161,7 @@ module drift_frontend #(
     .bit_valid      (detected_valid),
     .decision       (bit_decision),
     .window_open    (window_open),
+    .loop_locked    (loop_locked),
     .strobe_delayed (strobe_delayed),
     .sync_mark      (sync_mark),
     .block_start    (block_start),

@@ -10,6 +10,11 @@
 #define CONTROL_LIMIT (1 << 15)
 #define INTEGRATOR_LIMIT (1 << 21)
 #define ACQUIRE_BITS 1024
+#define LOCK_WINDOW 64
+#define DOUBT_LEVEL 64
+#define LOCK_LIMIT 2
+#define UNLOCK_LIMIT 16
+#define STEP_WINDOWS 4
 #define LOSS_RUN 32
 #define ISSUE_LOG 8192
 
@@ -40,7 +45,8 @@ typedef struct {
   /* timing loop */
   int64_t bit_y, bit_decision, bit_residual, ted_error, ted_valid;
   int64_t prop, integ_step, filter_valid, integ, control, control_valid;
-  int64_t tau, issue, mu, strobe, strobe_delayed, acquire_count;
+  int64_t tau, issue, mu, strobe, strobe_delayed, started, acquire_count;
+  int64_t lock_strobes, doubt_count, locked, window_good, bad_windows, phase_step;
 
   /* detector loss count */
   int64_t zero_run;
@@ -105,6 +111,7 @@ void front_reset(front_state *s, int64_t taps, int64_t kp_shift, int64_t ki_shif
   s->leak_period = leak_period;
   s->leak_pair = leak_pair;
   s->gain_acc = 1024 << 8;
+  s->acquire_count = ACQUIRE_BITS;
 }
 
 /* ADAPTIVE TAPS */
@@ -155,7 +162,7 @@ static void step_bit(front_state *s, int64_t adapt_ok)
 }
 
 static void step_front(front_state *s, int64_t adc, int64_t gain_now, const int64_t *taps_now,
-                       int64_t adapt_ok, int64_t acquiring)
+                       int64_t adapt_ok, int64_t acquiring, int64_t phase_step)
 {
   int64_t taps = s->taps_count;
   int64_t *line = s->line;
@@ -166,6 +173,8 @@ static void step_front(front_state *s, int64_t adc, int64_t gain_now, const int6
     tau += NCO_PERIOD;
   if (s->control_valid)
     tau += s->control;
+  if (phase_step)
+    tau += NCO_ONE;
   int64_t issue_next = tau < NCO_ONE;
   int64_t mu_next = tau < 0 ? 0 : (tau >> 8) & 0xFF;
 
@@ -328,10 +337,43 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
   /* strobe and its delayed copy, ungated */
   int64_t strobe_next = s->interp_valid & front & front_next;
   int64_t acquiring = s->acquire_count < ACQUIRE_BITS;
-  if (!front)
+  int64_t stopped = !front && s->started;
+  int64_t phase_step = s->phase_step;
+  if (stopped)
     s->acquire_count = 0;
   else if (acquiring)
     s->acquire_count += strobe_next;
+  s->started = 1;
+
+  /* lock detector, ungated */
+  s->phase_step = 0;
+  if (stopped) {
+    s->lock_strobes = 0;
+    s->doubt_count = 0;
+    s->locked = 0;
+    s->window_good = 0;
+    s->bad_windows = 0;
+  } else if (bit) {
+    int64_t r = s->bit_residual;
+    int64_t doubts = s->doubt_count + ((r < 0 ? -r : r) >= DOUBT_LEVEL);
+    if (s->lock_strobes == LOCK_WINDOW - 1) {
+      int64_t good = doubts <= LOCK_LIMIT;
+      s->locked = s->locked ? doubts <= UNLOCK_LIMIT : good && s->window_good;
+      s->window_good = good;
+      if (s->locked || acquiring || doubts <= UNLOCK_LIMIT) {
+        s->bad_windows = 0;
+      } else if (s->bad_windows == STEP_WINDOWS - 1) {
+        s->bad_windows = 0;
+        s->phase_step = 1;
+      } else {
+        s->bad_windows++;
+      }
+      s->doubt_count = 0;
+    } else {
+      s->doubt_count = doubts;
+    }
+    s->lock_strobes = (s->lock_strobes + 1) % LOCK_WINDOW;
+  }
   s->strobe_delayed = s->strobe;
   s->strobe = strobe_next;
   s->window_open = 1 - gap;
@@ -356,7 +398,7 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
       s->issue_mu[slot] = s->mu;
       s->issue_count++;
     }
-    step_front(s, adc, gain_now, taps_now, adapt_ok, acquiring);
+    step_front(s, adc, gain_now, taps_now, adapt_ok, acquiring, phase_step);
   }
   s->cycle++;
   return s->front_enable && !s->window_open && s->drain_count == DRAIN - 1;

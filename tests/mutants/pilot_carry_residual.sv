@@ -30,7 +30,8 @@ module pilot_carry_residual (
     .strobe_delayed    (),
     .bit_y             (),
     .bit_decision      (),
-    .bit_residual      (bit_residual)
+    .bit_residual      (bit_residual),
+    .locked            ()
   );
 
   // START FROM RESET

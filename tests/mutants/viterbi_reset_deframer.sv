@@ -28,14 +28,14 @@ module viterbi_reset_deframer (
 
   rdc_deframer u_design (
     .clk(clk), .rst_n(1'b1), .bit_in(bit_design), .bit_valid(bit_valid), .decision(decision),
-    .window_open(window_open), .strobe_delayed(strobe_delayed), .sync_mark(sync_mark_a),
+    .window_open(window_open), .loop_locked(1'b1), .strobe_delayed(strobe_delayed), .sync_mark(sync_mark_a),
     .block_start(block_start_a), .slot(slot_a), .id_ok(id_ok_a), .word(word_a), .word_index(index_a),
     .word_ready(word_ready_a), .block_done(block_done_a), .block_abort(block_abort_a), .in_block(in_block_a),
     .signal_lost(signal_lost_a));
 
   rdc_deframer u_mutant (
     .clk(clk), .rst_n(1'b1), .bit_in(bit_mutant), .bit_valid(bit_valid), .decision(decision),
-    .window_open(window_open), .strobe_delayed(strobe_delayed), .sync_mark(sync_mark_b),
+    .window_open(window_open), .loop_locked(1'b1), .strobe_delayed(strobe_delayed), .sync_mark(sync_mark_b),
     .block_start(block_start_b), .slot(slot_b), .id_ok(id_ok_b), .word(word_b), .word_index(index_b),
     .word_ready(word_ready_b), .block_done(block_done_b), .block_abort(block_abort_b), .in_block(in_block_b),
     .signal_lost(signal_lost_b));

@@ -45,6 +45,7 @@ module frontend_compare_tb;
   logic signed [9:0]  bit_y;
   logic signed [1:0]  bit_decision;
   logic signed [9:0]  bit_residual;
+  logic               locked;
 
   assign adapt_ok = window_open;
 
@@ -130,7 +131,8 @@ module frontend_compare_tb;
     .strobe_delayed    (strobe_delayed),
     .bit_y             (bit_y),
     .bit_decision      (bit_decision),
-    .bit_residual      (bit_residual)
+    .bit_residual      (bit_residual),
+    .locked            (locked)
   );
 
   // OBSERVED STATE
@@ -141,7 +143,7 @@ module frontend_compare_tb;
     taps_padded = '0;
     for (int k = 0; k < TAPS; k++)
       taps_padded[191 - 12 * k -: 12] = taps[k*12 +: 12];
-    actual = {17'd0, interp_valid, issue, track_end, front_enable, window_open,
+    actual = {16'd0, locked, interp_valid, issue, track_end, front_enable, window_open,
               strobe_delayed, strobe, bit_y, bit_decision, bit_residual, mu,
               interp_y, eq_sample, sample, u_gain.gain_acc[19:8], taps_padded};
   end

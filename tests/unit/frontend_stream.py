@@ -53,7 +53,7 @@ def pack(out, taps):
     """Expected state as one 288-bit number (72 hex digits)."""
     flags = (out["strobe"] | out["strobe_delayed"] << 1 | out["window_open"] << 2
              | out["front_enable"] << 3 | out["track_end"] << 4
-             | out["issue"] << 5 | out["interp_valid"] << 6)
+             | out["issue"] << 5 | out["interp_valid"] << 6 | out["locked"] << 7)
     value = flags
     for field, width in (("bit_y", 10), ("bit_decision", 2), ("bit_residual", 10),
                          ("mu", 8), ("interp_y", 10), ("eq_sample", 10),

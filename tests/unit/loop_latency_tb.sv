@@ -91,7 +91,8 @@ module loop_latency_tb;
       .strobe_delayed    (strobe_delayed[c]),
       .bit_y             (bit_y[c]),
       .bit_decision      (bit_decision[c]),
-      .bit_residual      (bit_residual[c])
+      .bit_residual      (bit_residual[c]),
+      .locked            ()
     );
   end
 

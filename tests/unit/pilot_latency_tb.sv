@@ -68,6 +68,7 @@ module pilot_latency_tb;
     .bit_valid      (detected_valid),
     .decision       (decision),
     .window_open    (window_open),
+    .loop_locked    (1'b1),
     .strobe_delayed (strobe_delayed),
     .sync_mark      (sync_mark),
     .block_start    (block_start),
