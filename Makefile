@@ -31,6 +31,8 @@ include tests/tests.mk
 include scripts/doc.mk
 include scripts/power.mk
 include tests/drift/drift.mk
+include tests/repairs/acquire_reset.mk
+include tests/repairs/acquire_gap.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
@@ -260,7 +262,7 @@ CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-
   eco2-function eco2-gate-bench eco2-gate-bench-release13 \
   eco3-function eco3-gate-bench eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad \
   eco3-reset-bench eco3-reset-bench-release14 eco3-reset-bench-release14-count eco3-reset-bench-bad \
-  eco3-mutant-answers
+  eco3-mutant-answers repair-acquire-reset repair-acquire-reset-before repair-acquire-gap repair-acquire-gap-before
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \
   fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad \
