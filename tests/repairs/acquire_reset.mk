@@ -1,13 +1,14 @@
 # Timing-loop acquisition after a clk_smp reset in mid-track, at the ports of gansu_rdc
 # (tests/repairs/acquire_tb.sv on tape from tests/repairs/acquire_tape.py). Each seed draws
-# the tape's phase, the point at which the reset is released and its length.
+# the tape's phase, the point at which the reset is released and its length; SEED:PPM runs
+# the seed at a tape speed offset.
 ACQUIRE_BUILD := $(BUILD)/repairs/acquire
 ACQUIRE_KIT := $(PDK_ROOT)/sky130A/libs.ref
 ACQUIRE_MODELS := $(ACQUIRE_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
   $(ACQUIRE_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(ACQUIRE_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 ACQUIRE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ACQUIRE_RESET_SEEDS := 1 2 3 4 5 6
+ACQUIRE_RESET_SEEDS := 1 2 3 4 5 6 7:10000 8:-10000
 
 # $(1) folder, $(2) RTL folder, $(3) tape kind, $(4) seeds. Builds the bench on the RTL of
 # $(2) and runs it on every seed; the folder's failed file lists the seeds that failed.
@@ -19,8 +20,9 @@ define acquire_run
 	  -j 3 --top-module acquire_tb -Mdir $(1)/obj -o acquire_sim $(ACQUIRE_MODELS) \
 	  $(addprefix $(2)/,$(notdir $(ACQUIRE_RTL))) tests/repairs/acquire_tb.sv > $(1)/build.log 2>&1 \
 	  || { tail -20 $(1)/build.log; echo "FAIL $@: build error"; exit 1; }
-	@for seed in $(4); do \
-	  python3 tests/repairs/acquire_tape.py $(3) $$seed $(1)/seed_$$seed || { echo "FAIL $@: no tape for seed $$seed"; exit 1; }; \
+	@for entry in $(4); do \
+	  seed=$${entry%%:*}; ppm=0; case $$entry in *:*) ppm=$${entry#*:};; esac; \
+	  python3 tests/repairs/acquire_tape.py $(3) $$seed $(1)/seed_$$seed $$ppm || { echo "FAIL $@: no tape for seed $$seed"; exit 1; }; \
 	  $(1)/obj/acquire_sim +folder=$(1)/seed_$$seed > $(1)/seed_$$seed.log 2>&1; status=$$?; \
 	  grep -E '^(error|track|clk_smp)' $(1)/seed_$$seed.log | head -10; \
 	  grep -m 1 -oE '(PASS|FAIL) acquire_tb.*' $(1)/seed_$$seed.log; \
