@@ -596,8 +596,10 @@ First access after each reset
 -----------------------------
 
 * ``clk_smp``: the sample in the first cycle is taken. If ``adc_gap`` is low
-  in it the window opens at once, and the channel acquires at the next sync
-  pattern. The first ``servo_error_valid`` follows a full pilot window.
+  in it the window opens at once. The timing loop then acquires on the data,
+  no block is stored before it has locked, and blocks are read from the point
+  that the Gansu-RDC specification gives (Reset of clk_smp alone). The first
+  ``servo_error_valid`` follows a full pilot window.
 * ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
   ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.
 * ``clk_ring``: nothing is decoded or forwarded until a byte with

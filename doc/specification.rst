@@ -233,18 +233,26 @@ The timing loop is decision-directed:
 * The slicer and the Mueller-Muller detector share one stage. The timing
   error is y(k) d(k-1) - y(k-1) d(k), and it is forced to zero while
   ``adapt_ok`` is low.
-* For the first 1,024 strobes after the front end starts, the detector uses
-  the sign of ``y`` for d. On the preamble tone the ternary decisions have a
-  stable false lock half a bit away, which the sign decisions do not.
+* For the first 1,024 strobes after the front end starts at the end of a
+  head gap, the detector uses the sign of ``y`` for d. On the preamble tone
+  the ternary decisions have a stable false lock half a bit away, which the
+  sign decisions do not. After a reset the window can open in mid-track, so
+  the detector uses the ternary decisions from the start.
+* A lock detector counts the strobes whose residual is 64 or more in windows
+  of 64 strobes. Two windows in a row with at most two such strobes set the
+  lock, a window with more than 16 clears it, and a stop of the front end
+  clears it as well. Outside the sign-decision phase, four windows in a row
+  with more than 16 step the NCO phase by one sample (half a bit), which
+  moves the loop off a hang-up or a false lock.
 * The PI loop filter has two stages. The proportional and integral gains are
   right shifts (``kp_shift``, ``ki_shift`` in ``LOOP_GAIN``). The integrator
   holds its value while the error is forced to zero, so the NCO keeps its
   frequency through the head gap and the loop resumes from the held state.
 * The NCO counts its phase down by one sample each cycle and adds two samples
-  (one bit) at every issue, plus the loop filter output. It issues an
-  interpolation when the phase falls below one sample, and ``mu`` is the
-  fraction of the phase. Tape speed offsets of up to 1% either way are
-  tracked.
+  (one bit) at every issue, plus the loop filter output and the phase step.
+  It issues an interpolation when the phase falls below one sample, and
+  ``mu`` is the fraction of the phase. Tape speed offsets of up to 1% either
+  way are tracked.
 
 The NCO computes the strobe one cycle ahead. The strobe register is on the
 ungated clock and has no logic after it, since it is the enable of the
@@ -269,7 +277,8 @@ strobes after its sample. The detector's output is marked valid 50 strobes
 after reset.
 
 The deframer searches the detected bit stream for the 16 sync bits, matched
-exactly. Inside a block it does not search. After the 750th coded bit it
+exactly, while the timing loop is locked. Inside a block it does not search.
+After the 750th coded bit it
 returns to the search. It drops the inserted bit of each group, judges the ID
 (it passes if IDP = ID0 xor ID1 and ID0 is at most 185) and hands the buffer
 the ID before the first word. A block is aborted on loss of signal, which is
@@ -555,8 +564,11 @@ Reset of clk_smp alone
   flagged.
 * ``adc_data`` and ``adc_gap`` are ignored. After the reset the window opens
   at the first edge that samples ``adc_gap`` low. If that is in mid-track, the
-  channel acquires at the next sync pattern and the track ends normally at
-  the next head gap.
+  timing loop acquires on the data and no block is found before it has
+  locked. Every block whose sync pattern ends 1,000 bits or more after the
+  reset's end is read at nominal speed, and 2,000 bits or more at a tape
+  speed offset of up to 1%, where the loop has to find the frequency as well.
+  The track ends normally at the next head gap.
 * From release 1.5 on the low-power line, if a track is pending with the
   reader idle in the cycle in which the reset asserts, the reader can start it
   at the next ``clk_sys`` edge on the retimed request and abandons it two
@@ -811,7 +823,9 @@ is the time ``adc_gap`` is low.
 * The strobe's next state is ANDed with the next state of ``front_enable``,
   so the bit-rate gate closes with the front-end gate and cannot stay open
   through a head gap.
-* ``front_enable`` rises again with ``window_open``. The deframer returns to
+* ``front_enable`` is low in the cycle after every track end, so a gap of
+  exactly 256 cycles stops the front end for one cycle. It rises again with
+  ``window_open``, or one cycle after it in that case. The deframer returns to
   sync search, the pilot window restarts and the loops resume from their held
   state.
 
