@@ -265,7 +265,9 @@ CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-
   eco2-gate-bench-release13 \
   eco3-gate-bench eco3-rdc-check eco3-rdc-check-release14 eco3-rdc-check-bad \
   eco3-reset-bench eco3-reset-bench-release14 eco3-reset-bench-release14-count eco3-reset-bench-bad \
-  eco3-mutant-answers repair-acquire-reset repair-acquire-reset-before repair-acquire-gap repair-acquire-gap-before
+  eco3-mutant-answers \
+  repair-acquire-reset repair-acquire-reset-before repair-acquire-gap repair-acquire-gap-before \
+  repair-deframer-loss repair-deframer-loss-before repair-buffer-finish repair-buffer-finish-before
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \
   fast-place fast-check-floorplan fast-check-floorplan-bad fast-early fast-unit fast-unit-pilot-bad \
