@@ -6,6 +6,9 @@ KI_SHIFT = 10
 LMS_SHIFT = 8
 AGC_SHIFT = 7
 
+# Strobes of lasting signal loss in an open window before gain and taps restart
+RESTORE_STROBES = 512
+
 # NCO constants, phase in units of 2^-16 samples
 NCO_ONE = 1 << 16
 NCO_PERIOD = 2 << 16
@@ -72,6 +75,10 @@ class FrontEnd:
         -(acc >> leak_shift) in place of its step. The pair takes the leak
         too unless leak_pair is False. The RTL has shift 8, period 32 and
         the pair; leak_shift 0 turns it off.
+    restore_strobes : int
+        Loss of signal at this many strobes in a row with the read window
+        open puts G, the taps and the leak count back to their reset values
+        at the last of them. The RTL has 512; 0 turns it off.
 
     The register fields are plain attributes and can be changed between
     steps, as a ring write would change them.
@@ -80,7 +87,8 @@ class FrontEnd:
     def __init__(self, taps=12, kp_shift=KP_SHIFT, ki_shift=KI_SHIFT,
                  lms_shift=LMS_SHIFT, agc_shift=AGC_SHIFT,
                  lms_enable=True, agc_enable=True,
-                 leak_shift=8, leak_period=32, leak_pair=True):
+                 leak_shift=8, leak_period=32, leak_pair=True,
+                 restore_strobes=RESTORE_STROBES):
         if not 8 <= taps <= 16:
             raise ValueError("taps must be 8 to 16")
         self.taps_count = taps
@@ -97,6 +105,7 @@ class FrontEnd:
         self.leak_shift = leak_shift
         self.leak_period = leak_period
         self.leak_pair = leak_pair
+        self.restore_strobes = restore_strobes
         self.cycle = 0
         self.reset()
 
@@ -115,6 +124,7 @@ class FrontEnd:
         self.sample = 0
         self.gain_step = 0
         self.gain_acc = 1024 << 8
+        self.lost_count = 0
 
         # equalizer
         self.line = [0] * (LMS_ALIGN + taps)
@@ -189,16 +199,18 @@ class FrontEnd:
         """Advance one clk_smp edge.
 
         adc is the 8-bit sample (signed, or 0 to 255 as raw bits) and gap the
-        head-gap flag of the cycle before the edge. signal_lost is the detector's flag in that cycle
-        (it freezes adaptation through adapt_ok). Returns a dict of the state
-        after the edge, see outputs().
+        head-gap flag of the cycle before the edge. signal_lost is the
+        detector's flag in that cycle (it freezes adaptation through adapt_ok
+        and counts towards the restore). Returns a dict of the state after
+        the edge, see outputs().
         """
         if adc >= 128:
             adc -= 256
         gap = 1 if gap else 0
         front = self.front_enable
         bit = self.strobe
-        adapt_ok = self.window_open and not signal_lost
+        window_now = self.window_open
+        adapt_ok = window_now and not signal_lost
         taps_now = self.taps()
         gain_now = self.gain()
 
@@ -228,7 +240,7 @@ class FrontEnd:
 
         # bit-rate registers: gain and LMS updates
         if bit:
-            self.step_bit(adapt_ok, taps_now)
+            self.step_bit(adapt_ok, taps_now, window_now, signal_lost)
 
         # front-end registers
         if front:
@@ -237,9 +249,17 @@ class FrontEnd:
         self.cycle += 1
         return self.outputs()
 
-    def step_bit(self, adapt_ok, taps_now):
+    def step_bit(self, adapt_ok, taps_now, window_open, signal_lost):
         residual = self.bit_residual
         decision = self.bit_decision
+
+        # restore after a lasting loss of signal
+        restore = False
+        if not signal_lost:
+            self.lost_count = 0
+        elif window_open and self.restore_strobes:
+            restore = self.lost_count == self.restore_strobes - 1
+            self.lost_count = 0 if restore else self.lost_count + 1
 
         # gain control
         level_error = residual * decision
@@ -276,6 +296,12 @@ class FrontEnd:
         else:
             self.lms_step = 0
         self.lms_sign = [1 if x < 0 else 0 for x in self.delay_line()]
+
+        # The steps pending here are zero, since the strobe before had no signal.
+        if restore:
+            self.gain_acc = 1024 << 8
+            self.tap_acc = [0] * self.taps_count
+            self.leak_count = 0
 
     def step_front(self, adc, gain_now, taps_now, adapt_ok, acquiring):
         taps = self.taps_count

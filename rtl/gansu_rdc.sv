@@ -174,17 +174,21 @@ module gansu_rdc #(
   logic signed [9:0]  bit_y;
   logic signed [1:0]  bit_decision;
   logic signed [9:0]  bit_residual;
+  logic               restore;
 
   rdc_gain u_gain (
-    .clk_front (clk_front),
-    .clk_bit   (clk_bit),
-    .rst_n     (smp_rst_n),
-    .adc_data  (adc_data),
-    .adapt     (adapt_ok & smp_control[1]),
-    .agc_shift (adapt_step[7:4]),
-    .decision  (bit_decision),
-    .residual  (bit_residual),
-    .sample    (sample)
+    .clk_front   (clk_front),
+    .clk_bit     (clk_bit),
+    .rst_n       (smp_rst_n),
+    .adc_data    (adc_data),
+    .adapt       (adapt_ok & smp_control[1]),
+    .window_open (window_open),
+    .signal_lost (signal_lost),
+    .agc_shift   (adapt_step[7:4]),
+    .decision    (bit_decision),
+    .residual    (bit_residual),
+    .sample      (sample),
+    .restore     (restore)
   );
 
   rdc_equalizer #(.TAPS(TAPS)) u_equalizer (
@@ -202,6 +206,7 @@ module gansu_rdc #(
     .delay_line (delay_line),
     .residual   (bit_residual),
     .adapt      (adapt_ok & smp_control[0]),
+    .restore    (restore),
     .lms_shift  (adapt_step[3:0]),
     .taps       (taps)
   );

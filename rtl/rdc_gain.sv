@@ -5,10 +5,13 @@ module rdc_gain (
   input  logic              rst_n,
   input  logic [7:0]        adc_data,
   input  logic              adapt,
+  input  logic              window_open,
+  input  logic              signal_lost,
   input  logic [3:0]        agc_shift,
   input  logic signed [1:0] decision,
   input  logic signed [9:0] residual,
-  output logic signed [9:0] sample
+  output logic signed [9:0] sample,
+  output logic              restore
 );
 
   logic signed [7:0]  adc_reg;
@@ -19,6 +22,7 @@ module rdc_gain (
   logic signed [10:0] level_error;
   logic signed [18:0] step_next;
   logic signed [21:0] gain_sum;
+  logic [8:0]         lost_count;   // strobes of signal loss in an open window
 
   // DATAPATH
   assign scaled = 12'(product >>> 8);
@@ -40,6 +44,22 @@ module rdc_gain (
     end
   end
 
+  // RESTORE AFTER A LASTING LOSS
+  // Gain control and the LMS move only on decisions, so once the signal stays
+  // under the slicer thresholds nothing raises it again. A loss that lasts 512
+  // strobes of an open window puts G and the taps back to their reset values.
+  // The count holds through the head gap.
+  assign restore = window_open && signal_lost && lost_count == 9'd511;
+
+  always_ff @(posedge clk_bit or negedge rst_n) begin
+    if (!rst_n)
+      lost_count <= '0;
+    else if (!signal_lost)
+      lost_count <= '0;
+    else if (window_open)
+      lost_count <= lost_count + 9'd1;
+  end
+
   // GAIN UPDATE
   // The step taken at one strobe is applied at the next one, which keeps the
   // residual path short.
@@ -58,7 +78,9 @@ module rdc_gain (
       gain_acc  <= 20'd1024 << 8;
       gain_step <= '0;
     end else begin
-      if (gain_sum < 0)
+      if (restore)
+        gain_acc <= 20'd1024 << 8;
+      else if (gain_sum < 0)
         gain_acc <= '0;
       else if (gain_sum > 22'sh0fffff)
         gain_acc <= 20'hfffff;

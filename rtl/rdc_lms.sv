@@ -7,6 +7,7 @@ module rdc_lms #(
   input  logic [TAPS*10-1:0] delay_line,
   input  logic signed [9:0]  residual,
   input  logic               adapt,
+  input  logic               restore,
   input  logic [3:0]         lms_shift,
   output logic [TAPS*12-1:0] taps
 );
@@ -49,6 +50,8 @@ module rdc_lms #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       leak_count <= '0;
+    else if (restore)
+      leak_count <= '0;
     else if (active)
       leak_count <= leak_count + 5'd1;
   end
@@ -90,6 +93,8 @@ module rdc_lms #(
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
+          acc <= '0;
+        else if (restore)
           acc <= '0;
         else if (sum > 21'sh07ffff)
           acc <= 20'sh7ffff;

@@ -28,6 +28,7 @@ module drift_frontend #(
   logic clk_bit;
   logic signal_lost;
   logic adapt_ok;
+  logic restore;
 
   assign adapt_ok = window_open & ~signal_lost;
 
@@ -68,15 +69,18 @@ module drift_frontend #(
   logic signed [9:0]  bit_residual;
 
   rdc_gain u_gain (
-    .clk_front (clk_front),
-    .clk_bit   (clk_bit),
-    .rst_n     (rst_n),
-    .adc_data  (adc_data),
-    .adapt     (adapt_ok & SMP_CONTROL[1]),
-    .agc_shift (ADAPT_STEP[7:4]),
-    .decision  (bit_decision),
-    .residual  (bit_residual),
-    .sample    (sample)
+    .clk_front   (clk_front),
+    .clk_bit     (clk_bit),
+    .rst_n       (rst_n),
+    .adc_data    (adc_data),
+    .adapt       (adapt_ok & SMP_CONTROL[1]),
+    .window_open (window_open),
+    .signal_lost (signal_lost),
+    .agc_shift   (ADAPT_STEP[7:4]),
+    .decision    (bit_decision),
+    .residual    (bit_residual),
+    .sample      (sample),
+    .restore     (restore)
   );
 
   rdc_equalizer #(.TAPS(TAPS)) u_equalizer (
@@ -94,6 +98,7 @@ module drift_frontend #(
     .delay_line (delay_line),
     .residual   (bit_residual),
     .adapt      (adapt_ok & SMP_CONTROL[0]),
+    .restore    (restore),
     .lms_shift  (ADAPT_STEP[3:0]),
     .taps       (taps)
   );

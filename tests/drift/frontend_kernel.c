@@ -11,6 +11,7 @@
 #define INTEGRATOR_LIMIT (1 << 21)
 #define ACQUIRE_BITS 1024
 #define LOSS_RUN 32
+#define RESTORE_STROBES 512
 #define ISSUE_LOG 8192
 
 /* Every register is an int64_t, which none of the model's values outgrow.
@@ -42,8 +43,8 @@ typedef struct {
   int64_t prop, integ_step, filter_valid, integ, control, control_valid;
   int64_t tau, issue, mu, strobe, strobe_delayed, acquire_count;
 
-  /* detector loss count */
-  int64_t zero_run;
+  /* detector loss count, and strobes of loss in an open window */
+  int64_t zero_run, lost_count;
 
   /* statistics since the last clear */
   int64_t cycle, strobes, adapted, residual_square, residual_peak;
@@ -120,12 +121,21 @@ static int64_t leak(const front_state *s, int64_t k)
   return -(s->tap_acc[k] >> s->leak_shift);
 }
 
-static void step_bit(front_state *s, int64_t adapt_ok)
+static void step_bit(front_state *s, int64_t adapt_ok, int64_t window_open, int64_t signal_lost)
 {
   int64_t residual = s->bit_residual;
   int64_t decision = s->bit_decision;
   int64_t middle = main_tap(s);
   int64_t first = middle - 1, second = middle + 1;
+
+  /* restore after a lasting loss of signal */
+  int64_t restore = 0;
+  if (!signal_lost) {
+    s->lost_count = 0;
+  } else if (window_open) {
+    restore = s->lost_count == RESTORE_STROBES - 1;
+    s->lost_count = restore ? 0 : s->lost_count + 1;
+  }
 
   /* gain control */
   int64_t level_error = residual * decision;
@@ -152,6 +162,13 @@ static void step_bit(front_state *s, int64_t adapt_ok)
   s->lms_step = s->lms_active ? (residual * 256) >> s->lms_shift : 0;
   for (int64_t k = 0; k < s->taps_count; k++)
     s->lms_sign[k] = s->line[ALIGN + k] < 0;
+
+  if (restore) {
+    s->gain_acc = 1024 << 8;
+    for (int64_t k = 0; k < s->taps_count; k++)
+      s->tap_acc[k] = 0;
+    s->leak_count = 0;
+  }
 }
 
 static void step_front(front_state *s, int64_t adc, int64_t gain_now, const int64_t *taps_now,
@@ -315,6 +332,7 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
 
   int64_t front = s->front_enable;
   int64_t bit = s->strobe;
+  int64_t window_now = s->window_open;
   int64_t adapt_ok = s->window_open && !signal_lost;
   int64_t taps_now[MAX_TAPS];
   front_taps(s, taps_now);
@@ -338,7 +356,7 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
   s->drain_count = drain_next;
 
   if (bit) {
-    step_bit(s, adapt_ok);
+    step_bit(s, adapt_ok, window_now, signal_lost);
     s->strobes++;
     if (adapt_ok) {
       int64_t r = s->bit_residual;

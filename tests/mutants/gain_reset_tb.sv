@@ -23,15 +23,18 @@ module gain_reset_tb;
   assign clk_bit = clk & bit_open;
 
   rdc_gain u_gain (
-    .clk_front (clk),
-    .clk_bit   (clk_bit),
-    .rst_n     (rst_n),
-    .adc_data  (adc_data),
-    .adapt     (adapt),
-    .agc_shift (agc_shift),
-    .decision  (decision),
-    .residual  (residual),
-    .sample    (sample)
+    .clk_front   (clk),
+    .clk_bit     (clk_bit),
+    .rst_n       (rst_n),
+    .adc_data    (adc_data),
+    .adapt       (adapt),
+    .window_open (1'b1),
+    .signal_lost (1'b0),
+    .agc_shift   (agc_shift),
+    .decision    (decision),
+    .residual    (residual),
+    .sample      (sample),
+    .restore     ()
   );
 
   // REFERENCE

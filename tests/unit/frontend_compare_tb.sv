@@ -33,6 +33,7 @@ module frontend_compare_tb;
   logic clk_front;
   logic clk_bit;
   logic adapt_ok;
+  logic restore;
 
   logic signed [9:0]  sample;
   logic signed [9:0]  eq_sample;
@@ -73,15 +74,18 @@ module frontend_compare_tb;
   );
 
   rdc_gain u_gain (
-    .clk_front (clk_front),
-    .clk_bit   (clk_bit),
-    .rst_n     (rst_n),
-    .adc_data  (adc_data),
-    .adapt     (adapt_ok & smp_control[1]),
-    .agc_shift (adapt_step[7:4]),
-    .decision  (bit_decision),
-    .residual  (bit_residual),
-    .sample    (sample)
+    .clk_front   (clk_front),
+    .clk_bit     (clk_bit),
+    .rst_n       (rst_n),
+    .adc_data    (adc_data),
+    .adapt       (adapt_ok & smp_control[1]),
+    .window_open (window_open),
+    .signal_lost (1'b0),
+    .agc_shift   (adapt_step[7:4]),
+    .decision    (bit_decision),
+    .residual    (bit_residual),
+    .sample      (sample),
+    .restore     (restore)
   );
 
   rdc_equalizer #(.TAPS(TAPS)) u_equalizer (
@@ -99,6 +103,7 @@ module frontend_compare_tb;
     .delay_line (delay_line),
     .residual   (bit_residual),
     .adapt      (adapt_ok & smp_control[0]),
+    .restore    (restore),
     .lms_shift  (adapt_step[3:0]),
     .taps       (taps)
   );
