@@ -31,6 +31,7 @@ include tests/tests.mk
 include scripts/doc.mk
 include scripts/power.mk
 include tests/drift/drift.mk
+include tests/repairs/gain_restore.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 

@@ -261,14 +261,16 @@ class Tape:
         self.cycles += len(codes)
 
     def add_track(self, track, blocks, tracking=0.0, preamble=1500, trailer=300,
-                  dropouts=(), phase=None, window_cycles=None, read_on=0):
+                  dropouts=(), phase=None, window_cycles=None, read_on=0, scale=1.0):
         """Record one track window. Dropouts are given in coded bits of the window.
 
         window_cycles cuts the window (adc_gap low) to an exact length, which
         must not cut a block unless read_on is given. read_on keeps the
         track's signal for that many more cycles with adc_gap high, as when
         the head goes on reading after the window has closed. The window may
-        then end inside the last block, which counts as cut.
+        then end inside the last block, which counts as cut. scale multiplies the
+        track's signal, data and pilots, but not the noise (1.0 puts PR4
+        level +2 at 64 counts).
         """
         recorder = Recorder()
         coded, written = recorder.plain([1] * preamble)
@@ -320,7 +322,7 @@ class Tape:
             dip = np.clip(edge, 0.0, 1.0)
             envelope = np.minimum(envelope, 1.0 - (1.0 - dropout.depth) * dip)
 
-        signal = (data + pilots) * envelope + self.rng.normal(0.0, self.noise, count)
+        signal = (data + pilots) * envelope * scale + self.rng.normal(0.0, self.noise, count)
         window = count
         if window_cycles is not None:
             window = window_cycles
