@@ -203,12 +203,12 @@ in ``SMP_CONTROL`` are set.
 
 The adapted taps and the pair also leak towards zero. A 5-bit counter in
 ``rdc_lms`` counts the strobes at which an LMS step is applied. At the first
-of them after reset and at every 32nd after that, each adapted tap and the
-pair move by ``-(acc >>> 8)`` in place of their sign step, a decay of 2^-13
-per adapting strobe. The counter
-runs only while the step is applied (``adapt_ok`` and ``lms_enable``) and is
-cleared only by reset, so the leak stops with adaptation and the taps hold
-through a head gap or with ``lms_enable`` at 0. The main tap does not leak.
+of them after reset or a restore and at every 32nd after that, each adapted
+tap and the pair move by ``-(acc >>> 8)`` in place of their sign step, a decay
+of 2^-13 per adapting strobe. The counter runs only while the step is applied
+(``adapt_ok`` and ``lms_enable``) and is cleared only by reset and the
+restore, so the leak stops with adaptation and the taps hold through a head
+gap or with ``lms_enable`` at 0 until a restore. The main tap does not leak.
 
 The leak is needed because the pair and the outer taps change the amplitude
 in the signal band as well as the centroid. Sign-data LMS and gain control do
@@ -219,6 +219,31 @@ the equalizer near its shape, so gain control owns the amplitude, and it pulls
 the response above the tape's band back towards zero. With the leak, every
 track end of that run stays within its bounds at nominal speed and at both
 ends of the speed range.
+
+Gain control and the LMS move only on decisions, so they cannot bring back a
+signal that stays under the slicer thresholds. After a loud track G is low,
+and on a weak track that follows, adaptation runs in bursts between losses of
+signal on mostly zero decisions and shrinks the response. Once the signal
+stays under the thresholds, loss of signal holds ``adapt_ok`` low for good. To
+end that state, ``rdc_gain`` counts the strobes at which the signal is lost
+while the read window is open. The count holds through a head gap and clears
+at any strobe without loss. At the 512th strobe of a run, G returns to 1.0
+and the adapted taps, the pair and the leak counter to zero (the restore),
+whatever the enable bits are. A dropout keeps the adapted state if its loss of
+signal lasts fewer than 512 strobes, so a dropout of up to about 540 bits does.
+
+With the restore, the channel reads every block of a track at a PR4 level +2
+of 56 to 128 ADC counts (0.875 to 2 times nominal), in any order of tracks. A
+nominal track (64 counts) is read from the first block whose sync mark ends
+1,100 bits or more after its read window opens, whatever level came before,
+from silence to 255 counts. This settling time is that of the timing loop's
+sign-decision acquisition, the same as after reset, because a loss that has
+begun by the time the window opens ends in a restore within its first 512
+strobes. Both figures come from the chained models, with tracks of four
+blocks, 0.5 counts rms of noise and the registers at their reset values, each
+pair of levels on four to twelve tapes. At 48 counts (0.75 times nominal) a
+track after one at 96 or 120 counts lost one of its four blocks on one tape
+of twelve.
 
 
 Interpolator and timing loop
@@ -1019,10 +1044,12 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``3365163``. After it, an RTL change needs a
-reason from a report, a review or a failing test. The one such change so far
-is the tap leak in ``rdc_lms`` (see Gain and equalizer), added because the
-frozen RTL lost lock within four tracks at every speed in run 06 (Tap drift
-over one second of tape).
+reason from a report, a review or a failing test. Two such changes have been
+made, both described under Gain and equalizer. The tap leak in ``rdc_lms`` was
+added because the frozen RTL lost lock within four tracks at every speed in
+run 06 (Tap drift over one second of tape). The restore of gain and taps was
+added because a loud track and a weak one left the channel deaf to nominal
+tracks until ``rst_smp_n``.
 
 The synthesized netlist at freeze has 24,677 cells and 3,641 flops with 16
 equalizer taps, and 226,793 um2 of standard cells (run 02 in ``runs/``). The
