@@ -17,6 +17,16 @@ sdc = ["constraints/gansu_rdc_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# Loud, weak and nominal tracks from reset, on two committed tapes from
+# tests/repairs/gain_restore_tape.py --short. The locked runs never lose the
+# signal for long enough to restore gain and taps, so only this bench reaches
+# the restore.
+[[extra_bench]]
+top = "gain_restore_tb"
+files = ["tests/repairs/gain_restore_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+folder=tests/repairs/gain_restore/seed_1", "+folder=tests/repairs/gain_restore/seed_5"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

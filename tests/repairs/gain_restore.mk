@@ -3,10 +3,12 @@
 # nominal and three nominal ones, then 1.5, 0.75 and three nominal again, on six tapes of their
 # own phases. Every block of a nominal track after the settling time must be stored with its
 # data. Without the restore after a lasting loss of signal the channel stays deaf to the
-# nominal tracks on five of the six tapes.
+# nominal tracks on five of the six tapes. The sign-off runs the same bench on two shorter
+# tapes committed in tests/repairs/gain_restore/, which must equal the generator's.
 GAIN_RESTORE_DIR ?= $(BUILD)/repairs/gain_restore
 GAIN_RESTORE_RTL ?= rtl
 GAIN_RESTORE_SEEDS := 1 2 3 4 5 6
+GAIN_RESTORE_COMMITTED := 1 5
 GAIN_RESTORE_KIT := $(PDK_ROOT)/sky130A/libs.ref
 GAIN_RESTORE_MODELS := $(GAIN_RESTORE_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
   $(GAIN_RESTORE_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
@@ -39,6 +41,13 @@ repair-gain:
 	  fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL repair-gain: $$failed of $(words $(GAIN_RESTORE_SEEDS)) tapes with nominal blocks lost"; exit 1; fi
+	@for seed in $(GAIN_RESTORE_COMMITTED); do \
+	  python3 tests/repairs/gain_restore_tape.py --short $(GAIN_RESTORE_DIR)/short_$$seed $$seed \
+	    > $(GAIN_RESTORE_DIR)/short_$$seed.model.log 2>&1 || { cat $(GAIN_RESTORE_DIR)/short_$$seed.model.log; \
+	    echo "FAIL repair-gain: short tape of seed $$seed"; exit 1; }; \
+	  diff -r -q $(GAIN_RESTORE_DIR)/short_$$seed tests/repairs/gain_restore/seed_$$seed \
+	    || { echo "FAIL repair-gain: tests/repairs/gain_restore/seed_$$seed differs from the generator's tape"; exit 1; }; \
+	done
 	@echo "PASS repair-gain: every block of the nominal tracks stored on $(words $(GAIN_RESTORE_SEEDS)) tapes"
 
 # The same tapes must fail on a copy of the RTL whose restore never fires

@@ -9,7 +9,6 @@ module gain_restore_tb;
   localparam int ADC_DEPTH   = 1 << 18;
   localparam int MAX_TRACKS  = 16;
 
-  localparam real SMP_PERIOD  = 11.947;
   localparam real SYS_PERIOD  = 18.518;
   localparam real RING_PERIOD = 50.0;
   localparam real ADC_DELAY   = 5.4;
@@ -64,11 +63,15 @@ module gain_restore_tb;
   );
 
   // CLOCKS
+  real smp_period = 11.947;
+
   initial begin
+    if ($value$plusargs("period_ns=%f", smp_period)) begin
+    end
     #1.0;
     forever begin
-      #(SMP_PERIOD / 2.0) clk_smp = 1'b1;
-      #(SMP_PERIOD / 2.0) clk_smp = 1'b0;
+      #(smp_period / 2.0) clk_smp = 1'b1;
+      #(smp_period / 2.0) clk_smp = 1'b0;
     end
   end
 
@@ -94,11 +97,19 @@ module gain_restore_tb;
   int          adc_cycles;
   int          tracks;
   int          tail_cycles;
-  string       folder;
+  string       folder = "";
+  bit          loaded = 1'b0;
+
+  // VERDICT LINES
+  task automatic stop_failed(input string message);
+    $display("FAIL gain_restore_tb %s: %s", folder, message);
+    $display("BENCH FAIL");
+    $fatal(1, "%s", message);
+  endtask
 
   initial begin
     if (!$value$plusargs("folder=%s", folder))
-      $fatal(1, "FAIL gain_restore_tb: no +folder");
+      stop_failed("no +folder");
     for (int i = 0; i < 4; i++)
       meta[i] = 32'hFFFF_FFFF;
     $readmemh({folder, "/tape.meta.hex"}, meta);
@@ -107,7 +118,7 @@ module gain_restore_tb;
     tail_cycles = int'(meta[2]);
     if (meta[3] != 32'hFFFF_FFFF || adc_cycles <= 0 || adc_cycles > ADC_DEPTH
         || tracks <= 0 || tracks > MAX_TRACKS || tail_cycles <= 0 || tail_cycles > 1000000)
-      $fatal(1, "FAIL gain_restore_tb: %s/tape.meta.hex does not hold three figures in range", folder);
+      stop_failed("tape.meta.hex does not hold three figures in range");
     adc_file[adc_cycles - 1] = 12'hFFF;
     adc_file[adc_cycles]     = 12'hFFF;
     stream_file[tracks * TRACK_WORDS - 1] = 48'hFFFF_FFFF_FFFF;
@@ -115,10 +126,11 @@ module gain_restore_tb;
     $readmemh({folder, "/tape.adc.hex"}, adc_file);
     $readmemh({folder, "/tape.stream.hex"}, stream_file);
     if (adc_file[adc_cycles - 1] === 12'hFFF || adc_file[adc_cycles] !== 12'hFFF)
-      $fatal(1, "FAIL gain_restore_tb: tape.adc.hex does not hold %0d lines", adc_cycles);
+      stop_failed($sformatf("tape.adc.hex does not hold %0d lines", adc_cycles));
     if (stream_file[tracks * TRACK_WORDS - 1] === 48'hFFFF_FFFF_FFFF
         || stream_file[tracks * TRACK_WORDS] !== 48'hFFFF_FFFF_FFFF)
-      $fatal(1, "FAIL gain_restore_tb: tape.stream.hex does not hold %0d tracks", tracks);
+      stop_failed($sformatf("tape.stream.hex does not hold %0d tracks", tracks));
+    loaded = 1'b1;
   end
 
   // RESET AND ADC DRIVER
@@ -127,6 +139,7 @@ module gain_restore_tb;
   // Flops behind closed gates see no clock in reset, so their reset net must fall. The first
   // pulse takes the synchronizer outputs high from any start state, the second resets the design.
   initial begin
+    wait (loaded);
     #(5.0);
     {rst_smp_n, rst_sys_n, rst_ring_n} = 3'b000;
     #(100.0);
@@ -213,11 +226,19 @@ module gain_restore_tb;
       missed += checked_blocks[t] - stored_blocks[t] + wrong_erasures[t];
     end
     if (words_seen != tracks * TRACK_WORDS)
-      $fatal(1, "FAIL gain_restore_tb %s: %0d words streamed for %0d tracks", folder, words_seen, tracks);
+      stop_failed($sformatf("%0d words streamed for %0d tracks", words_seen, tracks));
     if (missed > 0)
-      $fatal(1, "FAIL gain_restore_tb %s: %0d checked slots wrong", folder, missed);
+      stop_failed($sformatf("%0d checked slots wrong", missed));
     $display("PASS gain_restore_tb %s", folder);
+    $display("BENCH PASS");
     $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (loaded);
+    #(2.0 * (adc_cycles * smp_period + tail_cycles * SYS_PERIOD) + 1.0e5);
+    stop_failed("watchdog, the tape did not end");
   end
 
 endmodule
