@@ -36,6 +36,7 @@ include tests/drift/drift.mk
 include tests/repairs/deframer_loss.mk
 include tests/repairs/acquire_reset.mk
 include tests/repairs/acquire_gap.mk
+include tests/repairs/gain_restore.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
 
