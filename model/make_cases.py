@@ -40,10 +40,12 @@ workload    one full track of 186 blocks (slots 0 to 185) at nominal speed,
             run from full negative scale to about +12,600
 fast        one track of 20 blocks at +1% tape speed
 slow        one track of 20 blocks at -1% tape speed
-dropout     one track of 20 blocks: slots 0 to 9, a parity-failing ID naming
+dropout     one track of 23 blocks: slots 0 to 9, a parity-failing ID naming
             stored slot 3, an in-parity ID naming slot 200, slot 10, slot 5
-            again cut by a dropout, slot 11 cut by a dropout, slots 12 to 16.
-            Slots 5 and 11 stream as erasures and slot 3 keeps its first data
+            again cut by a dropout, slot 11 cut by a dropout, slots 12 to 19
+            with slot 14 lost in a dropout of 700 bits, after which gain and
+            taps return to their reset values. Slots 5, 11 and 14 stream as
+            erasures and slot 3 keeps its first data
 gaps        five tracks (8, 8, 7, 6 and 6 blocks from slot 0) with head gaps.
             The first window closes on a cycle with the strobe high and ends
             with no write pending. A short dropout hides the sync of slot 4
@@ -144,11 +146,14 @@ def dropout():
     blocks.append(tape.random_block(10, track))
     blocks.append(tape.random_block(5, track))
     blocks.append(tape.random_block(11, track))
-    blocks += [tape.random_block(slot, track) for slot in range(12, 17)]
+    blocks += [tape.random_block(slot, track) for slot in range(12, 20)]
     preamble = 1500
     first = [preamble + index * tape_format.CODED_BITS for index in range(len(blocks))]
+    # The third dropout hides slot 14 and outlasts 512 strobes of signal loss, so gain
+    # and taps return to their reset values before slots 15 to 19 are read.
     cuts = [tape_format.Dropout(start=first[13] + 300, length=160),
-            tape_format.Dropout(start=first[14] + 420, length=120)]
+            tape_format.Dropout(start=first[14] + 420, length=120),
+            tape_format.Dropout(start=first[17], length=700)]
     tape.add_track(track, blocks, tracking=-0.1, preamble=preamble, dropouts=cuts)
     tape.add_gap(END_GAP)
     return tape
