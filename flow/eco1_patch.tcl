@@ -439,15 +439,17 @@ foreach clock [lsort -unique [dict values $new_flops]] {
         set enable_distance $distance
       }
     }
+    # The repair may end the enable tree with an inverter of a pair: a copy of it on the
+    # same input gives the same polarity.
     set enable_driver [[[$enable_flop findITerm SCE] getNet] getFirstOutput]
-    if {$enable_driver eq "NULL" || ![string match *__buf_* [[[$enable_driver getInst] getMaster] getName]]} {
-      error "the scan enable of [$enable_flop getName] comes from no buffer"
+    if {$enable_driver eq "NULL" || ![string match {*__[bi][un][fv]_*} [[[$enable_driver getInst] getMaster] getName]]} {
+      error "the scan enable of [$enable_flop getName] comes from no buffer or inverter"
     }
     set enable_leaf [$enable_driver getInst]
     set enable_buffer [odb::dbInst_create $block [$enable_leaf getMaster] "eco1_scan_enable_$leaf_index"]
     set enable_net [odb::dbNet_create $block "eco1_scan_enable_net_$leaf_index"]
     [$enable_buffer findITerm A] connect [[$enable_leaf findITerm A] getNet]
-    [$enable_buffer findITerm X] connect $enable_net
+    [$enable_buffer findITerm [[$enable_driver getMTerm] getName]] connect $enable_net
     foreach flop $members { [$flop findITerm SCE] connect $enable_net }
     $enable_buffer setLocation $gx $gy
     $enable_buffer setPlacementStatus PLACED

@@ -26,11 +26,6 @@ set spare_clearance 50.0         ;# um, from the core's centre line and from eve
 set sys_read_gate u_gate_read.u_cell
 set sys_chain_step 900.0
 
-# CLOCK TREES
-# Leaf clusters of at most 110 um across, for the clock pin slew aim at tt: clusters of
-# 150 um left one front-end leaf of 30 pins at 137 ps.
-set tree_cluster_span 110.0      ;# um
-
 # REPAIR
 # As for the fast grade, hold is repaired to 0.15 ns on estimates and to 0.12 ns on the
 # routed design, for the aim of 0.1 ns at ff in sign-off.

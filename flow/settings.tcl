@@ -112,13 +112,19 @@ set spine_roots {u_gate_front.u_cell u_gate_bit.u_cell u_gate_write.u_cell clk_s
 set spine_step 1800.0
 set branch_buffer sky130_fd_sc_hd__clkbuf_8
 set sys_clock clk_sys
-set sys_chain_step 600.0
+# Chain stages 900 um apart reach the far macros through two stages instead of three:
+# the west macros' branch arrived at 2.89 ns at ss with 600 um, which set the clk_sys
+# balance target.
+set sys_chain_step 900.0
 set sys_chain_row 6              ;# rows north of the pin's row, clear of the spine chains
 set ring_clock clk_ring
 
 # CLOCK TREES
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set tree_max_skew 0.25
+# The builder's own report asks for about 0.33 ns: at 0.25 ns it padded the buffer
+# write region's eastern tree with single-fanout levels, five or six deep, which set
+# every region's balance target above 3.5 ns.
+set tree_max_skew 0.33
 # Larger leaf clusters take a level out of the east strip's tree: 0.15 ns less at the
 # slow corner than the builder's own clusters of about 12 sinks.
 set tree_cluster_size 30
