@@ -70,10 +70,10 @@ from = ["u_registers.u_smp_status.held", "u_registers.u_sys_status.held"]
 to = ["u_registers.smp_mirror", "u_registers.sys_mirror"]
 reason = "status words are held until the acknowledgement, and the ring domain loads them on the synchronized request"
 
-# RELEASE 1.0 LAYOUT KEPT
-# The ECO adds 32 scan flops and their three clock leaves to the clock tree, and removes
-# the 134 release gates of the register read multiplexer's old cone, as the first ECO
-# run printed them (run 09).
+# BASE LAYOUT KEPT
+# The ECO adds 32 scan flops and their four clock leaves to the clock tree, and removes
+# the 109 gates of the base layout's register read multiplexer cone, as the ECO run
+# printed them (run 15).
 [frozen]
 start = "build/gansu_rdc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -94,35 +94,31 @@ except = [
   "u_registers.u_sys_status.held[12]$_DFFE_PP0P_", "u_registers.u_sys_status.held[13]$_DFFE_PP0P_",
   "u_registers.u_sys_status.held[14]$_DFFE_PP0P_", "u_registers.u_sys_status.held[15]$_DFFE_PP0P_",
   "u_registers.u_sys_status.held[16]$_DFFE_PP0P_", "u_registers.u_sys_status.held[9]$_DFFE_PP0P_",
-  "eco1_clock_leaf_0", "eco1_clock_leaf_1", "eco1_clock_leaf_2",
-  "_22232_", "_22234_", "_22235_", "_22238_", "_22239_", "_22241_", "_22242_", "_22243_",
-  "_22280_", "_22281_", "_22282_", "_22283_", "_22284_", "_22285_", "_22287_", "_22288_",
-  "_22289_", "_22290_", "_22291_", "_22292_", "_22293_", "_22294_", "_22295_", "_22296_",
-  "_22297_", "_22298_", "_22299_", "_22300_", "_22301_", "_22302_", "_22303_", "_22304_",
-  "_22305_", "_22306_", "_22311_", "_22313_", "_22314_", "_22317_", "_22318_", "_22319_",
-  "_22320_", "_22321_", "_22322_", "_22323_", "_22325_", "_22326_", "_22327_", "_22328_",
-  "_22329_", "_22330_", "_22331_", "_22332_", "_22333_", "_22334_", "_22335_", "_22336_",
-  "_22337_", "_22338_", "_22340_", "_22341_", "_22342_", "_22343_", "_22344_", "_22345_",
-  "_22346_", "_22347_", "_22349_", "_22350_", "_22351_", "_22352_", "_22353_", "_22354_",
-  "_22355_", "_22357_", "_22358_", "_22360_", "_22361_", "_22363_", "load_slew4647", "load_slew4930",
-  "load_slew4931", "load_slew4932", "load_slew4933", "rebuffer2088", "rebuffer2145", "rebuffer2146", "rebuffer2148", "rebuffer2149",
-  "rebuffer2150", "rebuffer2279", "rebuffer2281", "rebuffer2282", "rebuffer2283", "rebuffer2411", "rebuffer2412", "rebuffer2413",
-  "rebuffer2417", "rebuffer2469", "rebuffer2470", "rebuffer2471", "rebuffer2472", "rebuffer2543", "rebuffer2544", "rebuffer2548",
-  "rebuffer2549", "rebuffer2550", "rebuffer2551", "rebuffer2613", "rebuffer2614", "rebuffer3793", "rebuffer3794", "rebuffer3810",
-  "rebuffer3837", "rebuffer3863", "rebuffer3864", "rebuffer3882", "rebuffer3883", "rebuffer3884", "rebuffer3885", "rebuffer3886",
-  "rebuffer3887", "rebuffer3904", "rebuffer3905", "rebuffer3906", "rebuffer3907", "rebuffer3908", "rebuffer3909", "rebuffer3926",
-  "rebuffer5421", "rebuffer5446", "rebuffer5447", "rebuffer5461", "rebuffer5462", "rebuffer5472",
+  "eco1_clock_leaf_0", "eco1_clock_leaf_1", "eco1_clock_leaf_2", "eco1_clock_leaf_3",
+  "_22375_", "_22379_", "_22381_", "_22382_", "_22383_", "_22384_", "_22385_", "_22386_",
+  "_22387_", "_22388_", "_22390_", "_22391_", "_22392_", "_22393_", "_22394_", "_22395_",
+  "_22396_", "_22397_", "_22398_", "_22399_", "_22400_", "_22401_", "_22402_", "_22403_",
+  "_22404_", "_22405_", "_22407_", "_22408_", "_22409_", "_22410_", "_22414_", "_22417_",
+  "_22418_", "_22421_", "_22423_", "_22424_", "_22425_", "_22426_", "_22427_", "_22428_",
+  "_22429_", "_22431_", "_22432_", "_22433_", "_22434_", "_22435_", "_22436_", "_22437_",
+  "_22439_", "_22440_", "_22441_", "_22442_", "_22443_", "_22444_", "_22445_", "_22447_",
+  "_22448_", "_22449_", "_22450_", "_22452_", "_22456_", "_22457_", "_22458_", "_22459_",
+  "_22460_", "_22461_", "_22463_", "_22464_", "_22465_", "_22466_", "_22469_", "load_slew4480",
+  "load_slew4482", "load_slew4801", "rebuffer2058", "rebuffer2158", "rebuffer2316", "rebuffer2317", "rebuffer2318", "rebuffer2319",
+  "rebuffer2320", "rebuffer2363", "rebuffer2364", "rebuffer2424", "rebuffer2425", "rebuffer2428", "rebuffer3635", "rebuffer3674",
+  "rebuffer3706", "rebuffer3707", "rebuffer3722", "rebuffer3723", "rebuffer3724", "rebuffer3725", "rebuffer3726", "rebuffer3727",
+  "rebuffer3747", "rebuffer3748", "rebuffer3761", "rebuffer3762", "rebuffer5650", "rebuffer5704", "rebuffer6480", "remap5903",
+  "remap5904", "remap5905", "remap5906", "remap5942", "remap6000",
 ]
-reason = "release 1.1 adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
+reason = "release 1.1's function adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
 
 # ECO SIZE
-# The ECO run adds 206 gates of the copied cones, 32 flops, 3 clock leaves, 3 scan
-# enable buffers and 55 repair buffers on new and changed nets (load_slew* and antload1,
-# buf_1 to buf_6: 48 before routing and 7 with the routed parasitics), and no antenna
-# diode (run 09).
+# The ECO run adds 247 cells in its patch (the copied cones, 32 flops, four clock leaves
+# and four scan enable cells), 69 repair buffers on new and changed nets before routing,
+# and the repair and antenna cells of the routed stage, 326 in all (run 15).
 [[goal]]
 figure = "cells_added"
-max = 299
+max = 326
 
 [[goal]]
 figure = "cells_moved"
