@@ -231,6 +231,16 @@ The reader starts a new track only while ``read_enable`` (``SYS_CONTROL``
 bit 0) is set. Clearing it lets the track in progress finish. The time from a
 track end to its first word is not fixed.
 
+The reader releases the held copy at the first ``clk_sys`` edge at which the
+last word of slot 185 has been taken and its position has counted on to 255,
+which is the 71st edge after the one that issued that word to the macro or
+later, and it completes the track at the next edge, where ``TRACKS_READ`` counts it and ``ERASED_SLOTS`` (release
+1.1) takes its value. From release 1.5 on the low-power line it completes one
+edge later. If a ``clk_smp`` reset clears the hand-off between the taking of
+the last word and the completion, the nominal line and the fast grade still
+complete and count the track, and the low-power line from release 1.5 on
+does not.
+
 Stored and erased slots
 -----------------------
 
@@ -415,7 +425,8 @@ ignore writes.
      - sys
      - RO
      - 0x00
-     - tracks streamed in full, modulo 256
+     - tracks completed by the reader (see Track and word order), modulo
+       256
    * - 0x39
      - ``SYS_STATUS``
      - sys
@@ -427,8 +438,8 @@ ignore writes.
      - sys
      - RO
      - 0x00
-     - slots sent with ``sb_erasure`` high in the last track streamed in
-       full, 0 to 186 (release 1.1)
+     - slots sent with ``sb_erasure`` high in the last track completed by
+       the reader, 0 to 186 (release 1.1)
 
 The counters and ``BLOCKS_STORED`` change only while their domain runs.
 ``BLOCKS_STORED`` returns to 0 at each track end. A ``RING_STATUS`` bit is
@@ -618,8 +629,9 @@ First access after each reset
 
 * ``clk_smp``: the sample in the first cycle is taken. If ``adc_gap`` is low
   in it the window opens at once. The timing loop then acquires on the data,
-  no block is stored before it has locked, and blocks are read from the point
-  that the Gansu-RDC specification gives (Reset of clk_smp alone). The first
+  and no block is stored before it has locked. Every block whose sync pattern
+  ends 1,000 bits or more after the reset's end is read at nominal speed, and
+  2,000 bits or more at a tape speed offset of up to 1%. The first
   ``servo_error_valid`` follows a full pilot window.
 * ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
   ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.

@@ -142,7 +142,8 @@ Number formats
      - Scale and range
    * - ``adc_data``
      - signed 8
-     - PR4 level +2 is about +64 counts
+     - PR4 level +2 is +64 counts at the nominal level. Tracks are read at
+       levels from +56 to +128 counts, in any order of tracks
    * - Gain G
      - unsigned 12
      - 1.0 = 1024, reset 1024, kept in a 20-bit accumulator (G = acc >> 8)
@@ -232,8 +233,8 @@ and the adapted taps, the pair and the leak counter to zero (the restore),
 whatever the enable bits are. A dropout keeps the adapted state if its loss of
 signal lasts fewer than 512 strobes, so a dropout of up to about 540 bits does.
 
-With the restore, the channel reads every block of a track at a PR4 level +2
-of 56 to 128 ADC counts (0.875 to 2 times nominal), in any order of tracks. A
+With the restore, the channel reads every block of a track at the levels that
+Number formats gives (0.875 to 2 times nominal), in any order of tracks. A
 nominal track (64 counts) is read from the first block whose sync mark ends
 1,100 bits or more after its read window opens, whatever level came before,
 from silence to 255 counts. This settling time is that of the timing loop's
@@ -598,10 +599,10 @@ Reset of clk_smp alone
 * ``adc_data`` and ``adc_gap`` are ignored. After the reset the window opens
   at the first edge that samples ``adc_gap`` low. If that is in mid-track, the
   timing loop acquires on the data and no block is found before it has
-  locked. Every block whose sync pattern ends 1,000 bits or more after the
-  reset's end is read at nominal speed, and 2,000 bits or more at a tape
-  speed offset of up to 1%, where the loop has to find the frequency as well.
-  The track ends normally at the next head gap.
+  locked. Blocks are read from the point that the interface description
+  gives (First access after each reset), later at a tape speed offset, where
+  the loop has to find the frequency as well. The track ends normally at the
+  next head gap.
 * From release 1.5 on the low-power line, if a track is pending with the
   reader idle in the cycle in which the reset asserts, the reader can start it
   at the next ``clk_sys`` edge on the retimed request and abandons it two
