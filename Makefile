@@ -348,7 +348,7 @@ ci-%:
 # last line counts them, and any failure fails the target. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := layout command clock-report scan-shift four-state equivalence \
-  eco-layout eco-command eco-clock-report eco-scan-shift eco-four-state eco-equivalence \
+  eco-layout eco-check-bad eco-command eco-clock-report eco-scan-shift eco-four-state eco-equivalence \
   fast-layout fast-check-floorplan fast-command fast-clock-report fast-scan-shift fast-four-state fast-equivalence \
   fast-unit-loop fast-unit-pilot \
   lp-layout lp-check-floorplan lp-command lp-clock-report lp-clock-report-bad-bank lp-scan-shift lp-four-state \

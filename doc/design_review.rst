@@ -48,6 +48,11 @@ edge, the locked runs' ring writes and the metal edit itself held. The seven
 faults it found are rows 36 to 42. The plan was rewritten: the joined networks
 stay, and each crossing is retimed at its receiver by a functional ECO.
 
+Six faults of the RTL were later shown at the ports of releases 1.1 and 1.5,
+each present in every line, and one in the sign-off makefiles. They are rows
+43 to 49. Release 1.6 mends them in every line, and each row's test fails on
+the RTL before the mend.
+
 The fixes are those in the specification and the sign-off configurations.
 Every row names the testbench run, unit test, flow check or run that covers
 it.
@@ -449,3 +454,70 @@ it.
        register that its reset clears before the reset.
      - the checker's failing runs on release 1.4, one for each reset (``make
        eco3-reset-bench-release14``)
+   * - 43
+     - A block whose 750th bit is followed by 32 zero decisions (a head off
+       tape, or a dropout just after the block) is aborted while about 16 of
+       its bits are still in the detector, so its slot streams erased.
+     - serious
+     - Loss of signal aborts a block only when the 32nd zero decision falls
+       on one of its coded bits: the flag is delayed by the 48 strobes
+       between the slicer and the framed bit.
+     - ``make repair-deframer-loss`` and its run on the RTL before
+       (``repair-deframer-loss-before``)
+   * - 44
+     - After a ``clk_smp`` reset in mid-track the loop restarts with 1,024
+       sign decisions, which do not pull it in on data, so the next blocks
+       are lost and mis-decoded blocks can be stored under an ID that passes
+       its parity.
+     - serious
+     - A window that opens at once after the reset uses ternary decisions, a
+       lock detector qualifies the sync search, and four failed windows
+       step the phase by half a bit. Blocks are read from 1,000 bits after
+       the reset's end (2,000 at a 1% speed offset).
+     - ``make repair-acquire-reset`` (eight seeds) and
+       ``repair-acquire-reset-before``
+   * - 45
+     - A head gap of exactly 256 samples ends the track without stopping the
+       front end, so the next preamble is read with ternary decisions and
+       can lock half a bit off.
+     - serious
+     - The front end stops for the cycle after every track end, so the
+       acquisition count restarts.
+     - ``make repair-acquire-gap`` and ``repair-acquire-gap-before``
+   * - 46
+     - After a loud track and a weak one, gain control and the LMS stop with
+       the signal under the slicer thresholds, and nominal tracks are not
+       read again until ``rst_smp_n``.
+     - serious
+     - Gain and taps return to their reset values after 512 strobes of
+       signal loss in an open window.
+     - ``make repair-gain`` and ``repair-gain-before``, and the locked
+       testbench's dropout run, whose third dropout outlasts 512 strobes
+   * - 47
+     - A receiver stall on the last words of a track lets the reader's
+       position wrap to 0 before the acknowledgement, so every block of the
+       next track is refused as an overrun.
+     - serious
+     - The position holds at 255 until the track's last word is accepted and
+       steps to 0 with the acknowledgement, and the write side takes it
+       through one more register.
+     - ``make repair-buffer-finish`` on the copies of releases 1.1 and 1.5,
+       ``repair-buffer-finish-before``, and the buffer unit test
+   * - 48
+     - ``a_position_jump`` fires when ``clk_smp`` stops while the reader
+       completes a track, since the reader counts to 0 between two of its
+       samples.
+     - moderate
+     - The assertion checks each change of the reader's Gray position, with
+       the same condition.
+     - the run ``clock_stop`` of ``make repair-buffer-finish``, and
+       ``make assertions-bad-jump``, which still stops on it
+   * - 49
+     - The clock comparisons of releases 1.4 and 1.1 pipe their script into
+       ``tee`` and ``grep``, and the makefiles run without ``pipefail``, so
+       neither recipe can fail.
+     - moderate
+     - Every recipe runs with ``pipefail``, and each comparison is a recipe
+       of its own that its failing demonstration runs.
+     - ``make eco-check-bad`` in ``make signoff``; release 1.4's comparison
+       is no longer built (run 15's record)
