@@ -1072,12 +1072,14 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``3365163``. After it, an RTL change needs a
-reason from a report, a review or a failing test. Two such changes have been
-made, both described under Gain and equalizer. The tap leak in ``rdc_lms`` was
-added because the frozen RTL lost lock within four tracks at every speed in
-run 06 (Tap drift over one second of tape). The restore of gain and taps was
-added because a loud track and a weak one left the channel deaf to nominal
-tracks until ``rst_smp_n``.
+reason from a report, a review or a failing test. The tap leak in ``rdc_lms``
+was added because the frozen RTL lost lock within four tracks at every speed in
+run 06 (Tap drift over one second of tape). Release 1.6 mends six faults that
+tests at the ports showed (the Gansu-RDC design review, rows 43 to 48): the
+deframer's loss rule, the acquisition after a mid-track reset and after a gap
+of exactly 256 samples, the restore of gain and taps, and the reader's
+position at the end of a track with its assertion on the write side. Each is
+described in its section here.
 
 The synthesized netlist at freeze has 24,677 cells and 3,641 flops with 16
 equalizer taps, and 226,793 um2 of standard cells (run 02 in ``runs/``). The
