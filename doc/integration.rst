@@ -379,6 +379,41 @@ release wiring of a rerouted net was removed.
   crossings).
 
 
+Release 1.6
+===========
+
+Release 1.6 mends six faults of the RTL in every line (the Gansu-RDC design
+review, rows 43 to 48): the loss rule of the deframer, the timing loop's
+acquisition after a mid-track ``clk_smp`` reset and after a head gap of exactly
+256 samples, the restore of gain and taps after a lasting loss of signal, and
+the reader's position at the end of a track. Each line is laid out anew (run
+15): the nominal line as a base layout of release 1.0's function with release
+1.1's ECO on it, the fast grade, and the low-power line with release 1.5's
+function in one new layout in place of releases 1.3 to 1.5.
+
+* Footprint: the outline, the pins, their order, the macro places and
+  orientations and the supply straps are release 1.0's in every build, and
+  the floorplan check compares them with the base layout's final DEF. A chip
+  takes a release 1.6 build in the slot of any earlier release of its line.
+* Masks: placement, clock tree and routing are new, so every mask layer
+  differs from the earlier releases. The chip takes the release 1.6 GDS and
+  views whole.
+* Ports, modes, supplies, the register map and the constraints are unchanged.
+  What the ports show after a mid-track ``clk_smp`` reset, at the end of a
+  track under a receiver stall and after a lasting loss of signal is in the
+  Gansu-RDC interface.
+* Scan: the repairs add 84 ``clk_smp`` flops. Chains 0 to 5 hold 495 or 496
+  flops in the base layout, the nominal line and the fast grade, and 501 or
+  502 in the low-power build. Chain 6 (``clk_sys``) holds 610 flops in the
+  base layout, 634 in the nominal line and the fast grade and 637 in the
+  low-power build, and chain 7 (``clk_ring``) 146, 154 and 160.
+* Views: ``make views``, ``make -f eco/views.mk views``, ``make fast-views``
+  and ``make lp-views`` build and read back each build's views, as for the
+  earlier releases (see Hand-off views).
+
+Figures in the rest of these notes are those of the release that they name.
+The README gives each release 1.6 build's figures from run 15.
+
 Outline and orientation
 =======================
 
