@@ -367,13 +367,18 @@ ignore writes.
      - smp
      - RW
      - 0xA6
-     - [3:0] ``kp_shift``, [7:4] ``ki_shift``
+     - [3:0] ``kp_shift``, [7:4] ``ki_shift``. Tracks are read with
+       ``kp_shift`` 5 to 8 and ``ki_shift`` 7 to 10. Other values are not
+       supported, and at 0xFF a preamble is not acquired
    * - 0x12
      - ``ADAPT_STEP``
      - smp
      - RW
      - 0x78
-     - [3:0] ``lms_shift``, [7:4] ``agc_shift``
+     - [3:0] ``lms_shift``, [7:4] ``agc_shift``. Tracks at the nominal
+       level are read with ``lms_shift`` 8 to 15 and ``agc_shift`` 2 to 15,
+       and other values are not supported. The range of levels and the
+       settling after a change of level are given at the reset value only
    * - 0x13
      - ``PILOT_SHIFT``
      - smp
