@@ -446,6 +446,11 @@ ignore writes.
      - slots sent with ``sb_erasure`` high in the last track completed by
        the reader, 0 to 186 (release 1.1)
 
+The settings of ``LOOP_GAIN`` and ``ADAPT_STEP`` at which tracks are read come
+from the reference model in run 15 (``tests/repairs/register_range.py``), on
+tracks of eight blocks at nominal speed and at 1% above and below it, four
+phases each.
+
 The counters and ``BLOCKS_STORED`` change only while their domain runs.
 ``BLOCKS_STORED`` returns to 0 at each track end. A ``RING_STATUS`` bit is
 cleared by writing 1 to it, and an event in the same cycle as the clear wins.
