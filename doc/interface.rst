@@ -641,7 +641,8 @@ First access after each reset
   in it the window opens at once. The timing loop then acquires on the data,
   and no block is stored before it has locked. Every block whose sync pattern
   ends 1,000 bits or more after the reset's end is read at nominal speed, and
-  2,000 bits or more at a tape speed offset of up to 1%. The first
+  2,000 bits or more at a tape speed offset of up to 1% (run 15, from the
+  reference model over 420 phases and the repair bench). The first
   ``servo_error_valid`` follows a full pilot window.
 * ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
   ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.
