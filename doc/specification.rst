@@ -240,10 +240,10 @@ nominal track (64 counts) is read from the first block whose sync mark ends
 from silence to 255 counts. This settling time is that of the timing loop's
 sign-decision acquisition, the same as after reset, because a loss that has
 begun by the time the window opens ends in a restore within its first 512
-strobes. Both figures come from the chained models in run 15, with tracks of four
-blocks, 0.5 counts rms of noise and the registers at their reset values, each
-pair of levels on four to twelve tapes. At 48 counts (0.75 times nominal) a
-track after one at 96 or 120 counts lost one of its four blocks on one tape
+strobes. Both figures come from the chained models in run 15, with tracks of
+four blocks, 0.5 counts rms of noise and the registers at their reset values,
+each pair of levels on four to twelve tapes. At 48 counts (0.75 times nominal)
+a track after one at 96 or 120 counts lost one of its four blocks on one tape
 of twelve.
 
 
