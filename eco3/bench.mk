@@ -79,7 +79,7 @@ define reset_bench_fault
 	@sed -i -f tests/rdc/$(1).sed $(ECO3_RESET_BENCH_BAD_DIR)/$(1)/rtl/$(3)
 	@if cmp -s $(ECO3_SOURCE)/rtl/$(3) $(ECO3_RESET_BENCH_BAD_DIR)/$(1)/rtl/$(3); then \
 	  echo "FAIL eco3-reset-bench-$(subst _,-,$(1))-bad: tests/rdc/$(1).sed changed nothing"; exit 1; fi
-	@diff $(ECO3_SOURCE)/rtl/$(3) $(ECO3_RESET_BENCH_BAD_DIR)/$(1)/rtl/$(3) | grep '^[<>]'
+	@{ diff $(ECO3_SOURCE)/rtl/$(3) $(ECO3_RESET_BENCH_BAD_DIR)/$(1)/rtl/$(3) || test $$? -eq 1; } | grep '^[<>]'
 	@if $(call reset_bench,$(ECO3_RESET_BENCH_BAD_DIR)/$(1)/build,$(addprefix $(ECO3_RESET_BENCH_BAD_DIR)/$(1)/rtl/,$(notdir $(ECO3_RTL))),$(2),$(ECO3_SOURCE)) \
 	  > $(ECO3_RESET_BENCH_BAD_DIR)/$(1)/bench.out 2>&1; then \
 	  cat $(ECO3_RESET_BENCH_BAD_DIR)/$(1)/bench.out; echo "FAIL eco3-reset-bench-$(subst _,-,$(1))-bad: the bench passed the fault"; exit 1; fi

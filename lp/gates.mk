@@ -30,7 +30,7 @@ define gate_bench_fault
 	@sed -i '$(2)' $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv)
 	@if cmp -s $(LP_SOURCE)/rtl/$(or $(4),rdc_buffer_read.sv) $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv); then \
 	  echo "FAIL lp-gate-bench-$(1): the fault changed nothing"; exit 1; fi
-	@diff $(LP_SOURCE)/rtl/$(or $(4),rdc_buffer_read.sv) $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv) | grep '^[<>]'
+	@{ diff $(LP_SOURCE)/rtl/$(or $(4),rdc_buffer_read.sv) $(GATE_BENCH_DIR)/$(1)/rtl/$(or $(4),rdc_buffer_read.sv) || test $$? -eq 1; } | grep '^[<>]'
 	@if $(call gate_bench,$(GATE_BENCH_DIR)/$(1)/build,$(addprefix $(GATE_BENCH_DIR)/$(1)/rtl/,$(notdir $(LP_RTL))),$(GATE_BENCH_RUNS),$(LP_SOURCE)) \
 	  > $(GATE_BENCH_DIR)/$(1)/bench.out 2>&1; then \
 	  cat $(GATE_BENCH_DIR)/$(1)/bench.out; echo "FAIL lp-gate-bench-$(1): the bench passed the changed request"; exit 1; fi
