@@ -116,6 +116,12 @@ lp-bench: $(LP_RELEASE_SOURCE)/done
 lp-early: lp-place
 	signoff run signoff/$(LP).toml --early $(LP_BUILD)/place.def --out build/signoff/ci_lp_early -j $(SIGNOFF_CORES)
 
+# SPARE TABLE
+# Written from the build's routed layout into the integration notes' table.
+.PHONY: lp-spare-table
+lp-spare-table: $(LP_BUILD)/final.def
+	$(LP_FLOW) spare-table SPARE_TABLE_DEF=$(LP_BUILD)/final.def
+
 # README PICTURE
 # The build's routed layout at 800 pixels wide.
 doc/lp_layout.png: $(LP_BUILD)/reports/final.png
