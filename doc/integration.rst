@@ -243,19 +243,20 @@ buffered copy of ``read_enable`` (``net1942``), the new net
 Spare cells
 -----------
 
-The groups are listed below for the next metal-only change. A change takes a
-spare's inputs off its group's tie net and connects its output. The spare
-flops need a clock net as well, which is one more wire from the nearest leaf
-of the clock tree, and a place in a scan chain if they are to be tested.
+The groups of the low-power line's current layout (release 1.6) are listed
+below for the next metal-only change. A change takes a spare's inputs off its
+group's tie net and connects its output. The spare flops need a clock net as
+well, which is one more wire from the nearest leaf of the clock tree, and a
+place in a scan chain if they are to be tested.
 
 The groups were spread over each standard-cell area in proportion to its size,
-not where the logic stands, so 23 of the 38 stand in empty core: the west
+not where the logic stands, so 23 of the 39 stand in empty core: the west
 area's southern and northern bands and the corners of the east strip. A change
 in the logic near them needs long wires and, past about 600 um, a spare
-inverter pair as a repeater. The 15 groups inside the placed logic are west
-groups 10 to 12, 14 to 16, 19 and 20, the four spine groups and east groups 2
-to 4. Release 1.4 used one ``a21o_1`` of east group 3, so 37 groups are whole
-and east group 3 has its other nine cells free.
+inverter pair as a repeater. The 16 groups inside the placed logic are west
+groups 9, 10, 12 to 15, 17, 18, 21 and 22, the four spine groups and east
+groups 2 and 3. No spare is in use. Release 1.4 used one ``a21o_1`` of east
+group 3 of release 1.3's layout, whose groups release 1.6 places anew.
 
 .. include:: spare_cells.rst
 
