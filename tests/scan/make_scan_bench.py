@@ -5,7 +5,7 @@ import sys
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__s(?:e)?df\w+_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(?:buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|probe_p)_\d+$")
-INVERTER = re.compile(r"^sky130_fd_sc_hd__(?:inv|clkinv|clkinvlp)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(?:inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(?:sdlclkp|dlclkp)_\d+$")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
