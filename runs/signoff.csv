@@ -1,32 +1,32 @@
 name,figure,value
 gansu_rdc,bench_cycles_per_block,1500
-gansu_rdc,cell_area_um2,290650
+gansu_rdc,cell_area_um2,294322
 gansu_rdc,core_area_um2,5.43857e+06
 gansu_rdc,die_area_um2,5.54058e+06
-gansu_rdc,excepted_endpoints,9116
+gansu_rdc,excepted_endpoints,9300
 gansu_rdc,exceptions,20
-gansu_rdc,hold_slack_ns,0.0661
+gansu_rdc,hold_slack_ns,0.104307
 gansu_rdc,max_delays_ns,120.465
 gansu_rdc,period_ns,11.947
-gansu_rdc,power_mw,72.6583
-gansu_rdc,setup_slack_ns,1.91671
-gansu_rdc,synth_cells,25340
-gansu_rdc,timed_endpoints,22857
-gansu_rdc,wire_length_um,1.69691e+06
+gansu_rdc,power_mw,72.5147
+gansu_rdc,setup_slack_ns,1.68986
+gansu_rdc,synth_cells,25570
+gansu_rdc,timed_endpoints,23359
+gansu_rdc,wire_length_um,1.69847e+06
 gansu_rdc_eco1,bench_cycles_per_block,1500
-gansu_rdc_eco1,cell_area_um2,292459
+gansu_rdc_eco1,cell_area_um2,296443
 gansu_rdc_eco1,core_area_um2,5.43857e+06
 gansu_rdc_eco1,die_area_um2,5.54058e+06
-gansu_rdc_eco1,excepted_endpoints,9244
+gansu_rdc_eco1,excepted_endpoints,9428
 gansu_rdc_eco1,exceptions,20
-gansu_rdc_eco1,hold_slack_ns,0.083161
+gansu_rdc_eco1,hold_slack_ns,0.0953
 gansu_rdc_eco1,max_delays_ns,120.465
 gansu_rdc_eco1,period_ns,11.947
-gansu_rdc_eco1,power_mw,72.7938
-gansu_rdc_eco1,setup_slack_ns,1.91457
-gansu_rdc_eco1,synth_cells,25501
-gansu_rdc_eco1,timed_endpoints,23049
-gansu_rdc_eco1,wire_length_um,1.71835e+06
+gansu_rdc_eco1,power_mw,72.6699
+gansu_rdc_eco1,setup_slack_ns,1.68986
+gansu_rdc_eco1,synth_cells,25472
+gansu_rdc_eco1,timed_endpoints,23551
+gansu_rdc_eco1,wire_length_um,1.73816e+06
 gansu_rdc_eco2,bench_cycles_per_block,1500
 gansu_rdc_eco2,cell_area_um2,302185
 gansu_rdc_eco2,core_area_um2,5.43857e+06
@@ -56,30 +56,30 @@ gansu_rdc_eco3,synth_cells,26031
 gansu_rdc_eco3,timed_endpoints,23329
 gansu_rdc_eco3,wire_length_um,1.74001e+06
 gansu_rdc_fast,bench_cycles_per_block,1500
-gansu_rdc_fast,cell_area_um2,301873
+gansu_rdc_fast,cell_area_um2,308302
 gansu_rdc_fast,core_area_um2,5.43857e+06
 gansu_rdc_fast,die_area_um2,5.54058e+06
-gansu_rdc_fast,excepted_endpoints,9244
+gansu_rdc_fast,excepted_endpoints,9428
 gansu_rdc_fast,exceptions,20
-gansu_rdc_fast,hold_slack_ns,0.118415
+gansu_rdc_fast,hold_slack_ns,0.151002
 gansu_rdc_fast,max_delays_ns,118.076
 gansu_rdc_fast,period_ns,9.558
-gansu_rdc_fast,power_mw,79.58
-gansu_rdc_fast,setup_slack_ns,1.04338
-gansu_rdc_fast,synth_cells,26791
-gansu_rdc_fast,timed_endpoints,23049
-gansu_rdc_fast,wire_length_um,1.67703e+06
+gansu_rdc_fast,power_mw,79.9235
+gansu_rdc_fast,setup_slack_ns,0.74508
+gansu_rdc_fast,synth_cells,26834
+gansu_rdc_fast,timed_endpoints,23551
+gansu_rdc_fast,wire_length_um,1.70661e+06
 gansu_rdc_lp,bench_cycles_per_block,1500
-gansu_rdc_lp,cell_area_um2,302185
+gansu_rdc_lp,cell_area_um2,304246
 gansu_rdc_lp,core_area_um2,5.43857e+06
 gansu_rdc_lp,die_area_um2,5.54058e+06
-gansu_rdc_lp,excepted_endpoints,9244
+gansu_rdc_lp,excepted_endpoints,9522
 gansu_rdc_lp,exceptions,20
-gansu_rdc_lp,hold_slack_ns,0.164251
+gansu_rdc_lp,hold_slack_ns,0.169945
 gansu_rdc_lp,max_delays_ns,120.465
 gansu_rdc_lp,period_ns,11.947
-gansu_rdc_lp,power_mw,58.3883
-gansu_rdc_lp,setup_slack_ns,1.57718
-gansu_rdc_lp,synth_cells,25611
-gansu_rdc_lp,timed_endpoints,23071
-gansu_rdc_lp,wire_length_um,1.70651e+06
+gansu_rdc_lp,power_mw,59.3376
+gansu_rdc_lp,setup_slack_ns,1.73921
+gansu_rdc_lp,synth_cells,25868
+gansu_rdc_lp,timed_endpoints,23833
+gansu_rdc_lp,wire_length_um,1.72194e+06
