@@ -23,6 +23,10 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 12   fe96ec7   sign-off     +1.577     0        +0.164     0         0      232,186
 13   c6f95e8   sign-off     +1.311     0        +0.133     0         0      235,774
 14   ca32e5b   sign-off     +1.311     0        +0.133     0         0      235,774
+15   c7e7c20   sign-off     +1.690     0        +0.104     0         0      233,619
+15   c7e7c20   sign-off     +1.690     0        +0.095     0         0      233,580
+15   c7e7c20   sign-off     +0.745     0        +0.151     0         0      239,696
+15   c7e7c20   sign-off     +1.739     0        +0.170     0         0      237,041
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -68,6 +72,13 @@ Run 14 repeats run 13's clean-checkout sign-off with the stream fix, and
 signs off all six configurations with their own checks; it also builds the
 hand-off views and makes release 1.5's release run. Its row is release 1.5's,
 the same as run 13's.
+Run 15 is release 1.6: six faults of the RTL mended in every line, and each
+line laid out anew and signed off from a clean checkout. Its rows are the base
+layout, the nominal line (release 1.1's ECO on the base layout), the fast grade
+at its own period of 9.558 ns, and the low-power line with release 1.5's
+function. Global routing found 49, 193 and 805 gcell edges over the
+adjusted capacity in the base layout, the fast grade and the low-power line,
+and the nominal line's ECO route 2, each with free tracks.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
