@@ -167,6 +167,7 @@ module last_accepted_tb;
   logic        offered_valid = 1'b0;
   logic [7:0]  tracks_before;
   logic        ack_before;
+  logic        ack_pending = 1'b0;
 
   always @(posedge clk_sys) begin
     received      = {sb_id, sb_erasure, sb_last, sb_data};
@@ -200,14 +201,16 @@ module last_accepted_tb;
       end
     end
 
+    // The reader toggles the acknowledgement at one edge and counts the track at the
+    // next one.
     #1;
     if (sys_rst_n && sys_hand_rst_n && tracks_read != tracks_before) begin
       counted++;
       if (tracks_read !== 8'(counted)) begin
         fail($sformatf("TRACKS_READ stepped from %0d to %0d", tracks_before, tracks_read));
       end
-      if (ack_toggle === ack_before) begin
-        fail("TRACKS_READ counted a track without an acknowledgement");
+      if (!ack_pending) begin
+        fail("TRACKS_READ counted a track without an acknowledgement at the edge before");
       end
       if (counted > tracks_due) begin
         fail($sformatf("track %0d counted before its last word was accepted", counted));
@@ -217,9 +220,10 @@ module last_accepted_tb;
         fail($sformatf("ERASED_SLOTS %0d, expected %0d", erased_slots, due_erased[counted - 1]));
       end
 `endif
-    end else if (sys_hand_rst_n && ack_toggle !== ack_before) begin
-      fail("acknowledgement toggled without TRACKS_READ counting the track");
+    end else if (sys_rst_n && sys_hand_rst_n && ack_pending) begin
+      fail("acknowledgement toggled without TRACKS_READ counting the track at the next edge");
     end
+    ack_pending = sys_hand_rst_n && ack_toggle !== ack_before;
   end
 
   // STEPS
