@@ -237,6 +237,10 @@ clean clone after the four steps above (``signoff run signoff/gansu_rdc_lp.toml 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS gansu_rdc_lp: 31 passed; not applicable: rebuilt, levels, faults
 
+and the same on the nominal line's configuration::
+
+   SIGNOFF PASS gansu_rdc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
 ``make ci`` on a clean clone of ``c7e7c20`` with an empty ``HOME`` and 4 threads, beside
 the sign-off, ended ``46 passed, 4 failed`` in 997 s: ``lp-gate-bench-narrow``,
 ``-erase`` and ``-wide`` and ``eco3-reset-bench-bad`` failed on the ``diff`` listing
