@@ -245,7 +245,8 @@ and the same on the nominal line's configuration::
 the sign-off, ended ``46 passed, 4 failed`` in 997 s: ``lp-gate-bench-narrow``,
 ``-erase`` and ``-wide`` and ``eco3-reset-bench-bad`` failed on the ``diff`` listing
 above. On a clean clone of ``575b110``, with the listing fixed, beside the release run,
-it ended ``50 passed, 0 failed`` in 973 s.
+it ended ``50 passed, 0 failed`` in 973 s, and with 8 threads on a clean clone of
+``f2ed31c``, alone, in 725 s.
 
 Not checked, and weaknesses
 ---------------------------
