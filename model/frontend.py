@@ -18,14 +18,18 @@ INTEGRATOR_LIMIT = 1 << 21
 # Timing-error decisions are binary for this many bits after a head gap
 ACQUIRE_BITS = 1024
 
-# Lock detector: strobes per window, residual magnitude of a doubtful strobe,
-# doubtful strobes of a window that sets the lock and of one that keeps it, and
-# windows in a row that fail to keep it before a half-bit phase step
+# Lock detector: strobes per window, distance of a doubtful sample below its
+# level or towards zero, and above its level, doubtful strobes of a window that
+# sets the lock and of one that keeps it, windows in a row that neither keep
+# nor set it before a half-bit phase step, and strobes of a window at which
+# zero and nonzero decisions may fail to alternate in a false lock on the tone
 LOCK_WINDOW = 64
 DOUBT_LEVEL = 64
+ABOVE_LEVEL = 192
 LOCK_LIMIT = 2
 UNLOCK_LIMIT = 16
 STEP_WINDOWS = 4
+TONE_LIMIT = 4
 
 # Extra delay-line positions that line delay_line up with bit_y
 LMS_ALIGN = 13
@@ -40,6 +44,14 @@ def saturate(value, bits):
     if value < low:
         return low
     return value
+
+
+def doubtful(decision, residual):
+    """Lock detector: a sample within DOUBT_LEVEL of a slicer threshold, or
+    ABOVE_LEVEL or more beyond its level."""
+    if decision:
+        return 1 if residual * decision <= -DOUBT_LEVEL or residual * decision >= ABOVE_LEVEL else 0
+    return 1 if abs(residual) >= DOUBT_LEVEL else 0
 
 
 def slice_level(y):
@@ -87,7 +99,8 @@ class FrontEnd:
     restore_strobes : int
         Loss of signal at this many strobes in a row with the read window
         open puts G, the taps and the leak count back to their reset values
-        at the last of them. The RTL has 512; 0 turns it off.
+        at the last of them. The RTL has 512; 0 turns it off. The first strobe
+        of every window after a head gap restores them too, whatever this is.
 
     The register fields are plain attributes and can be changed between
     steps, as a ring write would change them.
@@ -186,8 +199,11 @@ class FrontEnd:
         self.strobe_delayed = 0
         self.started = 0
         self.acquire_count = ACQUIRE_BITS
+        self.restart = 0
         self.lock_strobes = 0
         self.doubt_count = 0
+        self.last_zero = 0
+        self.repeat_count = 0
         self.locked = 0
         self.window_good = 0
         self.bad_windows = 0
@@ -247,10 +263,15 @@ class FrontEnd:
         acquiring = self.acquire_count < ACQUIRE_BITS
         stopped = not front and self.started
         phase_step = self.phase_step
+        restart = self.restart
         if stopped:
             self.acquire_count = 0
         elif acquiring:
             self.acquire_count += strobe_next
+        if stopped:
+            self.restart = 1
+        elif bit:
+            self.restart = 0
         self.started = 1
 
         # lock detector, ungated
@@ -258,19 +279,28 @@ class FrontEnd:
         if stopped:
             self.lock_strobes = 0
             self.doubt_count = 0
+            self.last_zero = 0
+            self.repeat_count = 0
             self.locked = 0
             self.window_good = 0
             self.bad_windows = 0
         elif bit:
-            doubts = self.doubt_count + (abs(self.bit_residual) >= DOUBT_LEVEL)
+            doubts = self.doubt_count + doubtful(self.bit_decision, self.bit_residual)
+            zero = 1 if self.bit_decision == 0 else 0
+            repeats = self.repeat_count + (zero == self.last_zero)
+            self.last_zero = zero
             if self.lock_strobes == LOCK_WINDOW - 1:
-                good = doubts <= LOCK_LIMIT
+                tone = repeats <= TONE_LIMIT
+                good = doubts <= LOCK_LIMIT and not tone
                 if self.locked:
-                    self.locked = 1 if doubts <= UNLOCK_LIMIT else 0
+                    self.locked = 1 if doubts <= UNLOCK_LIMIT and not tone else 0
                 else:
                     self.locked = 1 if good and self.window_good else 0
                 self.window_good = 1 if good else 0
-                if self.locked or acquiring or doubts <= UNLOCK_LIMIT:
+                if tone and not acquiring:
+                    self.bad_windows = 0
+                    self.phase_step = 1
+                elif self.locked or acquiring or doubts <= LOCK_LIMIT:
                     self.bad_windows = 0
                 elif self.bad_windows == STEP_WINDOWS - 1:
                     self.bad_windows = 0
@@ -278,8 +308,10 @@ class FrontEnd:
                 else:
                     self.bad_windows += 1
                 self.doubt_count = 0
+                self.repeat_count = 0
             else:
                 self.doubt_count = doubts
+                self.repeat_count = repeats
             self.lock_strobes = (self.lock_strobes + 1) % LOCK_WINDOW
         self.strobe_delayed = self.strobe
         self.strobe = strobe_next
@@ -289,7 +321,7 @@ class FrontEnd:
 
         # bit-rate registers: gain and LMS updates
         if bit:
-            self.step_bit(adapt_ok, taps_now, window_now, signal_lost)
+            self.step_bit(adapt_ok, taps_now, window_now, signal_lost, restart)
 
         # front-end registers
         if front:
@@ -298,17 +330,19 @@ class FrontEnd:
         self.cycle += 1
         return self.outputs()
 
-    def step_bit(self, adapt_ok, taps_now, window_open, signal_lost):
+    def step_bit(self, adapt_ok, taps_now, window_open, signal_lost, restart):
         residual = self.bit_residual
         decision = self.bit_decision
 
-        # restore after a lasting loss of signal
+        # restore after a lasting loss of signal, and at the first strobe of a
+        # window after a head gap
         restore = False
         if not signal_lost:
             self.lost_count = 0
         elif window_open and self.restore_strobes:
             restore = self.lost_count == self.restore_strobes - 1
             self.lost_count = 0 if restore else self.lost_count + 1
+        restore = restore or bool(restart)
 
         # gain control
         level_error = residual * decision
@@ -346,7 +380,7 @@ class FrontEnd:
             self.lms_step = 0
         self.lms_sign = [1 if x < 0 else 0 for x in self.delay_line()]
 
-        # The steps pending here are zero, since the strobe before had no signal.
+        # A restore overrides the steps applied at this strobe.
         if restore:
             self.gain_acc = 1024 << 8
             self.tap_acc = [0] * self.taps_count

@@ -176,6 +176,7 @@ module gansu_rdc #(
   logic signed [9:0]  bit_residual;
   logic               loop_locked;
   logic               restore;
+  logic               restart;
 
   rdc_gain u_gain (
     .clk_front   (clk_front),
@@ -185,6 +186,7 @@ module gansu_rdc #(
     .adapt       (adapt_ok & smp_control[1]),
     .window_open (window_open),
     .signal_lost (signal_lost),
+    .restart     (restart),
     .agc_shift   (adapt_step[7:4]),
     .decision    (bit_decision),
     .residual    (bit_residual),
@@ -240,7 +242,8 @@ module gansu_rdc #(
     .bit_y             (bit_y),
     .bit_decision      (bit_decision),
     .bit_residual      (bit_residual),
-    .locked            (loop_locked)
+    .locked            (loop_locked),
+    .restart           (restart)
   );
 
   // DETECTOR AND DEFRAMER

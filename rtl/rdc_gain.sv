@@ -7,6 +7,7 @@ module rdc_gain (
   input  logic              adapt,
   input  logic              window_open,
   input  logic              signal_lost,
+  input  logic              restart,
   input  logic [3:0]        agc_shift,
   input  logic signed [1:0] decision,
   input  logic signed [9:0] residual,
@@ -44,12 +45,14 @@ module rdc_gain (
     end
   end
 
-  // RESTORE AFTER A LASTING LOSS
+  // RESTORE
   // Gain control and the LMS move only on decisions, so once the signal stays
   // under the slicer thresholds nothing raises it again. A loss that lasts 512
   // strobes of an open window puts G and the taps back to their reset values.
-  // The count holds through the head gap.
-  assign restore = window_open && signal_lost && lost_count == 9'd511;
+  // The count holds through the head gap. The first strobe of every window
+  // after a head gap restores them as well, so that a track is acquired as
+  // after reset whatever the level of the one before.
+  assign restore = window_open && signal_lost && lost_count == 9'd511 || restart;
 
   always_ff @(posedge clk_bit or negedge rst_n) begin
     if (!rst_n)

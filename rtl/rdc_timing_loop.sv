@@ -17,7 +17,8 @@ module rdc_timing_loop (
   output logic signed [9:0] bit_y,
   output logic signed [1:0] bit_decision,
   output logic signed [9:0] bit_residual,
-  output logic              locked
+  output logic              locked,
+  output logic              restart
 );
 
   localparam int ACQUIRE_BITS = 1024;
@@ -29,7 +30,8 @@ module rdc_timing_loop (
   // A reset can end in mid-track, so the count starts complete and the loop
   // uses ternary decisions on whatever the tape carries. Only a stop of the
   // front end after the first cycle, at a head gap, clears it for the next
-  // preamble.
+  // preamble. The same stop raises restart until the first strobe of the next
+  // window, at which gain and taps return to their reset values.
   logic        strobe_next;
   logic [10:0] acquire_count;
   logic        acquiring;
@@ -46,6 +48,7 @@ module rdc_timing_loop (
       strobe_delayed <= 1'b0;
       started        <= 1'b0;
       acquire_count  <= 11'(ACQUIRE_BITS);
+      restart        <= 1'b0;
     end else begin
       strobe         <= strobe_next & front_enable_next;
       strobe_delayed <= strobe;
@@ -54,39 +57,69 @@ module rdc_timing_loop (
         acquire_count <= '0;
       else if (acquiring)
         acquire_count <= acquire_count + 11'(strobe_next & front_enable_next);
+      if (stopped)
+        restart <= 1'b1;
+      else if (strobe)
+        restart <= 1'b0;
     end
   end
 
   // LOCK DETECTOR
-  // A strobe is doubtful when its residual is 64 or more. Two windows of 64
-  // strobes in a row with at most two doubtful strobes each set the lock, and
-  // a window with more than 16 clears it. Outside the sign-decision phase, four
-  // such windows in a row without lock step the NCO by half a bit, to leave a
-  // hang-up or a false lock half a bit off.
+  // A strobe is doubtful when its sample lies within 64 of a slicer threshold
+  // or 192 or more beyond its level. A sample well above its level is not
+  // doubtful, since gain set on a clipped preamble leaves the data that high
+  // with every decision right. Two windows of 64 strobes in a row with at most
+  // two doubtful strobes each set the lock, and a window with more than 16
+  // clears it.
+  // On the preamble tone the ternary decisions can settle half a bit off, with
+  // every other decision zero and every sample at its level. A window in which
+  // zero and nonzero decisions alternate at all but four strobes is that false
+  // lock. It never sets the lock, and outside the sign-decision phase it steps
+  // the NCO by half a bit at once. Four windows in a row that neither keep nor
+  // set the lock step it as well, to leave a hang-up.
   localparam int                LOCK_WINDOW  = 64;
   localparam logic signed [9:0] DOUBT_LEVEL  = 10'sd64;
+  localparam logic signed [9:0] ABOVE_LEVEL  = 10'sd192;
   localparam int                LOCK_LIMIT   = 2;
   localparam int                UNLOCK_LIMIT = 16;
+  localparam int                TONE_LIMIT   = 4;
 
+  logic       doubtful;
   logic [5:0] lock_strobes;
   logic [6:0] doubt_count;
   logic [6:0] doubts;
+  logic       last_zero;
+  logic [6:0] repeat_count;
+  logic [6:0] repeats;
   logic       window_last;
   logic       window_good;
   logic       window_bad;
+  logic       window_tone;
   logic       locked_next;
   logic [1:0] bad_windows;
   logic       phase_step;
 
-  assign doubts      = doubt_count + 7'(bit_residual >= DOUBT_LEVEL || bit_residual <= -DOUBT_LEVEL);
+  always_comb begin
+    case (bit_decision)
+      2'sd1:   doubtful = bit_residual <= -DOUBT_LEVEL || bit_residual >= ABOVE_LEVEL;
+      -2'sd1:  doubtful = bit_residual >= DOUBT_LEVEL || bit_residual <= -ABOVE_LEVEL;
+      default: doubtful = bit_residual >= DOUBT_LEVEL || bit_residual <= -DOUBT_LEVEL;
+    endcase
+  end
+
+  assign doubts      = doubt_count + 7'(doubtful);
+  assign repeats     = repeat_count + 7'((bit_decision == 2'sd0) == last_zero);
   assign window_last = lock_strobes == 6'(LOCK_WINDOW - 1);
   assign window_bad  = doubts > 7'(UNLOCK_LIMIT);
-  assign locked_next = locked ? ~window_bad : doubts <= 7'(LOCK_LIMIT) && window_good;
+  assign window_tone = repeats <= 7'(TONE_LIMIT);
+  assign locked_next = locked ? ~window_bad & ~window_tone : doubts <= 7'(LOCK_LIMIT) && !window_tone && window_good;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       lock_strobes <= '0;
       doubt_count  <= '0;
+      last_zero    <= 1'b0;
+      repeat_count <= '0;
       window_good  <= 1'b0;
       locked       <= 1'b0;
       bad_windows  <= '0;
@@ -96,23 +129,31 @@ module rdc_timing_loop (
       if (stopped) begin
         lock_strobes <= '0;
         doubt_count  <= '0;
+        last_zero    <= 1'b0;
+        repeat_count <= '0;
         window_good  <= 1'b0;
         locked       <= 1'b0;
         bad_windows  <= '0;
       end else if (strobe) begin
         lock_strobes <= lock_strobes + 6'd1;
+        last_zero    <= bit_decision == 2'sd0;
         if (window_last) begin
-          doubt_count <= '0;
-          window_good <= doubts <= 7'(LOCK_LIMIT);
-          locked      <= locked_next;
-          if (locked_next || acquiring || !window_bad) begin
+          doubt_count  <= '0;
+          repeat_count <= '0;
+          window_good  <= doubts <= 7'(LOCK_LIMIT) && !window_tone;
+          locked       <= locked_next;
+          if (window_tone && !acquiring) begin
+            bad_windows <= '0;
+            phase_step  <= 1'b1;
+          end else if (locked_next || acquiring || doubts <= 7'(LOCK_LIMIT)) begin
             bad_windows <= '0;
           end else begin
             bad_windows <= bad_windows + 2'd1;
             phase_step  <= &bad_windows;
           end
         end else begin
-          doubt_count <= doubts;
+          doubt_count  <= doubts;
+          repeat_count <= repeats;
         end
       end
     end

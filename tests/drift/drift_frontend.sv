@@ -68,6 +68,7 @@ module drift_frontend #(
   logic signed [1:0]  bit_decision;
   logic signed [9:0]  bit_residual;
   logic               loop_locked;
+  logic               restart;
 
   rdc_gain u_gain (
     .clk_front   (clk_front),
@@ -77,6 +78,7 @@ module drift_frontend #(
     .adapt       (adapt_ok & SMP_CONTROL[1]),
     .window_open (window_open),
     .signal_lost (signal_lost),
+    .restart     (restart),
     .agc_shift   (ADAPT_STEP[7:4]),
     .decision    (bit_decision),
     .residual    (bit_residual),
@@ -132,7 +134,8 @@ module drift_frontend #(
     .bit_y             (bit_y),
     .bit_decision      (bit_decision),
     .bit_residual      (bit_residual),
-    .locked            (loop_locked)
+    .locked            (loop_locked),
+    .restart           (restart)
   );
 
   // DETECTOR, FOR THE LOSS FLAG

@@ -30,6 +30,7 @@ module gain_reset_tb;
     .adapt       (adapt),
     .window_open (1'b1),
     .signal_lost (1'b0),
+    .restart     (1'b0),
     .agc_shift   (agc_shift),
     .decision    (decision),
     .residual    (residual),

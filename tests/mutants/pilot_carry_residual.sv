@@ -31,7 +31,8 @@ module pilot_carry_residual (
     .bit_y             (),
     .bit_decision      (),
     .bit_residual      (bit_residual),
-    .locked            ()
+    .locked            (),
+    .restart           ()
   );
 
   // START FROM RESET

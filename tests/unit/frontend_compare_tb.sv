@@ -47,6 +47,7 @@ module frontend_compare_tb;
   logic signed [1:0]  bit_decision;
   logic signed [9:0]  bit_residual;
   logic               locked;
+  logic               restart;
 
   assign adapt_ok = window_open;
 
@@ -82,6 +83,7 @@ module frontend_compare_tb;
     .adapt       (adapt_ok & smp_control[1]),
     .window_open (window_open),
     .signal_lost (1'b0),
+    .restart     (restart),
     .agc_shift   (adapt_step[7:4]),
     .decision    (bit_decision),
     .residual    (bit_residual),
@@ -137,7 +139,8 @@ module frontend_compare_tb;
     .bit_y             (bit_y),
     .bit_decision      (bit_decision),
     .bit_residual      (bit_residual),
-    .locked            (locked)
+    .locked            (locked),
+    .restart           (restart)
   );
 
   // OBSERVED STATE

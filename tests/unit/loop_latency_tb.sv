@@ -92,7 +92,8 @@ module loop_latency_tb;
       .bit_y             (bit_y[c]),
       .bit_decision      (bit_decision[c]),
       .bit_residual      (bit_residual[c]),
-      .locked            ()
+      .locked            (),
+      .restart           ()
     );
   end
 
