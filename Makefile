@@ -35,6 +35,7 @@ include scripts/power.mk
 include tests/drift/drift.mk
 include tests/repairs/deframer_loss.mk
 include tests/repairs/acquire_reset.mk
+include tests/repairs/acquire_level.mk
 include tests/repairs/acquire_gap.mk
 include tests/repairs/gain_restore.mk
 
@@ -268,6 +269,8 @@ CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-
   eco3-reset-bench eco3-reset-bench-release14 eco3-reset-bench-release14-count eco3-reset-bench-bad \
   eco3-mutant-answers \
   repair-acquire-reset repair-acquire-reset-before repair-acquire-gap repair-acquire-gap-before \
+  repair-acquire-preamble repair-acquire-preamble-before repair-acquire-level repair-acquire-level-before \
+  repair-acquire-settle repair-acquire-settle-before \
   repair-deframer-loss repair-deframer-loss-before repair-buffer-finish repair-buffer-finish-before
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \

@@ -1,19 +1,7 @@
-# Tracks separated by head gaps of exactly 256 samples, at the ports of gansu_rdc
-# (tests/repairs/acquire_tb.sv; the bench's make functions are in acquire_reset.mk). Each
-# seed gives six tracks, each at its own phase.
-ACQUIRE_GAP_SEEDS := 1 2
+# Tracks separated by head gaps of exactly 256 samples, at the ports of gansu_rdc (the bench
+# and make functions are in acquire_reset.mk and acquire_level.mk). A gap tape gives six
+# nominal tracks, each at its own phase. A gap_levels tape gives weak and loud tracks in turn,
+# whose gain and taps start from their reset values only if the front end stops at the gap.
+ACQUIRE_GAP_ENTRIES := gap/1 gap/2 $(call seeds,gap_levels,1,8)
 
-.PHONY: repair-acquire-gap repair-acquire-gap-before
-repair-acquire-gap:
-	$(call acquire_run,$(ACQUIRE_BUILD)/gap,rtl,gap,$(ACQUIRE_GAP_SEEDS))
-	@if [ -s $(ACQUIRE_BUILD)/gap/failed ]; then \
-	  echo "FAIL $@: seeds $$(tr '\n' ' ' < $(ACQUIRE_BUILD)/gap/failed)failed"; exit 1; fi
-	@echo "PASS $@: every block of every track is stored with its data, at seeds $(ACQUIRE_GAP_SEEDS)"
-
-# The same seeds on the window as it was (tests/repairs/acquire_gap_before.sed) must fail.
-repair-acquire-gap-before:
-	$(call acquire_undo,$(ACQUIRE_BUILD)/gap_before,tests/repairs/acquire_gap_before.sed)
-	$(call acquire_run,$(ACQUIRE_BUILD)/gap_before,$(ACQUIRE_BUILD)/gap_before/rtl,gap,$(ACQUIRE_GAP_SEEDS))
-	@if [ ! -s $(ACQUIRE_BUILD)/gap_before/failed ]; then \
-	  echo "FAIL $@: every seed passed without the mend"; exit 1; fi
-	@echo "PASS $@: seeds $$(tr '\n' ' ' < $(ACQUIRE_BUILD)/gap_before/failed)fail without the mend, as they must"
+$(eval $(call acquire_target,repair-acquire-gap,gap,$(ACQUIRE_GAP_ENTRIES),every block of every track in the range of levels is stored with its data))

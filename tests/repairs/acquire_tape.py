@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Tape and expected slots for tests/repairs/acquire_tb.sv.
 
-acquire_tape.py reset|gap SEED FOLDER [PPM]
+acquire_tape.py CASE SEED FOLDER [PPM]
+
+CASE is one of reset, gap, preamble, loud, after, weak, slow, pairs and
+levels (see CASES).
 
 ==================  ==========================================================
 file                content, one hex value a line after the header
@@ -17,7 +20,9 @@ acquire.word.hex    per streamed track, slot and word, the stored data
 A slot of kind 0 streams as an erasure, and one of kind 1 is stored with its
 data. One of kind 2 is stored with its data if the last bit of its sync
 pattern, in ADC cycle cycle, is at least the figure in bits after the reset's
-end, and is otherwise either stored with its data or erased.
+end, and is otherwise either stored with its data or erased. One of kind 3,
+on a track outside the specification's range of levels, is either stored
+with its data or erased.
 """
 
 import math
@@ -38,7 +43,17 @@ SMP_PERIOD = 11.947
 # at a speed offset of 1%, where the loop must find the frequency as well
 FIGURE_BITS = 1000
 FIGURE_OFFSET_BITS = 2000
-ERASED, STORED, AFTER_RESET = 0, 1, 2
+ERASED, STORED, AFTER_RESET, UNCHECKED = 0, 1, 2, 3
+
+# Level tracks: PR4 level +2 in ADC counts, and the range that the
+# specification reads (Number formats)
+NOMINAL = 64
+LEVEL_LOW = 56
+LEVEL_HIGH = 128
+LEVEL_BLOCKS = 4
+LEVEL_PREAMBLE = 1400
+LEVEL_TRAILER = 80
+LEVEL_GAP = 3000
 
 
 def track_slots(record, kind_of):
@@ -88,6 +103,135 @@ def gap_case(seed, speed_ppm):
     return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, f"6 tracks at phases {phases}, gaps of 256 samples"
 
 
+def gap_levels_case(seed, speed_ppm):
+    """Weak and loud tracks in turn, separated by head gaps of exactly 256 samples."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed, speed_ppm)
+    tape.add_gap(64)
+    tracks = []
+    levels = []
+    for index in range(6):
+        level = int(rng.integers(32, 53)) if index % 2 == 0 else int(rng.integers(90, 116))
+        number = 110 + index
+        blocks = [tape.random_block(slot, number) for slot in range(LEVEL_BLOCKS)]
+        record = tape.add_track(number, blocks, preamble=LEVEL_PREAMBLE, trailer=LEVEL_TRAILER,
+                                scale=level / NOMINAL)
+        tape.add_gap(256 if index < 5 else 1024)
+        kind = STORED if LEVEL_LOW <= level <= LEVEL_HIGH else UNCHECKED
+        tracks.append(track_slots(record, lambda entry, kind=kind: (kind, entry.sync_cycle)))
+        levels.append(level)
+    names = " ".join(str(level) for level in levels)
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, f"6 tracks at levels {names} counts, gaps of 256 samples"
+
+
+def quiet_tape(seed, speed_ppm=0, noise_counts=0.5):
+    return tape_format.Tape(seed=seed, speed_ppm=speed_ppm, noise=noise_counts / tape_format.ADC_SCALE,
+                            pulse_table=tape_format.PulseTable())
+
+
+def level_tracks(tape, levels, first_number):
+    """Tracks of four blocks at the given levels, each followed by a gap."""
+    tracks = []
+    for index, level in enumerate(levels):
+        number = first_number + index
+        blocks = [tape.random_block(slot, number) for slot in range(LEVEL_BLOCKS)]
+        record = tape.add_track(number, blocks, preamble=LEVEL_PREAMBLE, trailer=LEVEL_TRAILER,
+                                scale=level / NOMINAL)
+        tape.add_gap(LEVEL_GAP)
+        kind = STORED if LEVEL_LOW <= level <= LEVEL_HIGH else UNCHECKED
+        tracks.append(track_slots(record, lambda entry, kind=kind: (kind, entry.sync_cycle)))
+    return tracks
+
+
+def level_case(tape, levels, note):
+    tape.add_gap(64)
+    tracks = level_tracks(tape, levels, 100)
+    names = " ".join(str(level) for level in levels)
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, f"{note}, levels {names} counts"
+
+
+def preamble_case(seed, speed_ppm):
+    """A clk_smp reset released inside the preamble of a five-block track."""
+    rng = np.random.default_rng(seed)
+    tape = tape_format.Tape(seed=seed, speed_ppm=speed_ppm)
+    tape.add_gap(64)
+    preamble = int(rng.integers(1400, 3201))
+    sync_end = preamble + tape_format.SYNC_END_BIT
+    low = max(1260, sync_end - 1900)
+    high = min(2000, sync_end - 60)
+    distance = int(rng.integers(low, high + 1))
+    record = tape.add_track(90, [tape.random_block(slot, 90) for slot in range(5)], preamble=preamble, trailer=80)
+    tape.add_gap(7000)
+
+    width = float(rng.uniform(200.0, 600.0))
+    release = record.blocks[0].sync_cycle - round(2 * distance / (1 + tape.speed))
+    fall = release - math.ceil(width / SMP_PERIOD)
+    plan = [fall, round(width), FIGURE_OFFSET_BITS if speed_ppm else FIGURE_BITS, 1]
+    tracks = [track_slots(record, lambda entry: (AFTER_RESET, entry.sync_cycle))]
+    note = (f"preamble of {preamble} bits, reset released {sync_end - distance} bits into it and "
+            f"{distance} bits before the first sync's end, low for {width:.0f} ns")
+    return tape, plan, tracks, note
+
+
+def loud_case(seed, speed_ppm):
+    """One track from reset at 104 to 128 counts."""
+    level = 104 + 8 * ((seed - 1) % 4)
+    return level_case(quiet_tape(seed, speed_ppm), [level], "one track from reset")
+
+
+def after_case(seed, speed_ppm):
+    """A 120-count track right after a nominal one."""
+    return level_case(quiet_tape(seed, speed_ppm), [NOMINAL, 120], "a loud track after a nominal one")
+
+
+def weak_case(seed, speed_ppm):
+    """A weak head's track, then a loud one."""
+    rng = np.random.default_rng(seed)
+    levels = [int(rng.integers(32, 53)), int(rng.integers(90, 116))]
+    return level_case(quiet_tape(seed, speed_ppm), levels, "a weak track, then a loud one")
+
+
+def slow_case(seed, speed_ppm):
+    """Nominal tracks 0.9% below nominal speed with 1.1 counts rms of noise, each after a
+    track at a level drawn from the specification's range."""
+    rng = np.random.default_rng(seed)
+    levels = []
+    for _ in range(4):
+        levels += [int(rng.integers(LEVEL_LOW, LEVEL_HIGH + 1)), NOMINAL]
+    tape = quiet_tape(seed, -9000, noise_counts=1.1)
+    return level_case(tape, levels, "tracks at -9000 ppm with 1.1 counts of noise")
+
+
+def pairs_case(seed, speed_ppm):
+    """Eight pairs of a loud track and a nominal one."""
+    rng = np.random.default_rng(seed)
+    levels = []
+    for _ in range(8):
+        levels += [int(rng.integers(112, 161)), NOMINAL]
+    return level_case(quiet_tape(seed, speed_ppm), levels, "eight pairs of a loud and a nominal track")
+
+
+def before_case(seed, speed_ppm):
+    """Eight nominal tracks, each after one at any level from silence to 255 counts."""
+    rng = np.random.default_rng(seed)
+    levels = []
+    for _ in range(8):
+        levels += [int(rng.choice([0, int(rng.integers(1, 56)), int(rng.integers(129, 256))])), NOMINAL]
+    return level_case(quiet_tape(seed, speed_ppm), levels, "eight nominal tracks after silence, weak or loud ones")
+
+
+def levels_case(seed, speed_ppm):
+    """Eight tracks at random levels within the specification's range."""
+    rng = np.random.default_rng(seed)
+    levels = [int(rng.integers(LEVEL_LOW, LEVEL_HIGH + 1)) for _ in range(8)]
+    return level_case(quiet_tape(seed, speed_ppm), levels, "eight tracks in the range")
+
+
+CASES = {"reset": reset_case, "gap": gap_case, "gap_levels": gap_levels_case, "preamble": preamble_case, "loud": loud_case,
+         "after": after_case, "weak": weak_case, "slow": slow_case, "pairs": pairs_case, "before": before_case,
+         "levels": levels_case}
+
+
 def write_hex(path, values, digits):
     with open(path, "w") as out:
         out.write(HEADER + "\n")
@@ -98,7 +242,7 @@ def write_hex(path, values, digits):
 def main():
     case, seed, folder = sys.argv[1], int(sys.argv[2]), Path(sys.argv[3])
     speed_ppm = int(sys.argv[4]) if len(sys.argv) > 4 else 0
-    tape, plan, tracks, note = {"reset": reset_case, "gap": gap_case}[case](seed, speed_ppm)
+    tape, plan, tracks, note = CASES[case](seed, speed_ppm)
     folder.mkdir(parents=True, exist_ok=True)
     adc = [int(value) for value in tape.adc_words()]
     write_hex(folder / "acquire.adc.hex", adc, 3)

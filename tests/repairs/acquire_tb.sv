@@ -5,11 +5,12 @@ module acquire_tb;
 
   localparam int SLOTS = 186;
   localparam int WORDS = 22;
-  localparam int MAX_CYCLES = 120000;
-  localparam int MAX_TRACKS = 8;
+  localparam int MAX_CYCLES = 320000;
+  localparam int MAX_TRACKS = 16;
   localparam int ERASED = 0;
   localparam int STORED = 1;
   localparam int AFTER_RESET = 2;
+  localparam int UNCHECKED = 3;
 
   localparam real SMP_PERIOD = 11.947;
   localparam real SYS_PERIOD = 18.518;
@@ -159,7 +160,9 @@ module acquire_tb;
                                            : ""));
     end else begin
       stored_list[track] = $sformatf("%s %0d", stored_list[track], slot);
-      if (kind == ERASED)
+      if (kind == UNCHECKED)
+        ;
+      else if (kind == ERASED)
         fail($sformatf("track %0d slot %0d stored, though no block of that slot is on tape in the track", track, slot));
       else if (slot_errors != 0)
         fail($sformatf("track %0d slot %0d stored with %0d of %0d words differing from the tape", track, slot,
