@@ -1,35 +1,48 @@
-# Timing-loop acquisition after a clk_smp reset in mid-track, at the ports of gansu_rdc
-# (tests/repairs/acquire_tb.sv on tape from tests/repairs/acquire_tape.py). Each seed draws
-# the tape's phase, the point at which the reset is released and its length; SEED:PPM runs
-# the seed at a tape speed offset.
+# Timing-loop acquisition at the ports of gansu_rdc (tests/repairs/acquire_tb.sv), on tapes of
+# tests/repairs/acquire_tape.py run by tests/repairs/acquire_one.sh. An entry is CASE/SEED or
+# CASE/SEED:PPM. Each reset entry draws the tape's phase, the point in the data at which a
+# clk_smp reset is released and its length.
 ACQUIRE_BUILD := $(BUILD)/repairs/acquire
 ACQUIRE_KIT := $(PDK_ROOT)/sky130A/libs.ref
 ACQUIRE_MODELS := $(ACQUIRE_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
   $(ACQUIRE_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(ACQUIRE_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 ACQUIRE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ACQUIRE_RESET_SEEDS := 1 2 3 4 5 6 7:10000 8:-10000
+ACQUIRE_JOBS := 4
+seeds = $(addprefix $(1)/,$(shell seq $(2) $(3)))
 
-# $(1) folder, $(2) RTL folder, $(3) tape kind, $(4) seeds. Builds the bench on the RTL of
-# $(2) and runs it on every seed; the folder's failed file lists the seeds that failed.
-define acquire_run
+# $(1) folder, $(2) RTL folder, $(3) entries. Builds the bench on the RTL of $(2) and runs
+# the entries, $(ACQUIRE_JOBS) at a time. The folder's passed and failed files list them.
+define acquire_cases
 	@test -n "$(ACQUIRE_RTL)" || { echo "FAIL $@: no RTL files in design.json"; exit 1; }
-	@mkdir -p $(1)
-	@rm -f $(1)/failed $(1)/passed
+	@rm -rf $(1) && mkdir -p $(1)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 	  -j 3 --top-module acquire_tb -Mdir $(1)/obj -o acquire_sim $(ACQUIRE_MODELS) \
 	  $(addprefix $(2)/,$(notdir $(ACQUIRE_RTL))) tests/repairs/acquire_tb.sv > $(1)/build.log 2>&1 \
 	  || { tail -20 $(1)/build.log; echo "FAIL $@: build error"; exit 1; }
-	@for entry in $(4); do \
-	  seed=$${entry%%:*}; ppm=0; case $$entry in *:*) ppm=$${entry#*:};; esac; \
-	  python3 tests/repairs/acquire_tape.py $(3) $$seed $(1)/seed_$$seed $$ppm || { echo "FAIL $@: no tape for seed $$seed"; exit 1; }; \
-	  $(1)/obj/acquire_sim +folder=$(1)/seed_$$seed > $(1)/seed_$$seed.log 2>&1; status=$$?; \
-	  grep -E '^(error|track|clk_smp)' $(1)/seed_$$seed.log | head -10; \
-	  grep -m 1 -oE '(PASS|FAIL) acquire_tb.*' $(1)/seed_$$seed.log; \
-	  if [ $$status -eq 0 ] && grep -q '^PASS acquire_tb' $(1)/seed_$$seed.log; then echo $$seed >> $(1)/passed; \
-	  elif grep -q 'FAIL acquire_tb' $(1)/seed_$$seed.log; then echo $$seed >> $(1)/failed; \
-	  else echo "FAIL $@: seed $$seed ended without a verdict (status $$status)"; exit 1; fi; \
-	done
+	@printf '%s\n' $(3) | xargs -P $(ACQUIRE_JOBS) -n 1 tests/repairs/acquire_one.sh $(1) > $(1)/runs.log
+	@sort -V $(1)/runs.log | grep -E ': (FAIL|error|ended|no tape)' | head -40 || true
+	@if [ -s $(1)/broken ]; then echo "FAIL $@: $$(tr '\n' ' ' < $(1)/broken)ran to no verdict"; exit 1; fi
+	@test $$(cat $(1)/passed $(1)/failed 2>/dev/null | wc -l) -eq $(words $(3)) \
+	  || { echo "FAIL $@: $(words $(3)) entries, not all judged"; exit 1; }
+endef
+
+# $(1) target, $(2) folder name, $(3) entries, $(4) what passing shows
+define acquire_target
+.PHONY: $(1) $(1)-before
+$(1):
+	$$(call acquire_cases,$$(ACQUIRE_BUILD)/$(2),rtl,$(3))
+	@if [ -s $$(ACQUIRE_BUILD)/$(2)/failed ]; then \
+	  echo "FAIL $$@: $$$$(wc -l < $$(ACQUIRE_BUILD)/$(2)/failed) of $(words $(3)) failed"; exit 1; fi
+	@echo "PASS $$@: $(4), in all $(words $(3)) runs"
+
+# The same entries on the RTL with the mend undone (tests/repairs/acquire_$(2)_before.sed) must fail.
+$(1)-before:
+	$$(call acquire_undo,$$(ACQUIRE_BUILD)/$(2)_before,tests/repairs/acquire_$(2)_before.sed)
+	$$(call acquire_cases,$$(ACQUIRE_BUILD)/$(2)_before/run,$$(ACQUIRE_BUILD)/$(2)_before/rtl,$(3))
+	@if [ ! -s $$(ACQUIRE_BUILD)/$(2)_before/run/failed ]; then \
+	  echo "FAIL $$@: all $(words $(3)) runs passed without the mend"; exit 1; fi
+	@echo "PASS $$@: $$$$(wc -l < $$(ACQUIRE_BUILD)/$(2)_before/run/failed) of $(words $(3)) runs fail without the mend, as they must"
 endef
 
 # $(1) folder, $(2) sed script. Copies the RTL and undoes the mend in the copy.
@@ -40,17 +53,8 @@ define acquire_undo
 	@if diff -r rtl $(1)/rtl > $(1)/undo.diff; then echo "FAIL $@: $(2) changed nothing"; exit 1; fi
 endef
 
-.PHONY: repair-acquire-reset repair-acquire-reset-before
-repair-acquire-reset:
-	$(call acquire_run,$(ACQUIRE_BUILD)/reset,rtl,reset,$(ACQUIRE_RESET_SEEDS))
-	@if [ -s $(ACQUIRE_BUILD)/reset/failed ]; then \
-	  echo "FAIL $@: seeds $$(tr '\n' ' ' < $(ACQUIRE_BUILD)/reset/failed)failed"; exit 1; fi
-	@echo "PASS $@: every block from the specification's figure on is stored with its data, at seeds $(ACQUIRE_RESET_SEEDS)"
+# A clk_smp reset in mid-track, at nominal speed and at +-1%
+ACQUIRE_RESET_ENTRIES := $(call seeds,reset,1,16) \
+  $(addsuffix :10000,$(call seeds,reset,1,16)) $(addsuffix :-10000,$(call seeds,reset,1,16))
 
-# The same seeds on the acquisition as it was (tests/repairs/acquire_reset_before.sed) must fail.
-repair-acquire-reset-before:
-	$(call acquire_undo,$(ACQUIRE_BUILD)/reset_before,tests/repairs/acquire_reset_before.sed)
-	$(call acquire_run,$(ACQUIRE_BUILD)/reset_before,$(ACQUIRE_BUILD)/reset_before/rtl,reset,$(ACQUIRE_RESET_SEEDS))
-	@if [ ! -s $(ACQUIRE_BUILD)/reset_before/failed ]; then \
-	  echo "FAIL $@: every seed passed without the mend"; exit 1; fi
-	@echo "PASS $@: seeds $$(tr '\n' ' ' < $(ACQUIRE_BUILD)/reset_before/failed)fail without the mend, as they must"
+$(eval $(call acquire_target,repair-acquire-reset,reset,$(ACQUIRE_RESET_ENTRIES),every block from the specification's figure on is stored with its data))
