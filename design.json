@@ -45,6 +45,7 @@
       "+test=dropout",
       "+test=gaps",
       "+test=stalls",
+      "+test=fast +case=dip",
       "+test=ring",
       "+test=reset_smp",
       "+test=reset_sys",

@@ -40,6 +40,11 @@ workload    one full track of 186 blocks (slots 0 to 185) at nominal speed,
             run from full negative scale to about +12,600
 fast        one track of 20 blocks at +1% tape speed
 slow        one track of 20 blocks at -1% tape speed
+dip         two tracks of 4 blocks whose 3,000-bit preambles fall to 0.5 and
+            0.52 of their level for 1,300 bits from bit 1,400 and 1,100,
+            after the sign-decision phase, so that the lock detector steps
+            the phase into the tone's false lock and out again before the
+            data
 dropout     one track of 23 blocks: slots 0 to 9, a parity-failing ID naming
             stored slot 3, an in-parity ID naming slot 200, slot 10, slot 5
             again cut by a dropout, slot 11 cut by a dropout, slots 12 to 19
@@ -209,6 +214,20 @@ def arranged_gaps():
     return gaps(first_window, fourth + 2 - last.start_cycle)
 
 
+def dip():
+    # Each preamble falls to about half its level for 1,300 bits after the sign-decision
+    # phase, so the lock detector steps the phase into the tone's false lock and out again.
+    tape = tape_format.Tape(seed=107)
+    tape.add_gap(START_GAP)
+    for track, start, depth in ((41, 1400, 0.5), (42, 1100, 0.52)):
+        half = tape_format.Dropout(start=start, length=1300, depth=depth)
+        tape.add_track(track, [tape.random_block(slot, track) for slot in range(4)], tracking=0.2,
+                       preamble=3000, dropouts=[half])
+        tape.add_gap(1500)
+    tape.add_gap(END_GAP)
+    return tape
+
+
 def stalls():
     tape = tape_format.Tape(seed=106)
     tape.add_gap(START_GAP)
@@ -222,6 +241,7 @@ CASES = {
     "workload": workload,
     "fast": fast,
     "slow": slow,
+    "dip": dip,
     "dropout": dropout,
     "gaps": arranged_gaps,
     "stalls": stalls,
