@@ -63,15 +63,35 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -keep_to_tracks -congestion_report_file $report_dir/eco1_${round_name}_congestion.rpt
 
+# A marker whose only sources are held clock nets lies on the grown obstacle that stands in
+# for the release wiring, which is spliced back unchanged, so it is counted apart. Every
+# other marker fails the route.
 proc route_round {round} {
-  global report_dir seed round_name
+  global report_dir seed round_name held
   set drc $report_dir/eco1_${round_name}_drc.rpt
   file delete $drc
   detailed_route -output_drc $drc -or_seed $seed -verbose 1
   set violations 0
+  set on_held 0
   if {[file exists $drc]} {
-    set violations [regexp -all -line {^violation type} [read [open $drc]]]
+    set file [open $drc]
+    set text [read $file]
+    close $file
+    foreach sources [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+      set names [lrange $sources 1 end]
+      set only_held [expr {[llength $names] > 0}]
+      foreach name $names {
+        if {![string match net:* $name] || [lsearch -exact $held [string range $name 4 end]] < 0} {
+          set only_held 0
+        }
+      }
+      if {$only_held} { incr on_held } else { incr violations }
+    }
+    if {$violations + $on_held != [regexp -all -line {^violation type} $text]} {
+      error "$drc: a marker without a sources line"
+    }
   }
+  puts "eco $round_name round $round: $on_held markers on held clock wiring alone, not counted"
   set antennas [check_antennas -report_file $report_dir/eco1_${round_name}_antennas_$round.rpt]
   puts "eco $round_name round $round: $violations violations, $antennas antenna violations"
   list $violations $antennas
