@@ -72,8 +72,8 @@ reason = "status words are held until the acknowledgement, and the ring domain l
 
 # BASE LAYOUT KEPT
 # The ECO adds 32 scan flops and their four clock leaves to the clock tree, and removes
-# the 109 gates of the base layout's register read multiplexer cone, as the ECO run
-# printed them (run 15).
+# the 131 cells of the base layout's register read multiplexer cone and its repair
+# buffers, as the ECO run printed them (run 16).
 [frozen]
 start = "build/gansu_rdc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -95,27 +95,32 @@ except = [
   "u_registers.u_sys_status.held[14]$_DFFE_PP0P_", "u_registers.u_sys_status.held[15]$_DFFE_PP0P_",
   "u_registers.u_sys_status.held[16]$_DFFE_PP0P_", "u_registers.u_sys_status.held[9]$_DFFE_PP0P_",
   "eco1_clock_leaf_0", "eco1_clock_leaf_1", "eco1_clock_leaf_2", "eco1_clock_leaf_3",
-  "_22375_", "_22379_", "_22381_", "_22382_", "_22383_", "_22384_", "_22385_", "_22386_",
-  "_22387_", "_22388_", "_22390_", "_22391_", "_22392_", "_22393_", "_22394_", "_22395_",
-  "_22396_", "_22397_", "_22398_", "_22399_", "_22400_", "_22401_", "_22402_", "_22403_",
-  "_22404_", "_22405_", "_22407_", "_22408_", "_22409_", "_22410_", "_22414_", "_22417_",
-  "_22418_", "_22421_", "_22423_", "_22424_", "_22425_", "_22426_", "_22427_", "_22428_",
-  "_22429_", "_22431_", "_22432_", "_22433_", "_22434_", "_22435_", "_22436_", "_22437_",
-  "_22439_", "_22440_", "_22441_", "_22442_", "_22443_", "_22444_", "_22445_", "_22447_",
-  "_22448_", "_22449_", "_22450_", "_22452_", "_22456_", "_22457_", "_22458_", "_22459_",
-  "_22460_", "_22461_", "_22463_", "_22464_", "_22465_", "_22466_", "_22469_", "load_slew4480",
-  "load_slew4482", "load_slew4801", "rebuffer2058", "rebuffer2158", "rebuffer2316", "rebuffer2317", "rebuffer2318", "rebuffer2319",
-  "rebuffer2320", "rebuffer2363", "rebuffer2364", "rebuffer2424", "rebuffer2425", "rebuffer2428", "rebuffer3635", "rebuffer3674",
-  "rebuffer3706", "rebuffer3707", "rebuffer3722", "rebuffer3723", "rebuffer3724", "rebuffer3725", "rebuffer3726", "rebuffer3727",
-  "rebuffer3747", "rebuffer3748", "rebuffer3761", "rebuffer3762", "rebuffer5650", "rebuffer5704", "rebuffer6480", "remap5903",
-  "remap5904", "remap5905", "remap5906", "remap5942", "remap6000",
+  "_22791_", "_22797_", "_22800_", "_22807_", "_22808_", "_22809_", "_22810_", "_22813_", "_22814_",
+  "_22816_", "_22817_", "_22818_", "_22820_", "_22821_", "_22823_", "_22824_", "_22826_", "_22827_",
+  "_22828_", "_22829_", "_22832_", "_22833_", "_22834_", "_22835_", "_22836_", "_22837_", "_22838_",
+  "_22839_", "_22846_", "_22848_", "_22849_", "_22851_", "_22852_", "_22853_", "_22854_", "_22855_",
+  "_22856_", "_22857_", "_22859_", "_22860_", "_22861_", "_22862_", "_22863_", "_22864_", "_22865_",
+  "_22866_", "_22868_", "_22869_", "_22870_", "_22871_", "_22872_", "_22874_", "_22875_", "_22877_",
+  "_22878_", "_22879_", "_22880_", "_22881_", "_22883_", "_22884_", "_22885_", "_22886_", "_22887_",
+  "_22888_", "_22889_", "_22892_", "_22893_", "_22894_", "_22895_", "_22897_", "_22898_", "_22899_",
+  "_22900_", "_22901_", "_22903_", "antbuf6265", "load_slew4624", "load_slew4625", "load_slew4642",
+  "load_slew4648", "load_slew4653", "load_slew4654", "load_slew4655", "load_slew4656",
+  "load_slew4657", "load_slew4658", "load_slew4706", "load_slew4707", "load_slew4731",
+  "rebuffer2125", "rebuffer2127", "rebuffer2286", "rebuffer2329", "rebuffer2331", "rebuffer2401",
+  "rebuffer2402", "rebuffer2403", "rebuffer2404", "rebuffer2405", "rebuffer2406", "rebuffer2407",
+  "rebuffer2483", "rebuffer2484", "rebuffer2485", "rebuffer2515", "rebuffer2516", "rebuffer3225",
+  "rebuffer3228", "rebuffer3229", "rebuffer3232", "rebuffer3379", "rebuffer3380", "rebuffer3584",
+  "rebuffer3661", "rebuffer3666", "rebuffer3667", "rebuffer3669", "rebuffer3670", "rebuffer3672",
+  "rebuffer3673", "rebuffer3674", "remap5270", "remap5271", "remap5272", "remap5273", "remap5390",
+  "remap5391", "remap5410", "remap5411", "remap5428", "remap5429",
 ]
 reason = "release 1.1's function adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
 
 # ECO SIZE
 # The ECO run adds 247 cells in its patch (the copied cones, 32 flops, four clock leaves
 # and four scan enable cells), 69 repair buffers on new and changed nets before routing,
-# and the repair and antenna cells of the routed stage, 326 in all (run 15).
+# and the repair and antenna cells of the routed stage, 326 in all (run 15). Run 16's ECO
+# on the mended base layout adds 320.
 [[goal]]
 figure = "cells_added"
 max = 326
