@@ -220,15 +220,31 @@ proc clock_root {pin} {
 
 # GATES
 # The clones of the read-side gate share its enable. Repair may have split that net
-# with buffers, so each gate's enable is followed back through buffers to its source.
+# with buffers and inverter pairs, so each gate's enable is followed back through them
+# to its source.
+proc single_driver {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} { return "" }
+  get_cells -of_objects $drivers
+}
+
+proc driver_input {cell} {
+  get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]
+}
+
 proc enable_source {cell} {
   set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]]
   for {set depth 0} {$depth < 100 && $net ne ""} {incr depth} {
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} break
-    set driver [get_cells -of_objects $drivers]
-    if {![get_property $driver is_buffer]} break
-    set net [get_nets -quiet -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    set driver [single_driver $net]
+    if {$driver eq ""} break
+    if {[get_property $driver is_buffer]} {
+      set net [driver_input $driver]
+      continue
+    }
+    if {![get_property $driver is_inverter]} break
+    set first [single_driver [driver_input $driver]]
+    if {$first eq "" || ![get_property $first is_inverter]} break
+    set net [driver_input $first]
   }
   expr {$net eq "" ? "" : [get_full_name $net]}
 }
