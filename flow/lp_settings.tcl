@@ -25,6 +25,10 @@ set spare_clearance 50.0         ;# um, from the core's centre line and from eve
 # clk_sys chain, in place of the group's branch buffer.
 set sys_read_gate u_gate_read.u_cell
 set sys_chain_step 900.0
+# About 80 write-region flops are placed between the macro rows here. With 1,800 um steps
+# they hang on the east strip's tree, which then spans 1,100 um in five levels and set the
+# balance target to 3.73 ns at ss. With 1,200 um steps they get a branch of their own.
+set spine_step 1200.0
 
 # REPAIR
 # As for the fast grade, hold is repaired to 0.15 ns on estimates and to 0.12 ns on the
