@@ -368,8 +368,8 @@ ignore writes.
      - RW
      - 0xA6
      - [3:0] ``kp_shift``, [7:4] ``ki_shift``. Tracks are read with
-       ``kp_shift`` 5 to 8 and ``ki_shift`` 7 to 10. Other values are not
-       supported, and at 0xFF a preamble is not acquired
+       ``kp_shift`` 5 to 8 and ``ki_shift`` 7 to 11. Other values are not
+       supported
    * - 0x12
      - ``ADAPT_STEP``
      - smp
@@ -447,7 +447,7 @@ ignore writes.
        the reader, 0 to 186 (release 1.1)
 
 The settings of ``LOOP_GAIN`` and ``ADAPT_STEP`` at which tracks are read come
-from the reference model in run 15 (``tests/repairs/register_range.py``), on
+from the reference model in run 16 (``tests/repairs/register_range.py``), on
 tracks of eight blocks at nominal speed and at 1% above and below it, four
 phases each.
 
@@ -638,12 +638,14 @@ First access after each reset
 -----------------------------
 
 * ``clk_smp``: the sample in the first cycle is taken. If ``adc_gap`` is low
-  in it the window opens at once. The timing loop then acquires on the data,
-  and no block is stored before it has locked. Every block whose sync pattern
-  ends 1,000 bits or more after the reset's end is read at nominal speed, and
-  2,000 bits or more at a tape speed offset of up to 1% (run 15, from the
-  reference model over 420 phases and the repair bench). The first
-  ``servo_error_valid`` follows a full pilot window.
+  in it the window opens at once. The timing loop then acquires on whatever
+  the tape carries, data or preamble, and no block is stored before it has
+  locked. Every block whose sync pattern ends 1,000 bits or more after the
+  reset's end is read at nominal speed, and 2,000 bits or more at a tape
+  speed offset of up to 1%, wherever the reset ends (run 16, the acquisition
+  benches at the ports: 48 resets ending in data and 64 ending in a
+  preamble, each at its own phase, at nominal speed and 1% either way). The
+  first ``servo_error_valid`` follows a full pilot window.
 * ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
   ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.
 * ``clk_ring``: nothing is decoded or forwarded until a byte with

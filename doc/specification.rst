@@ -221,30 +221,34 @@ the response above the tape's band back towards zero. With the leak, every
 track end of that run stays within its bounds at nominal speed and at both
 ends of the speed range.
 
-Gain control and the LMS move only on decisions, so they cannot bring back a
-signal that stays under the slicer thresholds. After a loud track G is low,
-and on a weak track that follows, adaptation runs in bursts between losses of
-signal on mostly zero decisions and shrinks the response. Once the signal
-stays under the thresholds, loss of signal holds ``adapt_ok`` low for good. To
-end that state, ``rdc_gain`` counts the strobes at which the signal is lost
-while the read window is open. The count holds through a head gap and clears
-at any strobe without loss. At the 512th strobe of a run, G returns to 1.0
-and the adapted taps, the pair and the leak counter to zero (the restore),
-whatever the enable bits are. A dropout keeps the adapted state if its loss of
-signal lasts fewer than 512 strobes, so a dropout of up to about 540 bits does.
+G and the adapted taps return to their reset values (G = 1.0, taps, pair and
+leak counter zero) in two cases, whatever the enable bits are (the restore):
 
-With the restore, the channel reads every block of a track at the levels that
-Number formats gives (0.875 to 2 times nominal), in any order of tracks. A
-nominal track (64 counts) is read from the first block whose sync mark ends
-1,100 bits or more after its read window opens, whatever level came before,
-from silence to 255 counts. This settling time is that of the timing loop's
-sign-decision acquisition, the same as after reset, because a loss that has
-begun by the time the window opens ends in a restore within its first 512
-strobes. Both figures come from the chained models in run 15, with tracks of
-four blocks, 0.5 counts rms of noise and the registers at their reset values,
-each pair of levels on four to twelve tapes. At 48 counts (0.75 times nominal)
-a track after one at 96 or 120 counts lost one of its four blocks on one tape
-of twelve.
+* At the first strobe of every read window after a head gap (``restart`` from
+  ``rdc_timing_loop``). Every track is then acquired as after reset, whatever
+  the level of the track before. Gain and taps set on a track two or three
+  times louder or weaker than the next one would otherwise leave its preamble
+  under the slicer thresholds or far above them.
+* After a lasting loss of signal inside a window. Gain control and the LMS
+  move only on decisions, so they cannot bring back a signal that stays under
+  the slicer thresholds, and loss of signal holds ``adapt_ok`` low. ``rdc_gain``
+  counts the strobes at which the signal is lost while the read window is
+  open. The count holds through a head gap and clears at any strobe without
+  loss, and its 512th strobe restores. A dropout keeps the adapted state if its
+  loss of signal lasts fewer than 512 strobes, so a dropout of up to about 540
+  bits does.
+
+The channel reads every block of a track at the levels that Number formats
+gives (0.875 to 2 times nominal), in any order of tracks. A nominal track (64
+counts) is read from the first block whose sync mark ends 1,100 bits or more
+after its read window opens, whatever came before, from silence to 255 counts.
+This settling time is that of the timing loop's sign-decision acquisition,
+the same as after reset. Both figures come from the acquisition benches of run
+16 at the ports of the RTL: 144 tapes of 1,152 tracks of four blocks with
+1,400-bit preambles, 0.5 counts rms of noise, the registers at their reset
+values, at nominal speed and 1% either way, and tapes at 0.9% below nominal
+speed with 1.1 counts rms. Tracks outside the range of levels on these tapes
+are not judged.
 
 
 Interpolator and timing loop
@@ -264,12 +268,24 @@ The timing loop is decision-directed:
   the ternary decisions have a stable false lock half a bit away, which the
   sign decisions do not. After a reset the window can open in mid-track, so
   the detector uses the ternary decisions from the start.
-* A lock detector counts the strobes whose residual is 64 or more in windows
-  of 64 strobes. Two windows in a row with at most two such strobes set the
-  lock, a window with more than 16 clears it, and a stop of the front end
-  clears it as well. Outside the sign-decision phase, four windows in a row
-  with more than 16 step the NCO phase by one sample (half a bit), which
-  moves the loop off a hang-up or a false lock.
+* A lock detector judges windows of 64 strobes. A strobe is doubtful when
+  ``y`` lies within 64 of a slicer threshold (64 to 192 in magnitude) or 192
+  or more above its level (448 or more in magnitude). Samples between 192
+  and 448 are not doubtful, because G acquired on a clipped preamble tone
+  is up to about a fifth too high at the start of the data, where every
+  decision is still right. Two windows in a row with at most two doubtful
+  strobes set the lock, a window with more than 16 clears it, and a stop of
+  the front end clears it as well.
+* On the preamble tone the ternary decisions have a stable false lock half a
+  bit off, in which zero and nonzero decisions alternate and every sample
+  sits at its level, so no strobe is doubtful. A window in which zero and
+  nonzero decisions alternate at all but four strobes is taken as that false
+  lock. It clears the lock, never sets it, and outside the sign-decision
+  phase steps the NCO phase by one sample (half a bit) at its end. This is
+  what acquires a preamble when a ``clk_smp`` reset ends inside it.
+* Outside the sign-decision phase, four windows in a row that neither keep
+  nor set the lock (more than two doubtful strobes with the lock clear) step
+  the NCO phase by one sample as well, which moves the loop off a hang-up.
 * The PI loop filter has two stages. The proportional and integral gains are
   right shifts (``kp_shift``, ``ki_shift`` in ``LOOP_GAIN``). The integrator
   holds its value while the error is forced to zero, so the NCO keeps its

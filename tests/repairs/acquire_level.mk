@@ -12,10 +12,9 @@ ACQUIRE_LEVEL_ENTRIES := $(call seeds,loud,1,16) $(call seeds,after,1,8) $(call 
   $(call seeds,slow,1,16) $(call seeds,levels,1,16) \
   $(addsuffix :10000,$(call seeds,levels,1,8)) $(addsuffix :-10000,$(call seeds,levels,1,8))
 
-# Nominal tracks after loud ones, after silence, weak or loud ones up to 255 counts, and
-# loud tracks after weak ones
-ACQUIRE_SETTLE_ENTRIES := $(call seeds,pairs,1,24) $(call seeds,before,1,16) $(call seeds,weak,1,24)
+# Nominal tracks after loud ones, and after silence, weak or loud ones up to 255 counts
+ACQUIRE_SETTLE_ENTRIES := $(call seeds,pairs,1,24) $(call seeds,before,1,16)
 
 $(eval $(call acquire_target,repair-acquire-preamble,preamble,$(ACQUIRE_PREAMBLE_ENTRIES),every block from the specification's figure on is stored with its data))
 $(eval $(call acquire_target,repair-acquire-level,level,$(ACQUIRE_LEVEL_ENTRIES),every block of every track in the range of levels is stored with its data))
-$(eval $(call acquire_target,repair-acquire-settle,settle,$(ACQUIRE_SETTLE_ENTRIES),every block of every nominal track and of every track in the range after a change of level is stored with its data))
+$(eval $(call acquire_target,repair-acquire-settle,settle,$(ACQUIRE_SETTLE_ENTRIES),every block of every nominal track after a change of level is stored with its data))

@@ -3,8 +3,8 @@
 
 acquire_tape.py CASE SEED FOLDER [PPM]
 
-CASE is one of reset, gap, preamble, loud, after, weak, slow, pairs and
-levels (see CASES).
+CASE is one of reset, gap, gap_levels, preamble, loud, after, weak, slow,
+pairs, before and levels (see CASES).
 
 ==================  ==========================================================
 file                content, one hex value a line after the header
