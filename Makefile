@@ -37,6 +37,7 @@ include tests/repairs/deframer_loss.mk
 include tests/repairs/acquire_reset.mk
 include tests/repairs/acquire_level.mk
 include tests/repairs/acquire_gap.mk
+include tests/repairs/acquire_fill.mk
 include tests/repairs/gain_restore.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
@@ -270,7 +271,7 @@ CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-
   eco3-mutant-answers \
   repair-acquire-reset repair-acquire-reset-before repair-acquire-gap repair-acquire-gap-before \
   repair-acquire-preamble repair-acquire-preamble-before repair-acquire-level repair-acquire-level-before \
-  repair-acquire-settle repair-acquire-settle-before \
+  repair-acquire-settle repair-acquire-settle-before repair-acquire-fill repair-acquire-fill-before \
   repair-deframer-loss repair-deframer-loss-before repair-buffer-finish repair-buffer-finish-before
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \

@@ -29,7 +29,7 @@ ABOVE_LEVEL = 192
 LOCK_LIMIT = 2
 UNLOCK_LIMIT = 16
 STEP_WINDOWS = 4
-TONE_LIMIT = 4
+TONE_LIMIT = 1
 
 # Extra delay-line positions that line delay_line up with bit_y
 LMS_ALIGN = 13
@@ -291,13 +291,15 @@ class FrontEnd:
             self.last_zero = zero
             if self.lock_strobes == LOCK_WINDOW - 1:
                 tone = repeats <= TONE_LIMIT
+                bad = doubts > UNLOCK_LIMIT
                 good = doubts <= LOCK_LIMIT and not tone
+                was_locked = self.locked
                 if self.locked:
-                    self.locked = 1 if doubts <= UNLOCK_LIMIT and not tone else 0
+                    self.locked = 0 if bad else 1
                 else:
                     self.locked = 1 if good and self.window_good else 0
                 self.window_good = 1 if good else 0
-                if tone and not acquiring:
+                if tone and not was_locked and not acquiring:
                     self.bad_windows = 0
                     self.phase_step = 1
                 elif self.locked or acquiring or doubts <= LOCK_LIMIT:

@@ -73,16 +73,19 @@ module rdc_timing_loop (
   // clears it.
   // On the preamble tone the ternary decisions can settle half a bit off, with
   // every other decision zero and every sample at its level. A window in which
-  // zero and nonzero decisions alternate at all but four strobes is that false
-  // lock. It never sets the lock, and outside the sign-decision phase it steps
-  // the NCO by half a bit at once. Four windows in a row that neither keep nor
-  // set the lock step it as well, to leave a hang-up.
+  // zero and nonzero decisions alternate at all strobes but one is that false
+  // lock. It never sets the lock, and while the lock is clear and outside the
+  // sign-decision phase it steps the NCO by half a bit at once. Four windows in
+  // a row that neither keep nor set the lock step it as well, to leave a hang-up.
+  // Data bytes of alternating bits give the same decisions in true lock, but
+  // the inserted bit of every 24/25 group breaks the alternation at least
+  // twice in a window, so such data never passes for the tone.
   localparam int                LOCK_WINDOW  = 64;
   localparam logic signed [9:0] DOUBT_LEVEL  = 10'sd64;
   localparam logic signed [9:0] ABOVE_LEVEL  = 10'sd192;
   localparam int                LOCK_LIMIT   = 2;
   localparam int                UNLOCK_LIMIT = 16;
-  localparam int                TONE_LIMIT   = 4;
+  localparam int                TONE_LIMIT   = 1;
 
   logic       doubtful;
   logic [5:0] lock_strobes;
@@ -112,7 +115,7 @@ module rdc_timing_loop (
   assign window_last = lock_strobes == 6'(LOCK_WINDOW - 1);
   assign window_bad  = doubts > 7'(UNLOCK_LIMIT);
   assign window_tone = repeats <= 7'(TONE_LIMIT);
-  assign locked_next = locked ? ~window_bad & ~window_tone : doubts <= 7'(LOCK_LIMIT) && !window_tone && window_good;
+  assign locked_next = locked ? ~window_bad : doubts <= 7'(LOCK_LIMIT) && !window_tone && window_good;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,7 +145,7 @@ module rdc_timing_loop (
           repeat_count <= '0;
           window_good  <= doubts <= 7'(LOCK_LIMIT) && !window_tone;
           locked       <= locked_next;
-          if (window_tone && !acquiring) begin
+          if (window_tone && !locked && !acquiring) begin
             bad_windows <= '0;
             phase_step  <= 1'b1;
           end else if (locked_next || acquiring || doubts <= 7'(LOCK_LIMIT)) begin

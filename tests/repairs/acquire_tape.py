@@ -3,8 +3,8 @@
 
 acquire_tape.py CASE SEED FOLDER [PPM]
 
-CASE is one of reset, gap, gap_levels, preamble, loud, after, weak, slow,
-pairs, before and levels (see CASES).
+CASE is one of reset, reset_fill, fill, gap, gap_levels, preamble, loud,
+after, weak, slow, pairs, before and levels (see CASES).
 
 ==================  ==========================================================
 file                content, one hex value a line after the header
@@ -67,14 +67,28 @@ def track_slots(record, kind_of):
     return kinds, words
 
 
-def reset_case(seed, speed_ppm):
+def filled_block(tape, slot, track, fill, start=0, length=tape_format.DATA_BYTES):
+    """A random block whose data bytes start to start + length - 1 are fill."""
+    block = tape.random_block(slot, track)
+    data = bytearray(block.data)
+    data[start:start + length] = bytes([fill]) * length
+    block.data = bytes(data)
+    return block
+
+
+def reset_case(seed, speed_ppm, fill=None):
     rng = np.random.default_rng(seed)
     tape = tape_format.Tape(seed=seed, speed_ppm=speed_ppm)
     tape.add_gap(64)
     blocks = int(rng.integers(6, 9))
-    cut = tape.add_track(71, [tape.random_block(slot, 71) for slot in range(blocks)], preamble=1400)
+    if fill is None:
+        make_block = tape.random_block
+    else:
+        def make_block(slot, track):
+            return filled_block(tape, slot, track, fill)
+    cut = tape.add_track(71, [make_block(slot, 71) for slot in range(blocks)], preamble=1400)
     tape.add_gap(7000)
-    last = tape.add_track(72, [tape.random_block(slot, 72) for slot in range(4)], preamble=1400)
+    last = tape.add_track(72, [make_block(slot, 72) for slot in range(4)], preamble=1400)
     tape.add_gap(1024)
 
     before = int(rng.integers(50, 651))
@@ -86,7 +100,38 @@ def reset_case(seed, speed_ppm):
               track_slots(last, lambda entry: (STORED, entry.sync_cycle))]
     note = (f"{blocks} blocks at {speed_ppm:+d} ppm, reset released {before} bits before slot 2's sync, "
             f"low for {width:.0f} ns")
+    if fill is not None:
+        note += f", every data byte {fill:#04x}"
     return tape, plan, tracks, note
+
+
+def reset_fill_case(seed, speed_ppm):
+    """A reset in mid-track on blocks whose data bytes are all 0xAA or all 0x55, so that the
+    coded bits alternate as on the preamble tone."""
+    return reset_case(seed, speed_ppm, 0xAA if seed % 2 else 0x55)
+
+
+def fill_case(seed, speed_ppm):
+    """Two tracks from reset whose blocks carry a run of 0xAA or 0x55 bytes, 8 bytes long
+    to the whole block, at a random place in each block."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed, speed_ppm)
+    tape.add_gap(64)
+    tracks = []
+    runs = []
+    for index in range(2):
+        number = 120 + index
+        blocks = []
+        for slot in range(LEVEL_BLOCKS):
+            length = int(rng.integers(8, tape_format.DATA_BYTES + 1))
+            start = int(rng.integers(0, tape_format.DATA_BYTES - length + 1))
+            fill = int(rng.choice([0xAA, 0x55]))
+            blocks.append(filled_block(tape, slot, number, fill, start, length))
+            runs.append(f"{fill:#04x} x {length}")
+        record = tape.add_track(number, blocks, preamble=LEVEL_PREAMBLE, trailer=LEVEL_TRAILER)
+        tape.add_gap(LEVEL_GAP)
+        tracks.append(track_slots(record, lambda entry: (STORED, entry.sync_cycle)))
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, "runs of " + ", ".join(runs)
 
 
 def gap_case(seed, speed_ppm):
@@ -227,7 +272,7 @@ def levels_case(seed, speed_ppm):
     return level_case(quiet_tape(seed, speed_ppm), levels, "eight tracks in the range")
 
 
-CASES = {"reset": reset_case, "gap": gap_case, "gap_levels": gap_levels_case, "preamble": preamble_case, "loud": loud_case,
+CASES = {"reset": reset_case, "reset_fill": reset_fill_case, "fill": fill_case, "gap": gap_case, "gap_levels": gap_levels_case, "preamble": preamble_case, "loud": loud_case,
          "after": after_case, "weak": weak_case, "slow": slow_case, "pairs": pairs_case, "before": before_case,
          "levels": levels_case}
 
