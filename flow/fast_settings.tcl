@@ -11,6 +11,13 @@ set pin_reference build/gansu_rdc/floorplan.def
 # names the release's final.def in FOOTPRINT_REFERENCE. No stage reads it.
 set footprint_reference [expr {[info exists ::env(FOOTPRINT_REFERENCE)] ? $::env(FOOTPRINT_REFERENCE) : "build/gansu_rdc/floorplan.def"}]
 
+# CLOCK TRUNK
+# About 50 write-region flops are placed between the macro rows in this grade. With
+# 1,800 um steps they hang on the east strip's tree, which then spans 1,000 um in six
+# levels and set the balance target to 3.67 ns at ss. With 1,200 um steps they get a
+# branch of their own.
+set spine_step 1200.0
+
 # REPAIR
 # Release 1.0's margins left the ADC input path at +0.093 ns of hold at ff in sign-off,
 # under the grade's aim of 0.1 ns. The flow repairs hold to 0.15 ns on estimates and to

@@ -72,7 +72,7 @@ reason = "status words are held until the acknowledgement, and the ring domain l
 
 # BASE LAYOUT KEPT
 # The ECO adds 32 scan flops and their four clock leaves to the clock tree, and removes
-# the 131 cells of the base layout's register read multiplexer cone and its repair
+# the 137 cells of the base layout's register read multiplexer cone and its repair
 # buffers, as the ECO run printed them (run 16).
 [frozen]
 start = "build/gansu_rdc/final.def"
@@ -90,29 +90,36 @@ except = [
   "u_registers.sys_mirror[12]$_DFFE_PP0P_", "u_registers.sys_mirror[13]$_DFFE_PP0P_",
   "u_registers.sys_mirror[14]$_DFFE_PP0P_", "u_registers.sys_mirror[15]$_DFFE_PP0P_",
   "u_registers.sys_mirror[16]$_DFFE_PP0P_", "u_registers.sys_mirror[9]$_DFFE_PP0P_",
-  "u_registers.u_sys_status.held[10]$_DFFE_PP0P_", "u_registers.u_sys_status.held[11]$_DFFE_PP0P_",
-  "u_registers.u_sys_status.held[12]$_DFFE_PP0P_", "u_registers.u_sys_status.held[13]$_DFFE_PP0P_",
-  "u_registers.u_sys_status.held[14]$_DFFE_PP0P_", "u_registers.u_sys_status.held[15]$_DFFE_PP0P_",
-  "u_registers.u_sys_status.held[16]$_DFFE_PP0P_", "u_registers.u_sys_status.held[9]$_DFFE_PP0P_",
-  "eco1_clock_leaf_0", "eco1_clock_leaf_1", "eco1_clock_leaf_2", "eco1_clock_leaf_3",
-  "_22791_", "_22797_", "_22800_", "_22807_", "_22808_", "_22809_", "_22810_", "_22813_", "_22814_",
-  "_22816_", "_22817_", "_22818_", "_22820_", "_22821_", "_22823_", "_22824_", "_22826_", "_22827_",
-  "_22828_", "_22829_", "_22832_", "_22833_", "_22834_", "_22835_", "_22836_", "_22837_", "_22838_",
-  "_22839_", "_22846_", "_22848_", "_22849_", "_22851_", "_22852_", "_22853_", "_22854_", "_22855_",
-  "_22856_", "_22857_", "_22859_", "_22860_", "_22861_", "_22862_", "_22863_", "_22864_", "_22865_",
-  "_22866_", "_22868_", "_22869_", "_22870_", "_22871_", "_22872_", "_22874_", "_22875_", "_22877_",
-  "_22878_", "_22879_", "_22880_", "_22881_", "_22883_", "_22884_", "_22885_", "_22886_", "_22887_",
-  "_22888_", "_22889_", "_22892_", "_22893_", "_22894_", "_22895_", "_22897_", "_22898_", "_22899_",
-  "_22900_", "_22901_", "_22903_", "antbuf6265", "load_slew4624", "load_slew4625", "load_slew4642",
-  "load_slew4648", "load_slew4653", "load_slew4654", "load_slew4655", "load_slew4656",
-  "load_slew4657", "load_slew4658", "load_slew4706", "load_slew4707", "load_slew4731",
-  "rebuffer2125", "rebuffer2127", "rebuffer2286", "rebuffer2329", "rebuffer2331", "rebuffer2401",
-  "rebuffer2402", "rebuffer2403", "rebuffer2404", "rebuffer2405", "rebuffer2406", "rebuffer2407",
-  "rebuffer2483", "rebuffer2484", "rebuffer2485", "rebuffer2515", "rebuffer2516", "rebuffer3225",
-  "rebuffer3228", "rebuffer3229", "rebuffer3232", "rebuffer3379", "rebuffer3380", "rebuffer3584",
-  "rebuffer3661", "rebuffer3666", "rebuffer3667", "rebuffer3669", "rebuffer3670", "rebuffer3672",
-  "rebuffer3673", "rebuffer3674", "remap5270", "remap5271", "remap5272", "remap5273", "remap5390",
-  "remap5391", "remap5410", "remap5411", "remap5428", "remap5429",
+  "u_registers.u_sys_status.held[10]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[11]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[12]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[13]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[14]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[15]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[16]$_DFFE_PP0P_",
+  "u_registers.u_sys_status.held[9]$_DFFE_PP0P_", "eco1_clock_leaf_0", "eco1_clock_leaf_1",
+  "eco1_clock_leaf_2", "eco1_clock_leaf_3", "_22295_", "_22301_", "_22304_", "_22305_",
+  "_22306_", "_22307_", "_22308_", "_22309_", "_22311_", "_22312_", "_22313_", "_22314_",
+  "_22317_", "_22318_", "_22319_", "_22320_", "_22322_", "_22323_", "_22324_", "_22325_",
+  "_22326_", "_22327_", "_22328_", "_22329_", "_22330_", "_22331_", "_22332_", "_22333_",
+  "_22334_", "_22335_", "_22340_", "_22342_", "_22343_", "_22346_", "_22347_", "_22348_",
+  "_22349_", "_22350_", "_22351_", "_22352_", "_22353_", "_22355_", "_22356_", "_22357_",
+  "_22358_", "_22359_", "_22360_", "_22361_", "_22362_", "_22363_", "_22364_", "_22365_",
+  "_22366_", "_22367_", "_22368_", "_22369_", "_22370_", "_22372_", "_22373_", "_22374_",
+  "_22375_", "_22376_", "_22377_", "_22378_", "_22379_", "_22380_", "_22382_", "_22383_",
+  "_22384_", "_22385_", "_22386_", "_22387_", "_22388_", "_22389_", "_22391_", "_22392_",
+  "_22394_", "_22395_", "_22396_", "_22397_", "_22398_", "_22400_", "antbuf7432", "antbuf7434",
+  "antbuf7436", "load_slew4677", "load_slew4678", "load_slew4697", "load_slew4698",
+  "load_slew4720", "load_slew4742", "load_slew4743", "load_slew4744", "load_slew4745",
+  "load_slew4748", "load_slew4750", "load_slew4751", "load_slew4752", "load_slew4753",
+  "load_slew4754", "load_slew6759", "load_slew6781", "rebuffer2053", "rebuffer2054",
+  "rebuffer2093", "rebuffer2094", "rebuffer2201", "rebuffer2202", "rebuffer2315",
+  "rebuffer2366", "rebuffer2367", "rebuffer2368", "rebuffer2424", "rebuffer2425",
+  "rebuffer2491", "rebuffer2493", "rebuffer2494", "rebuffer2495", "rebuffer2541",
+  "rebuffer2542", "rebuffer2543", "rebuffer3628", "rebuffer3650", "rebuffer3709",
+  "rebuffer3710", "rebuffer3711", "rebuffer3712", "rebuffer3713", "rebuffer3714",
+  "rebuffer3715", "rebuffer3716", "rebuffer3717", "rebuffer3718", "rebuffer3743",
+  "rebuffer3744", "rebuffer3745", "rebuffer3746",
 ]
 reason = "release 1.1's function adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
 
@@ -120,7 +127,7 @@ reason = "release 1.1's function adds ERASED_SLOTS: new flops of the erased-slot
 # The ECO run adds 247 cells in its patch (the copied cones, 32 flops, four clock leaves
 # and four scan enable cells), 69 repair buffers on new and changed nets before routing,
 # and the repair and antenna cells of the routed stage, 326 in all (run 15). Run 16's ECO
-# on the mended base layout adds 320.
+# on the mended base layout adds 326 as well.
 [[goal]]
 figure = "cells_added"
 max = 326
