@@ -129,6 +129,13 @@ foreach root_name $spine_roots {
       lappend smp_roots [[[$net getFirstOutput] getInst] getName]
     } else {
       set x [expr {$root_x + $stage * $chain_step}]
+      if {$spine_branch_at_sinks && $stage > 0} {
+        set total 0
+        foreach iterm [dict get $groups $stage] {
+          incr total [lindex [[$iterm getInst] getLocation] 0]
+        }
+        set x [expr {$total / [llength [dict get $groups $stage]]}]
+      }
       set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
       set branch [odb::dbInst_create $block [$db findMaster $branch_buffer] ${base}_branch_buffer_$stage]
       $branch setLocation $x [expr {$y + $row}]

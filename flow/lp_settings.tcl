@@ -27,8 +27,11 @@ set sys_read_gate u_gate_read.u_cell
 set sys_chain_step 900.0
 # About 80 write-region flops are placed between the macro rows here. With 1,800 um steps
 # they hang on the east strip's tree, which then spans 1,100 um in five levels and set the
-# balance target to 3.73 ns at ss. With 1,200 um steps they get a branch of their own.
+# balance target to 3.73 ns at ss. With 1,200 um steps they get a branch of their own,
+# whose buffer stands at its sinks' mean x: at the stage's place, 600 um east of most
+# of them, that tree took five levels and set the target to 3.50 ns.
 set spine_step 1200.0
+set spine_branch_at_sinks 1
 
 # REPAIR
 # As for the fast grade, hold is repaired to 0.15 ns on estimates and to 0.12 ns on the

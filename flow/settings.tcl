@@ -110,6 +110,7 @@ set ungated_root_buffer sky130_fd_sc_hd__clkbuf_4
 set ungated_net_name clk_smp_ungated
 set spine_roots {u_gate_front.u_cell u_gate_bit.u_cell u_gate_write.u_cell clk_smp_ungated_root}
 set spine_step 1800.0
+set spine_branch_at_sinks 0      ;# branch buffers of middle stages at their sinks' mean x
 set branch_buffer sky130_fd_sc_hd__clkbuf_8
 set sys_clock clk_sys
 # Chain stages 900 um apart reach the far macros through two stages instead of three:
