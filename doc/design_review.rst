@@ -53,6 +53,15 @@ each present in every line, and one in the sign-off makefiles. They are rows
 43 to 49. Release 1.6 mends them in every line, and each row's test fails on
 the RTL before the mend.
 
+Three faults of the acquisition were then shown at the ports of release 1.6,
+each present in every line. They are rows 50 to 52. The plan of their mends
+was reviewed in the same way against the requirements, the specification and
+the RTL change, with the reference model and the acquisition bench. The
+doubtful-sample arithmetic, the model against the RTL, the restore's timing,
+gaps of exactly 256 samples and the cost of restoring at every window held.
+Its two faults are rows 53 and 54. Release 1.7 mends all five in every line,
+and each row's test fails on the RTL before the mend.
+
 The fixes are those in the specification and the sign-off configurations.
 Every row names the testbench run, unit test, flow check or run that covers
 it.
@@ -521,3 +530,65 @@ it.
        of its own that its failing demonstration runs.
      - ``make eco-check-bad`` in ``make signoff``; release 1.4's comparison
        is no longer built (run 15's record)
+   * - 50
+     - After a ``clk_smp`` reset released inside a preamble, the ternary
+       decisions lock half a bit off on the tone, where no residual reaches
+       64, so the lock detector sets the lock and never steps the phase. The
+       lock returns about 400 strobes into the data, and the first block is
+       lost (8 of 32 resets).
+     - serious
+     - A window in which zero and nonzero decisions alternate at all but
+       four strobes is taken as the tone's false lock. It clears the lock,
+       never sets it, and steps the phase by half a bit at its end.
+     - ``make repair-acquire-preamble`` (64 resets in preambles, at nominal
+       speed and 1% either way) and ``repair-acquire-preamble-before``, and
+       the testbench's dip case, whose preambles fall to half their level
+       and take the loop into the false lock and out of it
+   * - 51
+     - The lock detector counts every residual of 64 or more, so at the
+       change from the preamble tone to data the gain and taps set on a
+       clipped tone, or on a track of another level, leave more than 16 such
+       strobes in a window of right decisions. The lock clears and holds the
+       sync search past the first sync pattern: a 120-count track loses its
+       first one or two blocks, from reset or after a nominal track, and a
+       loud track after a weak one or a nominal track at 0.9% below nominal
+       speed can lose blocks as well.
+     - serious
+     - A strobe is doubtful only within 64 of a slicer threshold or 192 or
+       more above its level, and the phase steps after four windows in a row
+       that neither keep nor set the lock.
+     - ``make repair-acquire-level`` (96 tapes across the range of levels,
+       at nominal speed and 1% either way) and
+       ``repair-acquire-level-before``, and the weak and loud tracks across
+       256-sample gaps of ``repair-acquire-gap``
+   * - 52
+     - After a loud track G is low, and a nominal track that follows loses
+       no signal, so no restore starts and gain control has not settled by
+       the end of its preamble. Its first block is lost (7 of 8 tapes of
+       eight such pairs).
+     - serious
+     - G and the adapted taps return to their reset values at the first
+       strobe of every read window after a head gap.
+     - ``make repair-acquire-settle`` (40 tapes of nominal tracks after
+       silence and after weak or loud tracks up to 255 counts) and
+       ``repair-acquire-settle-before``, and ``repair-gain-before``
+   * - 53
+     - Data bytes of alternating bits (0xAA, 0x55) give the tone's decisions
+       in true lock. A run of 8 such bytes in a locked block cleared the
+       lock and stepped the phase, so the block was stored with 9 to 19 of
+       its 22 words wrong and no erasure, and often the next block was lost.
+     - serious
+     - A window is taken for the tone only if zero and nonzero decisions
+       alternate at all strobes but one, since the inserted bit of every
+       24/25 group breaks the alternation at least twice in a window of
+       data, and a tone window steps the phase only while the lock is clear.
+     - ``make repair-acquire-fill`` (two tracks with runs of 8 to 85 such
+       bytes in every block) and ``repair-acquire-fill-before``
+   * - 54
+     - After a ``clk_smp`` reset in blocks made of such bytes alone, every
+       window of their data passed for the tone, which never sets the lock,
+       so no block was read until the next track.
+     - moderate
+     - The same rule (row 53).
+     - ``make repair-acquire-fill`` (24 resets in such data) and
+       ``repair-acquire-fill-before``

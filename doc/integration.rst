@@ -412,8 +412,32 @@ function in one new layout in place of releases 1.3 to 1.5.
   and ``make lp-views`` build and read back each build's views, as for the
   earlier releases (see Hand-off views).
 
+Release 1.7
+===========
+
+Release 1.7 mends three faults of the timing loop's acquisition and of the
+gain's settling in every line (the Gansu-RDC design review, rows 50 to 52): the
+false lock on a preamble after a ``clk_smp`` reset released inside it, a lock
+criterion that held the sync search on right decisions at the start of a
+track's data, and the settling of a nominal track after a loud one. Each line
+is laid out anew as in release 1.6 (run 16).
+
+* Footprint, ports, modes, supplies, the register map and the constraints are
+  unchanged, and every mask layer differs from release 1.6. The chip takes
+  the release 1.7 GDS and views whole.
+* Gain and taps now start every track from their reset values, so a track no
+  longer inherits the adapted state of the one before. What the ports show
+  after a reset and across changes of level is in the Gansu-RDC interface
+  and the specification (Gain and equalizer).
+* Scan: chains 0 to 5 hold 497 flops each in the base layout, the nominal line
+  and the fast grade, and 502 or 503 in the low-power build. Chains 6 and 7
+  are as in release 1.6.
+* Clocks: in the low-power build the ``clk_smp`` spine chains step 1,200 um in
+  place of 1,800 um, so its buffer write region has a branch between the
+  macro rows (run 16). The other builds keep the structure under Clocks.
+
 Figures in the rest of these notes are those of the release that they name.
-The README gives each release 1.6 build's figures from run 15.
+The README gives each release 1.7 build's figures from run 16.
 
 Outline and orientation
 =======================
@@ -547,11 +571,12 @@ horizontal centre line, and ``clk_ring`` (50 ns) enters on the north edge.
 Each clock pin drives one ``clkbuf_16`` near it. For ``clk_smp`` that
 buffer drives a single run of about 1 mm to a tap point on the spine, where
 the three regional gates and the ungated root sit. Below each of them a chain
-of ``clkbuf_16`` cells runs east along the spine in steps of 1,800 um, and
-local trees hang on the chain stages. ``clk_sys`` has one chain running west
-from its pin along the spine in steps of 600 um, with its sinks grouped by
-band and kind on the nearest stage. ``clk_ring`` has a single tree at the
-north edge. The specification gives the structure under Clocking.
+of ``clkbuf_16`` cells runs east along the spine in steps of 1,800 um (1,200 um
+in the fast grade and the low-power build from release 1.7), and local trees
+hang on the chain stages. ``clk_sys`` has one chain running west from its pin
+along the spine in steps of 900 um (600 um in the base layout up to release
+1.5), with its sinks grouped by band and kind on the nearest stage.
+``clk_ring`` has a single tree at the north edge. The specification gives the structure under Clocking.
 
 Clock insertion
 ---------------

@@ -643,8 +643,9 @@ First access after each reset
   locked. Every block whose sync pattern ends 1,000 bits or more after the
   reset's end is read at nominal speed, and 2,000 bits or more at a tape
   speed offset of up to 1%, wherever the reset ends (run 16, the acquisition
-  benches at the ports: 48 resets ending in data and 64 ending in a
-  preamble, each at its own phase, at nominal speed and 1% either way). The
+  benches at the ports: 48 resets ending in data, 24 in data of 0xAA or 0x55
+  bytes alone and 64 in a preamble, each at its own phase, at nominal speed
+  and 1% either way). The
   first ``servo_error_valid`` follows a full pilot window.
 * ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
   ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.

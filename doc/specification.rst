@@ -279,10 +279,15 @@ The timing loop is decision-directed:
 * On the preamble tone the ternary decisions have a stable false lock half a
   bit off, in which zero and nonzero decisions alternate and every sample
   sits at its level, so no strobe is doubtful. A window in which zero and
-  nonzero decisions alternate at all but four strobes is taken as that false
-  lock. It clears the lock, never sets it, and outside the sign-decision
-  phase steps the NCO phase by one sample (half a bit) at its end. This is
-  what acquires a preamble when a ``clk_smp`` reset ends inside it.
+  nonzero decisions alternate at all strobes but one is taken as that false
+  lock. It never sets the lock, and while the lock is clear and outside the
+  sign-decision phase it steps the NCO phase by one sample (half a bit) at
+  its end. This is what acquires a preamble when a ``clk_smp`` reset ends
+  inside it.
+* Data bytes of alternating bits (0xAA, 0x55) give the same decisions in
+  true lock. The inserted bit of every 24/25 group breaks the alternation,
+  at least twice in a window of 64 strobes, so such a window is not taken
+  for the tone, and a locked loop never steps on one.
 * Outside the sign-decision phase, four windows in a row that neither keep
   nor set the lock (more than two doubtful strobes with the lock clear) step
   the NCO phase by one sample as well, which moves the loop off a hang-up.
@@ -484,12 +489,12 @@ the deframer's word registers and the servo registers in the east strip. At
 the slow corner a ``clkbuf_16`` costs about 0.45 ns over 900 um and about
 0.64 ns over 1,800 um (wire included), so long steps take stages out of the path. Each sink
 is joined to its nearest chain stage, and the tree builder then builds only
-the local trees below the chain stages, with a skew bound of 0.25 ns and leaf
+the local trees below the chain stages, with a skew bound of 0.33 ns and leaf
 clusters of up to 30 sinks within 150 um. Branches that arrive early get delay
 cells until their means at ss match the latest branch.
 
 ``clk_sys`` has a chain of ``clkbuf_16`` cells that runs west along the spine
-from the east pin in steps of 600 um. Its sinks hang on the nearest stage in
+from the east pin in steps of 900 um. Its sinks hang on the nearest stage in
 groups by band (the spine, or north or south of it, beyond the macro rows'
 centre lines) and by kind (registers or ``clk1`` pins). Each group has a branch
 buffer: beside the stage for outer registers, at the pins for macros (with a
@@ -1476,6 +1481,16 @@ beside the buffer-write gate, or the enable is registered one cycle ahead as
 the strobe is.
 
 
+Clock chains of the grade
+-------------------------
+
+The grade's ``clk_smp`` spine chains step 1,200 um in place of 1,800 um. Its
+placement puts about 50 buffer write flops between the macro rows, which
+with 1,800 um steps hang on the east strip's tree and give it six levels
+(3.666 ns of insertion at ss, run 16). With 1,200 um steps they hang on a
+branch of their own near the middle of the spine.
+
+
 Verification of the grade
 -------------------------
 
@@ -1717,9 +1732,11 @@ cost about 0.3 ns at ss. The enable paths have nearly a whole ``clk_sys``
 period, since the gates' clock arrives late in the tree, and every enable
 slack is above 12.4 ns at ss.
 
-The leaf clusters are at most 110 um across in the build, against 150 um in
-release 1.0. The wider clusters left one front-end leaf of 30 pins at 137 ps
-of clock pin slew at tt, over the aim of 135 ps.
+The leaf clusters are 150 um across, as in the base layout, since clusters of
+110 um gave the buffer write region's east tree six levels (run 15). The
+``clk_smp`` spine chains step 1,200 um, because about 80 buffer write flops
+are placed between the macro rows, and the branch buffer of a middle stage
+stands at its sinks' mean x, not at the stage (run 16).
 
 
 Spare cells
