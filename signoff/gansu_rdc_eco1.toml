@@ -124,13 +124,13 @@ except = [
 reason = "release 1.1's function adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
 
 # ECO SIZE
-# The ECO run adds 247 cells in its patch (the copied cones, 32 flops, four clock leaves
-# and four scan enable cells), 69 repair buffers on new and changed nets before routing,
-# and the repair and antenna cells of the routed stage, 326 in all (run 15). Run 16's ECO
-# on the mended base layout adds 326 as well.
+# On release 1.7's base layout the ECO run adds 326 cells in its patch (the copied cones,
+# 32 flops, four clock leaves, four scan enable cells and 76 repair buffers on new and
+# changed nets), three antenna diodes in routing and six repair cells on the routed
+# design, 335 in all (run 16). On release 1.6's it added 326 (run 15).
 [[goal]]
 figure = "cells_added"
-max = 326
+max = 335
 
 [[goal]]
 figure = "cells_moved"
