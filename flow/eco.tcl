@@ -48,6 +48,28 @@ if {$setup_before < 0} {
 if {$hold_before < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+
+# CLOCK LEAVES
+# Sign-off judges clock pin slew at tt, which this stage does not load. Its slowest loaded
+# corner is ss, where a leaf's slew is about 1.6 times that at tt, so a leaf buffer whose
+# sinks see more than clock_leaf_slew_ss there takes the next larger clock buffer.
+set leaf_upsized 0
+if {$clock_leaf_slew_ss ne ""} {
+  set next_size {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  foreach net [get_nets clknet_leaf_*] {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $clock_leaf_slew_ss} continue
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    set master [get_property [get_lib_cells -of_objects $driver] name]
+    if {![dict exists $next_size $master]} continue
+    replace_cell $driver [dict get $next_size $master]
+    incr leaf_upsized
+  }
+  puts "eco: $leaf_upsized clock leaf buffers upsized for slew"
+}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -24,3 +24,8 @@ set spine_step 1200.0
 # 0.12 ns on the routed design.
 set hold_margin 0.15
 set eco_hold_margin 0.12
+
+# The grade aims at 135 ps of clock pin slew at tt. The worst leaves of run 16 saw 1.58
+# times their tt slew at ss (0.237 ns against 0.150 ns), so the ECO upsizes leaves above
+# 0.213 ns at ss.
+set clock_leaf_slew_ss 0.213

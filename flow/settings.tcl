@@ -143,6 +143,7 @@ set balance_overshoot 0.02
 # REPAIR
 set hold_margin 0.1
 set eco_hold_margin 0.02         ;# on the routed design, with the sign-off extraction
+set clock_leaf_slew_ss ""        ;# ns, leaf clock pin slew at ss above which the ECO upsizes
 
 # ROUTING
 # Capacity taken off each layer in global routing, for detailed routing to have room.
