@@ -27,6 +27,10 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 15   c7e7c20   sign-off     +1.690     0        +0.095     0         0      233,580
 15   c7e7c20   sign-off     +0.745     0        +0.151     0         0      239,696
 15   c7e7c20   sign-off     +1.739     0        +0.170     0         0      237,041
+16   ed93ae2   sign-off     +1.462     0        +0.095     0         0      233,515
+16   ed93ae2   sign-off     +0.924     0        +0.094     0         0      235,458
+16   30013e7   sign-off     +1.104     0        +0.136     0         0      239,600
+16   ed93ae2   sign-off     +1.756     0        +0.142     0         0      237,366
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -79,6 +83,14 @@ at its own period of 9.558 ns, and the low-power line with release 1.5's
 function. Global routing found 49, 193 and 805 gcell edges over the
 adjusted capacity in the base layout, the fast grade and the low-power line,
 and the nominal line's ECO route 2, each with free tracks.
+
+Run 16 is release 1.7: five faults of the acquisition mended in every line, and
+each line laid out anew and signed off from a clean checkout. Its rows are the
+base layout, the nominal line, the fast grade and the low-power line, as in
+run 15. The fast grade's row is from the same clone after its clock leaf fix,
+at ``30013e7``. Global routing found 110, 223 and 365 gcell edges over the
+adjusted capacity in the base layout, the fast grade and the low-power line,
+and the nominal line's ECO route 19, each with free tracks.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
