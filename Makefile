@@ -38,6 +38,7 @@ include tests/repairs/acquire_reset.mk
 include tests/repairs/acquire_level.mk
 include tests/repairs/acquire_gap.mk
 include tests/repairs/acquire_fill.mk
+include tests/repairs/acquire_speed.mk
 include tests/repairs/gain_restore.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
@@ -272,6 +273,7 @@ CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-
   repair-acquire-reset repair-acquire-reset-before repair-acquire-gap repair-acquire-gap-before \
   repair-acquire-preamble repair-acquire-preamble-before repair-acquire-level repair-acquire-level-before \
   repair-acquire-settle repair-acquire-settle-before repair-acquire-fill repair-acquire-fill-before \
+  repair-acquire-speed repair-acquire-speed-before repair-acquire-alternate repair-acquire-alternate-before \
   repair-deframer-loss repair-deframer-loss-before repair-buffer-finish repair-buffer-finish-before
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \

@@ -208,6 +208,11 @@ class FrontEnd:
         self.window_good = 0
         self.bad_windows = 0
         self.phase_step = 0
+        self.zero_count = 0
+        self.last_nonzero = 0
+        self.phase_confirmed = 0
+        self.check_pending = 0
+        self.step_settling = 0
 
     def group_count(self):
         return (self.taps_count - 1 + 3) // 4
@@ -227,14 +232,15 @@ class FrontEnd:
         """delay_line output, element k is the sample tap k saw for bit_y."""
         return self.line[LMS_ALIGN:LMS_ALIGN + self.taps_count]
 
-    def step(self, adc, gap, signal_lost=False):
+    def step(self, adc, gap, signal_lost=False, sync_mark=False):
         """Advance one clk_smp edge.
 
         adc is the 8-bit sample (signed, or 0 to 255 as raw bits) and gap the
         head-gap flag of the cycle before the edge. signal_lost is the
         detector's flag in that cycle (it freezes adaptation through adapt_ok
-        and counts towards the restore). Returns a dict of the state after
-        the edge, see outputs().
+        and counts towards the restore), and sync_mark the deframer's sync
+        mark in that cycle (it confirms the phase after a reset). Returns a
+        dict of the state after the edge, see outputs().
         """
         if adc >= 128:
             adc -= 256
@@ -274,8 +280,14 @@ class FrontEnd:
             self.restart = 0
         self.started = 1
 
-        # lock detector, ungated
+        # lock detector and phase check, ungated
         self.phase_step = 0
+        confirmed = self.phase_confirmed
+        settling = self.step_settling
+        if sync_mark:
+            self.phase_confirmed = 1
+        if phase_step:
+            self.step_settling = 1
         if stopped:
             self.lock_strobes = 0
             self.doubt_count = 0
@@ -284,22 +296,40 @@ class FrontEnd:
             self.locked = 0
             self.window_good = 0
             self.bad_windows = 0
+            self.zero_count = 0
+            self.last_nonzero = 0
+            self.phase_confirmed = 1
+            self.check_pending = 0
+            self.step_settling = 0
         elif bit:
             doubts = self.doubt_count + doubtful(self.bit_decision, self.bit_residual)
             zero = 1 if self.bit_decision == 0 else 0
             repeats = self.repeat_count + (zero == self.last_zero)
+            zeros = self.zero_count + zero
             self.last_zero = zero
             if self.lock_strobes == LOCK_WINDOW - 1:
                 tone = repeats <= TONE_LIMIT
                 bad = doubts > UNLOCK_LIMIT
                 good = doubts <= LOCK_LIMIT and not tone
+                nonzero = zeros <= TONE_LIMIT and doubts <= UNLOCK_LIMIT
                 was_locked = self.locked
+                failed = (doubts > LOCK_LIMIT and not nonzero and not settling
+                          and (was_locked or self.last_nonzero))
+                check_step = not confirmed and ((self.check_pending and not sync_mark)
+                                                or (failed and not was_locked))
+                self.check_pending = 1 if failed and was_locked and not confirmed and not check_step else 0
+                self.last_nonzero = 1 if nonzero else 0
+                self.step_settling = 0
                 if self.locked:
                     self.locked = 0 if bad else 1
                 else:
                     self.locked = 1 if good and self.window_good else 0
                 self.window_good = 1 if good else 0
-                if tone and not was_locked and not acquiring:
+                if check_step:
+                    self.locked = 1
+                    self.bad_windows = 0
+                    self.phase_step = 1
+                elif tone and not was_locked and not acquiring:
                     self.bad_windows = 0
                     self.phase_step = 1
                 elif self.locked or acquiring or doubts <= LOCK_LIMIT:
@@ -307,13 +337,16 @@ class FrontEnd:
                 elif self.bad_windows == STEP_WINDOWS - 1:
                     self.bad_windows = 0
                     self.phase_step = 1
+                    self.last_nonzero = 0
                 else:
                     self.bad_windows += 1
                 self.doubt_count = 0
                 self.repeat_count = 0
+                self.zero_count = 0
             else:
                 self.doubt_count = doubts
                 self.repeat_count = repeats
+                self.zero_count = zeros
             self.lock_strobes = (self.lock_strobes + 1) % LOCK_WINDOW
         self.strobe_delayed = self.strobe
         self.strobe = strobe_next
@@ -327,7 +360,7 @@ class FrontEnd:
 
         # front-end registers
         if front:
-            self.step_front(adc, gain_now, taps_now, adapt_ok, acquiring, phase_step)
+            self.step_front(adc, gain_now, taps_now, adapt_ok, acquiring, phase_step, restart)
 
         self.cycle += 1
         return self.outputs()
@@ -388,7 +421,7 @@ class FrontEnd:
             self.tap_acc = [0] * self.taps_count
             self.leak_count = 0
 
-    def step_front(self, adc, gain_now, taps_now, adapt_ok, acquiring, phase_step):
+    def step_front(self, adc, gain_now, taps_now, adapt_ok, acquiring, phase_step, restart=0):
         taps = self.taps_count
         line = self.line
 
@@ -413,6 +446,8 @@ class FrontEnd:
         else:
             integ_next = self.integ
             control_next = self.control
+        if restart:
+            integ_next = 0
         control_valid_next = self.filter_valid
 
         # timing loop: PI filter, first stage

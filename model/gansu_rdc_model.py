@@ -314,7 +314,7 @@ def run_samples(adc, gap, registers=None, trace=None):
             events = []
             current = None
 
-        state = front.step(adc[cycle], gap[cycle], seen["signal_lost"])
+        state = front.step(adc[cycle], gap[cycle], seen["signal_lost"], seen["sync_mark"])
 
     expected.warnings += reader.warnings
     expected.counters = {

@@ -113,9 +113,11 @@ def bits_to_bytes(bits):
 class Recorder:
     """24/25 coder and precoder with its running state across a track."""
 
-    def __init__(self):
+    def __init__(self, inserted=None):
         self.level = [1, 1]  # written bits a_{k-2}, a_{k-1}
         self.rds = 0
+        self.last = 1  # last coded bit
+        self.inserted = inserted
 
     def _write(self, bits, level, rds):
         out = []
@@ -128,6 +130,8 @@ class Recorder:
 
     def plain(self, bits):
         written, self.level, self.rds = self._write(bits, self.level, self.rds)
+        if len(bits):
+            self.last = int(bits[-1])
         return list(bits), written
 
     def block(self, payload_bits):
@@ -136,12 +140,18 @@ class Recorder:
         for group in range(GROUPS):
             data = [int(b) for b in payload_bits[group * GROUP_BITS:(group + 1) * GROUP_BITS]]
             best = None
-            for inserted in (0, 1):
+            choices = (0, 1)
+            if self.inserted is not None:
+                forced = self.inserted(group, self.last)
+                if forced is not None:
+                    choices = (forced,)
+            for inserted in choices:
                 bits = [inserted] + data
                 w, level, rds = self._write(bits, self.level, self.rds)
                 if best is None or abs(rds) < abs(best[3]):
                     best = (bits, w, level, rds)
             bits, w, self.level, self.rds = best
+            self.last = bits[-1]
             coded += bits
             written += w
         return coded, written
@@ -261,7 +271,7 @@ class Tape:
         self.cycles += len(codes)
 
     def add_track(self, track, blocks, tracking=0.0, preamble=1500, trailer=300,
-                  dropouts=(), phase=None, window_cycles=None, read_on=0, scale=1.0):
+                  dropouts=(), phase=None, window_cycles=None, read_on=0, scale=1.0, inserted=None):
         """Record one track window. Dropouts are given in coded bits of the window.
 
         window_cycles cuts the window (adc_gap low) to an exact length, which
@@ -270,9 +280,11 @@ class Tape:
         the head goes on reading after the window has closed. The window may
         then end inside the last block, which counts as cut. scale multiplies the
         track's signal, data and pilots, but not the noise (1.0 puts PR4
-        level +2 at 64 counts).
+        level +2 at 64 counts). inserted, if given, is called with the group
+        and the last coded bit and returns the group's inserted bit, or None
+        for the coder's own choice.
         """
-        recorder = Recorder()
+        recorder = Recorder(inserted)
         coded, written = recorder.plain([1] * preamble)
         records = []
         for block in blocks:

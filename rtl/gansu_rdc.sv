@@ -175,6 +175,7 @@ module gansu_rdc #(
   logic signed [1:0]  bit_decision;
   logic signed [9:0]  bit_residual;
   logic               loop_locked;
+  logic               sync_mark;
   logic               restore;
   logic               restart;
 
@@ -235,6 +236,7 @@ module gansu_rdc #(
     .loop_enable       (adapt_ok),
     .kp_shift          (loop_gain[3:0]),
     .ki_shift          (loop_gain[7:4]),
+    .sync_mark         (sync_mark),
     .mu                (mu),
     .issue             (issue),
     .strobe            (strobe),
@@ -249,7 +251,6 @@ module gansu_rdc #(
   // DETECTOR AND DEFRAMER
   logic        detected_bit;
   logic        detected_valid;
-  logic        sync_mark;
   logic        block_start;
   logic [7:0]  block_slot;
   logic        block_id_ok;

@@ -10,6 +10,7 @@ module rdc_timing_loop (
   input  logic              loop_enable,
   input  logic [3:0]        kp_shift,
   input  logic [3:0]        ki_shift,
+  input  logic              sync_mark,
   output logic [7:0]        mu,
   output logic              issue,
   output logic              strobe,
@@ -31,7 +32,8 @@ module rdc_timing_loop (
   // uses ternary decisions on whatever the tape carries. Only a stop of the
   // front end after the first cycle, at a head gap, clears it for the next
   // preamble. The same stop raises restart until the first strobe of the next
-  // window, at which gain and taps return to their reset values.
+  // window, at which gain and taps return to their reset values and the loop
+  // integrator to zero.
   logic        strobe_next;
   logic [10:0] acquire_count;
   logic        acquiring;
@@ -77,9 +79,16 @@ module rdc_timing_loop (
   // lock. It never sets the lock, and while the lock is clear and outside the
   // sign-decision phase it steps the NCO by half a bit at once. Four windows in
   // a row that neither keep nor set the lock step it as well, to leave a hang-up.
-  // Data bytes of alternating bits give the same decisions in true lock, but
-  // the inserted bit of every 24/25 group breaks the alternation at least
-  // twice in a window, so such data never passes for the tone.
+  // Coded bits that alternate give the tone's false-lock picture in true lock,
+  // and half a bit off every decision is nonzero, as on the tone in true lock.
+  // After a reset the phase is therefore checked until the first sync mark (a
+  // head gap also confirms it, since sign decisions acquire the next preamble).
+  // A window with more than two doubtful strobes and some zero decisions fails
+  // the check when the lock is set or the window before had every decision
+  // nonzero. The NCO then steps by half a bit and the lock is set, at once if
+  // the lock was clear and otherwise at the end of the next window, so that a
+  // sync mark found meanwhile confirms the phase instead. The window after any
+  // phase step is not judged, because the step itself leaves doubtful strobes.
   localparam int                LOCK_WINDOW  = 64;
   localparam logic signed [9:0] DOUBT_LEVEL  = 10'sd64;
   localparam logic signed [9:0] ABOVE_LEVEL  = 10'sd192;
@@ -101,6 +110,15 @@ module rdc_timing_loop (
   logic       locked_next;
   logic [1:0] bad_windows;
   logic       phase_step;
+  logic [6:0] zero_count;
+  logic [6:0] zeros;
+  logic       window_nonzero;
+  logic       last_nonzero;
+  logic       phase_confirmed;
+  logic       check_failed;
+  logic       check_pending;
+  logic       check_step;
+  logic       step_settling;
 
   always_comb begin
     case (bit_decision)
@@ -117,6 +135,11 @@ module rdc_timing_loop (
   assign window_tone = repeats <= 7'(TONE_LIMIT);
   assign locked_next = locked ? ~window_bad : doubts <= 7'(LOCK_LIMIT) && !window_tone && window_good;
 
+  assign zeros          = zero_count + 7'(bit_decision == 2'sd0);
+  assign window_nonzero = zeros <= 7'(TONE_LIMIT) && doubts <= 7'(UNLOCK_LIMIT);
+  assign check_failed   = doubts > 7'(LOCK_LIMIT) && !window_nonzero && !step_settling && (locked || last_nonzero);
+  assign check_step     = !phase_confirmed && (check_pending && !sync_mark || check_failed && !locked);
+
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       lock_strobes <= '0;
@@ -127,8 +150,17 @@ module rdc_timing_loop (
       locked       <= 1'b0;
       bad_windows  <= '0;
       phase_step   <= 1'b0;
+      zero_count      <= '0;
+      last_nonzero    <= 1'b0;
+      phase_confirmed <= 1'b0;
+      check_pending   <= 1'b0;
+      step_settling   <= 1'b0;
     end else begin
       phase_step <= 1'b0;
+      if (sync_mark)
+        phase_confirmed <= 1'b1;
+      if (phase_step)
+        step_settling <= 1'b1;
       if (stopped) begin
         lock_strobes <= '0;
         doubt_count  <= '0;
@@ -137,26 +169,41 @@ module rdc_timing_loop (
         window_good  <= 1'b0;
         locked       <= 1'b0;
         bad_windows  <= '0;
+        zero_count      <= '0;
+        last_nonzero    <= 1'b0;
+        phase_confirmed <= 1'b1;
+        check_pending   <= 1'b0;
+        step_settling   <= 1'b0;
       end else if (strobe) begin
         lock_strobes <= lock_strobes + 6'd1;
         last_zero    <= bit_decision == 2'sd0;
         if (window_last) begin
-          doubt_count  <= '0;
-          repeat_count <= '0;
-          window_good  <= doubts <= 7'(LOCK_LIMIT) && !window_tone;
-          locked       <= locked_next;
-          if (window_tone && !locked && !acquiring) begin
+          doubt_count   <= '0;
+          repeat_count  <= '0;
+          zero_count    <= '0;
+          window_good   <= doubts <= 7'(LOCK_LIMIT) && !window_tone;
+          last_nonzero  <= window_nonzero;
+          check_pending <= check_failed && locked && !phase_confirmed && !check_step;
+          step_settling <= 1'b0;
+          locked        <= locked_next;
+          if (check_step) begin
+            locked      <= 1'b1;
+            bad_windows <= '0;
+            phase_step  <= 1'b1;
+          end else if (window_tone && !locked && !acquiring) begin
             bad_windows <= '0;
             phase_step  <= 1'b1;
           end else if (locked_next || acquiring || doubts <= 7'(LOCK_LIMIT)) begin
             bad_windows <= '0;
           end else begin
-            bad_windows <= bad_windows + 2'd1;
-            phase_step  <= &bad_windows;
+            bad_windows  <= bad_windows + 2'd1;
+            phase_step   <= &bad_windows;
+            last_nonzero <= window_nonzero && !(&bad_windows);
           end
         end else begin
           doubt_count  <= doubts;
           repeat_count <= repeats;
+          zero_count   <= zeros;
         end
       end
     end
@@ -223,7 +270,9 @@ module rdc_timing_loop (
 
   // LOOP FILTER
   // Proportional term in units of 2^-16 sample, integrator in 2^-24 sample.
-  // With loop_enable low the error is zero, so the integrator holds.
+  // With loop_enable low the error is zero, so the integrator holds. It
+  // returns to zero at the restart, because the next track's tape speed need
+  // not be the last one's.
   localparam logic signed [22:0] INTEGRATOR_LIMIT = 23'sd2097152;
 
   logic signed [21:0] proportional;
@@ -269,6 +318,9 @@ module rdc_timing_loop (
           control <= 16'(control_sum);
       end
       control_valid <= filter_valid;
+
+      if (restart)
+        integrator <= '0;
     end
   end
 

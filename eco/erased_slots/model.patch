@@ -73,7 +73,7 @@
 +++ b/model/gansu_rdc_model.py
 @@ -315,12 +315,15 @@
  
-         state = front.step(adc[cycle], gap[cycle], seen["signal_lost"])
+         state = front.step(adc[cycle], gap[cycle], seen["signal_lost"], seen["sync_mark"])
  
 +    # The reader streams the last held track after the tape ends.
 +    buffer.acknowledge()

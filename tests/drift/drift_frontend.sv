@@ -69,6 +69,7 @@ module drift_frontend #(
   logic signed [9:0]  bit_residual;
   logic               loop_locked;
   logic               restart;
+  logic               sync_mark;
 
   rdc_gain u_gain (
     .clk_front   (clk_front),
@@ -127,6 +128,7 @@ module drift_frontend #(
     .loop_enable       (adapt_ok),
     .kp_shift          (LOOP_GAIN[3:0]),
     .ki_shift          (LOOP_GAIN[7:4]),
+    .sync_mark         (sync_mark),
     .mu                (mu),
     .issue             (issue),
     .strobe            (strobe),
@@ -142,7 +144,6 @@ module drift_frontend #(
   logic        detected_bit;
   logic        detected_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        sync_mark;
   logic        block_start;
   logic [7:0]  block_slot;
   logic        block_id_ok;

@@ -8,7 +8,8 @@ module pilot_carry_residual (
   input logic              front_enable_next,
   input logic              loop_enable,
   input logic [3:0]        kp_shift,
-  input logic [3:0]        ki_shift
+  input logic [3:0]        ki_shift,
+  input logic              sync_mark
 );
 
   logic signed [9:0] bit_residual;
@@ -24,6 +25,7 @@ module pilot_carry_residual (
     .loop_enable       (loop_enable),
     .kp_shift          (kp_shift),
     .ki_shift          (ki_shift),
+    .sync_mark         (sync_mark),
     .mu                (),
     .issue             (),
     .strobe            (),

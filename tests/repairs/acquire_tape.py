@@ -3,8 +3,7 @@
 
 acquire_tape.py CASE SEED FOLDER [PPM]
 
-CASE is one of reset, reset_fill, fill, gap, gap_levels, preamble, loud,
-after, weak, slow, pairs, before and levels (see CASES).
+CASE is one of the keys of CASES.
 
 ==================  ==========================================================
 file                content, one hex value a line after the header
@@ -132,6 +131,76 @@ def fill_case(seed, speed_ppm):
         tape.add_gap(LEVEL_GAP)
         tracks.append(track_slots(record, lambda entry: (STORED, entry.sync_cycle)))
     return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, "runs of " + ", ".join(runs)
+
+
+# Coded bit of a block at which D0 starts: inserted bit, sync and ID0 in
+# group 0, inserted bit, ID1 and ID2 in group 1
+DATA_START_BIT = 42
+
+
+def alternating_block(tape, slot, track):
+    """D0 is 0x55 and D1 to D84 are groups of three 0xAA and three 0x55 bytes in turn."""
+    block = tape.random_block(slot, track)
+    data = bytearray([0x55])
+    for group in range((tape_format.DATA_BYTES - 1) // 3):
+        data += bytes([0xAA if group % 2 == 0 else 0x55]) * 3
+    block.data = bytes(data)
+    return block
+
+
+def continue_alternation(group, last):
+    """Inserted bit of a data group that carries on the alternation of the coded bits."""
+    return 1 - last if group >= 2 else None
+
+
+def reset_alternate_case(seed, speed_ppm, random_inserted=False):
+    """A clk_smp reset released in block 1's data on eight-block tracks at 64 counts without
+    noise. Either every data group after D0 alternates and so does its inserted bit, or every
+    data byte is 0xAA or 0x55 with random inserted bits."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed, speed_ppm, noise_counts=0.0)
+    tape.add_gap(64)
+    if random_inserted:
+        fill = 0xAA if seed % 2 else 0x55
+        picks = iter(rng.integers(0, 2, 100000))
+
+        def make_block(slot, track):
+            return filled_block(tape, slot, track, fill)
+
+        def inserted(group, last):
+            return int(next(picks))
+    else:
+        fill = None
+        inserted = continue_alternation
+
+        def make_block(slot, track):
+            return alternating_block(tape, slot, track)
+    records = []
+    for number in (74, 75):
+        blocks = [make_block(slot, number) for slot in range(8)]
+        records.append(tape.add_track(number, blocks, preamble=1400, trailer=80, inserted=inserted))
+        tape.add_gap(7000)
+    tape.add_gap(1024)
+    cut, last = records
+
+    into = int(rng.integers(60, 661))
+    width = float(rng.uniform(200.0, 600.0))
+    release = cut.bit_cycle(cut.blocks[1].first_bit + DATA_START_BIT + into, tape.speed)
+    fall = release - math.ceil(width / SMP_PERIOD)
+    plan = [fall, round(width), FIGURE_OFFSET_BITS if speed_ppm else FIGURE_BITS, 2]
+    tracks = [track_slots(cut, lambda entry: (AFTER_RESET, entry.sync_cycle) if entry.sync_cycle > release else None),
+              track_slots(last, lambda entry: (STORED, entry.sync_cycle))]
+    if fill is None:
+        note = "alternating groups with alternating inserted bits"
+    else:
+        note = f"every data byte {fill:#04x} with random inserted bits"
+    note += (f", 8 blocks at {speed_ppm:+d} ppm, reset released {into} bits into block 1's data, "
+             f"low for {width:.0f} ns")
+    return tape, plan, tracks, note
+
+
+def reset_random_fill_case(seed, speed_ppm):
+    return reset_alternate_case(seed, speed_ppm, random_inserted=True)
 
 
 def gap_case(seed, speed_ppm):
@@ -272,7 +341,82 @@ def levels_case(seed, speed_ppm):
     return level_case(quiet_tape(seed, speed_ppm), levels, "eight tracks in the range")
 
 
-CASES = {"reset": reset_case, "reset_fill": reset_fill_case, "fill": fill_case, "gap": gap_case, "gap_levels": gap_levels_case, "preamble": preamble_case, "loud": loud_case,
+def speed_tracks(tape, rng, count, level_of, noise_of, speed_of):
+    """Tracks of six blocks, each at its own level, noise and tape speed, with gaps of 3,000
+    samples. The tape speed and noise change at the gap before each track."""
+    tracks = []
+    notes = []
+    for index in range(count):
+        level = level_of(index)
+        noise = noise_of(index)
+        speed_ppm = speed_of(index)
+        tape.speed = speed_ppm * 1e-6
+        tape.noise = noise / tape_format.ADC_SCALE
+        number = 130 + index
+        blocks = [tape.random_block(slot, number) for slot in range(6)]
+        record = tape.add_track(number, blocks, preamble=LEVEL_PREAMBLE, trailer=LEVEL_TRAILER,
+                                scale=level / NOMINAL)
+        tape.add_gap(LEVEL_GAP)
+        tracks.append(track_slots(record, lambda entry: (STORED, entry.sync_cycle)))
+        notes.append(f"{level:.1f}/{speed_ppm:+d}/{noise:.2f}")
+    return tracks, "tracks at level/ppm/noise " + " ".join(notes)
+
+
+def speed_steps_case(seed, speed_ppm):
+    """Twelve tracks whose tape speed alternates between 0.5% to 1% slow and 0.5% to 1% fast,
+    at levels of 56 to 128 counts (56 to 60 for the first two) and 0.5 to 1.1 counts rms."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    tape.add_gap(64)
+    levels = [float(rng.uniform(56.0, 60.0)) if index < 2 else float(rng.uniform(LEVEL_LOW, LEVEL_HIGH))
+              for index in range(12)]
+    noises = [float(rng.uniform(0.5, 1.1)) for _ in range(12)]
+    speeds = [int(rng.integers(5000, 10001)) * (-1 if index % 2 == 0 else 1) for index in range(12)]
+    tracks, note = speed_tracks(tape, rng, 12, levels.__getitem__, noises.__getitem__, speeds.__getitem__)
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, note
+
+
+def speed_fast_case(seed, speed_ppm):
+    """Twelve tracks at 100 to 128 counts and 0.5 counts rms whose tape speed alternates between
+    nominal and 0.5% to 1% fast."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    tape.add_gap(64)
+    levels = [float(rng.uniform(100.0, LEVEL_HIGH)) for _ in range(12)]
+    speeds = [0 if index % 2 == 0 else int(rng.integers(5000, 10001)) for index in range(12)]
+    tracks, note = speed_tracks(tape, rng, 12, levels.__getitem__, lambda index: 0.5, speeds.__getitem__)
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, note
+
+
+def speed_drawn_case(seed, speed_ppm):
+    """Thirty tracks at 56 to 72 counts, each at a tape speed drawn within 1% and 0 to 1.5 counts
+    rms of noise."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    tape.add_gap(64)
+    levels = [float(rng.uniform(LEVEL_LOW, 72.0)) for _ in range(30)]
+    noises = [float(rng.uniform(0.0, 1.5)) for _ in range(30)]
+    speeds = [int(rng.integers(-10000, 10001)) for _ in range(30)]
+    tracks, note = speed_tracks(tape, rng, 30, levels.__getitem__, noises.__getitem__, speeds.__getitem__)
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, note
+
+
+def speed_pairs_case(seed, speed_ppm):
+    """Tracks after a step of tape speed: +56.4 counts 0.94% slow with 1.03 counts rms after a
+    track 0.96% fast, +112 counts 0.92% fast after one 0.96% slow, and +126 counts 0.5% fast
+    after one 1% slow, with 0.5 counts rms where not given."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    tape.add_gap(64)
+    plan = [(64.0, 9600, 0.5), (56.4, -9400, 1.03), (64.0, -9600, 0.5), (112.0, 9200, 0.5),
+            (64.0, -10000, 0.5), (126.0, 5000, 0.5)]
+    tracks, note = speed_tracks(tape, rng, len(plan), lambda index: plan[index][0],
+                                lambda index: plan[index][2], lambda index: plan[index][1])
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, note
+
+
+CASES = {"speed_steps": speed_steps_case, "speed_pairs": speed_pairs_case, "speed_fast": speed_fast_case, "speed_drawn": speed_drawn_case,
+         "reset_alternate": reset_alternate_case, "reset_random_fill": reset_random_fill_case, "reset": reset_case, "reset_fill": reset_fill_case, "fill": fill_case, "gap": gap_case, "gap_levels": gap_levels_case, "preamble": preamble_case, "loud": loud_case,
          "after": after_case, "weak": weak_case, "slow": slow_case, "pairs": pairs_case, "before": before_case,
          "levels": levels_case}
 

@@ -5,8 +5,8 @@ module acquire_tb;
 
   localparam int SLOTS = 186;
   localparam int WORDS = 22;
-  localparam int MAX_CYCLES = 320000;
-  localparam int MAX_TRACKS = 16;
+  localparam int MAX_CYCLES = 800000;
+  localparam int MAX_TRACKS = 32;
   localparam int ERASED = 0;
   localparam int STORED = 1;
   localparam int AFTER_RESET = 2;

@@ -132,6 +132,7 @@ module frontend_compare_tb;
     .loop_enable       (adapt_ok),
     .kp_shift          (loop_gain[3:0]),
     .ki_shift          (loop_gain[7:4]),
+    .sync_mark         (1'b0),
     .mu                (mu),
     .issue             (issue),
     .strobe            (strobe),

@@ -85,6 +85,7 @@ module loop_latency_tb;
       .loop_enable       (1'b1),
       .kp_shift          (kp_shift),
       .ki_shift          (ki_shift),
+      .sync_mark         (1'b0),
       .mu                (mu[c]),
       .issue             (issue[c]),
       .strobe            (strobe[c]),
