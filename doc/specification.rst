@@ -882,8 +882,9 @@ is the time ``adc_gap`` is low.
 * ``front_enable`` is low in the cycle after every track end, so a gap of
   exactly 256 cycles stops the front end for one cycle. It rises again with
   ``window_open``, or one cycle after it in that case. The deframer returns to
-  sync search, the pilot window restarts and the loops resume from their held
-  state.
+  sync search, the pilot window restarts, the timing loop restarts from the
+  nominal bit rate with its integrator at zero, and gain and taps restart from
+  their reset values (Gain and equalizer).
 
 If ``adc_gap`` falls again before the drain has ended, the drain stops, no
 ``track_end`` is given and the two windows form one track. A head gap must
