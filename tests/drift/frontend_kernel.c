@@ -12,9 +12,12 @@
 #define ACQUIRE_BITS 1024
 #define LOCK_WINDOW 64
 #define DOUBT_LEVEL 64
+#define ABOVE_LEVEL 192
 #define LOCK_LIMIT 2
 #define UNLOCK_LIMIT 16
 #define STEP_WINDOWS 4
+#define TONE_LIMIT 1
+#define CHECK_ZEROS 20
 #define LOSS_RUN 32
 #define RESTORE_STROBES 512
 #define ISSUE_LOG 8192
@@ -46,8 +49,9 @@ typedef struct {
   /* timing loop */
   int64_t bit_y, bit_decision, bit_residual, ted_error, ted_valid;
   int64_t prop, integ_step, filter_valid, integ, control, control_valid;
-  int64_t tau, issue, mu, strobe, strobe_delayed, started, acquire_count;
-  int64_t lock_strobes, doubt_count, locked, window_good, bad_windows, phase_step;
+  int64_t tau, issue, mu, strobe, strobe_delayed, started, acquire_count, restart;
+  int64_t lock_strobes, doubt_count, last_zero, repeat_count, locked, window_good, bad_windows, phase_step;
+  int64_t zero_count, last_nonzero, phase_confirmed, check_pending, step_settling;
 
   /* detector loss count, and strobes of loss in an open window */
   int64_t zero_run, lost_count;
@@ -70,6 +74,14 @@ static int64_t saturate(int64_t value, int bits)
 static int64_t slice_level(int64_t y)
 {
   return y >= 128 ? 1 : y <= -128 ? -1 : 0;
+}
+
+/* DOUBTFUL SAMPLE */
+static int64_t doubtful(int64_t decision, int64_t residual)
+{
+  if (decision)
+    return residual * decision <= -DOUBT_LEVEL || residual * decision >= ABOVE_LEVEL;
+  return (residual < 0 ? -residual : residual) >= DOUBT_LEVEL;
 }
 
 size_t front_state_size(void)
@@ -128,14 +140,15 @@ static int64_t leak(const front_state *s, int64_t k)
   return -(s->tap_acc[k] >> s->leak_shift);
 }
 
-static void step_bit(front_state *s, int64_t adapt_ok, int64_t window_open, int64_t signal_lost)
+static void step_bit(front_state *s, int64_t adapt_ok, int64_t window_open, int64_t signal_lost,
+                     int64_t restart)
 {
   int64_t residual = s->bit_residual;
   int64_t decision = s->bit_decision;
   int64_t middle = main_tap(s);
   int64_t first = middle - 1, second = middle + 1;
 
-  /* restore after a lasting loss of signal */
+  /* restore after a lasting loss of signal, and at a window's first strobe */
   int64_t restore = 0;
   if (!signal_lost) {
     s->lost_count = 0;
@@ -143,6 +156,7 @@ static void step_bit(front_state *s, int64_t adapt_ok, int64_t window_open, int6
     restore = s->lost_count == RESTORE_STROBES - 1;
     s->lost_count = restore ? 0 : s->lost_count + 1;
   }
+  restore = restore || restart;
 
   /* gain control */
   int64_t level_error = residual * decision;
@@ -179,7 +193,7 @@ static void step_bit(front_state *s, int64_t adapt_ok, int64_t window_open, int6
 }
 
 static void step_front(front_state *s, int64_t adc, int64_t gain_now, const int64_t *taps_now,
-                       int64_t adapt_ok, int64_t acquiring, int64_t phase_step)
+                       int64_t adapt_ok, int64_t acquiring, int64_t phase_step, int64_t restart)
 {
   int64_t taps = s->taps_count;
   int64_t *line = s->line;
@@ -201,6 +215,8 @@ static void step_front(front_state *s, int64_t adc, int64_t gain_now, const int6
     integ_next = clamp(s->integ + s->integ_step, -INTEGRATOR_LIMIT, INTEGRATOR_LIMIT);
     control_next = clamp(s->prop + (s->integ >> 8), -CONTROL_LIMIT, CONTROL_LIMIT - 1);
   }
+  if (restart)
+    integ_next = 0;
   int64_t control_valid_next = s->filter_valid;
 
   /* timing loop: PI filter, first stage */
@@ -357,38 +373,84 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
   int64_t acquiring = s->acquire_count < ACQUIRE_BITS;
   int64_t stopped = !front && s->started;
   int64_t phase_step = s->phase_step;
+  int64_t restart = s->restart;
   if (stopped)
     s->acquire_count = 0;
   else if (acquiring)
     s->acquire_count += strobe_next;
+  if (stopped)
+    s->restart = 1;
+  else if (bit)
+    s->restart = 0;
   s->started = 1;
 
-  /* lock detector, ungated */
+  /* lock detector and phase check, ungated */
   s->phase_step = 0;
+
+  /* No deframer here: the sync mark is taken as 0, and only a front-end stop
+     confirms the phase. */
+  int64_t confirmed = s->phase_confirmed;
+  int64_t settling = s->step_settling;
+  if (phase_step)
+    s->step_settling = 1;
   if (stopped) {
     s->lock_strobes = 0;
     s->doubt_count = 0;
+    s->last_zero = 0;
+    s->repeat_count = 0;
     s->locked = 0;
     s->window_good = 0;
     s->bad_windows = 0;
+    s->zero_count = 0;
+    s->last_nonzero = 0;
+    s->phase_confirmed = 1;
+    s->check_pending = 0;
+    s->step_settling = 0;
   } else if (bit) {
-    int64_t r = s->bit_residual;
-    int64_t doubts = s->doubt_count + ((r < 0 ? -r : r) >= DOUBT_LEVEL);
+    int64_t doubts = s->doubt_count + doubtful(s->bit_decision, s->bit_residual);
+    int64_t zero = s->bit_decision == 0;
+    int64_t repeats = s->repeat_count + (zero == s->last_zero);
+    int64_t zeros = s->zero_count + zero;
+    s->last_zero = zero;
     if (s->lock_strobes == LOCK_WINDOW - 1) {
-      int64_t good = doubts <= LOCK_LIMIT;
-      s->locked = s->locked ? doubts <= UNLOCK_LIMIT : good && s->window_good;
+      int64_t tone = repeats <= TONE_LIMIT;
+      int64_t bad = doubts > UNLOCK_LIMIT;
+      int64_t good = doubts <= LOCK_LIMIT && !tone;
+      int64_t nonzero = zeros <= TONE_LIMIT && doubts <= UNLOCK_LIMIT;
+      int64_t clean = zeros <= TONE_LIMIT && doubts <= LOCK_LIMIT;
+      int64_t stretch = zeros > TONE_LIMIT && zeros <= CHECK_ZEROS && doubts > LOCK_LIMIT;
+      int64_t was_locked = s->locked;
+      int64_t failed = stretch && !settling && (was_locked || s->last_nonzero || s->check_pending);
+      int64_t check_step = !confirmed && s->check_pending && clean;
+      int64_t pending = failed || (s->check_pending && zeros <= CHECK_ZEROS && !clean);
+      s->check_pending = pending && !confirmed;
+      s->last_nonzero = nonzero;
+      s->step_settling = 0;
+      s->locked = s->locked ? !bad : good && s->window_good;
       s->window_good = good;
-      if (s->locked || acquiring || doubts <= UNLOCK_LIMIT) {
+      if (check_step) {
+        s->locked = 1;
+        s->bad_windows = 0;
+        s->phase_step = 1;
+      } else if (tone && !was_locked && !acquiring) {
+        s->bad_windows = 0;
+        s->phase_step = 1;
+      } else if (s->locked || acquiring || doubts <= LOCK_LIMIT || (failed && !confirmed)) {
         s->bad_windows = 0;
       } else if (s->bad_windows == STEP_WINDOWS - 1) {
         s->bad_windows = 0;
         s->phase_step = 1;
+        s->last_nonzero = 0;
       } else {
         s->bad_windows++;
       }
       s->doubt_count = 0;
+      s->repeat_count = 0;
+      s->zero_count = 0;
     } else {
       s->doubt_count = doubts;
+      s->repeat_count = repeats;
+      s->zero_count = zeros;
     }
     s->lock_strobes = (s->lock_strobes + 1) % LOCK_WINDOW;
   }
@@ -399,7 +461,7 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
   s->drain_count = drain_next;
 
   if (bit) {
-    step_bit(s, adapt_ok, window_now, signal_lost);
+    step_bit(s, adapt_ok, window_now, signal_lost, restart);
     s->strobes++;
     if (adapt_ok) {
       int64_t r = s->bit_residual;
@@ -416,7 +478,7 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
       s->issue_mu[slot] = s->mu;
       s->issue_count++;
     }
-    step_front(s, adc, gain_now, taps_now, adapt_ok, acquiring, phase_step);
+    step_front(s, adc, gain_now, taps_now, adapt_ok, acquiring, phase_step, restart);
   }
   s->cycle++;
   return s->front_enable && !s->window_open && s->drain_count == DRAIN - 1;
