@@ -62,6 +62,16 @@ gaps of exactly 256 samples and the cost of restoring at every window held.
 Its two faults are rows 53 and 54. Release 1.7 mends all five in every line,
 and each row's test fails on the RTL before the mend.
 
+Two faults of the timing loop were then shown at the ports of release 1.7,
+each present in every line. They are rows 55 and 56. The first form of their
+mends was reviewed in the same way against the specification, the interface
+description and the RTL change, with the acquisition bench on about 2,000 tapes
+of its own (resets in preambles, in sync and ID, in random, mixed, 0xFF and
+alternating data at 56 to 128 counts, nominal and 1% either way, and tapes of
+constant speed). The integrator's restart held. Its two faults in the phase
+check are rows 57 and 58. Release 1.8 mends rows 55 to 57 in every line, and
+each row's test fails on the RTL before the mend.
+
 The fixes are those in the specification and the sign-off configurations.
 Every row names the testbench run, unit test, flow check or run that covers
 it.
@@ -579,9 +589,8 @@ it.
        its 22 words wrong and no erasure, and often the next block was lost.
      - serious
      - A window is taken for the tone only if zero and nonzero decisions
-       alternate at all strobes but one, since the inserted bit of every
-       24/25 group breaks the alternation at least twice in a window of
-       data, and a tone window steps the phase only while the lock is clear.
+       alternate at all strobes but one, and a tone window steps the phase
+       only while the lock is clear.
      - ``make repair-acquire-fill`` (two tracks with runs of 8 to 85 such
        bytes in every block) and ``repair-acquire-fill-before``
    * - 54
@@ -589,6 +598,75 @@ it.
        window of their data passed for the tone, which never sets the lock,
        so no block was read until the next track.
      - moderate
-     - The same rule (row 53).
+     - The same rule (row 53). Where the inserted bits carry on the
+       alternation it was not enough (row 56).
      - ``make repair-acquire-fill`` (24 resets in such data) and
        ``repair-acquire-fill-before``
+   * - 55
+     - The loop integrator held the last track's frequency through the head
+       gap, so a fast track after a slow one started 1.5% to 2% off and the
+       loop had not settled by the end of its 1,400-bit preamble. At high
+       levels the first data window had about 19 doubtful strobes, the lock
+       cleared, and the first sync pattern came with every bit right or with
+       two wrong; the four-window steps then held the lock off for over
+       1,000 bits. 3 of 16 tapes of slow and fast tracks in turn lost blocks,
+       one storing a block with 13 of 22 words wrong.
+     - serious
+     - The integrator returns to zero before the first strobe of every read
+       window after a head gap, so every track is acquired from the nominal
+       bit rate, at most 1% off.
+     - ``make repair-acquire-speed`` (40 tapes of tracks at speeds that
+       change between tracks, 56 to 128 counts) and
+       ``repair-acquire-speed-before``
+   * - 56
+     - Coded bits that alternate give the tone's false-lock picture in true
+       lock, and half a bit off a nonzero decision at every strobe, which is
+       the tone in true lock. After a ``clk_smp`` reset in blocks whose data
+       groups and inserted bits alternate, the tone step took the loop half a
+       bit off, the lock set there, and the sync and ID of each block gave 3
+       to 15 doubtful strobes a window, under the 16 that clear it. No later
+       block of the track was read (24 of 48 resets, also on 0xAA or 0x55
+       bytes with random inserted bits at 1% off).
+     - serious
+     - After a reset a phase check runs until the first sync mark or a head
+       gap. A window with more than two doubtful strobes and 2 to 20 zero
+       decisions, with the lock set or after a window of nonzero decisions,
+       starts it, and the next window of nonzero decisions with at most two
+       doubtful strobes steps the phase by half a bit and sets the lock,
+       unless a sync mark came first (row 57 for the form).
+     - ``make repair-acquire-alternate`` (48 resets, nominal and 1% either
+       way) and ``repair-acquire-alternate-before``, and the testbench's
+       alternate case, whose window opens in such data at reset
+   * - 57
+     - The first form of the check stepped at the end of the window after a
+       failing one whatever that window showed, and a failing window needed
+       only more than two doubtful strobes and two zero decisions with the
+       lock set. After a reset on loud data (86 to 127 counts) or during the
+       loop's frequency acquisition at 1% off, true lock on random, mixed or
+       0xFF data leaves 3 to 7 doubtful strobes in such windows, so the check
+       stepped a loop in true lock: 16 of about 2,000 tapes that pass on
+       release 1.7 lost blocks, and 6 stored a block with 20 to 22 of its
+       words wrong. A sync pattern that ended just before the step reached
+       the deframer after it, about 60 bits later, and confirmed the wrong
+       phase.
+     - serious
+     - A failing window has at most 20 zero decisions, and the step waits
+       for a window of nonzero decisions with at most two doubtful strobes,
+       which random data never gives. A window with more than 20 zero
+       decisions ends the check. The check's windows do not count towards the
+       four-window step.
+     - the review's 1,998 tapes and 966 of the project's own, run on the
+       mended RTL and on release 1.7's (run 17): none fails on the mend that
+       passes on release 1.7
+   * - 58
+     - Above about 93 counts the half-bit-off lock on alternating data is
+       not caught: the sync and ID windows there have one doubtful strobe or
+       none, and no block after the reset is read until the next track (19 of
+       120 such resets). Loud tracks after a reset in random data lose blocks
+       past the figures as well (16 of 300 resets at 100 to 128 counts, most
+       at 1% off). Both fail the same way on release 1.7.
+     - moderate
+     - None in release 1.8. The acquisition figures after a reset are
+       measured at 56 to 92 counts on alternating data, and the README lists
+       the loud cases as open.
+     - the review's tapes (run 17), kept outside CI

@@ -642,11 +642,15 @@ First access after each reset
   the tape carries, data or preamble, and no block is stored before it has
   locked. Every block whose sync pattern ends 1,000 bits or more after the
   reset's end is read at nominal speed, and 2,000 bits or more at a tape
-  speed offset of up to 1%, wherever the reset ends (run 16, the acquisition
-  benches at the ports: 48 resets ending in data, 24 in data of 0xAA or 0x55
+  speed offset of up to 1%, wherever the reset ends (run 17, the acquisition
+  benches at the ports on tracks at 64 counts: 48 resets ending in random
+  data, 48 in data whose coded bits alternate, 24 in data of 0xAA or 0x55
   bytes alone and 64 in a preamble, each at its own phase, at nominal speed
-  and 1% either way). The
-  first ``servo_error_valid`` follows a full pilot window.
+  and 1% either way). These figures are not met on every loud track. In a
+  probe of 2,964 resets at 56 to 128 counts, 59 lost a block past them, 56 of
+  those on tracks of 102 to 128 counts, and each of the 59 fails the same way
+  on release 1.7 (run 17). The first ``servo_error_valid`` follows a full
+  pilot window.
 * ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
   ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.
 * ``clk_ring``: nothing is decoded or forwarded until a byte with

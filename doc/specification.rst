@@ -284,17 +284,37 @@ The timing loop is decision-directed:
   sign-decision phase it steps the NCO phase by one sample (half a bit) at
   its end. This is what acquires a preamble when a ``clk_smp`` reset ends
   inside it.
-* Data bytes of alternating bits (0xAA, 0x55) give the same decisions in
-  true lock. The inserted bit of every 24/25 group breaks the alternation,
-  at least twice in a window of 64 strobes, so such a window is not taken
-  for the tone, and a locked loop never steps on one.
+* Coded bits that alternate give the same decisions in true lock, and half
+  a bit off they give a nonzero decision at every strobe with every sample at
+  its level, which is the tone in true lock. Data can alternate through a
+  whole block but its sync and ID (the code sets no rule on the data bytes or
+  on the inserted bits), so neither picture tells the phase. A locked loop
+  never takes the tone step, and after a ``clk_smp`` reset a phase check runs
+  until the phase is confirmed by the first sync mark or by a head gap (after
+  which sign decisions acquire the preamble). Half a bit off, the sync and ID
+  of a block are a stretch of doubtful strobes between windows of nonzero
+  decisions. A window with more than two doubtful strobes and 2 to 20 zero
+  decisions starts the check if the lock is set, if the window before had at
+  most one zero decision and at most 16 doubtful strobes, or if the check is
+  already running. The next window with at most one zero decision and at most
+  two doubtful strobes then steps the NCO by one sample and sets the lock,
+  unless a sync mark has come first. A window with more than 20 zero decisions
+  ends the check without a step. Such a window is data other than the two
+  pictures, in which a loud track or the loop's frequency acquisition can
+  leave a few doubtful strobes in true lock. The windows of a running check do not
+  count towards the four-window step below, and the window after any phase
+  step is not judged, since the step itself leaves doubtful strobes.
 * Outside the sign-decision phase, four windows in a row that neither keep
   nor set the lock (more than two doubtful strobes with the lock clear) step
   the NCO phase by one sample as well, which moves the loop off a hang-up.
 * The PI loop filter has two stages. The proportional and integral gains are
   right shifts (``kp_shift``, ``ki_shift`` in ``LOOP_GAIN``). The integrator
-  holds its value while the error is forced to zero, so the NCO keeps its
-  frequency through the head gap and the loop resumes from the held state.
+  holds its value while the error is forced to zero and returns to zero with
+  ``restart``, before the first strobe of every read window after a head
+  gap. Every track is therefore acquired from the nominal bit rate, so the
+  step that the loop must follow is at most 1%, whatever the speed of the
+  track before (a slow track followed by a fast one would otherwise start 2%
+  off, and the loop would not settle within the preamble).
 * The NCO counts its phase down by one sample each cycle and adds two samples
   (one bit) at every issue, plus the loop filter output and the phase step.
   It issues an interpolation when the phase falls below one sample, and

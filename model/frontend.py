@@ -21,8 +21,9 @@ ACQUIRE_BITS = 1024
 # Lock detector: strobes per window, distance of a doubtful sample below its
 # level or towards zero, and above its level, doubtful strobes of a window that
 # sets the lock and of one that keeps it, windows in a row that neither keep
-# nor set it before a half-bit phase step, and strobes of a window at which
-# zero and nonzero decisions may fail to alternate in a false lock on the tone
+# nor set it before a half-bit phase step, strobes of a window at which zero
+# and nonzero decisions may fail to alternate in a false lock on the tone, and
+# the most zero decisions of a window that the phase check after a reset judges
 LOCK_WINDOW = 64
 DOUBT_LEVEL = 64
 ABOVE_LEVEL = 192
@@ -30,6 +31,7 @@ LOCK_LIMIT = 2
 UNLOCK_LIMIT = 16
 STEP_WINDOWS = 4
 TONE_LIMIT = 1
+CHECK_ZEROS = 20
 
 # Extra delay-line positions that line delay_line up with bit_y
 LMS_ALIGN = 13
@@ -312,12 +314,14 @@ class FrontEnd:
                 bad = doubts > UNLOCK_LIMIT
                 good = doubts <= LOCK_LIMIT and not tone
                 nonzero = zeros <= TONE_LIMIT and doubts <= UNLOCK_LIMIT
+                clean = zeros <= TONE_LIMIT and doubts <= LOCK_LIMIT
+                stretch = TONE_LIMIT < zeros <= CHECK_ZEROS and doubts > LOCK_LIMIT
                 was_locked = self.locked
-                failed = (doubts > LOCK_LIMIT and not nonzero and not settling
-                          and (was_locked or self.last_nonzero))
-                check_step = not confirmed and ((self.check_pending and not sync_mark)
-                                                or (failed and not was_locked))
-                self.check_pending = 1 if failed and was_locked and not confirmed and not check_step else 0
+                failed = (stretch and not settling
+                          and (was_locked or self.last_nonzero or self.check_pending))
+                check_step = not confirmed and self.check_pending and clean and not sync_mark
+                pending = failed or (self.check_pending and zeros <= CHECK_ZEROS and not clean)
+                self.check_pending = 1 if pending and not confirmed else 0
                 self.last_nonzero = 1 if nonzero else 0
                 self.step_settling = 0
                 if self.locked:
@@ -332,7 +336,7 @@ class FrontEnd:
                 elif tone and not was_locked and not acquiring:
                     self.bad_windows = 0
                     self.phase_step = 1
-                elif self.locked or acquiring or doubts <= LOCK_LIMIT:
+                elif self.locked or acquiring or doubts <= LOCK_LIMIT or (failed and not confirmed):
                     self.bad_windows = 0
                 elif self.bad_windows == STEP_WINDOWS - 1:
                     self.bad_windows = 0

@@ -83,18 +83,23 @@ module rdc_timing_loop (
   // and half a bit off every decision is nonzero, as on the tone in true lock.
   // After a reset the phase is therefore checked until the first sync mark (a
   // head gap also confirms it, since sign decisions acquire the next preamble).
-  // A window with more than two doubtful strobes and some zero decisions fails
-  // the check when the lock is set or the window before had every decision
-  // nonzero. The NCO then steps by half a bit and the lock is set, at once if
-  // the lock was clear and otherwise at the end of the next window, so that a
-  // sync mark found meanwhile confirms the phase instead. The window after any
-  // phase step is not judged, because the step itself leaves doubtful strobes.
+  // Half a bit off, the sync and ID of each block are a short stretch of
+  // doubtful strobes between windows of nonzero decisions. A window with more
+  // than two doubtful strobes and 2 to 20 zero decisions, with the lock set or
+  // after a window of nonzero decisions, starts the check. The next window with
+  // every decision but one nonzero and at most two doubtful strobes then steps
+  // the NCO by half a bit and sets the lock, unless a sync mark has confirmed
+  // the phase. A window with more than 20 zero decisions (data, not the tone's
+  // pictures) ends the check, since loud tracks and frequency acquisition leave
+  // a few doubtful strobes in true lock too. The window after any phase step is
+  // not judged, because the step itself leaves doubtful strobes.
   localparam int                LOCK_WINDOW  = 64;
   localparam logic signed [9:0] DOUBT_LEVEL  = 10'sd64;
   localparam logic signed [9:0] ABOVE_LEVEL  = 10'sd192;
   localparam int                LOCK_LIMIT   = 2;
   localparam int                UNLOCK_LIMIT = 16;
   localparam int                TONE_LIMIT   = 1;
+  localparam int                CHECK_ZEROS  = 20;
 
   logic       doubtful;
   logic [5:0] lock_strobes;
@@ -113,6 +118,8 @@ module rdc_timing_loop (
   logic [6:0] zero_count;
   logic [6:0] zeros;
   logic       window_nonzero;
+  logic       window_clean;
+  logic       window_stretch;
   logic       last_nonzero;
   logic       phase_confirmed;
   logic       check_failed;
@@ -137,8 +144,10 @@ module rdc_timing_loop (
 
   assign zeros          = zero_count + 7'(bit_decision == 2'sd0);
   assign window_nonzero = zeros <= 7'(TONE_LIMIT) && doubts <= 7'(UNLOCK_LIMIT);
-  assign check_failed   = doubts > 7'(LOCK_LIMIT) && !window_nonzero && !step_settling && (locked || last_nonzero);
-  assign check_step     = !phase_confirmed && (check_pending && !sync_mark || check_failed && !locked);
+  assign window_clean   = zeros <= 7'(TONE_LIMIT) && doubts <= 7'(LOCK_LIMIT);
+  assign window_stretch = zeros > 7'(TONE_LIMIT) && zeros <= 7'(CHECK_ZEROS) && doubts > 7'(LOCK_LIMIT);
+  assign check_failed   = window_stretch && !step_settling && (locked || last_nonzero || check_pending);
+  assign check_step     = !phase_confirmed && check_pending && window_clean && !sync_mark;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +192,7 @@ module rdc_timing_loop (
           zero_count    <= '0;
           window_good   <= doubts <= 7'(LOCK_LIMIT) && !window_tone;
           last_nonzero  <= window_nonzero;
-          check_pending <= check_failed && locked && !phase_confirmed && !check_step;
+          check_pending <= !phase_confirmed && (check_failed || check_pending && zeros <= 7'(CHECK_ZEROS) && !window_clean);
           step_settling <= 1'b0;
           locked        <= locked_next;
           if (check_step) begin
@@ -193,7 +202,7 @@ module rdc_timing_loop (
           end else if (window_tone && !locked && !acquiring) begin
             bad_windows <= '0;
             phase_step  <= 1'b1;
-          end else if (locked_next || acquiring || doubts <= 7'(LOCK_LIMIT)) begin
+          end else if (locked_next || acquiring || doubts <= 7'(LOCK_LIMIT) || check_failed && !phase_confirmed) begin
             bad_windows <= '0;
           end else begin
             bad_windows  <= bad_windows + 2'd1;

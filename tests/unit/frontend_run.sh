@@ -21,6 +21,14 @@ python3 "$root/tests/unit/frontend_stream.py" "$build/slow" 3 -10000 16
 python3 "$root/tests/unit/frontend_stream.py" "$build/short" 4 0 8
 "$build/obj_compare_8/Vfrontend_compare_tb" +folder="$build/short"
 
+# PHASE CHECK AFTER RESET
+# Windows that open at once in alternating data, at nominal speed and 1% off.
+for entry in "1 0.3 0" "3 0.1 10000" "4 0.5 -10000"; do
+  set -- $entry
+  python3 "$root/tests/unit/frontend_alternate.py" "$build/alternate_$1" "$1" "$2" "$3"
+  "$build/obj_compare_16/Vfrontend_compare_tb" +folder="$build/alternate_$1"
+done
+
 # LOOP LATENCY
 verilator "${flags[@]}" --top-module loop_latency_tb -Mdir "$build/obj_latency" \
   "$root/rtl/rdc_interpolator.sv" "$root/rtl/rdc_timing_loop.sv" "$root/tests/unit/loop_latency_tb.sv" > "$build/latency.log" 2>&1
