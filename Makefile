@@ -274,6 +274,7 @@ CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-
   repair-acquire-preamble repair-acquire-preamble-before repair-acquire-level repair-acquire-level-before \
   repair-acquire-settle repair-acquire-settle-before repair-acquire-fill repair-acquire-fill-before \
   repair-acquire-speed repair-acquire-speed-before repair-acquire-alternate repair-acquire-alternate-before \
+  mutant-phase-check \
   repair-deframer-loss repair-deframer-loss-before repair-buffer-finish repair-buffer-finish-before
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \
   equivalence equivalence-bad early scan-shift-placed \

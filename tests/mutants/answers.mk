@@ -1,6 +1,8 @@
 # SURVIVING MUTANTS OF THE RELEASE SIGN-OFF
-# Mutant 21 (a carry bit of pilot correlator 0) and mutant 91 (the reader's slot register
-# loaded at every edge) are proved with sby to change no output. The survivors of the second
+# Mutant 21 (a carry bit of pilot correlator 0) and mutant 92 (the reader's slot register
+# loaded at every edge, 91 before release 1.8) are proved with sby to change no output.
+# Mutants 91 and 99 of release 1.8, in the phase check, are answered by the acquisition
+# bench (mutant-phase-check, tests/repairs/acquire_speed.mk). The survivors of the second
 # draw on release 1.1 (--seed 2) are answered by the targets under SECOND DRAW and in the
 # answers_*.mk files; their numbers are those of that draw.
 MUTANT_ANSWERS_DIR ?= build/mutant_answers
@@ -8,7 +10,7 @@ MUTANT_ANSWERS_DIR ?= build/mutant_answers
 .PHONY: mutant-answers mutant-answers-bad mutant-pilot-carry mutant-pilot-carry-bad mutant-pilot-carry-full-scale
 .PHONY: mutant-reader-issue mutant-reader-issue-bad mutant-request-sync mutant-request-sync-bad
 .PHONY: mutant-answers-second-draw mutant-last-accepted-eco mutant-write-sync mutant-write-sync-bad
-mutant-answers: mutant-pilot-carry mutant-reader-issue mutant-answers-second-draw
+mutant-answers: mutant-pilot-carry mutant-reader-issue mutant-phase-check mutant-answers-second-draw
 mutant-answers-bad: mutant-pilot-carry-bad mutant-reader-issue-bad mutant-request-sync-bad mutant-write-sync-bad \
   mutant-deframer-word-last-bad
 mutant-answers-second-draw: mutant-request-sync mutant-write-sync mutant-answers-window mutant-answers-frontend \

@@ -10,10 +10,25 @@ ACQUIRE_SPEED_ENTRIES := $(call seeds,speed_steps,1,16) $(call seeds,speed_fast,
 # A reset released 60 to 660 bits into block 1's data. In reset_alternate tapes every data group
 # after D0 and its inserted bit carry on the alternation; reset_random_fill tapes have data bytes
 # of 0xAA or 0x55 alone and random inserted bits.
-ACQUIRE_ALTERNATE_ENTRIES := $(call seeds,reset_alternate,1,12) \
-  $(addsuffix :10000,$(call seeds,reset_alternate,1,6)) $(addsuffix :-10000,$(call seeds,reset_alternate,1,6)) \
-  $(call seeds,reset_random_fill,1,12) \
-  $(addsuffix :10000,$(call seeds,reset_random_fill,1,6)) $(addsuffix :-10000,$(call seeds,reset_random_fill,1,6))
+ACQUIRE_ALTERNATE_ENTRIES := $(call seeds,reset_alternate,1,60) \
+  $(addsuffix :10000,$(call seeds,reset_alternate,1,12)) $(addsuffix :-10000,$(call seeds,reset_alternate,1,12)) \
+  $(call seeds,reset_random_fill,1,60) \
+  $(addsuffix :10000,$(call seeds,reset_random_fill,1,12)) $(addsuffix :-10000,$(call seeds,reset_random_fill,1,12))
 
 $(eval $(call acquire_target,repair-acquire-speed,speed,$(ACQUIRE_SPEED_ENTRIES),every block of every track is stored with its data across steps of tape speed))
 $(eval $(call acquire_target,repair-acquire-alternate,alternate,$(ACQUIRE_ALTERNATE_ENTRIES),every block from the specification's figure on is stored with its data))
+
+# SURVIVING MUTANTS IN THE PHASE CHECK
+# The locked testbench's runs start every window after a head gap, so the phase check runs
+# only after the clk_smp reset of its reset_smp run, in a track that the run does not judge.
+# Mutants 91 and 99 of the sign-off draw (tests/mutants/phase_check_*.sed) are answered here:
+# the alternate entries must fail on each.
+.PHONY: mutant-phase-check
+mutant-phase-check: mutant-phase-check-zero_count mutant-phase-check-pending
+
+mutant-phase-check-%:
+	$(call acquire_undo,$(ACQUIRE_BUILD)/mutant_$*,tests/mutants/phase_check_$*.sed)
+	$(call acquire_cases,$(ACQUIRE_BUILD)/mutant_$*/run,$(ACQUIRE_BUILD)/mutant_$*/rtl,$(ACQUIRE_ALTERNATE_ENTRIES))
+	@if [ ! -s $(ACQUIRE_BUILD)/mutant_$*/run/failed ]; then \
+	  echo "FAIL $@: all $(words $(ACQUIRE_ALTERNATE_ENTRIES)) runs passed on the mutant"; exit 1; fi
+	@echo "PASS $@: $$(wc -l < $(ACQUIRE_BUILD)/mutant_$*/run/failed) of $(words $(ACQUIRE_ALTERNATE_ENTRIES)) runs fail on the mutant, as they must"
