@@ -72,8 +72,8 @@ reason = "status words are held until the acknowledgement, and the ring domain l
 
 # BASE LAYOUT KEPT
 # The ECO adds 32 scan flops and their four clock leaves to the clock tree, and removes
-# the 137 cells of the base layout's register read multiplexer cone and its repair
-# buffers, as the ECO run printed them (run 16).
+# the 112 cells of the base layout's register read multiplexer cone and its repair
+# buffers, as the ECO run printed them (run 17).
 [frozen]
 start = "build/gansu_rdc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -98,36 +98,32 @@ except = [
   "u_registers.u_sys_status.held[15]$_DFFE_PP0P_",
   "u_registers.u_sys_status.held[16]$_DFFE_PP0P_",
   "u_registers.u_sys_status.held[9]$_DFFE_PP0P_", "eco1_clock_leaf_0", "eco1_clock_leaf_1",
-  "eco1_clock_leaf_2", "eco1_clock_leaf_3", "_22295_", "_22301_", "_22304_", "_22305_",
-  "_22306_", "_22307_", "_22308_", "_22309_", "_22311_", "_22312_", "_22313_", "_22314_",
-  "_22317_", "_22318_", "_22319_", "_22320_", "_22322_", "_22323_", "_22324_", "_22325_",
-  "_22326_", "_22327_", "_22328_", "_22329_", "_22330_", "_22331_", "_22332_", "_22333_",
-  "_22334_", "_22335_", "_22340_", "_22342_", "_22343_", "_22346_", "_22347_", "_22348_",
-  "_22349_", "_22350_", "_22351_", "_22352_", "_22353_", "_22355_", "_22356_", "_22357_",
-  "_22358_", "_22359_", "_22360_", "_22361_", "_22362_", "_22363_", "_22364_", "_22365_",
-  "_22366_", "_22367_", "_22368_", "_22369_", "_22370_", "_22372_", "_22373_", "_22374_",
-  "_22375_", "_22376_", "_22377_", "_22378_", "_22379_", "_22380_", "_22382_", "_22383_",
-  "_22384_", "_22385_", "_22386_", "_22387_", "_22388_", "_22389_", "_22391_", "_22392_",
-  "_22394_", "_22395_", "_22396_", "_22397_", "_22398_", "_22400_", "antbuf7432", "antbuf7434",
-  "antbuf7436", "load_slew4677", "load_slew4678", "load_slew4697", "load_slew4698",
-  "load_slew4720", "load_slew4742", "load_slew4743", "load_slew4744", "load_slew4745",
-  "load_slew4748", "load_slew4750", "load_slew4751", "load_slew4752", "load_slew4753",
-  "load_slew4754", "load_slew6759", "load_slew6781", "rebuffer2053", "rebuffer2054",
-  "rebuffer2093", "rebuffer2094", "rebuffer2201", "rebuffer2202", "rebuffer2315",
-  "rebuffer2366", "rebuffer2367", "rebuffer2368", "rebuffer2424", "rebuffer2425",
-  "rebuffer2491", "rebuffer2493", "rebuffer2494", "rebuffer2495", "rebuffer2541",
-  "rebuffer2542", "rebuffer2543", "rebuffer3628", "rebuffer3650", "rebuffer3709",
-  "rebuffer3710", "rebuffer3711", "rebuffer3712", "rebuffer3713", "rebuffer3714",
-  "rebuffer3715", "rebuffer3716", "rebuffer3717", "rebuffer3718", "rebuffer3743",
-  "rebuffer3744", "rebuffer3745", "rebuffer3746",
+  "eco1_clock_leaf_2", "eco1_clock_leaf_3",
+  "_22453_", "_22556_", "_22560_", "_22561_", "_22564_", "_22565_", "_22567_", "_22568_",
+  "_22569_", "_22598_", "_22599_", "_22600_", "_22603_", "_22604_", "_22606_", "_22607_",
+  "_22609_", "_22610_", "_22611_", "_22612_", "_22613_", "_22614_", "_22615_", "_22616_",
+  "_22621_", "_22623_", "_22624_", "_22627_", "_22628_", "_22629_", "_22630_", "_22631_",
+  "_22632_", "_22633_", "_22636_", "_22637_", "_22638_", "_22639_", "_22640_", "_22641_",
+  "_22642_", "_22644_", "_22645_", "_22647_", "_22649_", "_22650_", "_22651_", "_22653_",
+  "_22654_", "_22655_", "_22658_", "_22659_", "_22660_", "_22662_", "_22663_", "_22664_",
+  "_22665_", "_22666_", "_22667_", "_22669_", "_22670_", "_22671_", "_22672_", "_22673_",
+  "_22675_", "_22676_", "_22677_", "_22678_", "_22679_", "_22681_", "antbuf7066",
+  "antbuf7068", "antbuf7070", "load_slew4747", "load_slew4748", "rebuffer2154",
+  "rebuffer2253", "rebuffer2425", "rebuffer2434", "rebuffer2435", "rebuffer2436",
+  "rebuffer2437", "rebuffer2489", "rebuffer2490", "rebuffer2491", "rebuffer2492",
+  "rebuffer2493", "rebuffer2524", "rebuffer2525", "rebuffer2526", "rebuffer2547",
+  "rebuffer2548", "rebuffer2550", "rebuffer2551", "rebuffer2552", "rebuffer2553",
+  "rebuffer3429", "rebuffer3430", "rebuffer3692", "rebuffer3693", "rebuffer3707",
+  "rebuffer3708", "rebuffer5499", "rebuffer5571", "remap5898", "remap5899", "remap5900",
+  "remap5901", "remap5902", "remap5903", "remap5948", "remap5949",
 ]
 reason = "release 1.1's function adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
 
 # ECO SIZE
-# On release 1.7's base layout the ECO run adds 326 cells in its patch (the copied cones,
-# 32 flops, four clock leaves, four scan enable cells and 76 repair buffers on new and
-# changed nets), three antenna diodes in routing and six repair cells on the routed
-# design, 335 in all (run 16). On release 1.6's it added 326 (run 15).
+# On release 1.8's base layout the ECO run adds 326 cells in its patch (the copied cones,
+# 32 flops, four clock leaves, four scan enable cells and repair buffers on new and
+# changed nets) and two on the routed design, 328 in all (run 17). The goal stays at
+# release 1.7's 335 (run 16); release 1.6's ECO added 326 (run 15).
 [[goal]]
 figure = "cells_added"
 max = 335
