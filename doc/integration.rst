@@ -412,6 +412,27 @@ function in one new layout in place of releases 1.3 to 1.5.
   and ``make lp-views`` build and read back each build's views, as for the
   earlier releases (see Hand-off views).
 
+Release 1.8
+===========
+
+Release 1.8 mends two faults of the timing loop in every line (the Gansu-RDC
+design review, rows 55 to 57): acquisition after a change of tape speed between
+tracks, and acquisition after a ``clk_smp`` reset in data whose coded bits
+alternate. Each line is laid out anew as in release 1.7 (run 17).
+
+* Footprint, ports, modes, supplies, the register map and the constraints are
+  unchanged, and every mask layer differs from release 1.7. The chip takes
+  the release 1.8 GDS and views whole.
+* The loop integrator now starts every track at zero, so the channel no longer
+  carries one track's tape speed into the next. After a ``clk_smp`` reset a
+  phase check runs until the first sync mark. What the ports show after a
+  reset is in the Gansu-RDC interface (First access after each reset), with the
+  loud tracks on which the figures are not met.
+* Scan: chains 0 to 5 hold 498 or 499 flops each in the base layout, the
+  nominal line and the fast grade, and 504 or 505 in the low-power build.
+  Chains 6 and 7 are as in release 1.7.
+* Clocks: the structure under Clocks and the settings of release 1.7 are kept.
+
 Release 1.7
 ===========
 
@@ -437,7 +458,7 @@ is laid out anew as in release 1.6 (run 16).
   macro rows (run 16). The other builds keep the structure under Clocks.
 
 Figures in the rest of these notes are those of the release that they name.
-The README gives each release 1.7 build's figures from run 16.
+The README gives each release 1.8 build's figures from run 17.
 
 Outline and orientation
 =======================
