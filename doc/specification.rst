@@ -239,16 +239,19 @@ leak counter zero) in two cases, whatever the enable bits are (the restore):
   bits does.
 
 The channel reads every block of a track at the levels that Number formats
-gives (0.875 to 2 times nominal), in any order of tracks. A nominal track (64
-counts) is read from the first block whose sync mark ends 1,100 bits or more
-after its read window opens, whatever came before, from silence to 255 counts.
-This settling time is that of the timing loop's sign-decision acquisition,
-the same as after reset. Both figures come from the acquisition benches of run
-16 at the ports of the RTL: 144 tapes of 1,152 tracks of four blocks with
-1,400-bit preambles, 0.5 counts rms of noise, the registers at their reset
-values, at nominal speed and 1% either way, and tapes at 0.9% below nominal
-speed with 1.1 counts rms. Tracks outside the range of levels on these tapes
-are not judged.
+gives (0.875 to 2 times nominal), in any order of tracks and at tape speeds
+that change between tracks within 1% either way. A nominal track (64 counts)
+is read from the first block whose sync mark ends 1,100 bits or more after its
+read window opens, whatever came before, from silence to 255 counts. This
+settling time is that of the timing loop's sign-decision acquisition, the same
+as after reset. The figures come from the acquisition benches of run 17 at the
+ports of the RTL: 136 tapes of tracks of four blocks with 1,400-bit preambles,
+0.5 counts rms of noise, the registers at their reset values, at nominal speed
+and 1% either way, and tapes at 0.9% below nominal speed with 1.1 counts rms,
+and 40 tapes of tracks of six blocks at 56 to 128 counts and 0 to 1.5 counts
+rms whose speed changes between tracks (slow and fast in turn, nominal and fast
+in turn, or drawn within 1% for each track). Tracks outside the range of levels
+on these tapes are not judged.
 
 
 Interpolator and timing loop
