@@ -63,13 +63,14 @@ proc layout_net {reference} {
       return $net
     }
     port {
-      # An input that release 1.0 buffers at its pin is taken after the buffer.
+      # An input that release 1.0 buffers at its pin is taken after the buffer, which the
+      # repair may have made a clock buffer (clkbuf_2 on sb_ready in release 1.8's base).
       set net [[$block findBTerm $name] getNet]
       if {$net eq "NULL"} { error "port $name has no net" }
       set iterms [$net getITerms]
       if {[llength $iterms] == 1} {
         set buffer [[lindex $iterms 0] getInst]
-        if {[string match *__buf_* [[$buffer getMaster] getName]]} { set net [[$buffer findITerm X] getNet] }
+        if {[regexp {__(clk)?buf_[0-9]+$} [[$buffer getMaster] getName]]} { set net [[$buffer findITerm X] getNet] }
       }
       return $net
     }
