@@ -31,6 +31,10 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 16   ed93ae2   sign-off     +0.924     0        +0.094     0         0      235,458
 16   30013e7   sign-off     +1.104     0        +0.136     0         0      239,600
 16   ed93ae2   sign-off     +1.756     0        +0.142     0         0      237,366
+17   9da80a7   sign-off     +1.468     0        +0.084     0         0      234,272
+17   96c604b   sign-off     +1.468     0        +0.083     0         0      235,378
+17   9da80a7   sign-off     +1.045     0        +0.146     0         0      241,916
+17   9da80a7   sign-off     +1.760     0        +0.140     0         0      241,254
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -91,6 +95,11 @@ run 15. The fast grade's row is from the same clone after its clock leaf fix,
 at ``30013e7``. Global routing found 110, 223 and 365 gcell edges over the
 adjusted capacity in the base layout, the fast grade and the low-power line,
 and the nominal line's ECO route 19, each with free tracks.
+
+Run 17 is release 1.8: two faults of the timing loop mended in every line, and
+each line laid out anew and signed off from a clean checkout of ``9da80a7``. Its
+rows are the base layout, the nominal line (its ECO fixed at ``96c604b`` and its
+steps run again in the working tree), the fast grade and the low-power line.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge

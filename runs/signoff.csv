@@ -1,32 +1,32 @@
 name,figure,value
 gansu_rdc,bench_cycles_per_block,1500
-gansu_rdc,cell_area_um2,292464
+gansu_rdc,cell_area_um2,293336
 gansu_rdc,core_area_um2,5.43857e+06
 gansu_rdc,die_area_um2,5.54058e+06
-gansu_rdc,excepted_endpoints,9318
+gansu_rdc,excepted_endpoints,9340
 gansu_rdc,exceptions,20
-gansu_rdc,hold_slack_ns,0.094828
+gansu_rdc,hold_slack_ns,0.084113
 gansu_rdc,max_delays_ns,120.465
 gansu_rdc,period_ns,11.947
-gansu_rdc,power_mw,72.2732
-gansu_rdc,setup_slack_ns,1.46212
-gansu_rdc,synth_cells,25496
-gansu_rdc,timed_endpoints,23413
-gansu_rdc,wire_length_um,1.68343e+06
+gansu_rdc,power_mw,72.4874
+gansu_rdc,setup_slack_ns,1.46845
+gansu_rdc,synth_cells,25672
+gansu_rdc,timed_endpoints,23479
+gansu_rdc,wire_length_um,1.67876e+06
 gansu_rdc_eco1,bench_cycles_per_block,1500
-gansu_rdc_eco1,cell_area_um2,294402
+gansu_rdc_eco1,cell_area_um2,295438
 gansu_rdc_eco1,core_area_um2,5.43857e+06
 gansu_rdc_eco1,die_area_um2,5.54058e+06
-gansu_rdc_eco1,excepted_endpoints,9446
+gansu_rdc_eco1,excepted_endpoints,9468
 gansu_rdc_eco1,exceptions,20
-gansu_rdc_eco1,hold_slack_ns,0.094313
+gansu_rdc_eco1,hold_slack_ns,0.083179
 gansu_rdc_eco1,max_delays_ns,120.465
 gansu_rdc_eco1,period_ns,11.947
-gansu_rdc_eco1,power_mw,72.4082
-gansu_rdc_eco1,setup_slack_ns,0.924155
-gansu_rdc_eco1,synth_cells,25773
-gansu_rdc_eco1,timed_endpoints,23605
-gansu_rdc_eco1,wire_length_um,1.72027e+06
+gansu_rdc_eco1,power_mw,72.6413
+gansu_rdc_eco1,setup_slack_ns,1.46845
+gansu_rdc_eco1,synth_cells,25714
+gansu_rdc_eco1,timed_endpoints,23671
+gansu_rdc_eco1,wire_length_um,1.71395e+06
 gansu_rdc_eco2,bench_cycles_per_block,1500
 gansu_rdc_eco2,cell_area_um2,302185
 gansu_rdc_eco2,core_area_um2,5.43857e+06
@@ -56,30 +56,30 @@ gansu_rdc_eco3,synth_cells,26031
 gansu_rdc_eco3,timed_endpoints,23329
 gansu_rdc_eco3,wire_length_um,1.74001e+06
 gansu_rdc_fast,bench_cycles_per_block,1500
-gansu_rdc_fast,cell_area_um2,309680
+gansu_rdc_fast,cell_area_um2,311655
 gansu_rdc_fast,core_area_um2,5.43857e+06
 gansu_rdc_fast,die_area_um2,5.54058e+06
-gansu_rdc_fast,excepted_endpoints,9446
+gansu_rdc_fast,excepted_endpoints,9468
 gansu_rdc_fast,exceptions,20
-gansu_rdc_fast,hold_slack_ns,0.135774
+gansu_rdc_fast,hold_slack_ns,0.145528
 gansu_rdc_fast,max_delays_ns,118.076
 gansu_rdc_fast,period_ns,9.558
-gansu_rdc_fast,power_mw,80.4051
-gansu_rdc_fast,setup_slack_ns,1.1041
-gansu_rdc_fast,synth_cells,26754
-gansu_rdc_fast,timed_endpoints,23605
-gansu_rdc_fast,wire_length_um,1.73112e+06
+gansu_rdc_fast,power_mw,80.4519
+gansu_rdc_fast,setup_slack_ns,1.04547
+gansu_rdc_fast,synth_cells,27228
+gansu_rdc_fast,timed_endpoints,23671
+gansu_rdc_fast,wire_length_um,1.73192e+06
 gansu_rdc_lp,bench_cycles_per_block,1500
-gansu_rdc_lp,cell_area_um2,308702
+gansu_rdc_lp,cell_area_um2,309541
 gansu_rdc_lp,core_area_um2,5.43857e+06
 gansu_rdc_lp,die_area_um2,5.54058e+06
-gansu_rdc_lp,excepted_endpoints,9540
+gansu_rdc_lp,excepted_endpoints,9562
 gansu_rdc_lp,exceptions,20
-gansu_rdc_lp,hold_slack_ns,0.141633
+gansu_rdc_lp,hold_slack_ns,0.13971
 gansu_rdc_lp,max_delays_ns,120.465
 gansu_rdc_lp,period_ns,11.947
-gansu_rdc_lp,power_mw,59.5738
-gansu_rdc_lp,setup_slack_ns,1.75589
-gansu_rdc_lp,synth_cells,26060
-gansu_rdc_lp,timed_endpoints,23887
-gansu_rdc_lp,wire_length_um,1.73787e+06
+gansu_rdc_lp,power_mw,59.0596
+gansu_rdc_lp,setup_slack_ns,1.75986
+gansu_rdc_lp,synth_cells,26428
+gansu_rdc_lp,timed_endpoints,23951
+gansu_rdc_lp,wire_length_um,1.76672e+06
