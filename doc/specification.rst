@@ -271,45 +271,64 @@ The timing loop is decision-directed:
   the ternary decisions have a stable false lock half a bit away, which the
   sign decisions do not. After a reset the window can open in mid-track, so
   the detector uses the ternary decisions from the start.
-* A lock detector judges windows of 64 strobes. A strobe is doubtful when
-  ``y`` lies within 64 of a slicer threshold (64 to 192 in magnitude) or 192
-  or more above its level (448 or more in magnitude). Samples between 192
-  and 448 are not doubtful, because G acquired on a clipped preamble tone
-  is up to about a fifth too high at the start of the data, where every
-  decision is still right. Two windows in a row with at most two doubtful
-  strobes set the lock, a window with more than 16 clears it, and a stop of
-  the front end clears it as well.
+* A lock detector judges windows of 64 strobes on three counts. A strobe is
+  doubtful when ``y`` lies within 64 of a slicer threshold (64 to 192 in
+  magnitude) or 192 or more above its level (448 or more in magnitude).
+  Samples between 192 and 448 are not doubtful, because G acquired on a
+  clipped preamble tone is up to about a fifth too high at the start of the
+  data, where every decision is still right. A sign clash is a nonzero
+  decision with the same sign as the last nonzero decision of its interleave
+  (two strobes back, or further over zero decisions). PR4 alternates the sign
+  of the nonzero values in each interleave, so right decisions never clash.
+  The third count is of zero decisions.
+* A window agrees when it has at most one clash. Two agreeing windows in a
+  row with at most two doubtful strobes each set the lock. A window with more
+  than three clashes clears it if the window before had more than three as
+  well or if more than 16 of its strobes are doubtful, and a stop of the front
+  end clears it too. Doubtful strobes alone do not clear the lock: on a loud
+  track the first window of data can hold 17 to 28 of them while gain and taps
+  settle, with every decision right, whereas random data half a bit off clashes
+  four to 14 times a window.
+* A window with more than 44 zero decisions is sparse. It has too few nonzero
+  decisions for clashes to show a loop that slips bits while it pulls in the
+  tape's frequency (blocks of 0x80 bytes give 50 to 57 zero decisions a
+  window), so there the doubtful strobes decide as well: a sparse window
+  agrees only with at most two doubtful strobes, and one with more than 16
+  clears the lock.
 * On the preamble tone the ternary decisions have a stable false lock half a
   bit off, in which zero and nonzero decisions alternate and every sample
-  sits at its level, so no strobe is doubtful. A window in which zero and
-  nonzero decisions alternate at all strobes but one is taken as that false
-  lock. It never sets the lock, and while the lock is clear and outside the
-  sign-decision phase it steps the NCO phase by one sample (half a bit) at
-  its end. This is what acquires a preamble when a ``clk_smp`` reset ends
-  inside it.
+  sits at its level, so no strobe is doubtful and none clashes. A window in
+  which zero and nonzero decisions alternate at all strobes but one is taken
+  as that false lock. It never sets the lock, and while the lock is clear and
+  outside the sign-decision phase it steps the NCO phase by one sample (half
+  a bit) at its end. This is what acquires a preamble when a ``clk_smp`` reset
+  ends inside it.
+* Outside the sign-decision phase, four windows in a row that do not agree,
+  with the lock clear, step the NCO phase by one sample as well, which moves
+  the loop off a hang-up. An agreeing window resets the count, so a loop whose
+  decisions are right is not stepped while gain and taps settle.
 * Coded bits that alternate give the same decisions in true lock, and half
-  a bit off they give a nonzero decision at every strobe with every sample at
-  its level, which is the tone in true lock. Data can alternate through a
-  whole block but its sync and ID (the code sets no rule on the data bytes or
-  on the inserted bits), so neither picture tells the phase. A locked loop
-  never takes the tone step, and after a ``clk_smp`` reset a phase check runs
-  until the phase is confirmed by the first sync mark or by a head gap (after
-  which sign decisions acquire the preamble). Half a bit off, the sync and ID
-  of a block are a stretch of doubtful strobes between windows of nonzero
-  decisions. A window with more than two doubtful strobes and 2 to 20 zero
-  decisions starts the check if the lock is set, if the window before had at
-  most one zero decision and at most 16 doubtful strobes, or if the check is
-  already running. The next window with at most one zero decision and at most
-  two doubtful strobes then steps the NCO by one sample and sets the lock,
-  unless a sync mark has come first. A window with more than 20 zero decisions
-  ends the check without a step. Such a window is data other than the two
-  pictures, in which a loud track or the loop's frequency acquisition can
-  leave a few doubtful strobes in true lock. The windows of a running check do not
-  count towards the four-window step below, and the window after any phase
-  step is not judged, since the step itself leaves doubtful strobes.
-* Outside the sign-decision phase, four windows in a row that neither keep
-  nor set the lock (more than two doubtful strobes with the lock clear) step
-  the NCO phase by one sample as well, which moves the loop off a hang-up.
+  a bit off they give a nonzero decision at nearly every strobe with every
+  sample at its level, which is the tone in true lock. Data can alternate
+  through a whole block but its sync and ID (the code sets no rule on the data
+  bytes or on the inserted bits), so neither picture tells the phase. A locked
+  loop never takes the tone step, and after a ``clk_smp`` reset a phase check
+  runs until the phase is confirmed by the first sync mark or by a head gap
+  (after which sign decisions acquire the preamble). Half a bit off, the sync
+  and ID of a block are a stretch of clashes or doubtful strobes among windows
+  of nonzero decisions. The check treats the data as alternating once a
+  window has had at most four zero decisions and at most 16 doubtful strobes,
+  or once the tone step has been taken. A window with more than three clashes,
+  or with more than two doubtful strobes and 2 to 20 zero decisions, starts the
+  check if the lock is set, if the data is taken as alternating or if the
+  check is already running. The next window with at most four zero decisions
+  and at most two doubtful strobes then steps the NCO by one sample and sets
+  the lock, unless a sync mark has come first. A window with more than 20 zero
+  decisions that agrees is data in true lock. It ends the check
+  without a step, and the data is no longer taken as alternating (a four-window
+  step ends that as well). The window after any phase step is not judged by
+  the check, since the step itself leaves doubtful strobes, and the running
+  check does not hold back the four-window step.
 * The PI loop filter has two stages. The proportional and integral gains are
   right shifts (``kp_shift``, ``ki_shift`` in ``LOOP_GAIN``). The integrator
   holds its value while the error is forced to zero and returns to zero with

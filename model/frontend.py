@@ -20,10 +20,12 @@ ACQUIRE_BITS = 1024
 
 # Lock detector: strobes per window, distance of a doubtful sample below its
 # level or towards zero, and above its level, doubtful strobes of a window that
-# sets the lock and of one that keeps it, windows in a row that neither keep
-# nor set it before a half-bit phase step, strobes of a window at which zero
-# and nonzero decisions may fail to alternate in a false lock on the tone, and
-# the most zero decisions of a window that the phase check after a reset judges
+# sets the lock and of a clashing window that clears it at once, windows in a row before a half-bit phase step, strobes of a window
+# at which zero and nonzero decisions may fail to alternate in a false lock on
+# the tone, the most zero decisions of a stretch that the phase check after a
+# reset judges, the most sign clashes of an agreeing window, the most of a
+# window that does not clash, and the most zero decisions of a window that shows
+# alternating data
 LOCK_WINDOW = 64
 DOUBT_LEVEL = 64
 ABOVE_LEVEL = 192
@@ -32,6 +34,10 @@ UNLOCK_LIMIT = 16
 STEP_WINDOWS = 4
 TONE_LIMIT = 1
 CHECK_ZEROS = 20
+AGREE_LIMIT = 1
+CLASH_LIMIT = 3
+NEAR_ZEROS = 4
+SPARSE_ZEROS = 44
 
 # Extra delay-line positions that line delay_line up with bit_y
 LMS_ALIGN = 13
@@ -211,10 +217,14 @@ class FrontEnd:
         self.bad_windows = 0
         self.phase_step = 0
         self.zero_count = 0
-        self.last_nonzero = 0
+        self.alternation_seen = 0
         self.phase_confirmed = 0
         self.check_pending = 0
         self.step_settling = 0
+        self.sign_older = 0
+        self.sign_newer = 0
+        self.clash_count = 0
+        self.last_clashes = 0
 
     def group_count(self):
         return (self.taps_count - 1 + 3) // 4
@@ -299,30 +309,47 @@ class FrontEnd:
             self.window_good = 0
             self.bad_windows = 0
             self.zero_count = 0
-            self.last_nonzero = 0
+            self.alternation_seen = 0
             self.phase_confirmed = 1
             self.check_pending = 0
             self.step_settling = 0
+            self.sign_older = 0
+            self.sign_newer = 0
+            self.clash_count = 0
+            self.last_clashes = 0
         elif bit:
             doubts = self.doubt_count + doubtful(self.bit_decision, self.bit_residual)
             zero = 1 if self.bit_decision == 0 else 0
             repeats = self.repeat_count + (zero == self.last_zero)
             zeros = self.zero_count + zero
+            clash = 1 if self.bit_decision != 0 and self.bit_decision == self.sign_older else 0
+            clashes = self.clash_count + clash
             self.last_zero = zero
+            self.sign_older, self.sign_newer = (self.sign_newer,
+                                                self.bit_decision if self.bit_decision else self.sign_older)
             if self.lock_strobes == LOCK_WINDOW - 1:
                 tone = repeats <= TONE_LIMIT
-                bad = doubts > UNLOCK_LIMIT
-                good = doubts <= LOCK_LIMIT and not tone
-                nonzero = zeros <= TONE_LIMIT and doubts <= UNLOCK_LIMIT
-                clean = zeros <= TONE_LIMIT and doubts <= LOCK_LIMIT
-                stretch = TONE_LIMIT < zeros <= CHECK_ZEROS and doubts > LOCK_LIMIT
+                sparse = zeros > SPARSE_ZEROS
+                agrees = clashes <= AGREE_LIMIT and (not sparse or doubts <= LOCK_LIMIT)
+                clashing = clashes > CLASH_LIMIT
+                bad = (clashing and (self.last_clashes or doubts > UNLOCK_LIMIT)) or (sparse and doubts > UNLOCK_LIMIT)
+                good = agrees and doubts <= LOCK_LIMIT and not tone
+                nonzero = zeros <= NEAR_ZEROS and doubts <= UNLOCK_LIMIT
+                data = zeros > CHECK_ZEROS and agrees
+                clean = zeros <= NEAR_ZEROS and doubts <= LOCK_LIMIT
+                stretch = clashing or (TONE_LIMIT < zeros <= CHECK_ZEROS and doubts > LOCK_LIMIT)
                 was_locked = self.locked
                 failed = (stretch and not settling
-                          and (was_locked or self.last_nonzero or self.check_pending))
+                          and (was_locked or self.alternation_seen or self.check_pending))
                 check_step = not confirmed and self.check_pending and clean and not sync_mark
-                pending = failed or (self.check_pending and zeros <= CHECK_ZEROS and not clean)
+                pending = failed or (self.check_pending and not clean and not data)
                 self.check_pending = 1 if pending and not confirmed else 0
-                self.last_nonzero = 1 if nonzero else 0
+                if settling:
+                    alternation = self.alternation_seen
+                else:
+                    alternation = nonzero or (self.alternation_seen and not data)
+                self.alternation_seen = 1 if alternation else 0
+                self.last_clashes = 1 if clashing else 0
                 self.step_settling = 0
                 if self.locked:
                     self.locked = 0 if bad else 1
@@ -336,21 +363,24 @@ class FrontEnd:
                 elif tone and not was_locked and not acquiring:
                     self.bad_windows = 0
                     self.phase_step = 1
-                elif self.locked or acquiring or doubts <= LOCK_LIMIT or (failed and not confirmed):
+                    self.alternation_seen = 1
+                elif self.locked or acquiring or agrees:
                     self.bad_windows = 0
                 elif self.bad_windows == STEP_WINDOWS - 1:
                     self.bad_windows = 0
                     self.phase_step = 1
-                    self.last_nonzero = 0
+                    self.alternation_seen = 0
                 else:
                     self.bad_windows += 1
                 self.doubt_count = 0
                 self.repeat_count = 0
                 self.zero_count = 0
+                self.clash_count = 0
             else:
                 self.doubt_count = doubts
                 self.repeat_count = repeats
                 self.zero_count = zeros
+                self.clash_count = clashes
             self.lock_strobes = (self.lock_strobes + 1) % LOCK_WINDOW
         self.strobe_delayed = self.strobe
         self.strobe = strobe_next

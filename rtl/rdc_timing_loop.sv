@@ -67,32 +67,42 @@ module rdc_timing_loop (
   end
 
   // LOCK DETECTOR
-  // A strobe is doubtful when its sample lies within 64 of a slicer threshold
-  // or 192 or more beyond its level. A sample well above its level is not
-  // doubtful, since gain set on a clipped preamble leaves the data that high
-  // with every decision right. Two windows of 64 strobes in a row with at most
-  // two doubtful strobes each set the lock, and a window with more than 16
-  // clears it.
+  // Windows of 64 strobes are judged on doubtful strobes, zero decisions and
+  // sign clashes. A strobe is doubtful when its sample lies within 64 of a
+  // slicer threshold or 192 or more beyond its level. A clash is a nonzero
+  // decision with the sign of the last nonzero decision two strobes back, which
+  // PR4 never gives. Right decisions do not clash even while gain and taps are
+  // still settling on loud data and leave 17 to 28 doubtful strobes, whereas
+  // random data half a bit off clashes four or more times a window. A window
+  // with at most one clash agrees. Two agreeing windows in a row with at most
+  // two doubtful strobes set the lock. A window with more than three clashes
+  // clears it when the window before clashed as well or when more than 16 of its
+  // strobes are doubtful. A window of more than 44 zero decisions has too few
+  // nonzero ones for clashes to show a loop slipping bits during frequency
+  // pull-in, so there at most two doubtful strobes are needed to agree, and more
+  // than 16 clear the lock.
   // On the preamble tone the ternary decisions can settle half a bit off, with
   // every other decision zero and every sample at its level. A window in which
   // zero and nonzero decisions alternate at all strobes but one is that false
   // lock. It never sets the lock, and while the lock is clear and outside the
   // sign-decision phase it steps the NCO by half a bit at once. Four windows in
-  // a row that neither keep nor set the lock step it as well, to leave a hang-up.
+  // a row that do not agree, with the lock clear, step it as well, to leave a
+  // hang-up.
   // Coded bits that alternate give the tone's false-lock picture in true lock,
-  // and half a bit off every decision is nonzero, as on the tone in true lock.
-  // After a reset the phase is therefore checked until the first sync mark (a
-  // head gap also confirms it, since sign decisions acquire the next preamble).
-  // Half a bit off, the sync and ID of each block are a short stretch of
-  // doubtful strobes between windows of nonzero decisions. A window with more
-  // than two doubtful strobes and 2 to 20 zero decisions, with the lock set or
-  // after a window of nonzero decisions, starts the check. The next window with
-  // every decision but one nonzero and at most two doubtful strobes then steps
-  // the NCO by half a bit and sets the lock, unless a sync mark has confirmed
-  // the phase. A window with more than 20 zero decisions (data, not the tone's
-  // pictures) ends the check, since loud tracks and frequency acquisition leave
-  // a few doubtful strobes in true lock too. The window after any phase step is
-  // not judged, because the step itself leaves doubtful strobes.
+  // and half a bit off nearly every decision is nonzero, as on the tone in true
+  // lock. After a reset the phase is therefore checked until the first sync mark
+  // (a head gap also confirms it, since sign decisions acquire the next
+  // preamble). Half a bit off, the sync and ID of each block are a short stretch
+  // of clashes or doubtful strobes among windows of nonzero decisions. A window
+  // with more than three clashes, or with more than two doubtful strobes and 2
+  // to 20 zero decisions, starts the check if the lock is set, if the check runs
+  // or once a window of at most four zero decisions or the tone step has shown
+  // alternating data. The next window with at most four zero decisions and at
+  // most two doubtful strobes then steps the NCO by half a bit and sets the
+  // lock, unless a sync mark has confirmed the phase. An agreeing window of more
+  // than 20 zero decisions is data in true lock, so it ends the check and the
+  // alternating context. The window after any phase step is not judged, because
+  // the step itself leaves doubtful strobes.
   localparam int                LOCK_WINDOW  = 64;
   localparam logic signed [9:0] DOUBT_LEVEL  = 10'sd64;
   localparam logic signed [9:0] ABOVE_LEVEL  = 10'sd192;
@@ -100,6 +110,10 @@ module rdc_timing_loop (
   localparam int                UNLOCK_LIMIT = 16;
   localparam int                TONE_LIMIT   = 1;
   localparam int                CHECK_ZEROS  = 20;
+  localparam int                AGREE_LIMIT  = 1;
+  localparam int                CLASH_LIMIT  = 3;
+  localparam int                NEAR_ZEROS   = 4;
+  localparam int                SPARSE_ZEROS = 44;
 
   logic       doubtful;
   logic [5:0] lock_strobes;
@@ -117,15 +131,26 @@ module rdc_timing_loop (
   logic       phase_step;
   logic [6:0] zero_count;
   logic [6:0] zeros;
-  logic       window_nonzero;
+  logic       window_few_zeros;
   logic       window_clean;
+  logic       window_data;
   logic       window_stretch;
-  logic       last_nonzero;
+  logic       alternation_seen;
+  logic       alternation_next;
   logic       phase_confirmed;
   logic       check_failed;
   logic       check_pending;
   logic       check_step;
   logic       step_settling;
+  logic       clash;
+  logic [6:0] clash_count;
+  logic [6:0] clashes;
+  logic       window_sparse;
+  logic       window_agrees;
+  logic       window_clashes;
+  logic       last_clashes;
+  logic signed [1:0] sign_older;  // last nonzero decision of this strobe's interleave
+  logic signed [1:0] sign_newer;
 
   always_comb begin
     case (bit_decision)
@@ -135,19 +160,28 @@ module rdc_timing_loop (
     endcase
   end
 
+  assign clash = bit_decision != 2'sd0 && bit_decision == sign_older;
+
   assign doubts      = doubt_count + 7'(doubtful);
+  assign clashes     = clash_count + 7'(clash);
   assign repeats     = repeat_count + 7'((bit_decision == 2'sd0) == last_zero);
   assign window_last = lock_strobes == 6'(LOCK_WINDOW - 1);
-  assign window_bad  = doubts > 7'(UNLOCK_LIMIT);
+  assign window_bad  = window_clashes && (last_clashes || doubts > 7'(UNLOCK_LIMIT)) || window_sparse && doubts > 7'(UNLOCK_LIMIT);
   assign window_tone = repeats <= 7'(TONE_LIMIT);
-  assign locked_next = locked ? ~window_bad : doubts <= 7'(LOCK_LIMIT) && !window_tone && window_good;
+  assign locked_next = locked ? ~window_bad : window_agrees && doubts <= 7'(LOCK_LIMIT) && !window_tone && window_good;
 
-  assign zeros          = zero_count + 7'(bit_decision == 2'sd0);
-  assign window_nonzero = zeros <= 7'(TONE_LIMIT) && doubts <= 7'(UNLOCK_LIMIT);
-  assign window_clean   = zeros <= 7'(TONE_LIMIT) && doubts <= 7'(LOCK_LIMIT);
-  assign window_stretch = zeros > 7'(TONE_LIMIT) && zeros <= 7'(CHECK_ZEROS) && doubts > 7'(LOCK_LIMIT);
-  assign check_failed   = window_stretch && !step_settling && (locked || last_nonzero || check_pending);
-  assign check_step     = !phase_confirmed && check_pending && window_clean && !sync_mark;
+  assign window_sparse  = zeros > 7'(SPARSE_ZEROS);
+  assign window_agrees  = clashes <= 7'(AGREE_LIMIT) && (!window_sparse || doubts <= 7'(LOCK_LIMIT));
+  assign window_clashes = clashes > 7'(CLASH_LIMIT);
+
+  assign zeros            = zero_count + 7'(bit_decision == 2'sd0);
+  assign window_few_zeros = zeros <= 7'(NEAR_ZEROS) && doubts <= 7'(UNLOCK_LIMIT);
+  assign window_data      = zeros > 7'(CHECK_ZEROS) && window_agrees;
+  assign window_clean     = zeros <= 7'(NEAR_ZEROS) && doubts <= 7'(LOCK_LIMIT);
+  assign window_stretch   = window_clashes || zeros > 7'(TONE_LIMIT) && zeros <= 7'(CHECK_ZEROS) && doubts > 7'(LOCK_LIMIT);
+  assign alternation_next = step_settling ? alternation_seen : window_few_zeros || alternation_seen && !window_data;
+  assign check_failed     = window_stretch && !step_settling && (locked || alternation_seen || check_pending);
+  assign check_step       = !phase_confirmed && check_pending && window_clean && !sync_mark;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,11 +193,15 @@ module rdc_timing_loop (
       locked       <= 1'b0;
       bad_windows  <= '0;
       phase_step   <= 1'b0;
-      zero_count      <= '0;
-      last_nonzero    <= 1'b0;
-      phase_confirmed <= 1'b0;
-      check_pending   <= 1'b0;
-      step_settling   <= 1'b0;
+      zero_count       <= '0;
+      alternation_seen <= 1'b0;
+      phase_confirmed  <= 1'b0;
+      check_pending    <= 1'b0;
+      step_settling    <= 1'b0;
+      sign_older       <= '0;
+      sign_newer       <= '0;
+      clash_count      <= '0;
+      last_clashes     <= 1'b0;
     end else begin
       phase_step <= 1'b0;
       if (sync_mark)
@@ -171,48 +209,58 @@ module rdc_timing_loop (
       if (phase_step)
         step_settling <= 1'b1;
       if (stopped) begin
-        lock_strobes <= '0;
-        doubt_count  <= '0;
-        last_zero    <= 1'b0;
-        repeat_count <= '0;
-        window_good  <= 1'b0;
-        locked       <= 1'b0;
-        bad_windows  <= '0;
-        zero_count      <= '0;
-        last_nonzero    <= 1'b0;
-        phase_confirmed <= 1'b1;
-        check_pending   <= 1'b0;
-        step_settling   <= 1'b0;
+        lock_strobes     <= '0;
+        doubt_count      <= '0;
+        last_zero        <= 1'b0;
+        repeat_count     <= '0;
+        window_good      <= 1'b0;
+        locked           <= 1'b0;
+        bad_windows      <= '0;
+        zero_count       <= '0;
+        alternation_seen <= 1'b0;
+        phase_confirmed  <= 1'b1;
+        check_pending    <= 1'b0;
+        step_settling    <= 1'b0;
+        sign_older       <= '0;
+        sign_newer       <= '0;
+        clash_count      <= '0;
+        last_clashes     <= 1'b0;
       end else if (strobe) begin
         lock_strobes <= lock_strobes + 6'd1;
         last_zero    <= bit_decision == 2'sd0;
+        sign_older   <= sign_newer;
+        sign_newer   <= bit_decision != 2'sd0 ? bit_decision : sign_older;
         if (window_last) begin
-          doubt_count   <= '0;
-          repeat_count  <= '0;
-          zero_count    <= '0;
-          window_good   <= doubts <= 7'(LOCK_LIMIT) && !window_tone;
-          last_nonzero  <= window_nonzero;
-          check_pending <= !phase_confirmed && (check_failed || check_pending && zeros <= 7'(CHECK_ZEROS) && !window_clean);
-          step_settling <= 1'b0;
-          locked        <= locked_next;
+          doubt_count      <= '0;
+          repeat_count     <= '0;
+          zero_count       <= '0;
+          clash_count      <= '0;
+          last_clashes     <= window_clashes;
+          window_good      <= window_agrees && doubts <= 7'(LOCK_LIMIT) && !window_tone;
+          alternation_seen <= alternation_next;
+          check_pending    <= !phase_confirmed && (check_failed || check_pending && !window_clean && !window_data);
+          step_settling    <= 1'b0;
+          locked           <= locked_next;
           if (check_step) begin
             locked      <= 1'b1;
             bad_windows <= '0;
             phase_step  <= 1'b1;
           end else if (window_tone && !locked && !acquiring) begin
-            bad_windows <= '0;
-            phase_step  <= 1'b1;
-          end else if (locked_next || acquiring || doubts <= 7'(LOCK_LIMIT) || check_failed && !phase_confirmed) begin
+            bad_windows      <= '0;
+            phase_step       <= 1'b1;
+            alternation_seen <= 1'b1;
+          end else if (locked_next || acquiring || window_agrees) begin
             bad_windows <= '0;
           end else begin
-            bad_windows  <= bad_windows + 2'd1;
-            phase_step   <= &bad_windows;
-            last_nonzero <= window_nonzero && !(&bad_windows);
+            bad_windows      <= bad_windows + 2'd1;
+            phase_step       <= &bad_windows;
+            alternation_seen <= alternation_next && !(&bad_windows);
           end
         end else begin
           doubt_count  <= doubts;
           repeat_count <= repeats;
           zero_count   <= zeros;
+          clash_count  <= clashes;
         end
       end
     end

@@ -18,6 +18,10 @@
 #define STEP_WINDOWS 4
 #define TONE_LIMIT 1
 #define CHECK_ZEROS 20
+#define AGREE_LIMIT 1
+#define CLASH_LIMIT 3
+#define NEAR_ZEROS 4
+#define SPARSE_ZEROS 44
 #define LOSS_RUN 32
 #define RESTORE_STROBES 512
 #define ISSUE_LOG 8192
@@ -51,7 +55,8 @@ typedef struct {
   int64_t prop, integ_step, filter_valid, integ, control, control_valid;
   int64_t tau, issue, mu, strobe, strobe_delayed, started, acquire_count, restart;
   int64_t lock_strobes, doubt_count, last_zero, repeat_count, locked, window_good, bad_windows, phase_step;
-  int64_t zero_count, last_nonzero, phase_confirmed, check_pending, step_settling;
+  int64_t zero_count, alternation_seen, phase_confirmed, check_pending, step_settling;
+  int64_t sign_older, sign_newer, clash_count, last_clashes;
 
   /* detector loss count, and strobes of loss in an open window */
   int64_t zero_run, lost_count;
@@ -402,29 +407,43 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
     s->window_good = 0;
     s->bad_windows = 0;
     s->zero_count = 0;
-    s->last_nonzero = 0;
+    s->alternation_seen = 0;
     s->phase_confirmed = 1;
     s->check_pending = 0;
     s->step_settling = 0;
+    s->sign_older = 0;
+    s->sign_newer = 0;
+    s->clash_count = 0;
+    s->last_clashes = 0;
   } else if (bit) {
     int64_t doubts = s->doubt_count + doubtful(s->bit_decision, s->bit_residual);
     int64_t zero = s->bit_decision == 0;
     int64_t repeats = s->repeat_count + (zero == s->last_zero);
     int64_t zeros = s->zero_count + zero;
+    int64_t clashes = s->clash_count + (s->bit_decision != 0 && s->bit_decision == s->sign_older);
+    int64_t older = s->sign_older;
     s->last_zero = zero;
+    s->sign_older = s->sign_newer;
+    s->sign_newer = s->bit_decision != 0 ? s->bit_decision : older;
     if (s->lock_strobes == LOCK_WINDOW - 1) {
       int64_t tone = repeats <= TONE_LIMIT;
-      int64_t bad = doubts > UNLOCK_LIMIT;
-      int64_t good = doubts <= LOCK_LIMIT && !tone;
-      int64_t nonzero = zeros <= TONE_LIMIT && doubts <= UNLOCK_LIMIT;
-      int64_t clean = zeros <= TONE_LIMIT && doubts <= LOCK_LIMIT;
-      int64_t stretch = zeros > TONE_LIMIT && zeros <= CHECK_ZEROS && doubts > LOCK_LIMIT;
+      int64_t sparse = zeros > SPARSE_ZEROS;
+      int64_t agrees = clashes <= AGREE_LIMIT && (!sparse || doubts <= LOCK_LIMIT);
+      int64_t clashing = clashes > CLASH_LIMIT;
+      int64_t bad = (clashing && (s->last_clashes || doubts > UNLOCK_LIMIT)) || (sparse && doubts > UNLOCK_LIMIT);
+      int64_t good = agrees && doubts <= LOCK_LIMIT && !tone;
+      int64_t nonzero = zeros <= NEAR_ZEROS && doubts <= UNLOCK_LIMIT;
+      int64_t data = zeros > CHECK_ZEROS && agrees;
+      int64_t clean = zeros <= NEAR_ZEROS && doubts <= LOCK_LIMIT;
+      int64_t stretch = clashing || (zeros > TONE_LIMIT && zeros <= CHECK_ZEROS && doubts > LOCK_LIMIT);
       int64_t was_locked = s->locked;
-      int64_t failed = stretch && !settling && (was_locked || s->last_nonzero || s->check_pending);
+      int64_t failed = stretch && !settling && (was_locked || s->alternation_seen || s->check_pending);
       int64_t check_step = !confirmed && s->check_pending && clean;
-      int64_t pending = failed || (s->check_pending && zeros <= CHECK_ZEROS && !clean);
+      int64_t pending = failed || (s->check_pending && !clean && !data);
       s->check_pending = pending && !confirmed;
-      s->last_nonzero = nonzero;
+      s->alternation_seen = settling ? s->alternation_seen
+                                     : nonzero || (s->alternation_seen && !data);
+      s->last_clashes = clashing;
       s->step_settling = 0;
       s->locked = s->locked ? !bad : good && s->window_good;
       s->window_good = good;
@@ -435,22 +454,25 @@ static int64_t step(front_state *s, int64_t adc, int64_t gap)
       } else if (tone && !was_locked && !acquiring) {
         s->bad_windows = 0;
         s->phase_step = 1;
-      } else if (s->locked || acquiring || doubts <= LOCK_LIMIT || (failed && !confirmed)) {
+        s->alternation_seen = 1;
+      } else if (s->locked || acquiring || agrees) {
         s->bad_windows = 0;
       } else if (s->bad_windows == STEP_WINDOWS - 1) {
         s->bad_windows = 0;
         s->phase_step = 1;
-        s->last_nonzero = 0;
+        s->alternation_seen = 0;
       } else {
         s->bad_windows++;
       }
       s->doubt_count = 0;
       s->repeat_count = 0;
       s->zero_count = 0;
+      s->clash_count = 0;
     } else {
       s->doubt_count = doubts;
       s->repeat_count = repeats;
       s->zero_count = zeros;
+      s->clash_count = clashes;
     }
     s->lock_strobes = (s->lock_strobes + 1) % LOCK_WINDOW;
   }
