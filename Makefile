@@ -39,6 +39,7 @@ include tests/repairs/acquire_level.mk
 include tests/repairs/acquire_gap.mk
 include tests/repairs/acquire_fill.mk
 include tests/repairs/acquire_speed.mk
+include tests/repairs/acquire_lock.mk
 include tests/repairs/gain_restore.mk
 
 TIME := /usr/bin/time -f '%e s, %M KB'
@@ -274,6 +275,7 @@ CI_BENCH_STEPS := function unit eco-function fast-function lp-function lp-cases-
   repair-acquire-preamble repair-acquire-preamble-before repair-acquire-level repair-acquire-level-before \
   repair-acquire-settle repair-acquire-settle-before repair-acquire-fill repair-acquire-fill-before \
   repair-acquire-speed repair-acquire-speed-before repair-acquire-alternate repair-acquire-alternate-before \
+  repair-acquire-loud repair-acquire-loud-before repair-acquire-phase repair-acquire-phase-before \
   mutant-phase-check \
   repair-deframer-loss repair-deframer-loss-before repair-buffer-finish repair-buffer-finish-before
 CI_LAYOUT_STEPS := four-state four-state-bad place check-floorplan check-floorplan-bad check-floorplan-bad-die \

@@ -415,7 +415,237 @@ def speed_pairs_case(seed, speed_ppm):
     return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, note
 
 
-CASES = {"speed_steps": speed_steps_case, "speed_pairs": speed_pairs_case, "speed_fast": speed_fast_case, "speed_drawn": speed_drawn_case,
+def loud_tracks(tape, rng, plan, first_number):
+    """Tracks of random blocks, each given as (level, speed in ppm, noise in counts rms, blocks,
+    preamble bits), with gaps of 3,000 to 7,000 samples."""
+    tracks = []
+    notes = []
+    for index, (level, speed_ppm, noise, blocks, preamble) in enumerate(plan):
+        number = first_number + index
+        tape.speed = speed_ppm * 1e-6
+        tape.noise = noise / tape_format.ADC_SCALE
+        record = tape.add_track(number, [tape.random_block(slot, number) for slot in range(blocks)],
+                                preamble=preamble, trailer=LEVEL_TRAILER, scale=level / NOMINAL)
+        tape.add_gap(int(rng.integers(3000, 7001)))
+        tracks.append(track_slots(record, lambda entry: (STORED, entry.sync_cycle)))
+        notes.append(f"{level:.1f}/{speed_ppm:+d}/{noise:.2f}/{preamble}")
+    return tracks, "tracks at level/ppm/noise/preamble " + " ".join(notes)
+
+
+def loud_nominal_case(seed, speed_ppm):
+    """Twelve tracks at nominal speed and 0.5 counts rms, every other one at 96 to 128 counts
+    after one drawn from 56 to 128, of four to eight blocks with preambles of 1,400 to 2,200
+    bits. Seeds 1 and 2 start with the named pairs: +122.8 counts with a 1,976-bit preamble
+    after +128, and +124.2 counts after 64."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    tape.add_gap(64)
+    plan = []
+    for index in range(12):
+        level = float(rng.uniform(96.0, LEVEL_HIGH)) if index % 2 else float(rng.uniform(LEVEL_LOW, LEVEL_HIGH))
+        plan.append((level, 0, 0.5, int(rng.integers(4, 9)), int(rng.integers(1400, 2201))))
+    if seed == 1:
+        plan[0:2] = [(128.0, 0, 0.5, 6, 1600), (122.8, 0, 0.5, 6, 1976)]
+    if seed == 2:
+        plan[0:2] = [(64.0, 0, 0.5, 6, 1600), (124.2, 0, 0.5, 6, 1600)]
+    tracks, note = loud_tracks(tape, rng, plan, 140)
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, note
+
+
+def loud_edge_case(seed, speed_ppm):
+    """Twelve tracks at nominal speed and 0.5 counts rms, every other one at 118 to 128 counts
+    after one at 64 or 128, with preambles of 1,400 + 64 n + SEED % 64 bits, so that each tape
+    puts the first data window's end at its own distance before block 0's sync pattern."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    tape.add_gap(64)
+    plan = []
+    for index in range(12):
+        level = float(rng.uniform(118.0, LEVEL_HIGH)) if index % 2 else float(rng.choice([64.0, 128.0]))
+        preamble = 1400 + 64 * int(rng.integers(0, 12)) + seed % 64
+        plan.append((level, speed_ppm, 0.5, int(rng.integers(4, 9)), preamble))
+    tracks, note = loud_tracks(tape, rng, plan, 180)
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, note
+
+
+def loud_offset_case(seed, speed_ppm):
+    """Twelve tracks of six blocks on a tape 0.5% to 1% slow or fast throughout, at 56 to 128
+    counts and 0.5 to 1.1 counts rms."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    tape.add_gap(64)
+    speed = int(rng.integers(5000, 10001)) * (1 if seed % 2 else -1)
+    plan = [(float(rng.uniform(LEVEL_LOW, LEVEL_HIGH)), speed, float(rng.uniform(0.5, 1.1)), 6, LEVEL_PREAMBLE)
+            for _ in range(12)]
+    tracks, note = loud_tracks(tape, rng, plan, 160)
+    return tape, [0, 0, FIGURE_BITS, len(tracks)], tracks, note
+
+
+def reset_loud_case(seed, speed_ppm):
+    """A clk_smp reset asserted anywhere in the data of the first four blocks of an eight-block
+    track at 96 to 128 counts and 0.5 counts rms, then a whole track at the same speed. The
+    tape's speed is nominal (PPM 0) or drawn within PPM either way."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    if speed_ppm:
+        tape.speed = int(rng.integers(-abs(speed_ppm), abs(speed_ppm) + 1)) * 1e-6
+    tape.add_gap(64)
+    level = float(rng.uniform(96.0, LEVEL_HIGH))
+    records = []
+    for number in (76, 77):
+        blocks = [tape.random_block(slot, number) for slot in range(8)]
+        records.append(tape.add_track(number, blocks, preamble=int(rng.integers(1400, 2201)), trailer=LEVEL_TRAILER,
+                                      scale=level / NOMINAL))
+        tape.add_gap(int(rng.integers(3000, 7001)))
+    cut, last = records
+
+    block = int(rng.integers(0, 4))
+    into = int(rng.integers(DATA_START_BIT, tape_format.CODED_BITS))
+    width = float(rng.uniform(200.0, 600.0))
+    fall = cut.bit_cycle(cut.blocks[block].first_bit + into, tape.speed)
+    release = fall + math.ceil(width / SMP_PERIOD)
+    plan = [fall, round(width), FIGURE_OFFSET_BITS if speed_ppm else FIGURE_BITS, 2]
+    tracks = [track_slots(cut, lambda entry: (AFTER_RESET, entry.sync_cycle) if entry.sync_cycle > release else None),
+              track_slots(last, lambda entry: (STORED, entry.sync_cycle))]
+    note = (f"8 blocks at {level:.1f} counts and {tape.speed * 1e6:+.0f} ppm, reset asserted {into} bits into "
+            f"block {block}, low for {width:.0f} ns")
+    return tape, plan, tracks, note
+
+
+def reset_phase_case(seed, speed_ppm, loud=False):
+    """A clk_smp reset asserted 60 to 660 bits after the first bit of block 1 of eight-block
+    tracks without noise, at 64 counts or at 96 to 128. Odd seeds alternate the data groups and
+    their inserted bits, even seeds fill the data bytes with 0xAA or 0x55 and draw the inserted
+    bits. The tape's speed is nominal (PPM 0) or drawn within PPM either way."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed, noise_counts=0.0)
+    if speed_ppm:
+        tape.speed = int(rng.integers(-abs(speed_ppm), abs(speed_ppm) + 1)) * 1e-6
+    level = float(rng.uniform(96.0, LEVEL_HIGH)) if loud else float(NOMINAL)
+    tape.add_gap(64)
+    if seed % 2 == 0:
+        fill = 0xAA if seed % 4 else 0x55
+        picks = iter(rng.integers(0, 2, 100000))
+
+        def make_block(slot, track):
+            return filled_block(tape, slot, track, fill)
+
+        def inserted(group, last):
+            return int(next(picks))
+    else:
+        fill = None
+        inserted = continue_alternation
+
+        def make_block(slot, track):
+            return alternating_block(tape, slot, track)
+    records = []
+    for number in (78, 79):
+        blocks = [make_block(slot, number) for slot in range(8)]
+        records.append(tape.add_track(number, blocks, preamble=1400, trailer=80, inserted=inserted,
+                                      scale=level / NOMINAL))
+        tape.add_gap(7000)
+    tape.add_gap(1024)
+    cut, last = records
+
+    into = int(rng.integers(60, 661))
+    width = float(rng.uniform(200.0, 600.0))
+    fall = cut.bit_cycle(cut.blocks[1].first_bit + into, tape.speed)
+    release = fall + math.ceil(width / SMP_PERIOD)
+    plan = [fall, round(width), FIGURE_OFFSET_BITS if speed_ppm else FIGURE_BITS, 2]
+    tracks = [track_slots(cut, lambda entry: (AFTER_RESET, entry.sync_cycle) if entry.sync_cycle > release else None),
+              track_slots(last, lambda entry: (STORED, entry.sync_cycle))]
+    if fill is None:
+        note = "alternating groups with alternating inserted bits"
+    else:
+        note = f"every data byte {fill:#04x} with random inserted bits"
+    note += (f", 8 blocks at {level:.1f} counts and {tape.speed * 1e6:+.0f} ppm, reset asserted {into} bits "
+             f"after block 1's first bit, low for {width:.0f} ns")
+    return tape, plan, tracks, note
+
+
+def reset_phase_loud_case(seed, speed_ppm):
+    return reset_phase_case(seed, speed_ppm, loud=True)
+
+
+def reset_mixed_case(seed, speed_ppm):
+    """A clk_smp reset asserted anywhere in the data of the first four blocks of an eight-block
+    track at 56 to 128 counts and 0.5 counts rms, whose blocks carry runs of 0xFF, 0xAA
+    or 0x55 bytes, 8 bytes long to the whole block, in random data. The tape's speed is nominal
+    (PPM 0) or drawn within PPM either way."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    if speed_ppm:
+        tape.speed = int(rng.integers(-abs(speed_ppm), abs(speed_ppm) + 1)) * 1e-6
+    tape.add_gap(64)
+    level = float(rng.uniform(LEVEL_LOW, LEVEL_HIGH))
+
+    def make_block(slot, track):
+        length = int(rng.integers(8, tape_format.DATA_BYTES + 1))
+        start = int(rng.integers(0, tape_format.DATA_BYTES - length + 1))
+        return filled_block(tape, slot, track, int(rng.choice([0xFF, 0xAA, 0x55])), start, length)
+
+    records = []
+    for number in (86, 87):
+        blocks = [make_block(slot, number) for slot in range(8)]
+        records.append(tape.add_track(number, blocks, preamble=int(rng.integers(1400, 2201)), trailer=LEVEL_TRAILER,
+                                      scale=level / NOMINAL))
+        tape.add_gap(int(rng.integers(3000, 7001)))
+    cut, last = records
+
+    block = int(rng.integers(0, 4))
+    into = int(rng.integers(DATA_START_BIT, tape_format.CODED_BITS))
+    width = float(rng.uniform(200.0, 600.0))
+    fall = cut.bit_cycle(cut.blocks[block].first_bit + into, tape.speed)
+    release = fall + math.ceil(width / SMP_PERIOD)
+    plan = [fall, round(width), FIGURE_OFFSET_BITS if speed_ppm else FIGURE_BITS, 2]
+    tracks = [track_slots(cut, lambda entry: (AFTER_RESET, entry.sync_cycle) if entry.sync_cycle > release else None),
+              track_slots(last, lambda entry: (STORED, entry.sync_cycle))]
+    note = (f"8 blocks with runs of one byte at {level:.1f} counts and {tape.speed * 1e6:+.0f} ppm, reset asserted "
+            f"{into} bits into block {block}, low for {width:.0f} ns")
+    return tape, plan, tracks, note
+
+
+# Byte values of reset_byte tapes. Blocks of 0x00 or 0x01 alone are left out: their coded bits
+# hold runs that no line reads, before or after a reset (the README's open list).
+BYTE_VALUES = [0xFF, 0x80, 0x33, 0xCC, 0x0F, 0xF0, 0x66, 0x99, 0x11, 0x77, 0x49, 0x92, 0x24, 0xDB, 0xB6, 0x6D,
+               0x40, 0x02, 0xAA, 0x55, 0x5A, 0xA5, 0x3C, 0xC3]
+
+
+def reset_byte_case(seed, speed_ppm):
+    """A clk_smp reset asserted anywhere in the first four blocks of an eight-block track at 56
+    to 128 counts and 0.5 counts rms whose data bytes all have one value, then a whole track of
+    the same. The tape's speed is nominal (PPM 0) or drawn within PPM either way."""
+    rng = np.random.default_rng(seed)
+    tape = quiet_tape(seed)
+    if speed_ppm:
+        tape.speed = int(rng.integers(-abs(speed_ppm), abs(speed_ppm) + 1)) * 1e-6
+    tape.add_gap(64)
+    level = float(rng.uniform(LEVEL_LOW, LEVEL_HIGH))
+    fill = BYTE_VALUES[seed % len(BYTE_VALUES)]
+    records = []
+    for number in (88, 89):
+        blocks = [filled_block(tape, slot, number, fill) for slot in range(8)]
+        records.append(tape.add_track(number, blocks, preamble=int(rng.integers(1400, 2201)), trailer=LEVEL_TRAILER,
+                                      scale=level / NOMINAL))
+        tape.add_gap(int(rng.integers(3000, 7001)))
+    cut, last = records
+
+    block = int(rng.integers(0, 4))
+    into = int(rng.integers(0, tape_format.CODED_BITS))
+    width = float(rng.uniform(200.0, 600.0))
+    fall = cut.bit_cycle(cut.blocks[block].first_bit + into, tape.speed)
+    release = fall + math.ceil(width / SMP_PERIOD)
+    plan = [fall, round(width), FIGURE_OFFSET_BITS if speed_ppm else FIGURE_BITS, 2]
+    tracks = [track_slots(cut, lambda entry: (AFTER_RESET, entry.sync_cycle) if entry.sync_cycle > release else None),
+              track_slots(last, lambda entry: (STORED, entry.sync_cycle))]
+    note = (f"8 blocks of {fill:#04x} at {level:.1f} counts and {tape.speed * 1e6:+.0f} ppm, reset asserted "
+            f"{into} bits into block {block}, low for {width:.0f} ns")
+    return tape, plan, tracks, note
+
+
+CASES = {"loud_nominal": loud_nominal_case, "loud_edge": loud_edge_case, "loud_offset": loud_offset_case, "reset_loud": reset_loud_case, "reset_mixed": reset_mixed_case, "reset_byte": reset_byte_case,
+         "reset_phase": reset_phase_case, "reset_phase_loud": reset_phase_loud_case,
+         "speed_steps": speed_steps_case, "speed_pairs": speed_pairs_case, "speed_fast": speed_fast_case, "speed_drawn": speed_drawn_case,
          "reset_alternate": reset_alternate_case, "reset_random_fill": reset_random_fill_case, "reset": reset_case, "reset_fill": reset_fill_case, "fill": fill_case, "gap": gap_case, "gap_levels": gap_levels_case, "preamble": preamble_case, "loud": loud_case,
          "after": after_case, "weak": weak_case, "slow": slow_case, "pairs": pairs_case, "before": before_case,
          "levels": levels_case}
