@@ -71,9 +71,9 @@ to = ["u_registers.smp_mirror", "u_registers.sys_mirror"]
 reason = "status words are held until the acknowledgement, and the ring domain loads them on the synchronized request"
 
 # BASE LAYOUT KEPT
-# The ECO adds 32 scan flops and their four clock leaves to the clock tree, and removes
-# the 112 cells of the base layout's register read multiplexer cone and its repair
-# buffers, as the ECO run printed them (run 17).
+# The ECO adds 32 scan flops and their three clock leaves to the clock tree, and removes
+# the 119 cells of the base layout's register read multiplexer cone and its repair
+# buffers, as the ECO run printed them (run 18).
 [frozen]
 start = "build/gansu_rdc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -98,35 +98,37 @@ except = [
   "u_registers.u_sys_status.held[15]$_DFFE_PP0P_",
   "u_registers.u_sys_status.held[16]$_DFFE_PP0P_",
   "u_registers.u_sys_status.held[9]$_DFFE_PP0P_", "eco1_clock_leaf_0", "eco1_clock_leaf_1",
-  "eco1_clock_leaf_2", "eco1_clock_leaf_3",
-  "_22453_", "_22556_", "_22560_", "_22561_", "_22564_", "_22565_", "_22567_", "_22568_",
-  "_22569_", "_22598_", "_22599_", "_22600_", "_22603_", "_22604_", "_22606_", "_22607_",
-  "_22609_", "_22610_", "_22611_", "_22612_", "_22613_", "_22614_", "_22615_", "_22616_",
-  "_22621_", "_22623_", "_22624_", "_22627_", "_22628_", "_22629_", "_22630_", "_22631_",
-  "_22632_", "_22633_", "_22636_", "_22637_", "_22638_", "_22639_", "_22640_", "_22641_",
-  "_22642_", "_22644_", "_22645_", "_22647_", "_22649_", "_22650_", "_22651_", "_22653_",
-  "_22654_", "_22655_", "_22658_", "_22659_", "_22660_", "_22662_", "_22663_", "_22664_",
-  "_22665_", "_22666_", "_22667_", "_22669_", "_22670_", "_22671_", "_22672_", "_22673_",
-  "_22675_", "_22676_", "_22677_", "_22678_", "_22679_", "_22681_", "antbuf7066",
-  "antbuf7068", "antbuf7070", "load_slew4747", "load_slew4748", "rebuffer2154",
-  "rebuffer2253", "rebuffer2425", "rebuffer2434", "rebuffer2435", "rebuffer2436",
-  "rebuffer2437", "rebuffer2489", "rebuffer2490", "rebuffer2491", "rebuffer2492",
-  "rebuffer2493", "rebuffer2524", "rebuffer2525", "rebuffer2526", "rebuffer2547",
-  "rebuffer2548", "rebuffer2550", "rebuffer2551", "rebuffer2552", "rebuffer2553",
-  "rebuffer3429", "rebuffer3430", "rebuffer3692", "rebuffer3693", "rebuffer3707",
-  "rebuffer3708", "rebuffer5499", "rebuffer5571", "remap5898", "remap5899", "remap5900",
-  "remap5901", "remap5902", "remap5903", "remap5948", "remap5949",
+  "eco1_clock_leaf_2",
+  "_22555_", "_22558_", "_22562_", "_22563_", "_22582_", "_22583_", "_22584_", "_22587_",
+  "_22588_", "_22589_", "_22591_", "_22592_", "_22595_", "_22596_", "_22597_", "_22598_",
+  "_22605_", "_22606_", "_22609_", "_22610_", "_22611_", "_22612_", "_22616_", "_22618_",
+  "_22619_", "_22622_", "_22623_", "_22624_", "_22625_", "_22626_", "_22627_", "_22628_",
+  "_22631_", "_22632_", "_22633_", "_22634_", "_22635_", "_22636_", "_22638_", "_22639_",
+  "_22640_", "_22641_", "_22642_", "_22643_", "_22644_", "_22645_", "_22647_", "_22648_",
+  "_22650_", "_22651_", "_22652_", "_22653_", "_22655_", "_22656_", "_22657_", "_22658_",
+  "_22659_", "_22660_", "_22661_", "_22662_", "_22664_", "_22665_", "_22666_", "_22667_",
+  "_22668_", "_22669_", "_22672_", "_22673_", "_22674_", "_22675_", "_22676_", "_22677_",
+  "load_slew4983", "load_slew4994", "load_slew5033", "load_slew5083", "load_slew6268",
+  "load_slew6295", "rebuffer1991", "rebuffer2029", "rebuffer2031", "rebuffer2136",
+  "rebuffer2137", "rebuffer2138", "rebuffer2139", "rebuffer2140", "rebuffer2462",
+  "rebuffer2504", "rebuffer2505", "rebuffer2506", "rebuffer2565", "rebuffer2566",
+  "rebuffer2568", "rebuffer2570", "rebuffer2571", "rebuffer2572", "rebuffer2613",
+  "rebuffer2614", "rebuffer2615", "rebuffer3572", "rebuffer3573", "rebuffer3575",
+  "rebuffer3773", "rebuffer5775", "rebuffer5776", "rebuffer5777", "rebuffer5778",
+  "rebuffer5779", "rebuffer5780", "rebuffer5781", "rebuffer5782", "rebuffer5783",
+  "rebuffer5784", "remap5553", "remap5554", "remap5555", "remap5556", "remap5627",
+  "remap5650",
 ]
 reason = "release 1.1's function adds ERASED_SLOTS: new flops of the erased-slot count and the widened sys status word, with leaf buffers of their own, and the read multiplexer's cone replaced"
 
 # ECO SIZE
-# On release 1.8's base layout the ECO run adds 336 cells in its patch (the copied cones,
-# 32 flops, four clock leaves, four scan enable cells and repair buffers on new and
-# changed nets) and two on the routed design, 338 in all (run 17). The goal follows that
-# run, as runs 15 and 16 took theirs (326 and 335).
+# On release 1.9's base layout the ECO run adds 304 cells in its patch (the copied cones,
+# 32 flops, three clock leaves, scan enable cells and repair buffers on new and
+# changed nets) and one on the routed design, 305 in all (run 18). The goal follows that
+# run, as runs 15 to 17 took theirs (326, 335 and 338).
 [[goal]]
 figure = "cells_added"
-max = 338
+max = 305
 
 [[goal]]
 figure = "cells_moved"
