@@ -1,8 +1,8 @@
 # SURVIVING MUTANTS OF THE RELEASE SIGN-OFF
 # Mutant 21 (a carry bit of pilot correlator 0) and mutant 92 (the reader's slot register
 # loaded at every edge, 91 before release 1.8) are proved with sby to change no output.
-# Mutants 91 and 99 of release 1.8, in the phase check, are answered by the acquisition
-# bench (mutant-phase-check, tests/repairs/acquire_speed.mk). The survivors of the second
+# Mutants 91 and 99, in the lock detector, are answered by the acquisition bench
+# (mutant-phase-check, tests/repairs/acquire_speed.mk). The survivors of the second
 # draw on release 1.1 (--seed 2) are answered by the targets under SECOND DRAW and in the
 # answers_*.mk files; their numbers are those of that draw.
 MUTANT_ANSWERS_DIR ?= build/mutant_answers

@@ -18,17 +18,24 @@ ACQUIRE_ALTERNATE_ENTRIES := $(call seeds,reset_alternate,1,60) \
 $(eval $(call acquire_target,repair-acquire-speed,speed,$(ACQUIRE_SPEED_ENTRIES),every block of every track is stored with its data across steps of tape speed))
 $(eval $(call acquire_target,repair-acquire-alternate,alternate,$(ACQUIRE_ALTERNATE_ENTRIES),every block from the specification's figure on is stored with its data))
 
-# SURVIVING MUTANTS IN THE PHASE CHECK
+# SURVIVING MUTANTS IN THE LOCK DETECTOR
 # The locked testbench's runs start every window after a head gap, so the phase check runs
-# only after the clk_smp reset of its reset_smp run, in a track that the run does not judge.
-# Mutants 91 and 99 of the sign-off draw (tests/mutants/phase_check_*.sed) are answered here:
-# the alternate entries must fail on each.
+# only after the clk_smp reset of its reset_smp run, in a track that the run does not judge,
+# and none of its tapes has sparse windows. Mutant 91 of the sign-off draw
+# (tests/mutants/phase_check_zero_count.sed) is answered by the alternate entries and mutant
+# 99 (tests/mutants/lock_sparse.sed) by the loud entries (acquire_lock.mk): each must fail.
 .PHONY: mutant-phase-check
-mutant-phase-check: mutant-phase-check-zero_count mutant-phase-check-pending
+mutant-phase-check: mutant-phase-check-zero_count mutant-lock-sparse
 
-mutant-phase-check-%:
-	$(call acquire_undo,$(ACQUIRE_BUILD)/mutant_$*,tests/mutants/phase_check_$*.sed)
-	$(call acquire_cases,$(ACQUIRE_BUILD)/mutant_$*/run,$(ACQUIRE_BUILD)/mutant_$*/rtl,$(ACQUIRE_ALTERNATE_ENTRIES))
-	@if [ ! -s $(ACQUIRE_BUILD)/mutant_$*/run/failed ]; then \
-	  echo "FAIL $@: all $(words $(ACQUIRE_ALTERNATE_ENTRIES)) runs passed on the mutant"; exit 1; fi
-	@echo "PASS $@: $$(wc -l < $(ACQUIRE_BUILD)/mutant_$*/run/failed) of $(words $(ACQUIRE_ALTERNATE_ENTRIES)) runs fail on the mutant, as they must"
+mutant-phase-check-zero_count: MUTANT_ENTRIES = $(ACQUIRE_ALTERNATE_ENTRIES)
+mutant-phase-check-zero_count: MUTANT_SED = tests/mutants/phase_check_zero_count.sed
+mutant-lock-sparse: MUTANT_ENTRIES = $(ACQUIRE_LOUD_ENTRIES)
+mutant-lock-sparse: MUTANT_SED = tests/mutants/lock_sparse.sed
+
+.PHONY: mutant-phase-check-zero_count mutant-lock-sparse
+mutant-phase-check-zero_count mutant-lock-sparse:
+	$(call acquire_undo,$(ACQUIRE_BUILD)/$@,$(MUTANT_SED))
+	$(call acquire_cases,$(ACQUIRE_BUILD)/$@/run,$(ACQUIRE_BUILD)/$@/rtl,$(MUTANT_ENTRIES))
+	@if [ ! -s $(ACQUIRE_BUILD)/$@/run/failed ]; then \
+	  echo "FAIL $@: all $(words $(MUTANT_ENTRIES)) runs passed on the mutant"; exit 1; fi
+	@echo "PASS $@: $$(wc -l < $(ACQUIRE_BUILD)/$@/run/failed) of $(words $(MUTANT_ENTRIES)) runs fail on the mutant, as they must"

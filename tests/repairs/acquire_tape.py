@@ -611,7 +611,12 @@ BYTE_VALUES = [0xFF, 0x80, 0x33, 0xCC, 0x0F, 0xF0, 0x66, 0x99, 0x11, 0x77, 0x49,
                0x40, 0x02, 0xAA, 0x55, 0x5A, 0xA5, 0x3C, 0xC3]
 
 
-def reset_byte_case(seed, speed_ppm):
+# Byte values with one bit set or two, whose coded data leaves more than 44 zero decisions in
+# most windows
+SPARSE_VALUES = [0x80, 0x40, 0x20, 0x10, 0x08, 0x04, 0x02, 0x11]
+
+
+def reset_byte_case(seed, speed_ppm, values=BYTE_VALUES):
     """A clk_smp reset asserted anywhere in the first four blocks of an eight-block track at 56
     to 128 counts and 0.5 counts rms whose data bytes all have one value, then a whole track of
     the same. The tape's speed is nominal (PPM 0) or drawn within PPM either way."""
@@ -621,7 +626,7 @@ def reset_byte_case(seed, speed_ppm):
         tape.speed = int(rng.integers(-abs(speed_ppm), abs(speed_ppm) + 1)) * 1e-6
     tape.add_gap(64)
     level = float(rng.uniform(LEVEL_LOW, LEVEL_HIGH))
-    fill = BYTE_VALUES[seed % len(BYTE_VALUES)]
+    fill = values[seed % len(values)]
     records = []
     for number in (88, 89):
         blocks = [filled_block(tape, slot, number, fill) for slot in range(8)]
@@ -643,7 +648,13 @@ def reset_byte_case(seed, speed_ppm):
     return tape, plan, tracks, note
 
 
+def reset_sparse_case(seed, speed_ppm):
+    """reset_byte on data bytes of one or two set bits."""
+    return reset_byte_case(seed, speed_ppm, SPARSE_VALUES)
+
+
 CASES = {"loud_nominal": loud_nominal_case, "loud_edge": loud_edge_case, "loud_offset": loud_offset_case, "reset_loud": reset_loud_case, "reset_mixed": reset_mixed_case, "reset_byte": reset_byte_case,
+         "reset_sparse": reset_sparse_case,
          "reset_phase": reset_phase_case, "reset_phase_loud": reset_phase_loud_case,
          "speed_steps": speed_steps_case, "speed_pairs": speed_pairs_case, "speed_fast": speed_fast_case, "speed_drawn": speed_drawn_case,
          "reset_alternate": reset_alternate_case, "reset_random_fill": reset_random_fill_case, "reset": reset_case, "reset_fill": reset_fill_case, "fill": fill_case, "gap": gap_case, "gap_levels": gap_levels_case, "preamble": preamble_case, "loud": loud_case,
