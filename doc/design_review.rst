@@ -72,6 +72,16 @@ constant speed). The integrator's restart held. Its two faults in the phase
 check are rows 57 and 58. Release 1.8 mends rows 55 to 57 in every line, and
 each row's test fails on the RTL before the mend.
 
+Two faults of the lock detector were then shown at the ports of release 1.8,
+each present in every line. They are rows 59 and 60, and they include the
+cases of row 58. The first form of their mends was reviewed in the same way
+against the requirements, the specification and the RTL change, with the
+acquisition bench on about 1,100 tapes of its own (resets in preambles, in
+random, mixed and single-byte data, fades and dropouts, at 56 to 128 counts,
+nominal and within 1%). The counters' widths, resets and interleave tracking
+held. Its one fault is row 61. Release 1.9 mends rows 59 to 61 in every line,
+and each row's test fails on the RTL before the mend.
+
 The fixes are those in the specification and the sign-off configurations.
 Every row names the testbench run, unit test, flow check or run that covers
 it.
@@ -666,7 +676,63 @@ it.
        past the figures as well (16 of 300 resets at 100 to 128 counts, most
        at 1% off). Both fail the same way on release 1.7.
      - moderate
-     - None in release 1.8. The acquisition figures after a reset are
-       measured at 56 to 92 counts on alternating data, and the README lists
-       the loud cases as open.
-     - the review's tapes (run 17), kept outside CI
+     - Mended in release 1.9 by the sign-clash count (rows 59 and 60).
+     - ``make repair-acquire-loud`` and ``repair-acquire-phase`` (rows 59
+       and 60)
+   * - 59
+     - Doubtful strobes alone decided the lock. On a loud track the first
+       window of data held 17 to 23 doubtful strobes with every decision
+       right, while gain and taps settled from the preamble, so the lock
+       cleared three to five strobes before the first sync pattern, and the
+       windows that followed (3 to 16 doubtful strobes) neither kept nor set
+       it and made the four-window step move the loop half a bit off. After
+       a reset on loud data the step came every 256 strobes, each time as the
+       loop settled. Half a bit off, loud random data left at most two
+       doubtful strobes in some windows, so the lock also set in false lock.
+       Release 1.8 loses blocks past the figures in 39 of 600 resets at 96 to
+       128 counts and in 107 of 600 in data with runs of one byte value.
+     - serious
+     - Each window also counts sign clashes, nonzero decisions with the sign
+       of the last nonzero decision of their interleave, which right
+       decisions never give. Two windows with at most one clash and at most
+       two doubtful strobes set the lock, a window with more than three
+       clashes clears it only after another such window or with more than 16
+       doubtful strobes, and only windows with two or more clashes count
+       towards the four-window step (row 61 for sparse windows).
+     - ``make repair-acquire-loud`` (tapes of loud tracks at nominal speed,
+       on tapes 0.5% to 1% off throughout and with speed steps, and resets in
+       loud random and mixed data) and ``repair-acquire-loud-before``
+   * - 60
+     - The phase check after a reset started only on a window with 2 to 20
+       zero decisions right after a window of at most one, and stepped only
+       at a window of at most one zero decision. Half a bit off, the sync and
+       ID window of a block could hold 21 to 28 zero decisions, spread over
+       two windows, or follow a settling window, so the first block whose
+       sync and ID showed the wrong phase was often past the figures; on
+       0xAA or 0x55 bytes with random inserted bits the windows hold two to
+       four zero decisions, so the step waited for thousands of bits.
+     - serious
+     - A window with more than three clashes starts the check as well. Data
+       counts as alternating from a window of at most four zero decisions or
+       the tone step until a window of more than 20 zero decisions with at
+       most one clash, which also ends the check, and the step comes at a
+       window of at most four zero decisions and at most two doubtful strobes.
+     - ``make repair-acquire-phase`` (resets in alternating data at 64 and
+       at 96 to 128 counts, nominal and within 1%) and
+       ``repair-acquire-phase-before``
+   * - 61
+     - The first form of the mends set the lock on two windows with at most
+       four doubtful strobes and no clash, and cleared it on doubtful strobes
+       only together with clashes. In blocks whose data bytes are all 0x80
+       or 0xDB, a loop still pulling in a speed offset of 0.35% to 1% after a
+       reset gives almost no clashes while it slips bits, since 0x80 data
+       leaves 50 to 57 zero decisions a window. The lock set during pull-in,
+       the deframer found a sync pattern, and the block was stored with 1 to
+       19 of its 22 words wrong (5 of 960 such resets).
+     - serious
+     - The lock sets at most two doubtful strobes a window, as before. A
+       window of more than 44 zero decisions agrees only with at most two
+       doubtful strobes and clears the lock with more than 16.
+     - ``make repair-acquire-loud`` (48 resets in single-byte data within
+       1%), and the review's and the project's probes (run 18): no block
+       stored with wrong data

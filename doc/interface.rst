@@ -642,14 +642,12 @@ First access after each reset
   the tape carries, data or preamble, and no block is stored before it has
   locked. Every block whose sync pattern ends 1,000 bits or more after the
   reset's end is read at nominal speed, and 2,000 bits or more at a tape
-  speed offset of up to 1%, wherever the reset ends (run 17, the acquisition
-  benches at the ports on tracks at 64 counts: 48 resets ending in random
-  data, 48 in data whose coded bits alternate, 24 in data of 0xAA or 0x55
-  bytes alone and 64 in a preamble, each at its own phase, at nominal speed
-  and 1% either way). These figures are not met on every loud track. In a
-  probe of 2,964 resets at 56 to 128 counts, 59 lost a block past them, 56 of
-  those on tracks of 102 to 128 counts, and each of the 59 fails the same way
-  on release 1.7 (run 17). The first ``servo_error_valid`` follows a full
+  speed offset of up to 1%, wherever the reset ends (run 18, the acquisition
+  benches at the ports: resets in random, mixed, single-byte and alternating
+  data and in preambles, at 56 to 128 counts, at nominal speed and within 1%
+  either way). The figures are measured, not proved, and a loop that pulls in
+  a speed offset on data with little timing content can take longer (the
+  README's open list). The first ``servo_error_valid`` follows a full
   pilot window.
 * ``clk_sys``: ``sb_valid`` stays low until the next track has ended on the
   ``clk_smp`` side. ``sb_ready`` in the first cycle has no effect.
