@@ -1,2 +1,2 @@
 # The lock detector as it was: no phase check after a reset
-s/^  assign check_step     = .*;$/  assign check_step     = 1'b0;/
+s/^  assign check_step       = .*;$/  assign check_step       = 1'b0;/
