@@ -412,6 +412,26 @@ function in one new layout in place of releases 1.3 to 1.5.
   and ``make lp-views`` build and read back each build's views, as for the
   earlier releases (see Hand-off views).
 
+Release 1.9
+===========
+
+Release 1.9 mends two faults of the lock detector in every line (the Gansu-RDC
+design review, rows 59 to 61): the lock on loud tracks, and the phase check after
+a ``clk_smp`` reset in data whose coded bits alternate. Each line is laid out anew
+as in release 1.8 (run 18).
+
+* Footprint, ports, modes, supplies, the register map and the constraints are
+  unchanged, and every mask layer differs from release 1.8. The chip takes
+  the release 1.9 GDS and views whole.
+* The lock detector also counts sign clashes per window. On loud tracks the lock
+  now holds through the first data window and the four-window step leaves a loop
+  with right decisions alone. What the ports show after a reset is in the
+  Gansu-RDC interface (First access after each reset).
+* Scan: the mend adds 12 ``clk_smp`` flops. Chains 0 to 5 hold 500 or 501 flops each
+  in the base layout, the nominal line and the fast grade, and 506 or 507 in the
+  low-power build. Chains 6 and 7 are as in release 1.8.
+* Clocks: the structure under Clocks and the settings of release 1.8 are kept.
+
 Release 1.8
 ===========
 
@@ -426,8 +446,7 @@ alternate. Each line is laid out anew as in release 1.7 (run 17).
 * The loop integrator now starts every track at zero, so the channel no longer
   carries one track's tape speed into the next. After a ``clk_smp`` reset a
   phase check runs until the first sync mark. What the ports show after a
-  reset is in the Gansu-RDC interface (First access after each reset), with the
-  loud tracks on which the figures are not met.
+  reset is in the Gansu-RDC interface (First access after each reset).
 * Scan: chains 0 to 5 hold 498 or 499 flops each in the base layout, the
   nominal line and the fast grade, and 504 or 505 in the low-power build.
   Chains 6 and 7 are as in release 1.7.
