@@ -44,10 +44,15 @@ equivalence: $(EQUIVALENCE_NETLIST) $(KIT)
 	  if [ $$status -eq 0 ]; then echo "PASS equivalence of $(EQUIVALENCE_NETLIST) with the RTL"; \
 	  else echo "FAIL equivalence of $(EQUIVALENCE_NETLIST) with the RTL (exit $$status)"; exit 1; fi
 
-# The check must fail on a netlist with one gate changed.
+# The check must fail on a netlist with one gate changed: the first nand2_1 on the ring
+# node's read frame, whose change reaches the ring output within a frame. A gate deep in the
+# reader's state, as the netlist's first nand2_1 of release 1.9 is, leaves the check
+# INCONCLUSIVE at its budget, which fails the check but shows no difference.
+EQUIVALENCE_BAD_NET ?= \u_ring_node.read_frame
 equivalence-bad: $(EQUIVALENCE_NETLIST)
 	mkdir -p $(BUILD)/equivalence_bad
-	python3 scripts/swap_gate.py $(EQUIVALENCE_NETLIST) sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 $(BUILD)/equivalence_bad/netlist.v
+	python3 scripts/swap_gate.py $(EQUIVALENCE_NETLIST) sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 \
+	  $(BUILD)/equivalence_bad/netlist.v '$(EQUIVALENCE_BAD_NET)'
 	-$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/equivalence_bad/netlist.v \
 	  EQUIVALENCE_DIR=$(BUILD)/equivalence_bad/run
 	@if [ "$$(cat $(BUILD)/equivalence_bad/run/status 2>/dev/null)" = 1 ]; then \
