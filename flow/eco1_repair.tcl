@@ -62,14 +62,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The scan enable nets sit under case analysis in the functional mode, so their slew is
+# counted, and repaired, with the mode ports free: a new enable buffer on a release
+# enable net can take that net over its limit.
 source flow/eco_state.tcl
 lassign [eco_state] setup hold slews capacitances fanouts
-puts [format "repair before: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout violations" $setup $hold $slews $capacitances $fanouts]
+set case_slews [case_net_slews]
+set slews [expr {$slews + $case_slews}]
+puts [format "repair before: setup %.3f ns, hold %.3f ns, %d slew (%d on case nets), %d capacitance, %d fanout violations" $setup $hold $slews $case_slews $capacitances $fanouts]
 set before [list $setup $hold $slews $capacitances $fanouts]
 
 # Fill gives way to the new buffers.
 remove_fillers
-if {$slews || $capacitances || $fanouts} {
+if {$case_slews} {
+  unset_case_analysis [get_ports $mode_ports]
+  repair_design
+  read_sdc $func_sdc
+} elseif {$slews || $capacitances || $fanouts} {
   repair_design
 }
 if {$setup < 0} { repair_timing -setup }
@@ -77,6 +86,7 @@ if {$hold < 0} { repair_timing -hold -hold_margin 0 }
 detailed_placement
 
 lassign [eco_state] setup hold slews capacitances fanouts
+set slews [expr {$slews + [case_net_slews]}]
 puts [format "repair after: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout violations" $setup $hold $slews $capacitances $fanouts]
 set file [open $report_dir/eco1_repair.rpt w]
 puts $file [format "%-24s %10s %10s" "" before after]
