@@ -124,11 +124,12 @@ reason = "release 1.1's function adds ERASED_SLOTS: new flops of the erased-slot
 # ECO SIZE
 # On release 1.9's base layout the ECO run adds 304 cells in its patch (the copied cones,
 # 32 flops, three clock leaves, scan enable cells and repair buffers on new and
-# changed nets) and one on the routed design, 305 in all (run 18). The goal follows that
-# run, as runs 15 to 17 took theirs (326, 335 and 338).
+# changed nets) and three repair buffers on the routed design, 307 in
+# all (run 18). The goal follows that run, as runs 15 to 17 took theirs (326, 335 and
+# 338).
 [[goal]]
 figure = "cells_added"
-max = 305
+max = 307
 
 [[goal]]
 figure = "cells_moved"
