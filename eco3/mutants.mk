@@ -30,7 +30,7 @@ eco3-mutant-reader-issue: $(ECO3_SOURCE)/done
 	$(call reader_issue_copy,proof,reader_issue_mutant)
 	$(call eco3_reader_issue_run,proof,)
 	@if [ "$$(cat $(READER_ISSUE_DIR)/proof/result)" = PASS ]; then \
-	  echo "PASS eco3-mutant-reader-issue: mutant 91 changes no port of release 1.5's reader in any cycle"; \
+	  echo "PASS eco3-mutant-reader-issue: mutant 92 changes no port of release 1.5's reader in any cycle"; \
 	else echo "FAIL eco3-mutant-reader-issue: the miter was not proved"; exit 1; fi
 
 eco3-mutant-reader-issue-bad: $(ECO3_SOURCE)/done

@@ -116,7 +116,7 @@ mutant-reader-issue:
 	$(call reader_issue_copy,proof,reader_issue_mutant)
 	$(call reader_issue_run,proof,)
 	@if [ "$$(cat $(READER_ISSUE_DIR)/proof/result)" = PASS ]; then \
-	  echo "PASS mutant-reader-issue: mutant 91 changes no port of the reader in any cycle"; \
+	  echo "PASS mutant-reader-issue: mutant 92 changes no port of the reader in any cycle"; \
 	else echo "FAIL mutant-reader-issue: the miter was not proved"; exit 1; fi
 
 # A copy that loads i_slot only for stored slots sends the words of an erased slot with the
