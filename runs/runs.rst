@@ -35,6 +35,10 @@ run  commit    stage        WNS (ns)   TNS      hold (ns)  overflow  DRC    area
 17   96c604b   sign-off     +1.468     0        +0.083     0         0      235,378
 17   9da80a7   sign-off     +1.045     0        +0.146     0         0      241,916
 17   9da80a7   sign-off     +1.760     0        +0.140     0         0      241,254
+18   ca318af   sign-off     +1.876     0        +0.100     0         0      234,734
+18   dc1cea5   sign-off     +1.473     0        +0.103     0         0      235,437
+18   ca318af   sign-off     +0.875     0        +0.167     0         0      240,863
+18   ca318af   sign-off     +1.424     0        +0.164     0         0      238,308
 ===  ========  ===========  =========  =======  =========  ========  =====  ==========
 
 Run 01 is the first netlist (12 taps, full adders allowed), made with the flow
@@ -100,6 +104,11 @@ Run 17 is release 1.8: two faults of the timing loop mended in every line, and
 each line laid out anew and signed off from a clean checkout of ``9da80a7``. Its
 rows are the base layout, the nominal line (its ECO fixed at ``96c604b`` and its
 steps run again in the working tree), the fast grade and the low-power line.
+
+Run 18 is release 1.9: two faults of the lock detector mended in every line, and each
+line laid out anew and signed off from a clean checkout of ``ca318af``. Its rows are the
+base layout, the nominal line (its ECO repair fixed at ``f24c1b7`` and its steps run
+again in a clean clone of ``dc1cea5``), the fast grade and the low-power line.
 
 Global routing reports the gcell edges over the capacity left after the
 layer adjustments (1,826 tracks on 1,489 edges in run 08). Every such edge
